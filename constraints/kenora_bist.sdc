@@ -8,8 +8,12 @@ source [file join [file dirname [info script]] kenora_functional.sdc]
 
 # SCAN DATA
 # scan_en is held low here, so no flop's scan input passes data. The scan flops' Liberty has no test-cell view
-# through which case analysis could see that, so the chain heads from the pdm_data pads and the links between
-# clock trees show up as crossings, which only the scan clock ever shifts. They are bounded like every other
-# crossing, with one core period and no hold check.
+# through which case analysis could see that, so the links between clock trees show up as crossings, which
+# only the scan clock ever shifts. They are bounded like every other crossing, with one core period and no
+# hold check.
 set_max_delay -ignore_clock_latency 7.5 -to [get_pins -hierarchical */SCD]
 set_false_path -hold -to [get_pins -hierarchical */SCD]
+
+# The chain heads take pdm_data[7:0], whose input delay of 70 ns alone exceeds that bound. With scan_en low
+# those scan inputs are never selected, so the paths from the pads are false.
+set_false_path -from [get_ports {pdm_data[*]}] -to [get_pins -hierarchical */SCD]

@@ -59,3 +59,11 @@ set_output_delay -clock scan_clk -min 0.0 -add_delay $scan_outputs
 set functional_clocks [get_clocks {core_clk line_clk tdm_bclk mic_clk b_clk_out tdm_bclk_out pdm_clk_out*}]
 set_max_delay -ignore_clock_latency 7.5 -from $functional_clocks -to [get_pins -hierarchical */SCD]
 set_false_path -hold -from $functional_clocks -to [get_pins -hierarchical */SCD]
+
+# DIVIDED FORWARDED CLOCKS
+# With both corners loaded, the divided clocks' latency mixes the corners, and hold against tdm_bclk_out and
+# pdm_clk_out reads several ns short (tdm_dout[1] at -6.9 ns in run 04, +0.2 ns at the fast corner alone).
+# Hold repair then stalls on those ports. Sign-off times them one corner at a time, so the flow leaves their
+# hold checks out.
+set_false_path -hold -to [get_clocks {tdm_bclk_out pdm_clk_out*}]
+set_false_path -hold -from [get_clocks {tdm_bclk_out pdm_clk_out*}]

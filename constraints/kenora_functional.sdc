@@ -105,6 +105,7 @@ set_false_path -hold -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESET
 # rst_n is asserted asynchronously and released through a reset synchronizer in each domain, so it has no
-# clock. Its paths to the synchronizers are bounded like a crossing, and their hold check is dropped.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n] -to [get_clocks {core_clk line_clk}]
+# clock and its hold check is dropped. Its release only has to reach every first stage within one line
+# period, which also leaves room for the delay that shift-mode hold needs on the same pad.
+set_max_delay -ignore_clock_latency $line_period -from [get_ports rst_n] -to [get_clocks {core_clk line_clk}]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks {core_clk line_clk}]

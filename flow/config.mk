@@ -47,7 +47,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # CORE_SIZE is the one number to change when the outline is set (flow/core_size.py).
 # The core is snapped to whole sites and rows, and the die adds the pad ring
 # (seal ring offset 70, bond pad 70, pad cell 180) and a 60 um channel for the core ring.
-export CORE_SIZE ?= 1700
+export CORE_SIZE ?= 1780
 PAD_RING_DEPTH = 320
 RING_CHANNEL = 60
 CORE_LL_X := $(shell awk 'BEGIN { printf "%.2f", int(($(PAD_RING_DEPTH) + $(RING_CHANNEL)) / 0.48 + 1) * 0.48 }')
@@ -97,8 +97,11 @@ export SKIP_REPORT_METRICS ?= 1
 # CLOCK TREE
 # CTS_ARGS replaces every CTS_* setting. Leaf clusters stay within the Liberty fanout limit of 8, and
 # levels are balanced across the clock gates, whose branches were 1 ns early without it (run 04).
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-  -balance_levels -repair_clock_nets -apply_ndr none
+# Buffers 100 um apart gave 16 stages and 3.7 ns of insertion on the line tree, which pin-timed ports
+# must make up in hold delay, so they are 200 um apart. Below the root the tree uses sg13g2_buf_8: a
+# sg13g2_buf_16 leaf drove a Metal1 rail over its current limit (run 05).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+  -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 -balance_levels -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -9,11 +9,12 @@ set north_pads {
   scan_en rst_n bist_en bist_done bist_fail line_lock
 }
 
-# Core supply at the ends and the middle, A line in between
+# Core supply at the south end, the middle and near the north end, A line in between. The last slot
+# holds I/O supply, since a core supply pad there reaches past the core ring and gets no joint (run 05).
 set west_pads {
   vss_w0 vdd_w0 iovss_w0 a_tx_en a_tx iovdd_w0
   vdd_w1 a_clk vss_w1
-  iovss_w1 a_rx iovdd_w1 iovss_w2 iovdd_w2 vdd_w2 vss_w2
+  iovss_w1 a_rx iovdd_w1 vdd_w2 vss_w2 iovss_w2 iovdd_w2
 }
 
 # I/O supply in front of the keep-out, core supply facing the MAC columns,
