@@ -482,30 +482,33 @@ about 16 um2 a flip-flop (``sg13g2_sdfrbp_1`` against ``sg13g2_dfrbp_1``), and t
 and repair add about 15%, so we plan for about 1.19 mm2 of placed cells (an estimate until the first routed
 run).
 
-The outline follows from 52% utilization of the area that macros, halos and the keep-out leave:
+The RTL is frozen at commit ``b4207be``. A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, and is recorded in ``runs/``.
+
+The outline follows from 52% utilization of the area that macros, halos and the keep-out leave. It was set
+at RTL freeze from the first routed chip (run 05), whose placed cells, with clock trees, hold buffers and
+repair but without fill, cover 1,192,335 um2:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area
-   * - two slot buffers with 20 um halos, 742.83 x 176.97 um each
-     - 262,900 um2
-   * - four history macros with halos, 636.48 x 158.78 um each
-     - 404,200 um2
-   * - two coefficient macros with halos, 456.64 x 158.78 um each
-     - 145,000 um2
+   * - two slot buffers, 702.83 x 136.97 um, with 20 um halos
+     - 248,100 um2
+   * - four history macros, 596.48 x 118.78 um, and two coefficient macros, 416.64 x 118.78 um, with halos
+     - 536,500 um2
    * - keep-out, 300 x 300 um
      - 90,000 um2
-   * - placed cells at 52%, 1.19 mm2 / 0.52
-     - 2,288,000 um2
+   * - placed cells at 52%, 1,192,335 um2 / 0.52
+     - 2,293,000 um2
    * - core
-     - 3,190,000 um2, a square of about 1,786 um
+     - 3,167,600 um2, a square of 1,780 um
 
-The die adds the pad ring (seal ring offset and bond pad 140 um, pad cell 180 um) and a 60 um channel for the
-core ring on each side. The outline is fixed at RTL freeze from the placed cell area. Until then the flow uses
-a 1,700 um core (die 2,460 um square, 6.05 mm2), which held 1,062,632 um2 of placed cells at 52.9% of the free area in run 03,
-before the clock trees.
+Halos that fall outside the core or meet across a channel are counted once, as the floorplan places the
+macros (``flow/core_size.py``). The core is snapped to whole sites and rows, 1,779.84 x 1,776.60 um. The die
+adds the pad ring (seal ring offset and bond pad 140 um, pad cell 180 um) and a 60 um channel for the core
+ring on each side, so it is 2,541 x 2,541 um, 6,456,681 um2.
 
 The floorplan follows the data flow: PDM lines enter on the south edge, the CIC sits in the south band next to
 its pads and feeds the columns just north of it; the columns send samples north to the slot band; the A line
