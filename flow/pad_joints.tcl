@@ -2,7 +2,8 @@
 # pdngen joins the VDD ring to the VSS pads' vdd rail only: the VDD pad's own
 # TopMetal2 pin lies over its rail and blocks the joint.  Each VDD pad therefore
 # gets a TopMetal2 joint from the ring onto that pin, with a TopVia2 array on the
-# ring.  12 um carries 67 mA at the derated limit against 13.9 mA, and 30 cuts 105 mA.
+# ring.  9 um carries 50 mA at the derated limit against 13.9 mA, and 20 cuts 70 mA.  Wider joints
+# found no room between the straps and the VSS ring's own joint on u_pad_vdd_e2 at the frozen outline.
 global_connect
 
 set block [ord::get_db_block]
@@ -11,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set vdd [$block findNet VDD]
 set top_metal2 [$tech findLayer TopMetal2]
-set joint_width [expr { round(12.0 * $dbu) }]
+set joint_width [expr { round(9.0 * $dbu) }]
 set spacing [expr { round(2.0 * $dbu) }]
 
 # Ring segments: the longest VDD TopMetal1 shape on each side outside the core

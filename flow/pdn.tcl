@@ -18,8 +18,8 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 #   ring: the whole rail may pass one ring segment, 41.7 / 5.25 mA/um = 7.9 um of
 #     TopMetal1 and 41.7 / 5.6 = 7.4 um of TopMetal2, so 10 um
 #   pad joints: one pad may take a third of its rail (twice its even share),
-#     13.9 mA, so 2.5 um of TopMetal2 and 4 TopVia2 cuts; the joints are 12 to 20 um
-#     with 30 cuts or more
+#     13.9 mA, so 2.5 um of TopMetal2 and 4 TopVia2 cuts; the joints are 9 to 20 um
+#     with 20 cuts or more
 #   straps: a strap at 75.6 um feeds 75.6 / 1550 of the core, 2.0 mA, and three
 #     times that where the columns draw, 6.1 mA, so 1.2 um of TopMetal1; 2.2 um is
 #     kept for drop, and 6 um by the east pads and around the keep-out
