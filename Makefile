@@ -153,7 +153,9 @@ ci-function:
 	signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
 	bash tests/fourstate.sh
 
-ci-flow: $(STAMP)/place.done
-	$(ORFS) kenora-check-floorplan
+# The floorplan check reads the chip after the clock trees and their repair, whose cell area is the one that
+# the outline was derived from; sign-off's early checks read the placement before them.
+ci-flow: $(STAMP)/cts.done
+	$(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/4_cts.odb
 	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early
 	bash tests/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift

@@ -60,6 +60,21 @@ set functional_clocks [get_clocks {core_clk line_clk tdm_bclk mic_clk b_clk_out 
 set_max_delay -ignore_clock_latency 7.5 -from $functional_clocks -to [get_pins -hierarchical */SCD]
 set_false_path -hold -from $functional_clocks -to [get_pins -hierarchical */SCD]
 
+# The chain heads' scan inputs from pdm_data and the lockup latches' outputs are selected only in shift, which
+# the scan clock times. From the functional clocks the pads' 70 ns input delay and the latches' borrowed time
+# would count against the bound above, so those paths are false. The latches exist once the chains are
+# stitched.
+set_false_path -from [get_clocks pdm_clk_out*] -to [get_pins -hierarchical */SCD]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if { [llength $lockup_outputs] > 0 } {
+  set_false_path -from $functional_clocks -through $lockup_outputs
+}
+
+# SCAN OUTPUTS
+# The chain ends reach the output pads through the test muxes' scan inputs, which pass only in test mode,
+# where the scan clock times them.
+set_false_path -from $functional_clocks -through [get_pins {u_core/gen_scan_out[*].u_scan_out/u_cell/A1}]
+
 # DIVIDED FORWARDED CLOCKS
 # With both corners loaded, the divided clocks' latency mixes the corners, and hold against tdm_bclk_out and
 # pdm_clk_out reads several ns short (tdm_dout[1] at -6.9 ns in run 04, +0.2 ns at the fast corner alone).

@@ -14,6 +14,8 @@ source [file join [file dirname [info script]] kenora_functional.sdc]
 set_max_delay -ignore_clock_latency 7.5 -to [get_pins -hierarchical */SCD]
 set_false_path -hold -to [get_pins -hierarchical */SCD]
 
-# The chain heads take pdm_data[7:0], whose input delay of 70 ns alone exceeds that bound. With scan_en low
-# those scan inputs are never selected, so the paths from the pads are false.
+# The chain heads take pdm_data[7:0], whose input delay of 70 ns alone exceeds that bound, and the lockup
+# latches feed only scan inputs, with borrowed time that the bound would count. With scan_en low none of these
+# scan inputs is ever selected, so the paths are false.
 set_false_path -from [get_ports {pdm_data[*]}] -to [get_pins -hierarchical */SCD]
+set_false_path -through [get_pins scan_lockup_*/Q]

@@ -92,12 +92,12 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [power]
 mode = "func"
 
-# Each rail is fed only at its core supply pads, on the TopMetal2 joint where it enters the pad. The
-# west VSS pad at the north end (u_pad_vss_w2) has no joint to the ring, so VSS has five feeds.
-sources.VDD = [["TopMetal2", 2159.25, 856.24], ["TopMetal2", 2159.25, 1076.25], ["TopMetal2", 2159.25, 1310.54],
-               ["TopMetal2", 300.75, 508.25], ["TopMetal2", 300.75, 1076.25], ["TopMetal2", 300.75, 1986.25]]
-sources.VSS = [["TopMetal2", 2150.00, 952.65], ["TopMetal2", 2150.00, 1179.65], ["TopMetal2", 2150.00, 1407.65],
-               ["TopMetal2", 310.00, 383.65], ["TopMetal2", 310.00, 1293.65]]
+# Each rail is fed only at its core supply pads, on the TopMetal2 joint where it enters the pad (frozen
+# outline, 2,541 um die).
+sources.VDD = [["TopMetal2", 2240.25, 872.25], ["TopMetal2", 2240.25, 1109.25], ["TopMetal2", 2240.25, 1357.24],
+               ["TopMetal2", 300.75, 515.25], ["TopMetal2", 300.75, 1109.25], ["TopMetal2", 300.75, 1822.25]]
+sources.VSS = [["TopMetal2", 2231.00, 979.65], ["TopMetal2", 2231.00, 1217.65], ["TopMetal2", 2231.00, 1455.65],
+               ["TopMetal2", 310.00, 385.65], ["TopMetal2", 310.00, 1336.65], ["TopMetal2", 310.00, 1930.65]]
 
 # CROSSINGS
 # core_clk against the line clock family (line_clk, tdm_bclk, mic_clk). Registers that cross are reset by the
