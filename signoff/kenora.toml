@@ -2,10 +2,13 @@ include = "signoff/kenora.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/kenora/results/ihp-sg13g2/kenora/base"
+
 [files]
-synth = "build/kenora/results/ihp-sg13g2/kenora/base/1_2_yosys.v"
-odb = "build/kenora/results/ihp-sg13g2/kenora/base/6_final.odb"
-gds = "build/kenora/results/ihp-sg13g2/kenora/base/6_final_fill.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final_fill.gds"
 
 # MODES
 
