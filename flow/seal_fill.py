@@ -106,15 +106,17 @@ fill(feol, [((1, 22), box(0.4, 0.4, 4.7, 5.4)), ((5, 22), box(5.5, 0.4, 8.5, 5.4
      box(0, 0, 8.9, 5.8), "kenora_fill_feol")
 
 # METAL1 TO METAL5
-# Squares of 3 um, then 1 um squares in what is left, 0.42 um or more from other metal. Metal1 and Metal2,
-# which the cells' pins and rails crowd, take the squares at a 4 um pitch (56% in open areas). Metal3 to
-# Metal5 take them at 4.5 um (44%), since the routing adds to them and 60% is their ceiling.
-for number, pitch in ((8, 4.0), (10, 4.0), (30, 4.5), (50, 4.5), (67, 4.5)):
+# Squares, then 1 um squares in what is left, 0.42 um or more from other metal. Metal1 takes 3 um squares at
+# a 4 um pitch (56% in open areas). Metal2 carries little routing between the cells' pins and came to 33%
+# of the die with those, under the 35% minimum, so it takes 3.4 um squares (72%, under the 75% ceiling of an
+# 800 um window). Metal3 to Metal5 take 3 um squares at 4.5 um (44%), since the routing adds to them and 60%
+# is their global ceiling.
+for number, size, pitch in ((8, 3.0, 4.0), (10, 3.4, 4.0), (30, 3.0, 4.5), (50, 3.0, 4.5), (67, 3.0, 4.5)):
     metal = shapes_of(number, 0) + shapes_of(number, 2) + shapes_of(number, 23)
     free = interior - pads - no_metal_fill - trans.sized(um(1.0))
     region = free - metal.sized(um(0.42))
-    margin = (pitch - 3.0) / 2
-    left = fill(region, [((number, 22), box(margin, margin, margin + 3.0, margin + 3.0))],
+    margin = (pitch - size) / 2
+    left = fill(region, [((number, 22), box(margin, margin, margin + size, margin + size))],
                 box(0, 0, pitch, pitch), f"kenora_fill_metal{number}")
     small = free - metal.sized(um(0.21)) - (region - left)
     fill(small, [((number, 22), box(0.21, 0.21, 1.21, 1.21))], box(0, 0, 1.42, 1.42),
