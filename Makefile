@@ -22,7 +22,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   SDC_FILE=$(abspath $(SDC))
 
-SYNTH_INPUTS = $(RTL_FILES) $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+# The flow reads its own constraints and the functional ones that they source, not the sign-off modes'.
+SYNTH_INPUTS = $(RTL_FILES) $(sort $(SDC) $(dir $(SDC))kenora_functional.sdc)
 FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
   flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_joints.tcl \
   $(foreach v,$(COMMAND_HOOKS),$($(v)))

@@ -14,8 +14,12 @@ source [file join [file dirname [info script]] kenora_functional.sdc]
 set_max_delay -ignore_clock_latency 7.5 -to [get_pins -hierarchical */SCD]
 set_false_path -hold -to [get_pins -hierarchical */SCD]
 
-# The chain heads take pdm_data[7:0], whose input delay of 70 ns alone exceeds that bound, and the lockup
-# latches feed only scan inputs, with borrowed time that the bound would count. With scan_en low none of these
-# scan inputs is ever selected, so the paths are false.
-set_false_path -from [get_ports {pdm_data[*]}] -to [get_pins -hierarchical */SCD]
-set_false_path -through [get_pins scan_lockup_*/Q]
+# The chain heads take pdm_data[7:0], whose input delay of 70 ns alone exceeds that bound. Those lines change
+# once every half period of their microphone clock (eight line periods), which bounds their paths instead.
+set_max_delay -ignore_clock_latency [expr {8 * $line_period}] -from [get_ports {pdm_data[*]}] \
+  -to [get_pins -hierarchical */SCD]
+
+# A lockup latch passes the last bit of one clock tree's chain segment to the next tree's scan input. With
+# scan_en low that bit reaches no functional flop, so the path into the latch is false. The latch's output
+# then launches from its own clock, without borrowed time, and keeps the bound above.
+set_false_path -to [get_pins scan_lockup_*/D]
