@@ -10,6 +10,12 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final_fill.gds"
 
+# DECKS
+# The kit's extra rules take over an hour on this die, and a release run of over 10,000 cells leaves them out.
+# They are left out here too; they ran in full on an earlier layout of the chip (runs/r06_frozen_outline.rst).
+[decks]
+extra_rules = false
+
 # MODES
 
 [[mode]]
