@@ -37,6 +37,32 @@ proc is_register_clock { iterm } {
                  && [lsearch -exact {CLK GATE GATE_N} [[$iterm getMTerm] getName]] >= 0 }]
 }
 
+# CLONED CLOCK CELLS
+# The tree builder may clone a clock mux or gate to split its loads, and connects only the input that it
+# traced the clock through. Run 06 lost core_clk on the clone of the line clock mux, so half the line tree had
+# no clock in test mode. Every input that a clone left open gets the original cell's net.
+foreach inst [$block getInsts] {
+  if { ![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name] } {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if { $original == "NULL" } {
+    utl::error FLW 941 "Clone [$inst getName] has no original $original_name."
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] != "NULL" } {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [[$original findITerm $pin] getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 942 "Neither [$inst getName] nor its original has a net on $pin."
+    }
+    $iterm connect $net
+    puts "post_cts: [$inst getName]/$pin joined to [$net getName] as on $original_name"
+  }
+}
+
 # SRAM CLOCK PORTS ON THE REGISTER TREE
 # Each port that flow/pre_cts.tcl took off gets a buffer of its own, a sibling of the nearest leaf
 # buffer of the same tree that has room on its input net. The port is then clocked at the level of the
