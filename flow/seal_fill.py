@@ -47,8 +47,9 @@ interior.merge()
 print(f"seal ring on a {width + 2 * edge:.1f} um die, fill inside {interior.bbox().to_dtype(dbu)}")
 
 # KEEP-OUTS
-# Fill stays off every pad, bond pad and macro. Activ and GatPoly fill also stay off every cell,
-# filler cells included, so that no device layer lies over a cell.
+# Fill stays off every pad, bond pad and macro, and as far from their outlines as from drawn metal, since
+# their own metal reaches the outline and is not read here (MxFil.c and TM1Fil.c on run 05's layout). Activ
+# and GatPoly fill also stay off every cell, filler cells included, so that no device layer lies over a cell.
 # Vias are cells of their own in the streamed layout and are left out.
 pad_prefixes = ("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler", "bondpad_", "RM_IHPSG13_")
 pads = pya.Region()
@@ -113,7 +114,7 @@ fill(feol, [((1, 22), box(0.4, 0.4, 4.7, 5.4)), ((5, 22), box(5.5, 0.4, 8.5, 5.4
 # is their global ceiling.
 for number, size, pitch in ((8, 3.0, 4.0), (10, 3.4, 4.0), (30, 3.0, 4.5), (50, 3.0, 4.5), (67, 3.0, 4.5)):
     metal = shapes_of(number, 0) + shapes_of(number, 2) + shapes_of(number, 23)
-    free = interior - pads - no_metal_fill - trans.sized(um(1.0))
+    free = interior - pads.sized(um(0.42)) - no_metal_fill - trans.sized(um(1.0))
     region = free - metal.sized(um(0.42))
     margin = (pitch - size) / 2
     left = fill(region, [((number, 22), box(margin, margin, margin + size, margin + size))],
@@ -126,7 +127,7 @@ for number, size, pitch in ((8, 3.0, 4.0), (10, 3.4, 4.0), (30, 3.0, 4.5), (50, 
 # Squares of 8 um at an 11 um pitch, 3 um from other TopMetal and 4.9 um from TRANS.
 for number in (126, 134):
     metal = shapes_of(number, 0) + shapes_of(number, 2) + shapes_of(number, 23)
-    region = interior - pads - no_metal_fill - metal.sized(um(3.0)) - trans.sized(um(4.9))
+    region = interior - pads.sized(um(3.0)) - no_metal_fill - metal.sized(um(3.0)) - trans.sized(um(4.9))
     fill(region, [((number, 22), box(1.5, 1.5, 9.5, 9.5))], box(0, 0, 11.0, 11.0),
          f"kenora_fill_topmetal{number}")
 
