@@ -10,14 +10,21 @@ source [file join [file dirname [info script]] kenora_functional.sdc]
 # scan_en is held low here, so no flop's scan input passes data. The scan flops' Liberty has no test-cell view
 # through which case analysis could see that, so the links between clock trees show up as crossings, which
 # only the scan clock ever shifts. They are bounded like every other crossing, with one core period and no
-# hold check.
-set_max_delay -ignore_clock_latency 7.5 -to [get_pins -hierarchical */SCD]
-set_false_path -hold -to [get_pins -hierarchical */SCD]
-
-# The chain heads take pdm_data[7:0], whose input delay of 70 ns alone exceeds that bound. Those lines change
-# once every half period of their microphone clock (eight line periods), which bounds their paths instead.
-set_max_delay -ignore_clock_latency [expr {8 * $line_period}] -from [get_ports {pdm_data[*]}] \
-  -to [get_pins -hierarchical */SCD]
+# hold check. Links inside one clock are timed as they are. The chain heads take pdm_data[7:0] against the
+# forwarded microphone clocks, whose lines change once every half microphone period (eight line periods),
+# which bounds those paths instead.
+set scan_data [get_pins -hierarchical */SCD]
+set scan_clocks {core_clk line_clk tdm_bclk mic_clk}
+foreach from $scan_clocks {
+  foreach to $scan_clocks {
+    if { $from != $to } {
+      set_max_delay -ignore_clock_latency 7.5 -from [get_clocks $from] -through $scan_data -to [get_clocks $to]
+      set_false_path -hold -from [get_clocks $from] -through $scan_data -to [get_clocks $to]
+    }
+  }
+}
+set_max_delay -ignore_clock_latency [expr {8 * $line_period}] -from [get_clocks pdm_clk_out*] -to $scan_data
+set_false_path -hold -from [get_clocks pdm_clk_out*] -to $scan_data
 
 # A lockup latch passes the last bit of one clock tree's chain segment to the next tree's scan input. With
 # scan_en low that bit reaches no functional flop, so the path into the latch is false. The latch's output
