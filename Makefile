@@ -129,13 +129,14 @@ FORCE:
 # final netlist. The routing stages are pinned to eight threads.
 SIGNOFF_CORES = 8
 
-# Every check runs even when one before it fails, and the target fails if any did. The last three cover
+# Every check runs even when one before it fails, and the target fails if any did. The run's figures are
+# recorded in runs/signoff.csv, which is committed with the run. The last three cover
 # targets that the sign-off command does not measure (supply current density, clock trunk wiring,
 # utilization), on the final database.
 signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
-	signoff run signoff/kenora.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora || status=1; \
+	signoff run signoff/kenora.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora || status=1; \
 	bash tests/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
 	bash tests/fourstate.sh || status=1; \
 	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/kenora/ir || status=1; \
