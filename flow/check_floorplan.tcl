@@ -260,9 +260,13 @@ dict for {side count} $side_count {
 }
 
 # MACRO ORIENTATION
-# Each macro's signal pins face a pin band of PIN_BAND um, across which another
-# macro's pins face back.
-set band [expr { round($::env(PIN_BAND) * $dbu) }]
+# Each macro's signal pins face a band, PIN_BAND um between the slot buffers and
+# COLUMN_BAND um between a column's rows, across which another macro's pins face back.
+proc band_of { inst } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr { [regexp {u_slot_(dn|up)[./\\]} [$inst getName]] ? $::env(PIN_BAND) : $::env(COLUMN_BAND) }]
+  return [expr { round($width * $dbu) }]
+}
 set facing [dict create]
 foreach inst $macros {
   set pins ""
@@ -301,16 +305,16 @@ foreach inst $macros {
       continue
     }
     if { [dict get $facing $inst] == "down" && [dict get $facing $other] == "up"
-         && abs([lindex $box 1] - [lindex $other_box 3] - $band) <= $dbu } {
+         && abs([lindex $box 1] - [lindex $other_box 3] - [band_of $inst]) <= $dbu } {
       set partner $other
     }
     if { [dict get $facing $inst] == "up" && [dict get $facing $other] == "down"
-         && abs([lindex $other_box 1] - [lindex $box 3] - $band) <= $dbu } {
+         && abs([lindex $other_box 1] - [lindex $box 3] - [band_of $inst]) <= $dbu } {
       set partner $other
     }
   }
   if { $partner == "" } {
-    fail "macro [$inst getName] faces no macro across a $::env(PIN_BAND) um band"
+    fail "macro [$inst getName] faces no macro across its band"
   }
 }
 

@@ -2,7 +2,8 @@
 # Macros are found by master and instance name, so that a third MAC column or a
 # renamed wrapper level still lands in its band.  Top rows have their pins facing
 # down (R0) and bottom rows are mirrored with their pins facing up (MX), so each
-# pair of rows faces a 100 um band of pin registers.
+# pair of rows faces a band: 100 um of pin registers between the slot buffers, and
+# 250 um between a column's rows, which holds the whole column.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,6 +15,7 @@ set core_ury [expr { [$core yMax] / double($dbu) }]
 set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
 set band $::env(PIN_BAND)
+set column_band $::env(COLUMN_BAND)
 
 # Macro origins go on the Metal2 track pitch in x and the Metal1 pitch in y.
 proc snap_down { value pitch } {
@@ -72,10 +74,12 @@ dict for {column roles} $columns {
 
 # COLUMN BAND
 # Flush with the east core edge and stacked up from the keep-out, column 0 on top.
-# Top row: hist0 then coef, east end flush.  Bottom row: hist1, east end flush,
-# leaving the west part beside it for the multiplier and accumulator.
+# Top row: hist0 then coef, east end flush.  Bottom row: hist1, east end flush.
+# The column's logic lies between the rows and west of hist1. With 100 um between
+# the rows the placer put the multipliers beyond the rows, and their nets detoured
+# around the macros by up to four times their length (run 06).
 set row_height [lindex [macro_size [dict get $columns 0 hist0]] 1]
-set column_height [expr { 2 * $row_height + $band }]
+set column_height [expr { 2 * $row_height + $column_band }]
 set stack_base [expr { $core_lly + $::env(KEEPOUT_SIZE) + $halo }]
 
 dict for {column roles} $columns {
@@ -86,7 +90,7 @@ dict for {column roles} $columns {
   lassign [macro_size $hist1] width height
   put_macro $hist1 [snap_down [expr { $core_urx - $width }] 0.48] [snap_up $base 0.42] MX
 
-  set top_y [snap_up [expr { $base + $row_height + $band }] 0.42]
+  set top_y [snap_up [expr { $base + $row_height + $column_band }] 0.42]
   set coef [dict get $roles coef]
   lassign [macro_size $coef] width height
   set coef_x [snap_down [expr { $core_urx - $width }] 0.48]
