@@ -29,8 +29,10 @@ First review
        about 95,000 um2 against 61,800.
      - high
      - The bands hold only pin registers and hold buffers. Multiplier and accumulator sit beside ``hist1``,
-       the slot engines at the ends of the slot band.
-     - density map and layout picture of the first placed run
+       the slot engines at the ends of the slot band. The placer did not follow that: in run 06 both
+       multipliers lay beyond the macro rows, and 124 paths failed setup on detoured nets. The column bands
+       are now 250 um, which holds the whole column.
+     - density map and layout picture of the first placed run; run 06 (failed) and run 07
    * - R3
      - A multiplier stage that ends in its own 48-bit add takes about 8.5 ns with OCV at the slow corner,
        against 7.29 ns.

@@ -517,8 +517,10 @@ enters on the west and the B line leaves on the east.
 - Keep-out: the 300 um square at the core's southeast corner holds no cells, no signal wires and no grid
   straps.
 - Column band, flush with the east core edge, north of the keep-out: each column has ``hist0`` and ``coef`` in
-  its top row with pins facing down, ``hist1`` in its bottom row with pins facing up, and a 100 um band between
-  the rows for the pin registers and hold buffers. Column 0 sits above column 1, 40 um apart.
+  its top row with pins facing down, ``hist1`` in its bottom row with pins facing up, and a 250 um band between
+  the rows that holds the whole column (about 104,000 um2 of cells in 210 um of rows, 221,000 um2). Column 0
+  sits above column 1, 40 um apart. With a 100 um band the multipliers were placed beyond the macro rows,
+  and their nets detoured around the macros (run 06).
 - Slot band, north centre: ``u_slot_dn`` flush with the north edge with pins facing down, ``u_slot_up`` below
   it with pins facing up, and a 100 um band between them for both ports' pin registers.
 - Framer A and the scheduler west of the slot band, framer B in the northeast corner next to the B pads, TDM,
