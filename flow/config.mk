@@ -114,9 +114,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
 
-# Setup reads worse on global-route estimates than on the extracted layout, so the flow does not
-# repair again there; the tree step's repair stands.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and hold are repaired again on the global routes, which show detours that placement
+# estimates miss: run 06 had 251 slew misses and 0.21 ns of hold on routed nets that the tree step's repair
+# never saw. Setup reads somewhat worse there than on the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Decap cells in the rows break M1.b once the wires are in.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
