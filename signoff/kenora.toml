@@ -103,8 +103,8 @@ mode = "func"
 
 # Each rail is fed only at its core supply pads, on the TopMetal2 joint where it enters the pad (frozen
 # outline, 2,541 um die).
-sources.VDD = [["TopMetal2", 2240.25, 872.25], ["TopMetal2", 2240.25, 1109.25], ["TopMetal2", 2240.25, 1357.24],
-               ["TopMetal2", 300.75, 515.25], ["TopMetal2", 300.75, 1109.25], ["TopMetal2", 300.75, 1822.25]]
+sources.VDD = [["TopMetal2", 2240.25, 880.34], ["TopMetal2", 2240.25, 1104.59], ["TopMetal2", 2240.25, 1357.24],
+               ["TopMetal2", 300.75, 521.19], ["TopMetal2", 300.75, 1104.59], ["TopMetal2", 300.75, 1821.14]]
 sources.VSS = [["TopMetal2", 2231.00, 979.65], ["TopMetal2", 2231.00, 1217.65], ["TopMetal2", 2231.00, 1455.65],
                ["TopMetal2", 310.00, 385.65], ["TopMetal2", 310.00, 1336.65], ["TopMetal2", 310.00, 1930.65]]
 
