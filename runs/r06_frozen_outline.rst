@@ -100,3 +100,60 @@ Hold failed by 0.21 ns at the fast corner on 12 endpoints, ``up_data_in`` into t
 
 The fill's first form left Metal2 at 32.95% of the die, under the 35% minimum (``M2.j``, in a deck run on run
 05's layout). Metal2 fill now uses 3.4 um squares.
+
+The whole sign-off run
+----------------------
+
+``make signoff`` then ran every check on run 06 at commit ``65e6aea`` (sign-off settings of that commit; the
+flow's outputs were those of ``d3d2d73`` with the Metal2 fill of ``7245d95``). The verdict::
+
+  SIGNOFF FAIL kenora (not signed off): 21 passed; failed: structure, crossings, drc, exceptions, record;
+  open: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 06
+     - cause and what followed
+   * - bench, coverage, mutants, gatesim, equiv, rtl
+     - pass; 98.83% of lines, 98.63% of branches, mutants 90% and 100%; gatesim 24 of 24 on the final netlist
+     - the review findings R5 to R9 pass as bench runs on the final netlist
+   * - power, ir
+     - 63.0 mW; static drop 0.44% (5.3 mV) fed at the twelve supply pads
+     -
+   * - lvs, antenna, macros, placement, grid
+     - pass
+     -
+   * - structure
+     - fail: ``clone_1_u_core.u_clock_reset.u_line_clk_mux.u_cell.A1`` undriven
+     - the tree builder cloned the line clock mux and left its core_clk input open; the clock tree hook now joins
+       such inputs to the original's nets (tested on this run's tree database)
+   * - crossings
+     - fail: pdm_data counted as asynchronous
+     - naming the pads in a maximum delay made them asynchronous inputs; the bound now names the forwarded
+       clocks
+   * - exceptions
+     - fail: no path inside mic_clk left timed
+     - the scan-input bound covered the links inside each clock; it now covers only links between clocks
+   * - drc
+     - fail: 13,068 markers, fill against pad and macro outlines (MxFil.c, TM1Fil.c) and one VDD joint's via
+       array on pdngen's (TV2.a, TV2.b, TM2.b); densities now pass
+     - fill keeps its spacing from pad and macro outlines, joints keep clear of the ring's TopVia2 arrays
+   * - slack, electrical, clocks
+     - open: setup -2.42 ns, hold -0.21 ns, slew 251 pins, capacitance 64 pins, clock slew 255 ps on 2 pins
+     - see above; the column bands are widened and the flow repairs again on the global routes
+   * - routing
+     - open: ``top_layer``, the 34 signal ports on the bond pads' TopMetal2
+     - a tool row in ``signoff/pending``; the floorplan check holds the core's signal wires to Metal5
+   * - record
+     - fail: no ``runs/signoff.csv``
+     - ``make signoff`` now records the figures
+
+The project's own checks passed on the final database: the scan chains shift 2,512 cycles through all eight
+chains; the four-state simulation passes; current density is 0.920 of the derated limit (the worst, a VDD
+Metal1 rail at 0.322 mA/um, against 1.079 with sg13g2_buf_16 leaves in run 05); no clock trunk lacks double
+width (573 trunks); utilization is 50.0% of the free area (1,143,023 um2 of cells).
+
+The DRC run of the kit's deck with its extra rules took 93 minutes on run 05's layout, and they found nothing
+(``extra0`` to ``extra5``). Sign-off now leaves them out, as a release run does above 10,000 cells.
