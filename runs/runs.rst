@@ -87,3 +87,23 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0
      - 1,192,335
      - ``r05_first_route.rst``
+   * - 06
+     - ``d3d2d73``
+     - filled GDS and the whole sign-off run, frozen outline (core 1,780 um)
+     - -2.42 (extracted)
+     - -35.9
+     - -0.21 ns at fast
+     - 0
+     - 0 router markers; 13,068 deck markers
+     - 1,143,023
+     - ``r06_frozen_outline.rst``
+   * - 07
+     - ``a0ec3e4``
+     - clock trees with 250 um column bands; stopped at global routing to take run 06's fixes
+     - -0.57 (placement estimates)
+     - -
+     - +0.04 ns at fast
+     - 0
+     - -
+     - -
+     - ``r08_column_bands.rst``
