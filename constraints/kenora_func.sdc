@@ -9,20 +9,14 @@ source [file join [file dirname [info script]] kenora_functional.sdc]
 # SCAN DATA
 # scan_en is held low here, so no flop's scan input passes data. The scan flops' Liberty has no test-cell view
 # through which case analysis could see that, so the links between clock trees show up as crossings, which
-# only the scan clock ever shifts. They are bounded like every other crossing, with one core period and no
-# hold check. Links inside one clock are timed as they are. The chain heads take pdm_data[7:0] against the
-# forwarded microphone clocks, whose lines change once every half microphone period (eight line periods),
-# which bounds those paths instead.
+# only the scan clock ever shifts. Every such link passes a lockup latch, and is bounded like every other
+# crossing, with one core period and no hold check. Links inside one tree are timed as they are. The chain
+# heads take pdm_data[7:0] against the forwarded microphone clocks, whose lines change once every half
+# microphone period (eight line periods), which bounds those paths instead.
 set scan_data [get_pins -hierarchical */SCD]
-set scan_clocks {core_clk line_clk tdm_bclk mic_clk}
-foreach from $scan_clocks {
-  foreach to $scan_clocks {
-    if { $from != $to } {
-      set_max_delay -ignore_clock_latency 7.5 -from [get_clocks $from] -through $scan_data -to [get_clocks $to]
-      set_false_path -hold -from [get_clocks $from] -through $scan_data -to [get_clocks $to]
-    }
-  }
-}
+set lockup_outputs [get_pins scan_lockup_*/Q]
+set_max_delay -ignore_clock_latency 7.5 -through $lockup_outputs -to $scan_data
+set_false_path -hold -through $lockup_outputs -to $scan_data
 set_max_delay -ignore_clock_latency [expr {8 * $line_period}] -from [get_clocks pdm_clk_out*] -to $scan_data
 set_false_path -hold -from [get_clocks pdm_clk_out*] -to $scan_data
 
