@@ -398,6 +398,37 @@ if { [llength $scan_flops] == 0 } {
   if { $heads != 8 } {
     fail "$heads scan chains, expected 8"
   }
+
+  # A lockup latch feeds scan inputs alone, through buffers at most, so the func and bist constraints can
+  # cut the path into it.
+  set lockups 0
+  foreach inst [$block getInsts] {
+    if { ![string match scan_lockup_* [$inst getName]] || ![string match sg13g2_dl* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr lockups
+    set queue [list [[$inst findITerm Q] getNet]]
+    while { [llength $queue] > 0 } {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set load_master [[$load getInst] getMaster]
+        if { [string match sg13g2_buf_* [$load_master getName]] || [string match sg13g2_dlygate* [$load_master getName]] } {
+          foreach output [[$load getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend queue [$output getNet]
+            }
+          }
+        } elseif { [[$load getMTerm] getName] != "SCD" } {
+          fail "lockup latch [$inst getName] reaches [[$load getInst] getName]/[[$load getMTerm] getName], not a scan input"
+        }
+      }
+    }
+  }
+  puts "Scan: $lockups lockup latches, each feeding scan inputs only"
 }
 
 if { $failures > 0 } {
