@@ -463,8 +463,11 @@ Test
 
 Full scan with eight chains, stitched after placement. Every scan enable is wired to the ``scan_en`` pad
 (``flow/check_floorplan.tcl`` traces each one), so in ``func`` and ``bist``, where ``scan_en`` is held low, no
-scan input passes data. The constraints of those modes therefore bound the paths into scan inputs like
-crossings and drop their hold checks; only ``shift`` times them in full. Chain ``i`` enters on ``pdm_data[i]`` and leaves on
+scan input passes data. Where a chain passes from one clock tree to another it goes through a lockup
+latch, which feeds scan inputs alone (the same check traces that too). The constraints of those modes
+therefore cut the path into each lockup latch, bound the paths out of it like crossings without hold checks,
+and bound the chain heads from ``pdm_data`` by half a microphone clock period; links inside one tree are timed
+as they are. Only ``shift`` times every link in full. Chain ``i`` enters on ``pdm_data[i]`` and leaves on
 ``a_tx``, ``a_tx_en``, ``b_tx``, ``b_tx_en``, ``tdm_dout[0]``, ``tdm_dout[1]``, ``tdm_fsync`` and ``line_lock``
 (chains 0 to 7) through ``test_mux`` cells in the RTL that select the chain output while ``test_mode`` is
 high. In test mode every clock tree is fed from ``core_clk`` through ``clock_mux`` cells, including the divided
