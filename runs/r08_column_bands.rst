@@ -1,0 +1,53 @@
+Runs 07 and 08: column bands and repair on the global routes
+============================================================
+
+Run 06 failed setup by 2.42 ns because each MAC column's logic lay on both sides of a macro row, and the nets
+between the two parts detoured around the SRAMs. Runs 07 and 08 widen the band between a column's macro rows
+from 100 to 250 um, so that the column fits between its rows, and repair slew, capacitance and hold again on
+the global routes, which show the detours that placement estimates miss.
+
+Run 07 (commit ``a0ec3e4``) reached the clock trees and was stopped during global routing, so that run 06's
+other fixes could go into the same run: the clock tree hook's repair of cloned clock cells, VDD joints clear
+of the ring's TopVia2 arrays, and fill clear of pad and macro outlines. Run 08 is run 07 with those fixes, at
+commit ``4ff1fd7`` for the flow (later commits changed only the sign-off modes' constraints, checks and
+documents). Synthesis, placement and the clock trees ran on seven threads, as did routing.
+
+Placement and clock trees
+-------------------------
+
+The column bands now lie between y = 1,348 and 1,598 um (column 0) and 820 and 1,071 um (column 1). The
+tree builder did not clone a clock cell in this run. Timing read one corner at a time on the tree's database
+with placement wire estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 06
+     - run 08
+   * - core_clk setup WNS, slow
+     - -0.25 ns
+     - -0.57 ns (SRAM reads into ``u_mbist_core/group_mismatch``)
+   * - worst hold, slow and fast, ``func``
+     - +0.06 and +0.04 ns
+     - +0.10 and +0.04 ns
+
+The worst core paths are the BIST compare: an SRAM's read data pass three gates to a ``group_mismatch``
+register of the central BIST controller, which the placer put up to 600 um from some of the macros. They are
+the same five endpoints in every run since run 04.
+
+Global routing and its repair
+-----------------------------
+
+Global routing ended with no overflow (Metal2 33.1%, Metal3 28.3%, Metal4 9.2%, Metal5 6.5%). On its routes
+the flow found 52 slew and 28 capacitance violations and inserted 127 buffers on 73 nets (14 minutes), then
+repaired setup down to five endpoints at -0.87 ns, all of them ``group_mismatch``, and inserted 62 hold
+buffers (12 minutes)::
+
+  [INFO RSZ-0038] Inserted 127 buffers in 73 nets.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0032] Inserted 62 hold buffers.
+
+The hold repair spent most of its iterations on ``b_tx`` at -2.84 ns, which the sign-off timing of run 06
+read as met (+0.25 ns at the fast corner alone): the forwarded ``b_clk_out`` mixes the corners in a session
+with both loaded, like the divided forwarded clocks that the flow's constraints already leave to sign-off.
