@@ -399,9 +399,10 @@ if { [llength $scan_flops] == 0 } {
     fail "$heads scan chains, expected 8"
   }
 
-  # A lockup latch feeds scan inputs alone, through buffers at most, so the func and bist constraints can
-  # cut the path into it.
+  # A lockup latch feeds scan inputs alone, through buffers at most (antenna diodes aside), so the func and
+  # bist constraints can cut the path into it.
   set lockups 0
+  set stray_loads 0
   foreach inst [$block getInsts] {
     if { ![string match scan_lockup_* [$inst getName]] || ![string match sg13g2_dl* [[$inst getMaster] getName]] } {
       continue
@@ -416,6 +417,9 @@ if { [llength $scan_flops] == 0 } {
           continue
         }
         set load_master [[$load getInst] getMaster]
+        if { [string match sg13g2_antenna* [$load_master getName]] } {
+          continue
+        }
         if { [string match sg13g2_buf_* [$load_master getName]] || [string match sg13g2_dlygate* [$load_master getName]] } {
           foreach output [[$load getInst] getITerms] {
             if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
@@ -424,11 +428,14 @@ if { [llength $scan_flops] == 0 } {
           }
         } elseif { [[$load getMTerm] getName] != "SCD" } {
           fail "lockup latch [$inst getName] reaches [[$load getInst] getName]/[[$load getMTerm] getName], not a scan input"
+          incr stray_loads
         }
       }
     }
   }
-  puts "Scan: $lockups lockup latches, each feeding scan inputs only"
+  if { $stray_loads == 0 } {
+    puts "Scan: $lockups lockup latches, each feeding scan inputs only"
+  }
 }
 
 if { $failures > 0 } {
