@@ -51,3 +51,64 @@ buffers (12 minutes)::
 The hold repair spent most of its iterations on ``b_tx`` at -2.84 ns, which the sign-off timing of run 06
 read as met (+0.25 ns at the fast corner alone): the forwarded ``b_clk_out`` mixes the corners in a session
 with both loaded, like the divided forwarded clocks that the flow's constraints already leave to sign-off.
+
+Detailed routing and sign-off
+-----------------------------
+
+The detailed router reached zero markers, and three antenna rounds took 21 violations to none. Sign-off ran
+on ``6_final.odb`` with every check but the decks, coverage and mutants (``signoff run --only``, commit
+``2d887f1``)::
+
+  SIGNOFF FAIL kenora (not signed off): 21 passed; failed: slack; open: routing, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off on the extracted layout
+     - run 06
+     - run 08
+   * - setup WNS, slow corner, func
+     - -2.42 ns, 124 endpoints, TNS -35.9 ns
+     - -1.09 ns, 38 endpoints, TNS -14.3 ns
+   * - hold WNS, fast corner
+     - -0.21 ns, 12 endpoints
+     - -0.013 ns, 1 endpoint
+   * - recovery, shift, slow corner
+     - met
+     - -0.53 ns, 8 endpoints
+   * - slew and capacitance misses, slow corner
+     - 251 and 64 pins
+     - 52 and 30 pins
+   * - structure, crossings, exceptions
+     - fail
+     - pass
+   * - power, static drop
+     - 63.0 mW, 0.44%
+     - 62.9 mW, 0.37%
+   * - current density (own check)
+     - 0.920
+     - 0.774
+   * - cell area, utilization of the free area
+     - 1,143,023 um2, 50.0%
+     - 1,145,171 um2, 50.1%
+   * - wire length
+     - 2.93 m
+     - 3.07 m
+
+Of the 38 setup misses, 22 are in column 0's multiplier (``stage1`` and ``level4``, bits 134 to 143, worst
+-0.80 ns) and 2 in column 1's; the placer still spread column 0's multiplier below ``hist1``, west of it. Six
+are the BIST compare into ``group_mismatch`` (-1.09 ns), and eight the core engine's ``tdm_tx_data``
+(-0.36 ns)::
+
+  -1.09 u_core/u_mbist_core/group_mismatch[14]       from u_core/u_slot_up/u_macro/B_DOUT[27]
+  -0.80 u_core/gen_column[0].u_column/u_multiplier/level4[136]
+  -0.74 u_core/gen_column[0].u_column/u_multiplier/stage1[135]
+  -0.36 u_core/u_core_engine/tdm_tx_data[26]
+
+The recovery miss is new: ``rst_n`` reaches the falling-edge ``period_ending`` registers of ``u_tdm`` in
+half a scan period, and the hold repair on the global routes put delay cells on the reset pad's path. The
+own checks passed on the final database: scan shift through all eight chains, clock trunks (0 of 580 short),
+utilization and the floorplan targets, and current density at 0.774 of the derated limit.
+
+Not done in this run: DRC and LVS were started on the filled GDS and had not finished at the time of this
+record; coverage and mutants, which depend only on the RTL and the bench, stand from run 06.

@@ -6,40 +6,46 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, run 06: pad ring, slot buffers at the north centre, two MAC columns on the east, keep-out at the southeast](runs/kenora_routed.png)
+![Routed chip, run 08: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast](runs/kenora_routed.png)
 
-The chip is **not signed off**. The RTL is frozen, and the chip has been built from synthesis to the filled
-GDS on its frozen outline (core 1,780 um, die 2,541 x 2,541 um, 6,456,681 um2) and judged by the whole
-sign-off run, whose verdict is FAIL. The misses are listed below and in `signoff/pending`.
+The chip is **not signed off**. The RTL is frozen, and the chip is built from synthesis to the filled GDS
+on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 06 went through the
+whole `make signoff` (verdict FAIL). Run 08, with the fixes that run 06 called for, has been judged by every
+check but the decks, coverage and mutants, whose inputs it does not change; its DRC and LVS run was not
+finished when this was written. Setup, hold, recovery, slew and capacitance still miss (below and
+`signoff/pending`).
 
 ## Targets
 
-The figures are from `make signoff` on run 06 (flow at commit `d3d2d73`, sign-off settings at `65e6aea`;
-record `runs/r06_frozen_outline.rst`), unless a row names another run.
+Figures are from run 08 (flow at commit `4ff1fd7`, sign-off at `2d887f1`; `signoff run --only` without
+drc, lvs, coverage and mutants; record `runs/r08_column_bands.rst`) unless a row names run 06, whose whole
+`make signoff` ran at commit `65e6aea` (record `runs/r06_frozen_outline.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -2.42 ns, 124 endpoints (MAC columns) | run 06 |
-| hold, every mode and corner | >= 0 | -0.21 ns at fast, 12 endpoints (``u_slot_up`` write data) | run 06 |
-| shift mode hold at the fast corner (R7) | >= 0 | -0.21 ns, the same ``u_slot_up`` pins | run 06 |
-| line, TDM and microphone ports | met against their pins | met, except the hold miss above | run 06 |
-| slew and capacitance | Liberty and SDC limits | 251 and 64 pins over | run 06 |
-| clock pin slew at typical | <= 150 ps | 255 ps on 2 pins | run 06 |
-| pass-through latency | <= 5 line cycles | 4 | run 06, bench |
-| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 06, bench |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -1.09 ns, 38 endpoints (BIST compare, column 0 multiplier, core engine) | run 08 |
+| hold, every mode and corner | >= 0 | -0.013 ns at fast, 1 endpoint | run 08 |
+| shift mode hold at the fast corner (R7) | >= 0 | -0.013 ns, the same SRAM data pin | run 08 |
+| shift mode recovery, slow corner | >= 0 | -0.53 ns, 8 falling-edge registers from `rst_n` | run 08 |
+| line, TDM and microphone ports | met against their pins | met | run 08 |
+| slew and capacitance | Liberty and SDC limits | 52 and 30 pins over (run 06: 251 and 64) | run 08 |
+| clock pin slew at typical | <= 150 ps | 166 ps on 1 pin | run 08 |
+| structure, crossings, exceptions, constraints | pass | pass | run 08 |
+| pass-through latency | <= 5 line cycles | 4 | run 08, bench |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 08, bench |
 | line and branch coverage | >= 90% each | 98.83%, 98.63% | run 06 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 06 |
-| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 06, gatesim |
-| equivalence and RTL comparison | pass | pass | run 06 |
-| power at the workload | - | 63.0 mW | run 06 |
-| static IR drop per rail at 1.25 x peak | <= 1.6% at workload power | 0.44% (5.3 mV) | run 06 |
-| supply current density at 1.25 x workload | < 0.35 x LEF DC limit | 0.920 of that limit | run 06, `tests/check_em.py` |
-| clock trunks above leaf level | double width | 0 of 573 short | run 06, `tests/check_clock_trunks.tcl` |
-| utilization of the free area | 52 +- 3% | 50.0% (1,143,023 um2) | run 06, `flow/check_floorplan.tcl` |
-| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 06 |
-| DRC and LVS | no markers | LVS passes; DRC 13,068 markers (fill and one joint) | run 06 |
-| scan | eight chains flush | 8 chains, 2,512 shift cycles | run 06, `tests/scan_shift.sh` |
-| cells, synthesized | <= 96,000 (1.5 x 64,000) | 39,519 | run 06 |
+| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 08, gatesim |
+| equivalence and RTL comparison | pass | pass | run 08 |
+| power at the workload | - | 62.9 mW | run 08 |
+| static IR drop per rail at 1.25 x peak | <= 1.6% at workload power | 0.37% (4.4 mV), fed at the twelve supply pads | run 08 |
+| supply current density at 1.25 x workload | < 0.35 x LEF DC limit | 0.774 of that limit | run 08, `tests/check_em.py` |
+| clock trunks above leaf level | double width | 0 of 580 short | run 08, `tests/check_clock_trunks.tcl` |
+| utilization of the free area | 52 +- 3% | 50.1% (1,145,171 um2) | run 08, `flow/check_floorplan.tcl` |
+| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 08 |
+| DRC and LVS | no markers | run 06: LVS passes, DRC 13,068 markers (fill and one joint, since mended) | run 06 |
+| scan | eight chains flush | 8 chains, 2,512 shift cycles | run 08, `tests/scan_shift.sh` |
+| cells, synthesized | <= 96,000 (1.5 x 64,000) | 39,519 | run 08 |
 
 ## Closed and open
 
@@ -50,23 +56,31 @@ Closed:
   Size and floorplan).
 - Chip testbench with twelve runs, passing on RTL and on the final netlist; coverage and mutants in CI.
 - Constraints for the three modes and the flow (`constraints/`), sign-off configuration (`signoff/`).
-- The flow from synthesis to the filled GDS (`flow/`, `Makefile`): pad ring, macro placement, power grid with
-  all twelve core supply pads joined, scan replacement and eight stitched chains, clock trees on double width
-  trunks, routing on Metal2 to Metal5, antenna repair, seal ring and fill.
+- The flow from synthesis to the filled GDS (`flow/`, `Makefile`): pad ring, macro placement with 250 um
+  column bands, power grid with all twelve core supply pads joined, scan replacement and eight stitched
+  chains, clock trees on double width trunks, repair after the trees and again on the global routes, routing on
+  Metal2 to Metal5, antenna repair, seal ring and fill.
 
-Open (run 06, `signoff/pending`):
-- Setup misses by 2.42 ns in the MAC columns. Both multipliers were placed beyond their macro rows, so their
-  nets detour around the SRAMs at up to four times their length; the same nets give the slew and capacitance
-  misses. The column bands are now 250 um wide, and the flow repairs again on the global routes.
-- Hold misses by 0.21 ns into the write data pins of `u_slot_up`; no ECO stage repairs it yet.
-- DRC: fill too close to pad and macro outlines, and one VDD joint's via array over the ring's own. Both are
-  mended in the flow, not yet run through it.
-- Structure, crossings and exceptions failures of run 06, each mended in the flow or the constraints
-  (`runs/r06_frozen_outline.rst`).
+Open (`signoff/pending`):
+- Setup misses by 1.09 ns on 38 endpoints. The worst are the BIST compare paths from the SRAMs' read data to
+  the central BIST controller, then the top bits of column 0's multiplier and the core engine's TDM data.
+  Closing them needs the BIST compare registered next to each macro, an RTL change after freeze, or a useful
+  skew stage after the clock trees; neither is done.
+- Hold misses by 0.013 ns on one SRAM data pin, and shift recovery by 0.53 ns on eight falling-edge
+  registers, after the repair on the global routes added hold delay on the reset pad's path. No ECO stage on
+  the routed database exists yet.
+- 52 slew and 30 capacitance misses, and one clock pin at 166 ps.
+- DRC and LVS of run 08 are not yet judged. Run 06's DRC markers (fill against pad and macro outlines, one
+  VDD joint's via array) are mended in the flow and go through it in run 08.
+- The flow's hold repair stalls on `b_tx`, whose forwarded `b_clk_out` mixes the corners in a session with
+  both loaded (-2.84 ns in the flow, met at sign-off); the flow's constraints leave out only the divided
+  forwarded clocks so far.
 - `routing:top_layer` stands as a tool row: the check counts the signal ports on the bond pads' TopMetal2.
   The floorplan check holds every signal wire of the core to Metal5 instead.
 - The kit's extra DRC rules are left out of sign-off, as a release run does above 10,000 cells; they found
   nothing on run 05's layout.
+- The current density check judges supply wires and vias, not the Metal1 inside cells' pins (worst there
+  1.13 of the limit in run 08).
 
 ## Building and testing
 
