@@ -110,5 +110,7 @@ half a scan period, and the hold repair on the global routes put delay cells on 
 own checks passed on the final database: scan shift through all eight chains, clock trunks (0 of 580 short),
 utilization and the floorplan targets, and current density at 0.774 of the derated limit.
 
-Not done in this run: DRC and LVS were started on the filled GDS and had not finished at the time of this
-record; coverage and mutants, which depend only on the RTL and the bench, stand from run 06.
+DRC and LVS ran on the filled GDS afterwards (``signoff run --only drc,lvs``) and passed: the main rules
+found only the 935 markers where the kit's bond pads meet their I/O cells, which sign-off notes and does not
+count, and every density is above its minimum (Metal2 37.2%, against 32.95% before the fill change). Not done
+in this run: coverage and mutants, which depend only on the RTL and the bench, stand from run 06.

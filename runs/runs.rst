@@ -109,11 +109,11 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - ``r08_column_bands.rst``
    * - 08
      - ``4ff1fd7``
-     - filled GDS; sign-off without decks, coverage and mutants
+     - filled GDS; sign-off without coverage and mutants
      - -1.09 (extracted)
      - -14.3
      - -0.013 ns at fast; shift recovery -0.53 ns
      - 0
-     - 0 router markers; decks not finished
+     - 0 router markers; DRC and LVS pass
      - 1,145,171
      - ``r08_column_bands.rst``

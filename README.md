@@ -18,8 +18,8 @@ only on the RTL and the bench and stand from run 06. Setup, hold, recovery, slew
 
 ## Targets
 
-Figures are from run 08 (flow at commit `4ff1fd7`, sign-off at `2d887f1`; `signoff run --only` without
-drc, lvs, coverage and mutants; record `runs/r08_column_bands.rst`) unless a row names run 06, whose whole
+Figures are from run 08 (flow at commit `4ff1fd7`, sign-off at `2d887f1`; two `signoff run --only` runs
+that together leave out only coverage and mutants; record `runs/r08_column_bands.rst`) unless a row names run 06, whose whole
 `make signoff` ran at commit `65e6aea` (record `runs/r06_frozen_outline.rst`).
 
 | target | limit | measured | run |
@@ -44,7 +44,7 @@ drc, lvs, coverage and mutants; record `runs/r08_column_bands.rst`) unless a row
 | clock trunks above leaf level | double width | 0 of 580 short | run 08, `tests/check_clock_trunks.tcl` |
 | utilization of the free area | 52 +- 3% | 50.1% (1,145,171 um2) | run 08, `flow/check_floorplan.tcl` |
 | routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 08 |
-| DRC and LVS | no markers | run 06: LVS passes, DRC 13,068 markers (fill and one joint, since mended) | run 06 |
+| DRC (main rules and density) and LVS | no markers | pass; densities 37.2% on Metal2 and above every minimum | run 08 |
 | scan | eight chains flush | 8 chains, 2,512 shift cycles | run 08, `tests/scan_shift.sh` |
 | cells, synthesized | <= 96,000 (1.5 x 64,000) | 39,519 | run 08 |
 
@@ -71,8 +71,6 @@ Open (`signoff/pending`):
   registers, after the repair on the global routes added hold delay on the reset pad's path. No ECO stage on
   the routed database exists yet.
 - 52 slew and 30 capacitance misses, and one clock pin at 166 ps.
-- DRC and LVS of run 08 are not yet judged. Run 06's DRC markers (fill against pad and macro outlines, one
-  VDD joint's via array) are mended in the flow and go through it in run 08.
 - The flow's hold repair stalls on `b_tx`, whose forwarded `b_clk_out` mixes the corners in a session with
   both loaded (-2.84 ns in the flow, met at sign-off); the flow's constraints leave out only the divided
   forwarded clocks so far.
