@@ -12,8 +12,8 @@ The chip is **not signed off**. The RTL is frozen, and the chip is built from sy
 on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 06 went through the
 whole `make signoff` on its existing build (verdict FAIL; the record check could not run for want of
 `runs/signoff.csv`, which `make signoff` now writes). Run 08, with the fixes that run 06 called for, has been judged by every
-check but DRC and LVS, which had not finished when this was written, and coverage and mutants, which depend
-only on the RTL and the bench and stand from run 06. Setup, hold, recovery, slew and capacitance still miss (below and
+check but coverage and mutants, which depend only on the RTL and the bench and stand from run 06. Its DRC
+and LVS pass. Setup, hold, recovery, slew and capacitance still miss (below and
 `signoff/pending`).
 
 ## Targets
