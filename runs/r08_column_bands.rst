@@ -57,7 +57,7 @@ Detailed routing and sign-off
 
 The detailed router reached zero markers, and three antenna rounds took 21 violations to none. Sign-off ran
 on ``6_final.odb`` with every check but the decks, coverage and mutants (``signoff run --only``, commit
-``2d887f1``)::
+``adb81a7``, with the pending rows of run 06)::
 
   SIGNOFF FAIL kenora (not signed off): 21 passed; failed: slack; open: routing, clocks, electrical
 
@@ -110,7 +110,7 @@ half a scan period, and the hold repair on the global routes put delay cells on 
 own checks passed on the final database: scan shift through all eight chains, clock trunks (0 of 580 short),
 utilization and the floorplan targets, and current density at 0.774 of the derated limit.
 
-DRC and LVS ran on the filled GDS afterwards (``signoff run --only drc,lvs``) and passed: the main rules
+DRC and LVS ran on the filled GDS afterwards (``signoff run --only drc,lvs`` at ``f99c75f``) and passed: the main rules
 found only the 935 markers where the kit's bond pads meet their I/O cells, which sign-off notes and does not
 count, and every density is above its minimum (Metal2 37.2%, against 32.95% before the fill change). Not done
 in this run: coverage and mutants, which depend only on the RTL and the bench, stand from run 06.

@@ -18,7 +18,7 @@ and LVS pass. Setup, hold, recovery, slew and capacitance still miss (below and
 
 ## Targets
 
-Figures are from run 08 (flow at commit `4ff1fd7`, sign-off at `2d887f1`; two `signoff run --only` runs
+Figures are from run 08 (flow at commit `4ff1fd7`; `signoff run --only` at `adb81a7`, and for DRC and LVS at `f99c75f`, two runs
 that together leave out only coverage and mutants; record `runs/r08_column_bands.rst`) unless a row names run 06, whose whole
 `make signoff` ran at commit `65e6aea` (record `runs/r06_frozen_outline.rst`).
 
