@@ -117,3 +117,13 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC and LVS pass
      - 1,145,171
      - ``r08_column_bands.rst``
+   * - 09
+     - ``bff10c2``
+     - ``make signoff`` from a clean checkout: filled GDS and every sign-off check; verdict OPEN
+     - -1.085 (extracted)
+     - -14.3
+     - -0.013 ns at fast; shift recovery -0.53 ns
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 1,145,171
+     - ``r09_clean_checkout.rst``

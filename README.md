@@ -9,44 +9,44 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 ![Routed chip, run 08: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast](runs/kenora_routed.png)
 
 The chip is **not signed off**. The RTL is frozen, and the chip is built from synthesis to the filled GDS
-on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 06 went through the
-whole `make signoff` on its existing build (verdict FAIL; the record check could not run for want of
-`runs/signoff.csv`, which `make signoff` now writes). Run 08, with the fixes that run 06 called for, has been judged by every
-check but coverage and mutants, which depend only on the RTL and the bench and stand from run 06. Its DRC
-and LVS pass. Setup, hold, recovery, slew and capacitance still miss (below and
-`signoff/pending`).
+on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 09 is the whole
+`make signoff` from a clean checkout (commit `bff10c2`): every check of the sign-off command ran in all three
+modes, and the project's own checks after it. The verdict is SIGNOFF OPEN: setup, hold, recovery, slew,
+capacitance, one clock pin's slew and the tool row for the pad ports stand on `signoff/pending`, each with its
+figure, and every other check passes, DRC and LVS among them.
 
 ## Targets
 
-Figures are from run 08 (flow at commit `4ff1fd7`; `signoff run --only` at `adb81a7`, and for DRC and LVS at `f99c75f`, two runs
-that together leave out only coverage and mutants; record `runs/r08_column_bands.rst`) unless a row names run 06, whose whole
-`make signoff` ran at commit `65e6aea` (record `runs/r06_frozen_outline.rst`).
+Figures are from run 09, the whole `make signoff` from a clean checkout at commit `bff10c2` (record
+`runs/r09_clean_checkout.rst`; its figures are in `runs/signoff.csv`). Its routed database is byte for byte
+that of run 08 (flow at commit `4ff1fd7`, record `runs/r08_column_bands.rst`), whose worst paths and
+excerpts therefore stand for it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -1.09 ns, 38 endpoints (BIST compare, column 0 multiplier, core engine) | run 08 |
-| hold, every mode and corner | >= 0 | -0.013 ns at fast, 1 endpoint | run 08 |
-| shift mode hold at the fast corner (R7) | >= 0 | -0.013 ns, the same SRAM data pin | run 08 |
-| shift mode recovery, slow corner | >= 0 | -0.53 ns, 8 falling-edge registers from `rst_n` | run 08 |
-| line, TDM and microphone ports | met against their pins | met | run 08 |
-| slew and capacitance | Liberty and SDC limits | 52 and 30 pins over (run 06: 251 and 64) | run 08 |
-| clock pin slew at typical | <= 150 ps | 166 ps on 1 pin | run 08 |
-| structure, crossings, exceptions, constraints | pass | pass | run 08 |
-| pass-through latency | <= 5 line cycles | 4 | run 08, bench |
-| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 08, bench |
-| line and branch coverage | >= 90% each | 98.83%, 98.63% | run 06 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 06 |
-| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 08, gatesim |
-| equivalence and RTL comparison | pass | pass | run 08 |
-| power at the workload | - | 62.9 mW | run 08 |
-| static IR drop per rail at 1.25 x peak | <= 1.6% at workload power | 0.37% (4.4 mV), fed at the twelve supply pads | run 08 |
-| supply current density at 1.25 x workload | < 0.35 x LEF DC limit | 0.774 of that limit | run 08, `tests/check_em.py` |
-| clock trunks above leaf level | double width | 0 of 580 short | run 08, `tests/check_clock_trunks.tcl` |
-| utilization of the free area | 52 +- 3% | 50.1% (1,145,171 um2) | run 08, `flow/check_floorplan.tcl` |
-| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 08 |
-| DRC (main rules and density) and LVS | no markers | pass; densities 37.2% on Metal2 and above every minimum | run 08 |
-| scan | eight chains flush | 8 chains, 2,512 shift cycles | run 08, `tests/scan_shift.sh` |
-| cells, synthesized | <= 96,000 (1.5 x 64,000) | 39,519 | run 08 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -1.09 ns, 38 endpoints (BIST compare, column 0 multiplier, core engine) | run 09 |
+| hold, every mode and corner | >= 0 | -0.013 ns at fast, 1 endpoint | run 09 |
+| shift mode hold at the fast corner (R7) | >= 0 | -0.013 ns, the same SRAM data pin | run 09 |
+| shift mode recovery, slow corner | >= 0 | -0.53 ns, 8 falling-edge registers from `rst_n` | run 09 |
+| line, TDM and microphone ports | met against their pins | met | run 09 |
+| slew and capacitance | Liberty and SDC limits | 52 and 30 pins over (run 06: 251 and 64) | run 09 |
+| clock pin slew at typical | <= 150 ps | 166 ps on 1 pin | run 09 |
+| structure, crossings, exceptions, constraints | pass | pass | run 09 |
+| pass-through latency | <= 5 line cycles | 4 | run 09, bench |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 09, bench |
+| line and branch coverage | >= 90% each | 98.83%, 98.63% | run 09 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 09 |
+| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 09, gatesim |
+| equivalence and RTL comparison | pass | pass | run 09 |
+| power at the workload | - | 62.9 mW | run 09 |
+| static IR drop per rail at 1.25 x peak | <= 1.6% at workload power | 0.37% (4.4 mV), fed at the twelve supply pads | run 09 |
+| supply current density at 1.25 x workload | < 0.35 x LEF DC limit | 0.774 of that limit | run 09, `tests/check_em.py` |
+| clock trunks above leaf level | double width | 0 of 580 short | run 09, `tests/check_clock_trunks.tcl` |
+| utilization of the free area | 52 +- 3% | 50.1% (1,145,171 um2) | run 09, `flow/check_floorplan.tcl` |
+| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 09 |
+| DRC (main rules and density) and LVS | no markers | pass (591 rules with density); densities read in run 08: Metal2 37.2%, every one above its minimum | run 09 |
+| scan | eight chains flush | 8 chains, 2,512 shift cycles | run 09, `tests/scan_shift.sh` |
+| cells, synthesized | <= 96,000 (1.5 x 64,000) | 39,519 | run 09 |
 
 ## Closed and open
 
