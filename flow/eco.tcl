@@ -1,0 +1,188 @@
+# ECO ON THE ROUTED DATABASE
+# Reads the routed chip (6_1_fill.odb, the routed database with its fill cells), extracts it, and repairs what
+# the global-route estimates left in run 08:
+#   - slew, capacitance and fanout (52 slew and 30 capacitance pins over at sign-off);
+#   - setup and recovery, by sizing and buffering (setup -1.09 ns; shift recovery -0.53 ns on the reset pad's
+#     path, whose slowest stages are a sg13g2_buf_1 and a delay cell driving 276 fF and 92 fF);
+#   - hold at the fast corner (-0.013 ns on one SRAM data pin).
+# Cells that the edits leave as they were keep their place, and unedited nets keep their global routes; the
+# global router routes the edited nets again incrementally. The detailed router then routes every signal net
+# along those guides (see below why not only the edited ones). The result is written back as 6_1_fill.odb, from
+# which the flow's final report and GDS follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# The divided forwarded clock b_clk_out mixes the corners' latency when both are loaded, as tdm_bclk_out
+# and pdm_clk_out do (see the flow's constraints), and hold repair would stall on b_tx. Sign-off times it one
+# corner at a time.
+set_false_path -hold -to [get_clocks b_clk_out]
+set_false_path -hold -from [get_clocks b_clk_out]
+
+# The kit's extraction rules have one corner, and sign-off's slow-corner parasitics read up to 0.4 ns slower
+# on run 08's long reset path (recovery -0.12 ns here, -0.53 ns at sign-off) and 0.2 ns slower on the worst
+# setup path. Setup is repaired with that margin; hold with the flow's.
+set eco_setup_margin 0.4
+
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_1_eco.spef
+  write_spef $spef
+  read_spef $spef
+  file delete -force $spef
+}
+
+proc eco_report { tag } {
+  puts "eco ($tag):"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  set file $::env(REPORTS_DIR)/6_0_eco_$tag.rpt
+  report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $file
+  report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $file
+  puts "eco ($tag): endpoints and electrical violators in [file tail $file]"
+}
+
+# Master, place and orientation of each cell, and the pins of each signal net.
+proc eco_snapshot { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+eco_extract
+eco_report before
+
+# EDITS
+# Fill cells leave the rows first, so that new and resized cells find room; they come back at the end.
+remove_fillers
+lassign [eco_snapshot $block] cells_before nets_before
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Cells that the edits left as they were are locked, so that legalization moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+       && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
+set moved [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { ![dict exists $cells_before $name] } {
+    dict set moved $name 1
+    incr added
+  } elseif { [dict get $cells_before $name] != $now } {
+    dict set moved $name 1
+    incr changed
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if { [$block findInst $name] == "NULL" } {
+    incr removed
+  }
+}
+lassign [eco_snapshot $block] cells_after nets_after
+set edited 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr { ![dict exists $nets_before $name]
+                      || [dict get $nets_before $name] != [dict get $nets_after $name] }]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $moved [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  incr edited $touched
+}
+puts "eco: $added cells added, $changed resized or moved, $removed removed; $edited nets edited"
+
+# The detailed router cannot take the routed wires back. Read from the database, a wire extension next to a turn
+# becomes one diagonal segment (DRT-1010, 40 untouched nets of run 08 within the first fifth of the chip), and
+# with the 2,227 nets that carry an extension routed again as well, the first pass over the kept wires found
+# 380,019 shorts, spacing and minimum-area markers on Metal2 (run 08 routed from its guides had 15,742). So
+# every signal wire goes, and the detailed router routes the whole chip again along the kept guides, which the
+# global router renews for the edited nets.
+set wires 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "eco: $wires signal wires taken out"
+global_connect
+global_route -end_incremental
+
+# DETAILED ROUTING with the flow's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 950 "The ECO left unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract
+eco_report after
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
