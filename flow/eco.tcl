@@ -1,14 +1,13 @@
 # ECO ON THE ROUTED DATABASE
-# Reads the routed chip (6_1_fill.odb, the routed database with its fill cells), extracts it, and repairs what
+# Reads the routed chip (6_1_fill.odb, the routed database with its fill cells) with its extracted parasitics, and repairs what
 # the global-route estimates left in run 08:
 #   - slew, capacitance and fanout (52 slew and 30 capacitance pins over at sign-off);
 #   - setup and recovery, by sizing and buffering (setup -1.09 ns; shift recovery -0.53 ns on the reset pad's
 #     path, whose slowest stages are a sg13g2_buf_1 and a delay cell driving 276 fF and 92 fF);
 #   - hold at the fast corner (-0.013 ns on one SRAM data pin).
-# Cells that the edits leave as they were keep their place, and unedited nets keep their global routes; the
-# global router routes the edited nets again incrementally. The detailed router then routes every signal net
-# along those guides (see below why not only the edited ones). The result is written back as 6_1_fill.odb, from
-# which the flow's final report and GDS follow.
+# Cells that the edits leave as they were keep their place, and unedited nets keep their wires; the global router
+# routes the edited nets again incrementally and the detailed router finishes them. The result is written back as
+# 6_1_fill.odb, from which the flow's final report and GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
@@ -26,25 +25,12 @@ set_false_path -hold -from [get_clocks b_clk_out]
 # setup path. Setup is repaired with that margin; hold with the flow's.
 set eco_setup_margin 0.4
 
-proc eco_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_1_eco.spef
-  write_spef $spef
-  read_spef $spef
-  file delete -force $spef
-}
-
-proc eco_report { tag } {
-  puts "eco ($tag):"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  set file $::env(REPORTS_DIR)/6_0_eco_$tag.rpt
-  report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $file
-  report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $file
-  puts "eco ($tag): endpoints and electrical violators in [file tail $file]"
+# Extraction rewrites every routed wire in memory (run 10: the 91,411 patch shapes that the router adds for
+# minimum area were gone, and sign-off found 9,588 minimum-area markers on the database written after it; the
+# router, given such wires, stopped with DRT-1010). The parasitics are therefore extracted in sessions of their
+# own (flow/eco_extract.tcl), before and after this one, and this session only reads them.
+proc eco_parasitics {} {
+  read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 }
 
 # Master, place and orientation of each cell, and the pins of each signal net.
@@ -70,8 +56,7 @@ proc eco_snapshot { block } {
   return [list $cells $nets]
 }
 
-eco_extract
-eco_report before
+eco_parasitics
 
 # EDITS
 # Fill cells leave the rows first, so that new and resized cells find room; they come back at the end.
@@ -98,7 +83,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
+# Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned lose their wires and
+# get new global routes; every other net keeps its wires.
 set moved [dict create]
 set added 0
 set changed 0
@@ -136,24 +122,12 @@ foreach net [$block getNets] {
       }
     }
   }
+  if { $touched && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
   incr edited $touched
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed; $edited nets edited"
-
-# The detailed router cannot take the routed wires back. Read from the database, a wire extension next to a turn
-# becomes one diagonal segment (DRT-1010, 40 untouched nets of run 08 within the first fifth of the chip), and
-# with the 2,227 nets that carry an extension routed again as well, the first pass over the kept wires found
-# 380,019 shorts, spacing and minimum-area markers on Metal2 (run 08 routed from its guides had 15,742). So
-# every signal wire goes, and the detailed router routes the whole chip again along the kept guides, which the
-# global router renews for the edited nets.
-set wires 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
-}
-puts "eco: $wires signal wires taken out"
+puts "eco: $added cells added, $changed resized or moved, $removed removed; $edited nets routed again"
 global_connect
 global_route -end_incremental
 
@@ -183,6 +157,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract
-eco_report after
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
