@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# Reads the routed chip (6_1_fill.odb, the routed database with its fill cells) with its extracted parasitics, and repairs what
-# the global-route estimates left in run 08:
+# Reads the routed chip (6_1_fill.odb, the routed database with its fill cells) with its extracted parasitics,
+# and repairs what the global-route estimates left in run 08:
 #   - slew, capacitance and fanout (52 slew and 30 capacitance pins over at sign-off);
 #   - setup and recovery, by sizing and buffering (setup -1.09 ns; shift recovery -0.53 ns on the reset pad's
 #     path, whose slowest stages are a sg13g2_buf_1 and a delay cell driving 276 fF and 92 fF);
@@ -25,10 +25,11 @@ set_false_path -hold -from [get_clocks b_clk_out]
 # setup path. Setup is repaired with that margin; hold with the flow's.
 set eco_setup_margin 0.4
 
-# Extraction rewrites every routed wire in memory (run 10: the 91,411 patch shapes that the router adds for
-# minimum area were gone, and sign-off found 9,588 minimum-area markers on the database written after it; the
-# router, given such wires, stopped with DRT-1010). The parasitics are therefore extracted in sessions of their
-# own (flow/eco_extract.tcl), before and after this one, and this session only reads them.
+# Extraction rewrites every routed wire in memory. In run 10 the database written after it held none of the
+# router's 91,411 patch shapes as such; sign-off's routing check then read 9,588 minimum-area markers (the DRC
+# deck found none), and the router, given such wires, stopped with DRT-1010. The parasitics are therefore
+# extracted in sessions of their own (flow/eco_extract.tcl), before and after this one, and this session only
+# reads them.
 proc eco_parasitics {} {
   read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 }
