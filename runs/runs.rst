@@ -127,3 +127,23 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC and LVS pass
      - 1,145,171
      - ``r09_clean_checkout.rst``
+   * - 10
+     - ``e5543ac`` on run 08's routed database
+     - ECO trial: repair on the extracted database, every wire routed again, filled GDS, sign-off; verdict FAIL
+     - -1.013 (extracted)
+     - -3.16
+     - +0.038 ns at fast; shift recovery met
+     - 0
+     - 9,590 markers of sign-off's router check; 1 DRC marker; 1 antenna net
+     - 1,145,861
+     - ``r10_eco.rst``
+   * - 11
+     - ``18e0139`` on run 08's routed database
+     - ECO trial keeping the unedited wires; stopped in detailed routing (7,760 markers after three passes)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``r10_eco.rst``

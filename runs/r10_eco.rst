@@ -1,0 +1,114 @@
+Runs 10 and 11: an ECO on the routed database
+===============================================
+
+Run 09's remaining misses after routing are small repairs: one hold endpoint at -0.013 ns, 52 slew and 30
+capacitance pins, shift recovery at -0.53 ns on the reset pad's path, and setup misses in column 0's multiplier
+and the core engine besides the BIST compare. They call for an ECO on the routed database: extract it, repair on
+the extracted parasitics, legalize only what changed, and route only the edited nets again. ``flow/eco.tcl``
+(with ``flow/eco_extract.tcl`` and the flow target ``kenora-eco`` of ``flow/eco.mk``) is that stage. It is not
+part of ``make signoff`` yet, for the reasons below; ``make signoff`` still builds run 09.
+
+Both runs start from run 08's routed database, which is byte for byte run 09's (``r09_clean_checkout.rst``):
+its ``5_route.odb`` and ``5_route.sdc`` copied to ``6_1_fill.odb`` and ``6_1_fill.sdc``, then the flow targets
+``kenora-eco``, ``do-6_final.sdc do-6_report``, ``do-gds`` and ``kenora-seal-fill``.
+
+The edits
+---------
+
+On the extracted database (the kit's one-corner extraction rules, read at both corners) the ECO sees setup at
+-0.868 ns (TNS -5.40 ns) and hold at -0.005 ns, 0.2 to 0.4 ns more optimistic for setup than sign-off's
+slow-corner parasitics, so setup is repaired with a margin of 0.4 ns. The same edits came out in every trial::
+
+  repair_design:        [INFO RSZ-0038] Inserted 16 buffers in 30 nets.   (10 slew, 14 capacitance, 6 fanout)
+  repair_timing -setup: [INFO RSZ-0051] Resized 83 instances: 83 up     [WARNING RSZ-0062] Unable to repair all
+  repair_timing -hold:  [INFO RSZ-0032] Inserted 10 hold buffers.
+  eco: 26 cells added, 80 resized or moved, 0 removed; 278 nets edited
+
+Cells that the edits left as they were are locked for legalization (largest move of the others 75.4 um).
+
+First trials: the router cannot take the wires back
+---------------------------------------------------
+
+With the extraction in the same session and only the 278 edited nets' wires removed, the detailed router stopped
+a fifth of the way into its first pass on nets that the ECO had not touched::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2040.96, 2220.54) end=(2041.44, 2221.145), layer Metal3 on net bist_fail_core
+
+Taking out, as well, the 2,227 nets whose wires carry an extension let it pass, but its first pass then counted
+380,019 markers (shorts, spacing and minimum area on Metal2), where a route from the guides counts 15,742. The
+trial was stopped.
+
+Run 10: every wire routed again
+-------------------------------
+
+Run 10 (commit ``e5543ac``, six threads) took out every signal wire and routed the whole chip again along the
+kept guides: 15,263 markers in the first pass, none after the seventh, then three antenna rounds (9, 3, 1 and 1
+nets). The stage took 89 minutes. Sign-off (``signoff run`` with every group, and the own checks)::
+
+  SIGNOFF FAIL kenora (not signed off): 24 passed; failed: routing, antenna, drc, slack;
+    open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off on the extracted layout
+     - run 09
+     - run 10
+   * - setup WNS, slow corner, func
+     - -1.085 ns, 38 endpoints, TNS -14.27 ns
+     - -1.013 ns, 7 endpoints, TNS -3.16 ns, all of them the BIST compare into ``group_mismatch``
+   * - hold WNS, every mode, fast corner
+     - -0.013 ns
+     - +0.038 ns
+   * - recovery, shift, slow corner
+     - -0.53 ns
+     - met (worst shift setup or recovery slack +0.30 ns)
+   * - slew and capacitance, slow corner, func
+     - 52 and 30 pins
+     - 53 pins (worst 3.2 ns against 2.5 ns, in column 0's multiplier) and 22 pins
+   * - clock pin slew, typical corner
+     - 166 ps on 1 pin
+     - 185 ps on 4 pins
+   * - antenna
+     - 0
+     - 1 net (ratio 210 against 200 on Metal2, the input of a buffer in column 0's multiplier)
+   * - router's checker on the final database
+     - 0
+     - 9,590 (9,588 minimum area on Metal2 to Metal4, 2 spacing)
+   * - DRC (main rules and density), LVS
+     - pass, pass
+     - 1 marker (M2.b at 417.73, 1109.03 um, the same spacing as the router's), pass
+   * - power, static drop, current density
+     - 62.9 mW, 0.37%, 0.774
+     - 62.9 mW, 0.37%, 0.774
+   * - cell area, wire length
+     - 1,145,171 um2, 3.07 m
+     - 1,145,861 um2, 3.07 m
+
+Timing came out as the ECO meant: hold and recovery met, and the multiplier and core engine paths closed. The
+9,588 minimum-area markers come from the stage itself: it wrote the database after its closing extraction, and
+extraction rewrites every routed wire in memory. Read before and after ``extract_parasitics`` on run 08's routed
+database, the wires held 91,411 rectangle (patch) entries before and none after, and far fewer path entries
+(839,977 and 52,704). The DRC deck on the GDS found no minimum-area marker, so the shapes survive in another
+form, but the router's reader does not take them back; the DRT-1010 of the first trials, whose session had
+extracted before routing, has the same cause.
+
+Run 11: extraction in sessions of its own
+-----------------------------------------
+
+Commit ``18e0139`` moves extraction into sessions of its own before and after the ECO, which writes no
+database after it, and takes out only the edited nets' wires again. Run 11 ran it on eight threads. The
+router now passed its first fifth without DRT-1010, but it did not converge: 8,767 markers after the first pass,
+7,772 after the second and 7,760 after the third (a route from the guides: 15,742, 2,906, 2,147). The run was
+stopped, since a route that keeps more than 7,000 markers cannot reach sign-off.
+
+Open
+----
+
+- The kept wires still meet the router's reader badly even when no extraction touched them. The next trials: an
+  ECO on the database as the router wrote it (``5_2_route.odb``, before the fill cells and the hook that writes
+  the database again), and, failing that, run 10's whole new route with the extraction kept out of the written
+  database.
+- The ECO's own antenna rounds left one net at a ratio of 210, and the new route raised the clock pin slew at
+  the typical corner to 185 ps on 4 pins.
+- Until one trial passes sign-off's routing, antenna and DRC checks, ``make signoff`` leaves the ECO out.

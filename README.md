@@ -15,6 +15,11 @@ modes, and the project's own checks after it. The verdict is SIGNOFF OPEN: setup
 capacitance, one clock pin's slew and the tool row for the pad ports stand on `signoff/pending`, each with its
 figure, and every other check passes, DRC and LVS among them.
 
+An ECO stage on the routed database (`flow/eco.tcl`) was tried after run 09 and is not yet part of
+`make signoff`. In run 10 it met hold and shift recovery and left setup at -1.01 ns on 7 BIST compare endpoints,
+but its rerouted database failed sign-off's routing, antenna and DRC checks; run 11, which keeps the unedited
+wires, did not converge in the router (`runs/r10_eco.rst`).
+
 ## Targets
 
 Figures are from run 09, the whole `make signoff` from a clean checkout at commit `bff10c2` (record
@@ -61,6 +66,7 @@ Closed:
   column bands, power grid with all twelve core supply pads joined, scan replacement and eight stitched
   chains, clock trees on double width trunks, repair after the trees and again on the global routes, routing on
   Metal2 to Metal5, antenna repair, seal ring and fill.
+- The whole `make signoff` from a clean checkout, with every check run (run 09, commit `bff10c2`, 179 minutes).
 
 Open (`signoff/pending`):
 - Setup misses by 1.09 ns on 38 endpoints. The worst are the BIST compare paths from the SRAMs' read data to
@@ -68,9 +74,14 @@ Open (`signoff/pending`):
   Closing them needs the BIST compare registered next to each macro, an RTL change after freeze, or a useful
   skew stage after the clock trees; neither is done.
 - Hold misses by 0.013 ns on one SRAM data pin, and shift recovery by 0.53 ns on eight falling-edge
-  registers, after the repair on the global routes added hold delay on the reset pad's path. No ECO stage on
-  the routed database exists yet.
+  registers, after the repair on the global routes added hold delay on the reset pad's path.
 - 52 slew and 30 capacitance misses, and one clock pin at 166 ps.
+- The ECO stage (`flow/eco.tcl`) is a trial outside `make signoff`. Its repairs work on the extracted database
+  (run 10: hold +0.038 ns, recovery met, setup -1.01 ns on 7 endpoints), but the detailed router cannot take
+  the routed wires back: extraction in the same session rewrites them (DRT-1010, and 9,588 minimum-area
+  markers in sign-off's routing check of run 10), and even untouched wires left 7,760 markers after three
+  passes in run 11. Run 10's whole new route also left one antenna net (ratio 210 against 200), one Metal2
+  spacing marker and a clock pin slew of 185 ps.
 - The flow's hold repair stalls on `b_tx`, whose forwarded `b_clk_out` mixes the corners in a session with
   both loaded (-2.84 ns in the flow, met at sign-off); the flow's constraints leave out only the divided
   forwarded clocks so far.
@@ -93,6 +104,9 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   database, `signoff run --early` on the placed database and the scan shift simulation.
 - `make cts` builds the chip through its clock trees in `build/kenora`; `make signoff` builds the filled GDS
   and runs the sign-off command and the project's own checks.
+- The ECO trial runs by hand on a routed build: copy `5_route.odb` and `5_route.sdc` of the results folder to
+  `6_1_fill.odb` and `6_1_fill.sdc`, then run the flow's targets `kenora-eco`, `do-6_final.sdc do-6_report`,
+  `do-gds` and `kenora-seal-fill` with the project's configuration (as the `Makefile` calls the flow).
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
 
 ## Layout of the repository
