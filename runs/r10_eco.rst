@@ -98,17 +98,60 @@ Run 11: extraction in sessions of its own
 
 Commit ``18e0139`` moves extraction into sessions of its own before and after the ECO, which writes no
 database after it, and takes out only the edited nets' wires again. Run 11 ran it on eight threads. The
-router now passed its first fifth without DRT-1010, but it did not converge: 8,767 markers after the first pass,
-7,772 after the second and 7,760 after the third (a route from the guides: 15,742, 2,906, 2,147). The run was
-stopped, since a route that keeps more than 7,000 markers cannot reach sign-off.
+router passed its first fifth without DRT-1010 and converged, more slowly than a route from the guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - markers after pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - run 11, ECO keeping the unedited wires
+     - 8,767
+     - 7,772
+     - 7,760
+     - 193
+     - 2
+     - 0
+   * - run 10, every wire routed again
+     - 15,263
+     - 2,906
+     - 2,147
+     - 63
+     - 1
+     - 1 (0 after pass 6)
+
+The antenna check then found 13 nets, against 9 in run 10.
+
+One antenna round cleared them. Sign-off ran on run 11's database with every group but coverage, mutants, bench,
+DRC and LVS (``signoff run --only``, the rest not reached before this record was written; the own checks were
+not run either)::
+
+  FAIL  parasitics   0 of 3 items passed
+        fail slow_1p08V_125C: 344 of 52730 loaded nets have no or partial parasitics (unrouted or open?):
+             a_clk_core, core_clk_core, tdm_bclk_core, u_core/mic_clk_divided, u_core/tdm_bclk_divided and 339 more
+  FAIL  slack        60 of 64 items passed
+        fail setup/func/slow_1p08V_125C: -0.96551 ns; 8 of 20646 endpoints miss, by 3.14 ns in all
+        fail recovery/shift/slow_1p08V_125C: -0.81973 ns, rst_n to u_core/u_tdm/period_ending[0]; 11 of 6334 endpoints miss
+  OPEN  electrical   16 of 28 items passed (61 slew pins, 23 capacitance pins at the slow corner)
+  PASS  antenna, structure, crossings, equiv, grid, placement, size, corners
+
+Hold is met in every mode. The 344 nets with missing parasitics include the clock roots, so run 11's setup and
+recovery figures are not to be trusted, and the database may hold opens: the kept wires and the router's new
+ones do not join on those nets as the extractor reads them. Run 11 is not a candidate for the flow.
 
 Open
 ----
 
-- The kept wires still meet the router's reader badly even when no extraction touched them. The next trials: an
-  ECO on the database as the router wrote it (``5_2_route.odb``, before the fill cells and the hook that writes
-  the database again), and, failing that, run 10's whole new route with the extraction kept out of the written
-  database.
-- The ECO's own antenna rounds left one net at a ratio of 210, and the new route raised the clock pin slew at
-  the typical corner to 185 ps on 4 pins.
-- Until one trial passes sign-off's routing, antenna and DRC checks, ``make signoff`` leaves the ECO out.
+- Neither trial is in ``make signoff``. Run 10's whole new route passes the router and meets hold and recovery,
+  but its written database needs the closing extraction kept out of it (done in ``18e0139``) and a fresh
+  trial; run 11's partial route leaves 344 nets that the extractor reads as open.
+- The next trials: run 10's whole new route with extraction in sessions of its own, and an ECO on the database
+  as the router wrote it (``5_2_route.odb``, before the fill cells and the hook that writes the database
+  again).
+- Run 10's antenna rounds left one net at a ratio of 210, and its new route raised the clock pin slew at the
+  typical corner to 185 ps on 4 pins.

@@ -139,11 +139,11 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - ``r10_eco.rst``
    * - 11
      - ``18e0139`` on run 08's routed database
-     - ECO trial keeping the unedited wires; stopped in detailed routing (7,760 markers after three passes)
-     - -
-     - -
-     - -
+     - ECO trial keeping the unedited wires: routed and GDS; sign-off without DRC, LVS, coverage and mutants
+     - -0.966 (extracted; 344 nets without full parasitics)
+     - -3.14
+     - met at fast; shift recovery -0.82 ns
      - 0
-     - -
+     - 0 antenna; DRC not run
      - -
      - ``r10_eco.rst``

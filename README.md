@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, run 08: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast](runs/kenora_routed.png)
+![Routed chip, run 08 (run 09 built the same database): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast](runs/kenora_routed.png)
 
 The chip is **not signed off**. The RTL is frozen, and the chip is built from synthesis to the filled GDS
 on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 09 is the whole
@@ -17,8 +17,8 @@ figure, and every other check passes, DRC and LVS among them.
 
 An ECO stage on the routed database (`flow/eco.tcl`) was tried after run 09 and is not yet part of
 `make signoff`. In run 10 it met hold and shift recovery and left setup at -1.01 ns on 7 BIST compare endpoints,
-but its rerouted database failed sign-off's routing, antenna and DRC checks; run 11, which keeps the unedited
-wires, did not converge in the router (`runs/r10_eco.rst`).
+but its rerouted database failed sign-off's routing, antenna and DRC checks. Run 11, which keeps the unedited
+wires, routed clean but left 344 nets that sign-off's extraction reads as open (`runs/r10_eco.rst`).
 
 ## Targets
 
@@ -79,9 +79,10 @@ Open (`signoff/pending`):
 - The ECO stage (`flow/eco.tcl`) is a trial outside `make signoff`. Its repairs work on the extracted database
   (run 10: hold +0.038 ns, recovery met, setup -1.01 ns on 7 endpoints), but the detailed router cannot take
   the routed wires back: extraction in the same session rewrites them (DRT-1010, and 9,588 minimum-area
-  markers in sign-off's routing check of run 10), and even untouched wires left 7,760 markers after three
-  passes in run 11. Run 10's whole new route also left one antenna net (ratio 210 against 200), one Metal2
-  spacing marker and a clock pin slew of 185 ps.
+  markers in sign-off's routing check of run 10), and where only the edited nets were routed again (run 11)
+  the router needed six passes and left 344 nets, clock roots among them, without full parasitics. Run 10's
+  whole new route also left one antenna net (ratio 210 against 200), one Metal2 spacing marker and a clock pin
+  slew of 185 ps.
 - The flow's hold repair stalls on `b_tx`, whose forwarded `b_clk_out` mixes the corners in a session with
   both loaded (-2.84 ns in the flow, met at sign-off); the flow's constraints leave out only the divided
   forwarded clocks so far.
