@@ -74,7 +74,9 @@ Open (`signoff/pending`):
   Closing them needs the BIST compare registered next to each macro, an RTL change after freeze, or a useful
   skew stage after the clock trees; neither is done.
 - Hold misses by 0.013 ns on one SRAM data pin, and shift recovery by 0.53 ns on eight falling-edge
-  registers, after the repair on the global routes added hold delay on the reset pad's path.
+  registers, after the repair on the global routes added hold delay on the reset pad's path. The hold miss is
+  the only one in `shift` at the fast corner (R7); every scan shift path there meets hold, and the scan shift
+  simulation flushes all eight chains.
 - 52 slew and 30 capacitance misses, and one clock pin at 166 ps.
 - The ECO stage (`flow/eco.tcl`) is a trial outside `make signoff`. Its repairs work on the extracted database
   (run 10: hold +0.038 ns, recovery met, setup -1.01 ns on 7 endpoints), but the detailed router cannot take
@@ -87,7 +89,8 @@ Open (`signoff/pending`):
   both loaded (-2.84 ns in the flow, met at sign-off); the flow's constraints leave out only the divided
   forwarded clocks so far.
 - `routing:top_layer` stands as a tool row: the check counts the signal ports on the bond pads' TopMetal2.
-  The floorplan check holds every signal wire of the core to Metal5 instead.
+  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again with sign-off version
+  1.6d in run 09: the same 34 ports.
 - The kit's extra DRC rules are left out of sign-off, as a release run does above 10,000 cells; they found
   nothing on run 05's layout.
 - The current density check judges supply wires and vias, not the Metal1 inside cells' pins (worst there
