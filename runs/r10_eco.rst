@@ -128,8 +128,7 @@ router passed its first fifth without DRT-1010 and converged, more slowly than a
 The antenna check then found 13 nets, against 9 in run 10.
 
 One antenna round cleared them. Sign-off ran on run 11's database with every group but coverage, mutants, bench,
-DRC and LVS (``signoff run --only``, the rest not reached before this record was written; the own checks were
-not run either)::
+DRC and LVS (``signoff run --only``; the own checks were not run)::
 
   FAIL  parasitics   0 of 3 items passed
         fail slow_1p08V_125C: 344 of 52730 loaded nets have no or partial parasitics (unrouted or open?):
@@ -140,16 +139,23 @@ not run either)::
   OPEN  electrical   16 of 28 items passed (61 slew pins, 23 capacitance pins at the slow corner)
   PASS  antenna, structure, crossings, equiv, grid, placement, size, corners
 
-Hold is met in every mode. The 344 nets with missing parasitics include the clock roots, so run 11's setup and
-recovery figures are not to be trusted, and the database may hold opens: the kept wires and the router's new
-ones do not join on those nets as the extractor reads them. Run 11 is not a candidate for the flow.
+Sign-off's routing check, which finished later in the same run, confirms the opens::
+
+  FAIL  routing      3 of 12 items passed
+        fail opens: 344 of 52764 signal nets open: u_core/u_divider/_001_ (u_core/u_framer_a/scrambler[6]$_DFF_PN1_/SCD
+             on Metal1 at 1129.800 1434.000 um does not reach u_core/u_divider/_214_/A), clknet_leaf_145_tdm_bclk_core_regs, ...
+        fail rules/Min_Area/Metal2: 153 (clock trunk nets), rules/Metal_Spacing/Metal2: 8, Metal3: 4
+
+Hold is met in every mode and the clock pin slew is 170 ps on 3 pins; power and IR pass. The 344 open nets
+include the clock roots, so run 11's setup and recovery figures are not to be trusted. The kept wires and the
+router's new ones do not join on those nets. Run 11 is not a candidate for the flow.
 
 Open
 ----
 
 - Neither trial is in ``make signoff``. Run 10's whole new route passes the router and meets hold and recovery,
   but its written database needs the closing extraction kept out of it (done in ``18e0139``) and a fresh
-  trial; run 11's partial route leaves 344 nets that the extractor reads as open.
+  trial; run 11's partial route leaves 344 nets open.
 - The next trials: run 10's whole new route with extraction in sessions of its own, and an ECO on the database
   as the router wrote it (``5_2_route.odb``, before the fill cells and the hook that writes the database
   again).

@@ -140,10 +140,10 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
    * - 11
      - ``18e0139`` on run 08's routed database
      - ECO trial keeping the unedited wires: routed and GDS; sign-off without DRC, LVS, coverage and mutants
-     - -0.966 (extracted; 344 nets without full parasitics)
+     - -0.966 (extracted; 344 nets open)
      - -3.14
      - met at fast; shift recovery -0.82 ns
      - 0
-     - 0 antenna; DRC not run
+     - 344 open nets and 165 markers of sign-off's router check; 0 antenna; DRC not run
      - -
      - ``r10_eco.rst``

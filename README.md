@@ -18,7 +18,7 @@ figure, and every other check passes, DRC and LVS among them.
 An ECO stage on the routed database (`flow/eco.tcl`) was tried after run 09 and is not yet part of
 `make signoff`. In run 10 it met hold and shift recovery and left setup at -1.01 ns on 7 BIST compare endpoints,
 but its rerouted database failed sign-off's routing, antenna and DRC checks. Run 11, which keeps the unedited
-wires, routed clean but left 344 nets that sign-off's extraction reads as open (`runs/r10_eco.rst`).
+wires, routed without router markers but left 344 nets open in sign-off's routing check (`runs/r10_eco.rst`).
 
 ## Targets
 
@@ -82,7 +82,7 @@ Open (`signoff/pending`):
   (run 10: hold +0.038 ns, recovery met, setup -1.01 ns on 7 endpoints), but the detailed router cannot take
   the routed wires back: extraction in the same session rewrites them (DRT-1010, and 9,588 minimum-area
   markers in sign-off's routing check of run 10), and where only the edited nets were routed again (run 11)
-  the router needed six passes and left 344 nets, clock roots among them, without full parasitics. Run 10's
+  the router needed six passes and left 344 nets open, clock roots among them. Run 10's
   whole new route also left one antenna net (ratio 210 against 200), one Metal2 spacing marker and a clock pin
   slew of 185 ps.
 - The flow's hold repair stalls on `b_tx`, whose forwarded `b_clk_out` mixes the corners in a session with
