@@ -18,7 +18,8 @@ The run took 179 minutes and ended with exit status 0::
   PASS: clock_trunk_nets_not_double 0 of 580 trunk nets
   PASS: floorplan targets held
 
-Every check ran: none was left out or could not run. Each failure is on the pending list with its figure, so
+Every check ran: none was left out or could not run; the five not applicable had nothing to judge in this
+configuration, each with the tool's reason. Each failure is on the pending list with its figure, so
 the verdict is OPEN, not FAIL. ``record`` is not applicable in a run that writes the record: it wrote the 15
 figures of ``runs/signoff.csv``, which equal those committed from run 08.
 
@@ -26,7 +27,8 @@ Repeatability
 -------------
 
 The routed database of run 09 (``5_route.odb``) is byte for byte that of run 08 (``cmp``), and so are the
-database after the clock trees and every sign-off figure. The synthesized netlist differs only in the source
+database after the clock trees. The 15 recorded figures are equal, and so are the slack, slew, capacitance,
+clock slew, power, drop and current density figures compared for this record. The synthesized netlist differs only in the source
 paths of its attributes. Run 08's figures therefore stand as run 09's, and run 09 adds the checks that run 08
 left out: coverage, mutants, and DRC and LVS in the same run as the rest.
 

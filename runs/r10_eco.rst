@@ -34,7 +34,8 @@ a fifth of the way into its first pass on nets that the ECO had not touched::
 
   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2040.96, 2220.54) end=(2041.44, 2221.145), layer Metal3 on net bist_fail_core
 
-Taking out, as well, the 2,227 nets whose wires carry an extension let it pass, but its first pass then counted
+Taking out, as well, the wires of every net that carries a wire extension (2,227 nets in run 08's database;
+1,868 nets lost their wires in all) let it pass, but its first pass then counted
 380,019 markers (shorts, spacing and minimum area on Metal2), where a route from the guides counts 15,742. The
 trial was stopped.
 
@@ -90,8 +91,9 @@ Timing came out as the ECO meant: hold and recovery met, and the multiplier and 
 extraction rewrites every routed wire in memory. Read before and after ``extract_parasitics`` on run 08's routed
 database, the wires held 91,411 rectangle (patch) entries before and none after, and far fewer path entries
 (839,977 and 52,704). The DRC deck on the GDS found no minimum-area marker, so the shapes survive in another
-form, but the router's reader does not take them back; the DRT-1010 of the first trials, whose session had
-extracted before routing, has the same cause.
+form (an inference, not traced shape by shape), but the router's reader does not take them back. The DRT-1010
+of the first trials, whose session had extracted before routing, most likely has the same cause: run 11, with
+no extraction in the routing session, did not meet it.
 
 Run 11: extraction in sessions of its own
 -----------------------------------------
@@ -153,7 +155,8 @@ router's new ones do not join on those nets. Run 11 is not a candidate for the f
 Open
 ----
 
-- Neither trial is in ``make signoff``. Run 10's whole new route passes the router and meets hold and recovery,
+- Neither trial is in ``make signoff``. Run 10's whole new route ended with no marker in the router itself and
+  meets hold and recovery,
   but its written database needs the closing extraction kept out of it (done in ``18e0139``) and a fresh
   trial; run 11's partial route leaves 344 nets open.
 - The next trials: run 10's whole new route with extraction in sessions of its own, and an ECO on the database
@@ -161,3 +164,4 @@ Open
   again).
 - Run 10's antenna rounds left one net at a ratio of 210, and its new route raised the clock pin slew at the
   typical corner to 185 ps on 4 pins.
+- No layout picture of runs 10 and 11 is committed; the README's picture is run 08's, which run 09 repeats.

@@ -127,6 +127,17 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC and LVS pass
      - 1,145,171
      - ``r09_clean_checkout.rst``
+   * - 10a
+     - first version of ``e5543ac``'s ECO, uncommitted, on run 08's routed database
+     - ECO trials keeping the unedited wires, extraction in the same session; stopped in detailed routing
+       (DRT-1010, then 380,019 markers in the first pass)
+     - -0.868 (ECO's own extraction, before edits)
+     - -5.40
+     - -0.005 ns before edits
+     - 0
+     - -
+     - -
+     - ``r10_eco.rst``
    * - 10
      - ``e5543ac`` on run 08's routed database
      - ECO trial: repair on the extracted database, every wire routed again, filled GDS, sign-off; verdict FAIL
