@@ -80,5 +80,8 @@ set_false_path -from $functional_clocks -through [get_pins {u_core/gen_scan_out[
 # pdm_clk_out reads several ns short (tdm_dout[1] at -6.9 ns in run 04, +0.2 ns at the fast corner alone).
 # Hold repair then stalls on those ports. Sign-off times them one corner at a time, so the flow leaves their
 # hold checks out.
-set_false_path -hold -to [get_clocks {tdm_bclk_out pdm_clk_out*}]
+# The same holds for b_clk_out, forwarded from the line clock: run 09's hold repair on the global routes stalled
+# for 200 iterations on b_tx at -2.84 ns, which sign-off met at every corner. Its input b_rx keeps its hold
+# check in the flow.
+set_false_path -hold -to [get_clocks {tdm_bclk_out pdm_clk_out* b_clk_out}]
 set_false_path -hold -from [get_clocks {tdm_bclk_out pdm_clk_out*}]

@@ -92,6 +92,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
+# Slew and capacitance are repaired to 40% and 70% of their limits. Sign-off's extraction reads more than the
+# flow's estimates: run 09 had 52 slew and 30 capacitance misses after every repair step had met its limits, and
+# its worst setup path ended in 2.05 ns of slew that no repair flagged. A trial of the post-tree repair on run
+# 09's tree took that path from -0.57 ns to -0.02 ns for 381 buffers.
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 30
+
 # The stock timing reports take minutes a stage here, and timing is judged at sign-off.
 export SKIP_REPORT_METRICS ?= 1
 
@@ -105,6 +112,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
   -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8 -balance_levels -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# SRAM read data nets longer than this (um, half perimeter) get a buffer beside the pin (flow/post_cts.tcl).
+export SRAM_OUTPUT_SPAN = 150
 
 # The hook repairs timing once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

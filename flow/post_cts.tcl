@@ -173,12 +173,54 @@ global_connect
 detailed_placement
 puts "post_cts: $sram_buffers SRAM clock ports on leaf buffers of the register tree"
 
+# SRAM READ DATA
+# The macros' output tables end at 64 fF, which sign-off reads as their limit at the typical and fast corners,
+# while the slow view that the flow repairs against has no limit. Run 09 had read data nets of up to 396 um
+# (95 fF at the typical corner). Each read data net that spans more than SRAM_OUTPUT_SPAN um gets a buffer
+# beside its pin, just outside the halo, kept from removal by the timing repair.
+set sram_output_span [expr { $::env(SRAM_OUTPUT_SPAN) * $dbu }]
+set sram_output_buffers 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set box [$net getTermBBox]
+    if { [$box dx] + [$box dy] <= $sram_output_span } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+    if { [$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax] } {
+      set y [expr { ([$macro_box yMin] - $halo - 2 * $row_height) / double($dbu) }]
+    } else {
+      set y [expr { ([$macro_box yMax] + $halo + $row_height) / double($dbu) }]
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                  -buffer_name kenora_sram_outbuf_$sram_output_buffers]
+    set_dont_touch $buffer
+    incr sram_output_buffers
+  }
+}
+global_connect
+detailed_placement
+puts "post_cts: $sram_output_buffers SRAM read data nets over $::env(SRAM_OUTPUT_SPAN) um buffered beside their pins"
+
 # TIMING REPAIR
 # Port budgets and the flow's repair follow the built tree, so the constraints are read again with
 # propagated clocks before setup and hold are repaired at both corners.
 set ::clock_tree_built 1
 read_sdc $::env(KENORA_SDC)
 estimate_parasitics -placement
+# Slew and capacitance are repaired first, with the flow's margins (flow/config.mk). Run 09's worst setup path
+# was an a21oi_2 beside a macro driving 1.2 mm to u_mbist_core's group_mismatch[14] (315 fF, 2.05 ns of slew
+# at sign-off), which no limit flagged and on which the timing repair stalled at every stage.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing_helper
 detailed_placement
 # Repair adds buffers after the connection above, so their supplies are connected again.
