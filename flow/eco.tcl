@@ -5,20 +5,20 @@
 #   - setup and recovery, by sizing and buffering (setup -1.09 ns; shift recovery -0.53 ns on the reset pad's
 #     path, whose slowest stages are a sg13g2_buf_1 and a delay cell driving 276 fF and 92 fF);
 #   - hold at the fast corner (-0.013 ns on one SRAM data pin).
-# Cells that the edits leave as they were keep their place, and unedited nets keep their wires; the global router
-# routes the edited nets again incrementally and the detailed router finishes them. The result is written back as
-# 6_1_fill.odb, from which the flow's final report and GDS follow.
+# Cells that the edits leave as they were keep their place, and unedited nets keep their global routes; the
+# global router routes the edited nets again incrementally. The detailed router then routes every signal net
+# along those guides (see below why not only the edited ones). The result is written back as 6_1_fill.odb, from
+# which the flow's final report and GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# The divided forwarded clock b_clk_out mixes the corners' latency when both are loaded, as tdm_bclk_out
-# and pdm_clk_out do (see the flow's constraints), and hold repair would stall on b_tx. Sign-off times it one
-# corner at a time.
+# The forwarded clock b_clk_out mixes the corners' latency when both are loaded, as tdm_bclk_out and
+# pdm_clk_out do, and hold repair would stall on b_tx. The flow's constraints leave it out as well; this line
+# serves routed databases from before that.
 set_false_path -hold -to [get_clocks b_clk_out]
-set_false_path -hold -from [get_clocks b_clk_out]
 
 # The kit's extraction rules have one corner, and sign-off's slow-corner parasitics read up to 0.4 ns slower
 # on run 08's long reset path (recovery -0.12 ns here, -0.53 ns at sign-off) and 0.2 ns slower on the worst
@@ -84,8 +84,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned lose their wires and
-# get new global routes; every other net keeps its wires.
+# Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
 set moved [dict create]
 set added 0
 set changed 0
@@ -106,7 +105,7 @@ dict for {name state} $cells_before {
     incr removed
   }
 }
-lassign [eco_snapshot $block] cells_after nets_after
+set nets_after [lindex [eco_snapshot $block] 1]
 set edited 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -123,12 +122,23 @@ foreach net [$block getNets] {
       }
     }
   }
-  if { $touched && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
   incr edited $touched
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed; $edited nets routed again"
+puts "eco: $added cells added, $changed resized or moved, $removed removed; $edited nets edited"
+
+# The detailed router does not take the kept wires back cleanly. Run 11 took out only the edited nets' wires:
+# the router converged to 0 markers, but sign-off's routing check read 344 open nets among the kept ones (clock
+# leaf nets among them) and 165 markers. With the extraction in the same session (run 10a) it had stopped
+# with DRT-1010 on an untouched net. Run 10, which routed every signal net again along the kept guides, had no
+# open net. So every signal wire goes, and the global router renews the guides of the edited nets.
+set wires 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "eco: $wires signal wires taken out"
 global_connect
 global_route -end_incremental
 
@@ -143,9 +153,11 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 detailed_route {*}$route_args
+# Run 10 left one net at an antenna ratio of 210 against 200 after three rounds; the rounds now aim 10% under
+# the limit, and up to five are run.
 set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < 3 } {
-  repair_antennas
+while { [check_antennas] && $antenna_rounds < 5 } {
+  repair_antennas -ratio_margin 10
   detailed_route {*}$route_args
   incr antenna_rounds
 }

@@ -8,7 +8,6 @@ set phase $::env(KENORA_ECO_PHASE)
 
 # As in flow/eco.tcl: b_clk_out mixes the corners' latency with both loaded.
 set_false_path -hold -to [get_clocks b_clk_out]
-set_false_path -hold -from [get_clocks b_clk_out]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
