@@ -173,11 +173,20 @@ global_connect
 detailed_placement
 puts "post_cts: $sram_buffers SRAM clock ports on leaf buffers of the register tree"
 
+# TIMING REPAIR
+# Port budgets and the flow's repair follow the built tree, so the constraints are read again with
+# propagated clocks before setup and hold are repaired at both corners.
+set ::clock_tree_built 1
+read_sdc $::env(KENORA_SDC)
+estimate_parasitics -placement
+
 # SRAM READ DATA
 # The macros' output tables end at 64 fF, which sign-off reads as their limit at the typical and fast corners,
 # while the slow view that the flow repairs against has no limit. Run 09 had read data nets of up to 396 um
 # (95 fF at the typical corner). Each read data net that spans more than SRAM_OUTPUT_SPAN um gets a buffer
-# beside its pin, just outside the halo, kept from removal by the timing repair.
+# beside its pin, just outside the halo, kept from removal by the timing repair. The timing repair cannot do
+# this itself: on run 09's routed database it reported "makeBufferedNet failed" (RSZ-0075) for the read data
+# pins on its worst paths, u_slot_up's B_DOUT[27] among them.
 set sram_output_span [expr { $::env(SRAM_OUTPUT_SPAN) * $dbu }]
 set sram_output_buffers 0
 foreach inst [$block getInsts] {
@@ -210,13 +219,8 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 puts "post_cts: $sram_output_buffers SRAM read data nets over $::env(SRAM_OUTPUT_SPAN) um buffered beside their pins"
-
-# TIMING REPAIR
-# Port budgets and the flow's repair follow the built tree, so the constraints are read again with
-# propagated clocks before setup and hold are repaired at both corners.
-set ::clock_tree_built 1
-read_sdc $::env(KENORA_SDC)
 estimate_parasitics -placement
+
 # Slew and capacitance are repaired first, with the flow's margins (flow/config.mk). Run 09's worst setup path
 # was an a21oi_2 beside a macro driving 1.2 mm to u_mbist_core's group_mismatch[14] (315 fF, 2.05 ns of slew
 # at sign-off), which no limit flagged and on which the timing repair stalled at every stage.
