@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
 PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
-FINAL_INPUTS = flow/checks.mk
+FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 
 .PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-flow FORCE
@@ -99,10 +99,13 @@ $(STAMP)/route.done: $(STAMP)/route.sha $(STAMP)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# The ECO on the routed database (flow/eco.tcl, flow target kenora-eco) is left out until a trial of it passes
-# sign-off's routing, antenna and DRC checks (runs/r10_eco.rst).
+# The ECO on the routed database (flow/eco.tcl, flow target kenora-eco) runs between the fill cells and the
+# final report: it reads the filled database with its extracted parasitics, repairs slew, setup, recovery and
+# hold, routes again and writes 6_1_fill.odb anew, from which the final report and the GDS follow.
 $(STAMP)/final.done: $(STAMP)/final.sha $(STAMP)/route.done
-	$(ORFS) do-finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS) kenora-eco
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(BUILD))/routed.png
 	touch $@
