@@ -331,8 +331,10 @@ if { [llength $scan_flops] == 0 } {
   puts "Scan: no scan flops in this database, chains not traced"
 } else {
   proc chain_source { iterm } {
-    # Walks back from an input pin through buffers, hold delay cells and lockup latches.
-    for { set step 0 } { $step < 16 } { incr step } {
+    # Walks back from an input pin through buffers, hold delay cells and lockup latches. The bound only stops
+    # a loop: after the repairs with slew and capacitance margins, the scan enable reaches some flops through
+    # 16 buffers and hold delay cells from its pad.
+    for { set step 0 } { $step < 64 } { incr step } {
       set net [$iterm getNet]
       if { $net == "NULL" } {
         return ""
