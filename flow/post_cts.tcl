@@ -189,6 +189,7 @@ estimate_parasitics -placement
 # pins on its worst paths, u_slot_up's B_DOUT[27] among them.
 set sram_output_span [expr { $::env(SRAM_OUTPUT_SPAN) * $dbu }]
 set sram_output_buffers 0
+set sram_output_buffer_cells {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -212,11 +213,16 @@ foreach inst [$block getInsts] {
     }
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
                   -buffer_name kenora_sram_outbuf_$sram_output_buffers]
-    set_dont_touch $buffer
+    lappend sram_output_buffer_cells $buffer
     incr sram_output_buffers
   }
 }
+# global_connect passes over cells that are dont_touch: run 14 left these buffers' supply pins on no net, and
+# sign-off's grid and IR checks failed on them. They are connected first, and kept from the repair after.
 global_connect
+foreach buffer $sram_output_buffer_cells {
+  set_dont_touch $buffer
+}
 detailed_placement
 puts "post_cts: $sram_output_buffers SRAM read data nets over $::env(SRAM_OUTPUT_SPAN) um buffered beside their pins"
 estimate_parasitics -placement
