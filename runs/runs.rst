@@ -158,3 +158,58 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 344 open nets and 165 markers of sign-off's router check; 0 antenna; DRC not run
      - -
      - ``r10_eco.rst``
+   * - 12
+     - ``5b1f90f``
+     - ``make signoff`` with repair margins and SRAM read data buffers; lost in detailed routing when the machine
+       was replaced
+     - -0.341 (global route estimates)
+     - -
+     - repaired at global route
+     - 0
+     - -
+     - -
+     - ``r12_read_data_buffers.rst``
+   * - 13
+     - ``e292c34`` on run 09's routed database
+     - ECO trial routing every signal net again: routed, 0 antenna; lost in its GDS stage when the machine was
+       replaced
+     - -1.107 (ECO's own extraction)
+     - -2.99
+     - +0.035 ns (ECO's own extraction)
+     - 0
+     - 0 router markers
+     - -
+     - ``r12_read_data_buffers.rst``
+   * - 14
+     - ``5b1f90f``
+     - ``make signoff`` from an empty build folder: filled GDS and every sign-off check; verdict FAIL (grid, IR,
+       one density window)
+     - -1.134 (extracted)
+     - -4.15
+     - -0.004 ns at fast; shift recovery -0.144 ns
+     - 0
+     - 0 router markers; DRC 1 marker (M2Fil.h 24.8%); LVS pass
+     - 1,159,195
+     - ``r12_read_data_buffers.rst``
+   * - 15
+     - ``f34ab34`` on run 14's stages up to routing
+     - ``make signoff`` with the ECO in the final stage: filled GDS and every sign-off check; verdict FAIL (grid,
+       IR, one density window; stale pending rows)
+     - -1.084 (extracted)
+     - -2.47
+     - met at fast; shift recovery met
+     - 0
+     - 0 router markers; DRC 1 marker (M2Fil.h 24.6%); LVS pass
+     - 1,160,594
+     - ``r12_read_data_buffers.rst``
+   * - t14
+     - ``a6f3498`` and ``1be61fc`` on a copy of run 14's final database
+     - supplies of dont_touch cells connected: grid, power and IR sign-off checks, current density; Metal2 fill
+       once more and the DRC check
+     - -
+     - -
+     - -
+     - -
+     - DRC check not finished at this commit
+     - -
+     - ``r12_read_data_buffers.rst``
