@@ -225,6 +225,20 @@ to 1, but not the worst BIST compare path: its last compare gate now sits beside
 still drives 2.0 ns across the core to the central register. The ECO then met hold and recovery and took
 setup to 6 endpoints, at the cost of 4 slew misses on a BIST address pin.
 
+Run 15's worst setup path (sign-off, ``func``, slow corner; clock tree stages left out)::
+
+  Fanout    Cap      Slew     Delay      Time   Description
+                   0.0489    0.0005    2.3188 ^ u_core/u_slot_dn/u_macro/B_CLK (RM_IHPSG13_2P_256x32_c2_bm_bist)
+     3   27.3601   0.0738    5.4802    7.7990 v u_core/u_slot_dn/u_macro/B_DOUT[15] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+     1    3.5952   0.1120    0.0790    7.8780 ^ u_core/u_mbist_core/_1004_/Y (sg13g2_nand4_1)
+     1    7.0808   0.1729    0.1464    8.0244 v u_core/u_mbist_core/_1005_/Y (sg13g2_o21ai_1)
+     1  234.7728   1.5236    1.1959    9.2203 ^ u_core/u_mbist_core/_1006_/Y (sg13g2_a21oi_2)
+     1  312.2108   0.1504    0.5816    9.8020 ^ u_core/u_mbist_core/wire7333/X (sg13g2_buf_16)
+                   0.4665    0.2263   10.0283 ^ u_core/u_mbist_core/group_mismatch[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                      10.0283   data arrival time
+  ...
+                                      -1.0837   slack (VIOLATED)
+
 Trials on copies of run 14's final database
 -------------------------------------------
 
@@ -240,7 +254,12 @@ on no net before, 0 after), then ran ``signoff run --only grid,power,ir`` at ``a
 The fill of ``1be61fc`` was run on the same copy's GDS (``kenora-seal-fill``; 36,105 more 1 um Metal2
 squares in the second placement). Measured by the project's own KLayout script (an estimate, not the deck),
 the failing window rose from 24.81% to 26.18% Metal2. Sign-off's DRC check on this GDS
-(``signoff run --only drc``) had not finished at the commit that adds this record.
+(``signoff run --only drc``, 32 minutes) passes::
+
+  PASS  drc          3 of 3 items passed, 1925 s
+        note: not counted: 935 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The second placement made the fill stage about 10 minutes longer.
 
 Open
 ----

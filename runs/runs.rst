@@ -210,6 +210,6 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - -
-     - DRC check not finished at this commit
+     - DRC pass (main rules and density)
      - -
      - ``r12_read_data_buffers.rst``

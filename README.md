@@ -89,8 +89,8 @@ Open (`signoff/pending`):
   `a6f3498` (tree stage and ECO); shown on a copy of run 14's database (trial t14: grid and IR pass, 0.36% drop,
   current density 0.909 of the limit), not yet in a whole run.
 - One Metal2 density window at 24.8% against 25% (M2Fil.h) in run 14; 24.6% in run 15. Commit `1be61fc` fills
-  Metal2 once more; on a copy of run 14's GDS the project's own measurement reads 26.18% in that window
-  (an estimate; sign-off's DRC on that GDS is in the record).
+  Metal2 once more; on a copy of run 14's GDS the project's own measurement reads 26.18% in that window,
+  and sign-off's DRC check passes on that GDS (trial t14), not yet in a whole run.
 - Slew: 4 pins over at the slow corner after the ECO (worst `A_BIST_ADDR[0]` of column 1's `hist0`, 0.97 ns
   against 0.595 ns), and the clock pin `u_core_running_sync` at 243 ps at the typical corner on 3 pins.
 - The flow repairs hold with both corners loaded, so a divided clock's edge at the fast corner carries slow
