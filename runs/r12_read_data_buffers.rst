@@ -162,7 +162,9 @@ Both runs' sign-off ran every check in all three modes. Run 15's verdict::
   PASS: floorplan targets held                  (utilization 50.7%)
 
 ``slack`` fails rather than stands open in run 15 only because its pending rows for hold and recovery had
-nothing left to cover (the tool asks for them to be removed, which is done since).
+nothing left to cover (the tool asks for them to be removed, which is done since). With the pending rows of
+the commit that adds this record, ``signoff run --only grid,electrical`` on run 15's database reads both
+checks as OPEN (each miss under its row); the slack, clocks, IR and DRC checks were not rerun with them.
 
 .. list-table::
    :header-rows: 1
