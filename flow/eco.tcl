@@ -167,31 +167,10 @@ if { ![design_is_routed] } {
 }
 
 filler_placement $::env(FILL_CELLS)
-# global_connect passes over dont_touch cells; the tree stage's SRAM read data buffers are such cells, and in run
-# 14 (built before flow/post_cts.tcl connected them first) their 196 supply pins were on no net. The hold on
-# them is lifted while the supplies are connected.
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
 global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
-      incr unconnected
-    }
-  }
-}
-if { $unconnected > 0 } {
-  utl::error FLW 951 "The ECO left $unconnected supply pins on no net."
-}
+# global_connect passes over dont_touch cells; flow/post_cts.tcl connects its read data buffers before it makes
+# them so (runs 14 and 15, built before that, left their 196 supply pins on no net). Any pin left so stops here.
+source [file join [file dirname [info script]] check_supplies.tcl]
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -124,7 +124,8 @@ for number, size, pitch in ((8, 3.0, 4.0), (10, 3.4, 4.0), (30, 3.0, 4.5), (50, 
                 f"kenora_fill_metal{number}_small")
     # Metal2 came to 24.8% in one 800 um window of run 14 ((400, 1200) to (1200, 2000) um), under the 25%
     # minimum, where the routing leaves narrow gaps: the 1 um squares are placed once more in what the first
-    # placement left, whose footprints keep the 0.42 um spacing to the squares already there.
+    # placement left, whose footprints keep the 0.42 um spacing to the squares already there. Only Metal2 was under
+    # its minimum; a second placement on Metal3 to Metal5 would add, going by Metal2's, about 10 minutes each, towards their 60% ceiling.
     if number == 10:
         fill(left, [((number, 22), box(0.21, 0.21, 1.21, 1.21))], box(0, 0, 1.42, 1.42),
              f"kenora_fill_metal{number}_small2")

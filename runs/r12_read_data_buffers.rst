@@ -116,8 +116,9 @@ Three of the failures are the flow's or the checks' own:
 
 - ``grid``: 196 supply pins of the 98 read data buffers are on no net, and ``ir`` could not count their
   current. ``global_connect`` passes over dont_touch cells, and the buffers were made dont_touch before it ran.
-  Commit ``a6f3498`` connects them first; the ECO stage also connects every dont_touch cell's supplies and
-  stops on a supply pin left on no net (on run 14's final database that count is 196 before and 0 after).
+  Commit ``a6f3498`` connects them first. The ECO stage stops on any supply pin left on no net
+  (``flow/check_supplies.tcl``, a later commit): on run 14's final database it stops with
+  ``[ERROR FLW-0951] 196 supply pins are on no net.``, and on trial t14's copy it passes.
 - The floorplan check's walk from a scan enable pin back to its pad stopped after 16 stages, and after the
   margin repairs some flops are 17 stages (buffers and hold delay cells) from the pad. Commit ``f34ab34``
   lets it walk 64; rerun at that commit on run 14's final database it passes (``PASS: floorplan targets

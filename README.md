@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, run 15: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (the flow's routed picture, scaled to half)](runs/kenora_routed.png)
+![Routed chip, run 15: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 15's database)](runs/kenora_routed.png)
 
 The chip is **not signed off**. The RTL is frozen, and the chip is built from synthesis to the filled GDS
 on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 15 is the newest whole
@@ -86,8 +86,9 @@ Open (`signoff/pending`):
   after freeze with the run record as its reason, or useful skew on the `group_mismatch` registers.
 - 196 supply pins of the 98 SRAM read data buffers are on no net in runs 14 and 15 (`global_connect` passes
   over dont_touch cells), so the IR check could not run and the current density was not measured. Fixed in
-  `a6f3498` (tree stage and ECO); shown on a copy of run 14's database (trial t14: grid and IR pass, 0.36% drop,
-  current density 0.909 of the limit), not yet in a whole run.
+  `a6f3498` in the tree stage, and the ECO now stops on any supply pin left on no net; shown on a copy of run 14's database (trial t14: grid and IR pass, 0.36% drop,
+  current density 0.909 of the limit), not yet in a whole run. The IR error has no pending row: a check
+  that could not run is not waived.
 - One Metal2 density window at 24.8% against 25% (M2Fil.h) in run 14; 24.6% in run 15. Commit `1be61fc` fills
   Metal2 once more; on a copy of run 14's GDS the project's own measurement reads 26.18% in that window,
   and sign-off's DRC check passes on that GDS (trial t14), not yet in a whole run.
