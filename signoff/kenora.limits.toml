@@ -117,3 +117,11 @@ max = 1152
 [[goal]]
 figure = "bench_max_pass_latency_cycles"
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze by 52% utilization of the core area that the macros, their halos and the keep-out
+# leave: a 1,780 um core in a 2,541 x 2,541 um die.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6456681
