@@ -9,6 +9,7 @@
     "rtl/test_mux.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/mbist_port.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x48.sv",
     "rtl/sram_1p_256x32.sv",

@@ -26,8 +26,6 @@ module kenora_core #(
   output logic       line_lock
 );
 
-  localparam int COLUMN_BIST_BITS = 48 + 48 + 32;
-
   // CLOCKS AND RESETS
   logic core_clk;
   logic line_clk;
@@ -405,36 +403,41 @@ module kenora_core #(
   );
 
   // MEMORY BIST
-  localparam int CORE_BIST_BITS = MAC_COLUMNS * COLUMN_BIST_BITS + 64;
+  // Each macro port has its own BIST stage in its wrapper, which registers the commands and compares the
+  // read there, and returns one mismatch flag to its controller: the core controller has the two slot
+  // buffers' B ports and the columns' three macros each, the line controller the slot buffers' A ports.
+  localparam int CORE_BIST_PORTS = MAC_COLUMNS * 3 + 2;
 
-  logic                      core_bist_enable;
-  logic                      core_bist_men;
-  logic                      core_bist_wen;
-  logic                      core_bist_ren;
-  logic [7:0]                core_bist_address;
-  logic                      core_bist_value;
-  logic [CORE_BIST_BITS-1:0] core_bist_read_data;
-  logic                      line_bist_enable;
-  logic                      line_bist_men;
-  logic                      line_bist_wen;
-  logic                      line_bist_ren;
-  logic [7:0]                line_bist_address;
-  logic                      line_bist_value;
-  logic                      bist_done_core_line;
+  logic                       core_bist_start;
+  logic                       core_bist_men;
+  logic                       core_bist_wen;
+  logic                       core_bist_ren;
+  logic [7:0]                 core_bist_address;
+  logic                       core_bist_value;
+  logic [CORE_BIST_PORTS-1:0] core_bist_mismatch;
+  logic                       line_bist_start;
+  logic                       line_bist_men;
+  logic                       line_bist_wen;
+  logic                       line_bist_ren;
+  logic [7:0]                 line_bist_address;
+  logic                       line_bist_value;
+  logic [1:0]                 line_bist_mismatch;
+  logic                       bist_done_core_line;
+
+  assign core_bist_start = bist_en_core;
 
   mbist_controller #(
-    .READ_BITS (CORE_BIST_BITS)
+    .PORTS (CORE_BIST_PORTS)
   ) u_mbist_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .start       (bist_en_core),
-    .bist_enable (core_bist_enable),
+    .start       (core_bist_start),
     .bist_men    (core_bist_men),
     .bist_wen    (core_bist_wen),
     .bist_ren    (core_bist_ren),
     .bist_address(core_bist_address),
     .bist_value  (core_bist_value),
-    .read_data   (core_bist_read_data),
+    .mismatch    (core_bist_mismatch),
     .done        (bist_done_core),
     .fail        (bist_fail_core)
   );
@@ -446,82 +449,89 @@ module kenora_core #(
     .q     (bist_done_core_line)
   );
 
+  assign line_bist_start = bist_en_line & bist_done_core_line;
+
   mbist_controller #(
-    .READ_BITS (64)
+    .PORTS (2)
   ) u_mbist_line (
     .clk         (line_clk),
     .rst_n       (line_rst_n),
-    .start       (bist_en_line & bist_done_core_line),
-    .bist_enable (line_bist_enable),
+    .start       (line_bist_start),
     .bist_men    (line_bist_men),
     .bist_wen    (line_bist_wen),
     .bist_ren    (line_bist_ren),
     .bist_address(line_bist_address),
     .bist_value  (line_bist_value),
-    .read_data   ({up_a_data_out, dn_a_data_out}),
+    .mismatch    (line_bist_mismatch),
     .done        (bist_done_line),
     .fail        (bist_fail_line)
   );
 
   sram_2p_256x32 u_slot_dn (
     .a_clk            (line_clk),
+    .a_rst_n          (line_rst_n),
     .a_enable         (dn_a_enable),
     .a_write          (dn_a_write),
     .a_read           (dn_a_read),
     .a_address        (dn_a_address),
     .a_data_in        (dn_a_data_in),
     .a_data_out       (dn_a_data_out),
-    .a_bist_enable    (line_bist_enable),
+    .a_bist_start     (line_bist_start),
     .a_bist_men       (line_bist_men),
     .a_bist_wen       (line_bist_wen),
     .a_bist_ren       (line_bist_ren),
     .a_bist_address   (line_bist_address),
     .a_bist_value     (line_bist_value),
+    .a_bist_mismatch  (line_bist_mismatch[0]),
     .b_clk            (core_clk),
+    .b_rst_n          (core_rst_n),
     .b_enable         (dn_b_enable),
     .b_write          (dn_b_write),
     .b_read           (dn_b_read),
     .b_address        (dn_b_address),
     .b_data_in        (dn_b_data_in),
     .b_data_out       (dn_b_data_out),
-    .b_bist_enable    (core_bist_enable),
+    .b_bist_start     (core_bist_start),
     .b_bist_men       (core_bist_men),
     .b_bist_wen       (core_bist_wen),
     .b_bist_ren       (core_bist_ren),
     .b_bist_address   (core_bist_address),
-    .b_bist_value     (core_bist_value)
+    .b_bist_value     (core_bist_value),
+    .b_bist_mismatch  (core_bist_mismatch[0])
   );
 
   sram_2p_256x32 u_slot_up (
     .a_clk            (line_clk),
+    .a_rst_n          (line_rst_n),
     .a_enable         (up_a_enable),
     .a_write          (up_a_write),
     .a_read           (up_a_read),
     .a_address        (up_a_address),
     .a_data_in        (up_a_data_in),
     .a_data_out       (up_a_data_out),
-    .a_bist_enable    (line_bist_enable),
+    .a_bist_start     (line_bist_start),
     .a_bist_men       (line_bist_men),
     .a_bist_wen       (line_bist_wen),
     .a_bist_ren       (line_bist_ren),
     .a_bist_address   (line_bist_address),
     .a_bist_value     (line_bist_value),
+    .a_bist_mismatch  (line_bist_mismatch[1]),
     .b_clk            (core_clk),
+    .b_rst_n          (core_rst_n),
     .b_enable         (up_b_enable),
     .b_write          (up_b_write),
     .b_read           (up_b_read),
     .b_address        (up_b_address),
     .b_data_in        (up_b_data_in),
     .b_data_out       (up_b_data_out),
-    .b_bist_enable    (core_bist_enable),
+    .b_bist_start     (core_bist_start),
     .b_bist_men       (core_bist_men),
     .b_bist_wen       (core_bist_wen),
     .b_bist_ren       (core_bist_ren),
     .b_bist_address   (core_bist_address),
-    .b_bist_value     (core_bist_value)
+    .b_bist_value     (core_bist_value),
+    .b_bist_mismatch  (core_bist_mismatch[1])
   );
-
-  assign core_bist_read_data[63:0] = {up_b_data_out, dn_b_data_out};
 
   // MICROPHONE PATH
   logic [15:0] pdm_bits;
@@ -577,7 +587,6 @@ module kenora_core #(
 
   logic [MAC_COLUMNS*COMMAND_BITS-1:0]      column_command;
   logic [MAC_COLUMNS*RESULT_BITS-1:0]       column_result;
-  logic [MAC_COLUMNS*COLUMN_BIST_BITS-1:0]  column_bist_read_data;
   logic [MAC_COLUMNS-1:0]                   column_busy;
 
   decimation_sequencer #(
@@ -613,17 +622,15 @@ module kenora_core #(
       .command        (column_command[c*COMMAND_BITS +: COMMAND_BITS]),
       .result         (column_result[c*RESULT_BITS +: RESULT_BITS]),
       .busy           (column_busy[c]),
-      .bist_enable    (core_bist_enable),
+      .bist_start     (core_bist_start),
       .bist_men       (core_bist_men),
       .bist_wen       (core_bist_wen),
       .bist_ren       (core_bist_ren),
       .bist_address   (core_bist_address),
       .bist_value     (core_bist_value),
-      .bist_read_data (column_bist_read_data[c*COLUMN_BIST_BITS +: COLUMN_BIST_BITS])
+      .bist_mismatch  (core_bist_mismatch[2 + 3*c +: 3])
     );
   end
-
-  assign core_bist_read_data[CORE_BIST_BITS-1:64] = column_bist_read_data;
 
   // TDM
   logic        tdm_tx_empty;

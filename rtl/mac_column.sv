@@ -9,13 +9,13 @@ module mac_column #(
   input  logic [COMMAND_BITS-1:0] command,
   output logic [RESULT_BITS-1:0]  result,
   output logic                    busy,
-  input  logic                    bist_enable,
+  input  logic                    bist_start,
   input  logic                    bist_men,
   input  logic                    bist_wen,
   input  logic                    bist_ren,
   input  logic [7:0]              bist_address,
   input  logic                    bist_value,
-  output logic [127:0]            bist_read_data
+  output logic [2:0]              bist_mismatch
 );
 
   // COMMAND FIELDS
@@ -110,6 +110,7 @@ module mac_column #(
 
   sram_1p_256x48 u_hist0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .enable       (hist0_pin_enable),
     .write        (hist0_pin_write),
     .read         (hist0_pin_read),
@@ -117,16 +118,18 @@ module mac_column #(
     .write_half   (hist0_pin_half),
     .data_in      ({hist0_pin_data, hist0_pin_data}),
     .data_out     (hist0_data_out),
-    .bist_enable  (bist_enable),
+    .bist_start   (bist_start),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_address (bist_address),
-    .bist_value   (bist_value)
+    .bist_value   (bist_value),
+    .bist_mismatch (bist_mismatch[0])
   );
 
   sram_1p_256x48 u_hist1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .enable       (hist1_pin_enable),
     .write        (hist1_pin_write),
     .read         (hist1_pin_read),
@@ -134,31 +137,32 @@ module mac_column #(
     .write_half   (hist1_pin_half),
     .data_in      ({hist1_pin_data, hist1_pin_data}),
     .data_out     (hist1_data_out),
-    .bist_enable  (bist_enable),
+    .bist_start   (bist_start),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_address (bist_address),
-    .bist_value   (bist_value)
+    .bist_value   (bist_value),
+    .bist_mismatch (bist_mismatch[1])
   );
 
   sram_1p_256x32 u_coef (
     .clk          (clk),
+    .rst_n        (rst_n),
     .enable       (coef_pin_enable),
     .write        (coef_pin_write),
     .read         (coef_pin_read),
     .address      (coef_pin_address),
     .data_in      ({{8{coef_pin_data[23]}}, coef_pin_data}),
     .data_out     (coef_data_out),
-    .bist_enable  (bist_enable),
+    .bist_start   (bist_start),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),
     .bist_ren     (bist_ren),
     .bist_address (bist_address),
-    .bist_value   (bist_value)
+    .bist_value   (bist_value),
+    .bist_mismatch (bist_mismatch[2])
   );
-
-  assign bist_read_data = {coef_data_out, hist1_data_out, hist0_data_out};
 
   // TAP CONTROL PIPELINE
   // One entry a stage: pin registers, macro read, read-data registers, multiplier stage 1, multiplier

@@ -1,24 +1,26 @@
-// March C- memory BIST controller driving the BIST ports of its macros in parallel.
+// March C- memory BIST controller driving the BIST ports of its macros in parallel. Each macro port has a
+// local BIST stage (mbist_port) that registers these commands beside the macro, compares the read data there
+// and returns one mismatch flag.
 module mbist_controller #(
-  parameter int READ_BITS = 64
+  parameter int PORTS = 2
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 start,
-  output logic                 bist_enable,
-  output logic                 bist_men,
-  output logic                 bist_wen,
-  output logic                 bist_ren,
-  output logic [7:0]           bist_address,
-  output logic                 bist_value,
-  input  logic [READ_BITS-1:0] read_data,
-  output logic                 done,
-  output logic                 fail
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  output logic             bist_men,
+  output logic             bist_wen,
+  output logic             bist_ren,
+  output logic [7:0]       bist_address,
+  output logic             bist_value,
+  input  logic [PORTS-1:0] mismatch,
+  output logic             done,
+  output logic             fail
 );
 
-  localparam int GROUP_BITS = 4;
-  localparam int GROUPS = (READ_BITS + GROUP_BITS - 1) / GROUP_BITS;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  // The last read's mismatch flag reaches the fail flag 5 edges after its command is registered
+  // (mbist_port), so done rises one edge after that.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -37,12 +39,7 @@ module mbist_controller #(
   logic                         op_value;
   logic                         last_address;
   logic                         last_op;
-  logic [1:0]                   drain_count;
-  logic                         compare_pending;
-  logic                         compare_expected;
-  logic [GROUPS*GROUP_BITS-1:0] read_padded;
-  logic [GROUPS-1:0]            group_difference;
-  logic [GROUPS-1:0]            group_mismatch;
+  logic [2:0]                   drain_count;
 
   // MARCH ELEMENT DECODE
   assign descending = (element == 3'd3) | (element == 3'd4);
@@ -67,7 +64,7 @@ module mbist_controller #(
       element <= 3'd0;
       address <= 8'd0;
       second_op <= 1'b0;
-      drain_count <= 2'd0;
+      drain_count <= 3'd0;
       done <= 1'b0;
     end else begin
       case (state)
@@ -91,7 +88,7 @@ module mbist_controller #(
               address <= descending ? address - 1'b1 : address + 1'b1;
             end else if (element == LAST_ELEMENT) begin
               state <= DRAIN;
-              drain_count <= 2'd3;
+              drain_count <= DRAIN_CYCLES;
             end else begin
               element <= element + 1'b1;
               address <= ((element == 3'd2) || (element == 3'd3)) ? 8'd255 : 8'd0;
@@ -99,11 +96,11 @@ module mbist_controller #(
           end
         end
 
-        // Wait for the last read to reach the fail flag
+        // Wait for the last read's mismatch flag to reach the fail flag
         DRAIN: begin
           if (!start) begin
             state <= IDLE;
-          end else if (drain_count != 2'd0) begin
+          end else if (drain_count != 3'd0) begin
             drain_count <= drain_count - 1'b1;
           end else begin
             state <= FINISHED;
@@ -121,14 +118,12 @@ module mbist_controller #(
   // MACRO CONTROLS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_address <= 8'd0;
       bist_value <= 1'b0;
     end else begin
-      bist_enable <= start;
       bist_men <= (state == RUN) & start;
       bist_wen <= (state == RUN) & start & ~op_read;
       bist_ren <= (state == RUN) & start & op_read;
@@ -137,35 +132,12 @@ module mbist_controller #(
     end
   end
 
-  // READ COMPARE
-  // The macro samples a read one edge after bist_ren is registered and its output settles after that edge, so
-  // the data is compared at the edge after, in groups of 4 bits, and the groups meet in the fail flag a cycle later.
-  // The groups stay small because the macro's data comes 5.6 ns after the clock at the slow corner.
-  // Bits above READ_BITS take the expected value, so they never differ
-  always_comb begin
-    read_padded = {(GROUPS * GROUP_BITS){compare_expected}};
-    read_padded[READ_BITS-1:0] = read_data;
-  end
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_difference[g] = |(read_padded[g*GROUP_BITS +: GROUP_BITS] ^ {GROUP_BITS{compare_expected}});
-    end
-  end
-
+  // FAIL FLAG
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_pending <= 1'b0;
-      compare_expected <= 1'b0;
-      group_mismatch <= '0;
       fail <= 1'b0;
-    end else begin
-      compare_pending <= bist_ren;
-      compare_expected <= bist_value;
-      group_mismatch <= compare_pending ? group_difference : '0;
-      if (|group_mismatch) begin
-        fail <= 1'b1;
-      end
+    end else if (|mismatch) begin
+      fail <= 1'b1;
     end
   end
 

@@ -1,19 +1,49 @@
 // Single-port 256x32 coefficient macro.
 module sram_1p_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
   input  logic [31:0] data_in,
   output logic [31:0] data_out,
-  input  logic        bist_enable,
+  input  logic        bist_start,
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_address,
-  input  logic        bist_value
+  input  logic        bist_value,
+  output logic        bist_mismatch
 );
+
+  logic       port_enable;
+  logic       port_men;
+  logic       port_wen;
+  logic       port_ren;
+  logic [7:0] port_address;
+  logic       port_value;
+
+  mbist_port #(
+    .WIDTH (32)
+  ) u_bist (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (bist_start),
+    .bist_men     (bist_men),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
+    .bist_address (bist_address),
+    .bist_value   (bist_value),
+    .port_enable  (port_enable),
+    .port_men     (port_men),
+    .port_wen     (port_wen),
+    .port_ren     (port_ren),
+    .port_address (port_address),
+    .port_value   (port_value),
+    .read_data    (data_out),
+    .mismatch     (bist_mismatch)
+  );
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -26,12 +56,12 @@ module sram_1p_256x32 (
     .A_DOUT      (data_out),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_address),
-    .A_BIST_DIN  ({32{bist_value}}),
+    .A_BIST_EN   (port_enable),
+    .A_BIST_MEN  (port_men),
+    .A_BIST_WEN  (port_wen),
+    .A_BIST_REN  (port_ren),
+    .A_BIST_ADDR (port_address),
+    .A_BIST_DIN  ({32{port_value}}),
     .A_BIST_BM   ({32{1'b1}})
   );
 
