@@ -33,7 +33,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-early ci-flow FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -150,9 +150,12 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The README's test command. The function checks and the flow run side by side, each on four threads.
+# The README's test command. The function checks, the placed design's checks and the flow through the clock
+# tree run side by side: sign-off's early checks and the scan shift read the placement while the tree is built.
+CI_CORES = 6
+
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function ci-early ci-flow NUM_CORES=$(CI_CORES)
 
 ci-function:
 	python3 tests/test_model.py
@@ -160,9 +163,11 @@ ci-function:
 	signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
 	bash tests/fourstate.sh
 
+ci-early: $(STAMP)/place.done
+	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early
+	bash tests/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift
+
 # The floorplan check reads the chip after the clock trees and their repair, whose cell area is the one that
 # the outline was derived from; sign-off's early checks read the placement before them.
 ci-flow: $(STAMP)/cts.done
 	$(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/4_cts.odb
-	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early
-	bash tests/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift
