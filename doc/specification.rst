@@ -90,7 +90,8 @@ The chip is one flat level, ``kenora``. The top module ``kenora_chip`` holds the
      - March C- over every macro port
 
 The parameter ``MAC_COLUMNS`` of ``kenora_core`` sets the number of MAC columns (2 or 3, default 2).
-Wrappers: ``sram_2p_256x32``, ``sram_1p_256x48``, ``sram_1p_256x32`` (each holds ``u_macro``),
+Wrappers: ``sram_2p_256x32``, ``sram_1p_256x48``, ``sram_1p_256x32`` (each holds ``u_macro`` and its BIST
+stages, ``mbist_port``),
 ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux`` (``sg13g2_mux2_2``), ``clock_buffer`` (``sg13g2_buf_8``),
 ``clock_inverter`` (``sg13g2_inv_4``), ``synchronizer`` (two flops, parameter for the reset value),
 ``reset_synchronizer``, ``test_mux`` (``sg13g2_mux2_1``), ``lockup_latch`` (``sg13g2_dllrq_1``), ``pad_input``
@@ -457,6 +458,37 @@ macro and port B of both slot buffers, with port A idle. It then hands a synchro
 rises when both are done, and ``bist_fail`` is high if any read differed. Both hold until reset. While
 ``bist_en`` is high, the functional ports of the macros are not used. When ``bist_en`` falls, the sequencer
 clears the histories and reloads the coefficients, as after a core reset.
+
+Each macro port has a local BIST stage (``mbist_port``, ``u_bist`` in the single-port wrappers and
+``u_bist_a``, ``u_bist_b`` in ``sram_2p_256x32``). It registers the controller's commands and drives the
+macro's BIST pins from those registers, compares the read data with the expected value in groups of 4 bits,
+and returns one registered mismatch flag to its controller, which ORs the flags into ``fail``. The macro's BIST
+enable is registered in the stage from the controller's start, so it falls one edge after start falls and the
+functional side may use the macro from the second edge. The core controller has 8 ports, the line controller 2.
+
+.. list-table:: BIST pipeline, in edges of the port's clock
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - controller's command (``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_address``, ``bist_value``)
+   * - 1
+     - port's command, on the macro's BIST pins
+   * - 2
+     - macro samples the read
+   * - 3
+     - port's 4-bit group flags
+   * - 4
+     - port's mismatch flag
+   * - 5
+     - controller's ``fail``
+
+The controller waits 5 cycles after the last read before it raises ``done``, so ``fail`` is settled when
+``done`` rises. We moved the compare beside the macros after run 15, where the compare registers sat in the
+controller and the read data crossed about 1.2 mm of the core after 5.48 ns of macro read at the slow corner,
+missing setup by 1.084 ns on 6 endpoints. The command registers also end each BIST command bus on one register
+a macro, where the bus had driven the BIST pins of all eight macros (4 pins over the slew limit in run 15).
 
 Test
 ----
