@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
   flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_joints.tcl \
   $(foreach v,$(COMMAND_HOOKS),$($(v)))
 PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/check_place.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.tcl flow/repair_setup.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
@@ -88,9 +88,15 @@ $(STAMP)/place.done: $(STAMP)/place.sha $(STAMP)/floorplan.done
 	$(ORFS) kenora-check-place
 	touch $@
 
+# The tree stage repairs slew and setup with both corners loaded (flow/post_cts.tcl). Hold is then repaired
+# with the fast corner alone and setup checked again with the slow corner alone (flow/repair.mk).
+TREE_REPAIR = REPAIR_SDC=4_cts.sdc REPAIR_PARASITICS=placement
 $(STAMP)/cts.done: $(STAMP)/cts.sha $(STAMP)/place.done
 	$(ORFS) clean_cts
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) kenora-repair-hold $(TREE_REPAIR) REPAIR_FROM=4_1_cts.odb REPAIR_TO=4_2_cts_hold.odb
+	$(ORFS) kenora-repair-setup $(TREE_REPAIR) REPAIR_FROM=4_2_cts_hold.odb REPAIR_TO=4_3_cts_setup.odb
+	cp $(RESULTS)/4_3_cts_setup.odb $(RESULTS)/4_cts.odb
 	touch $@
 
 # Global routing stops on overflow, ahead of the detailed router.

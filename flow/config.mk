@@ -141,3 +141,4 @@ export USE_FILL = 0
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/repair.mk

@@ -175,7 +175,7 @@ puts "post_cts: $sram_buffers SRAM clock ports on leaf buffers of the register t
 
 # TIMING REPAIR
 # Port budgets and the flow's repair follow the built tree, so the constraints are read again with
-# propagated clocks before setup and hold are repaired at both corners.
+# propagated clocks before setup is repaired.
 set ::clock_tree_built 1
 read_sdc $::env(KENORA_SDC)
 estimate_parasitics -placement
@@ -231,7 +231,11 @@ estimate_parasitics -placement
 # was an a21oi_2 beside a macro driving 1.2 mm to u_mbist_core's group_mismatch[14] (315 fF, 2.05 ns of slew
 # at sign-off), which no limit flagged and on which the timing repair stalled at every stage.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing_helper
+
+# Setup only, which the slow corner sets and reads right here. Hold follows in a session with the fast corner
+# alone (flow/repair_hold.tcl), since with both corners loaded the divided clocks' hold edges read the slow
+# corner's latency up to their divider.
+repair_timing_helper -setup
 detailed_placement
 # Repair adds buffers after the connection above, so their supplies are connected again.
 global_connect
