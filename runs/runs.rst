@@ -213,3 +213,13 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - DRC pass (main rules and density)
      - -
      - ``r12_read_data_buffers.rst``
+   * - t14h
+     - ``6d2680a`` on a copy of run 14's placement
+     - tree stage with hold repaired at the fast corner alone and setup at the slow corner alone
+     - -0.077
+     - -0.12
+     - met at fast, every mode (+0.049)
+     - -
+     - -
+     - -
+     - ``t14_hold_fast_corner.rst``
