@@ -144,6 +144,7 @@ signoff:
 	signoff run signoff/kenora.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora || status=1; \
 	bash tests/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
 	bash tests/fourstate.sh || status=1; \
+	bash tests/bist_fault.sh || status=1; \
 	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/kenora/ir || status=1; \
 	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \
 	$(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/6_final.odb || status=1; \
@@ -159,6 +160,7 @@ ci-function:
 	python3 tests/check_coefficients.py
 	signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
 	bash tests/fourstate.sh
+	bash tests/bist_fault.sh
 
 # The floorplan check reads the chip after the clock trees and their repair, whose cell area is the one that
 # the outline was derived from; sign-off's early checks read the placement before them.

@@ -1,0 +1,180 @@
+`timescale 1ns/1ps
+
+module bist_fault_tb;
+
+  localparam real CORE_PERIOD = 7.5188;
+  localparam real LINE_PERIOD = 20.3451;
+  localparam real LINE_PHASE = 3.3;
+  localparam real WATCHDOG_NS = 200000.0;
+  localparam real AFTER_DONE_NS = 5000.0;
+
+  // PADS
+  logic       core_clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       a_clk = 1'b0;
+  wire        bist_done;
+  wire        bist_fail;
+  wire        line_lock;
+  wire        tdm_bclk;
+  wire        tdm_fsync;
+  wire [1:0]  tdm_dout;
+  wire        a_tx;
+  wire        a_tx_en;
+  wire        b_clk;
+  wire        b_tx;
+  wire        b_tx_en;
+  wire [3:0]  pdm_clk;
+
+  kenora_chip dut (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .bist_en   (1'b1),
+    .a_clk     (a_clk),
+    .a_rx      (1'b0),
+    .b_rx      (1'b0),
+    .pdm_data  (8'h00),
+    .tdm_din   (2'b00),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail),
+    .line_lock (line_lock),
+    .tdm_bclk  (tdm_bclk),
+    .tdm_fsync (tdm_fsync),
+    .tdm_dout  (tdm_dout),
+    .a_tx      (a_tx),
+    .a_tx_en   (a_tx_en),
+    .b_clk     (b_clk),
+    .b_tx      (b_tx),
+    .b_tx_en   (b_tx_en),
+    .pdm_clk   (pdm_clk)
+  );
+
+  // CLOCKS
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+
+  initial begin
+    #(LINE_PHASE);
+    forever #(LINE_PERIOD / 2.0) a_clk = ~a_clk;
+  end
+
+  // FAULT SELECTION
+  string fault_port = "none";
+  int    fault_bit = -1;
+  int    fault_value = 0;
+  bit    fault_armed = 1'b0;
+  int    errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // One generate loop a macro port, since a force needs a constant bit select.
+  `define STUCK_BIT(NAME, PIN, WIDTH) \
+    for (genvar k = 0; k < WIDTH; k++) begin : NAME \
+      initial begin \
+        wait (fault_armed); \
+        if (fault_port == `"NAME`" && fault_bit == k) begin \
+          if (fault_value != 0) \
+            force PIN[k] = 1'b1; \
+          else \
+            force PIN[k] = 1'b0; \
+          $display("fault: %s[%0d] stuck at %0d", `"PIN`", k, fault_value); \
+        end \
+      end \
+    end
+
+  `STUCK_BIT(slot_dn_a, dut.u_core.u_slot_dn.u_macro.A_DOUT, 32)
+  `STUCK_BIT(slot_dn_b, dut.u_core.u_slot_dn.u_macro.B_DOUT, 32)
+  `STUCK_BIT(slot_up_a, dut.u_core.u_slot_up.u_macro.A_DOUT, 32)
+  `STUCK_BIT(slot_up_b, dut.u_core.u_slot_up.u_macro.B_DOUT, 32)
+  `STUCK_BIT(column0_hist0, dut.u_core.gen_column[0].u_column.u_hist0.u_macro.A_DOUT, 48)
+  `STUCK_BIT(column0_hist1, dut.u_core.gen_column[0].u_column.u_hist1.u_macro.A_DOUT, 48)
+  `STUCK_BIT(column0_coef, dut.u_core.gen_column[0].u_column.u_coef.u_macro.A_DOUT, 32)
+  `STUCK_BIT(column1_hist0, dut.u_core.gen_column[1].u_column.u_hist0.u_macro.A_DOUT, 48)
+  `STUCK_BIT(column1_hist1, dut.u_core.gen_column[1].u_column.u_hist1.u_macro.A_DOUT, 48)
+  `STUCK_BIT(column1_coef, dut.u_core.gen_column[1].u_column.u_coef.u_macro.A_DOUT, 32)
+
+  `undef STUCK_BIT
+
+  // MACRO PORTS
+  function automatic int port_width(input string name);
+    case (name)
+      "slot_dn_a", "slot_dn_b", "slot_up_a", "slot_up_b", "column0_coef", "column1_coef": return 32;
+      "column0_hist0", "column0_hist1", "column1_hist0", "column1_hist1": return 48;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Port A of each slot buffer is tested by the line controller, every other port by the core controller.
+  function automatic bit line_side(input string name);
+    return name == "slot_dn_a" || name == "slot_up_a";
+  endfunction
+
+  // FAIL MONITOR
+  real fail_rise_ns = -1.0;
+
+  always @(posedge bist_fail)
+    if (fail_rise_ns < 0.0)
+      fail_rise_ns = $realtime;
+
+  // MAIN
+  initial begin : main
+    real done_ns;
+    bit  faulty;
+    void'($value$plusargs("port=%s", fault_port));
+    void'($value$plusargs("bit=%d", fault_bit));
+    void'($value$plusargs("value=%d", fault_value));
+    faulty = fault_port != "none";
+    if (faulty && (port_width(fault_port) == 0 || fault_bit < 0 || fault_bit >= port_width(fault_port)))
+      fail($sformatf("no bit %0d on macro port %s", fault_bit, fault_port));
+    if (fault_value != 0 && fault_value != 1)
+      fail($sformatf("stuck value %0d is not 0 or 1", fault_value));
+    fault_armed = 1'b1;
+
+    // RESET
+    rst_n = 1'b0;
+    #(20.0 * LINE_PERIOD);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b, bist_fail %b in reset", bist_done, bist_fail));
+    @(negedge core_clk);
+    rst_n = 1'b1;
+
+    // BIST
+    fork
+      wait (bist_done === 1'b1);
+      #(WATCHDOG_NS);
+    join_any
+    disable fork;
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("bist_done did not rise within %0.0f us", WATCHDOG_NS / 1000.0));
+    end else begin
+      done_ns = $realtime;
+      // bist_fail is sampled 1 ns after bist_done rises, so a flag set on the same line clock edge counts.
+      #1;
+      $display("bist_done at %0.1f ns, bist_fail %b, first rise of bist_fail at %0.1f ns", done_ns, bist_fail,
+               fail_rise_ns);
+      if (faulty) begin
+        if (bist_fail !== 1'b1)
+          fail("bist_fail low when bist_done rose with a stuck read bit");
+        if (dut.u_core.u_mbist_core.fail !== !line_side(fault_port))
+          fail($sformatf("core controller fail flag %b", dut.u_core.u_mbist_core.fail));
+        if (dut.u_core.u_mbist_line.fail !== line_side(fault_port))
+          fail($sformatf("line controller fail flag %b", dut.u_core.u_mbist_line.fail));
+      end else if (bist_fail !== 1'b0 || fail_rise_ns >= 0.0) begin
+        fail("bist_fail rose on good macros");
+      end
+      #(AFTER_DONE_NS);
+      if (bist_done !== 1'b1 || bist_fail !== faulty)
+        fail($sformatf("bist_done %b, bist_fail %b did not hold after BIST", bist_done, bist_fail));
+    end
+
+    if (errors != 0)
+      $display("BIST_FAULT FAIL %s %0d %0d: %0d errors", fault_port, fault_bit, fault_value, errors);
+    else
+      $display("BIST_FAULT PASS %s %0d %0d", fault_port, fault_bit, fault_value);
+    $finish;
+  end
+
+endmodule

@@ -113,9 +113,10 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 `signoff`, which judges the design and which no project file wraps or replaces.
 
 - Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check,
-  `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants` and the four-state simulation,
-  and beside them the flow through the clock trees with its gates, the floorplan check on the clock tree
-  database, `signoff run --early` on the placed database and the scan shift simulation.
+  `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and
+  the BIST fault simulation (every read data bit of every macro port stuck in turn), and beside them the flow
+  through the clock trees with its gates, the floorplan check on the clock tree database, `signoff run --early`
+  on the placed database and the scan shift simulation.
 - `make cts` builds the chip through its clock trees in `build/kenora`; `make signoff` builds the filled GDS
   and runs the sign-off command and the project's own checks.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
@@ -130,7 +131,7 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | chip testbench |
 | `model/` | reference model and filter coefficients |
-| `tests/` | vector generator, own checks (coefficients, four-state, scan shift, current density, clock trunks), `cases/` |
+| `tests/` | vector generator, own checks (coefficients, four-state, BIST faults, scan shift, current density, clock trunks), `cases/` |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration and hooks, placement, floorplan and timing scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
