@@ -575,6 +575,12 @@ Power and electromigration budgets
 The architecture's first estimate of peak power is 25 to 40 mW at the typical corner; the workload run gives
 the figure that replaces it. At 1.25 times a 40 mW peak the core draws 42 mA a rail at 1.2 V.
 
+Sign-off takes the workload's power over its peak window alone, between the testbench figures
+``peak_start_ns`` and ``peak_end_ns``. The window opens at the first TDM frame start three superframes after
+the last slot table write, when every slot of both directions is in use, and closes when the 40-frame
+microphone stream ends. It covers four whole TDM frames, each with one full busy period of both columns (1,056
+of 2,771 core cycles).
+
 - Static IR drop: under 2% per rail at 1.25 times peak power. A static drop is linear in current, so sign-off
   holds the workload's drop to 1.6% (19 mV a rail).
 - Current density: the LEF DC limit is halved for a 125 C junction over a 15-year life and then taken at 70%,

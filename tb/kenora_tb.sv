@@ -557,6 +557,7 @@ module kenora_tb;
   bit          mic_noise_request = 1'b0; // random bits for the whole next TDM frame
   bit          mic_noise = 1'b0;
   int          mic_reset_after = 1 << 30; // a core reset in the stream voids its samples
+  event        tdm_frame_tick;           // TDM frame start, after the period bookkeeping
 
   // EXPECTED INSERTED WORDS
   function automatic int latest_core_reset_virt(input int before_virt);
@@ -1845,6 +1846,8 @@ module kenora_tb;
         mic_bits = 16'(random_word());
       else
         mic_bits = mic_frame_period[0] ? 16'hFFFF : 16'h0000;
+      if (tdm_fsync === 1'b1)
+        -> tdm_frame_tick;
     end
   end
 
@@ -2060,10 +2063,11 @@ module kenora_tb;
     for (int k = 0; k < 16; k++)
       slot_entry(1, k, INSERT, k);
     workload_up_insert_n = drive_n;
-    start_microphones();
     for (int k = 16; k < 32; k++)
       slot_entry(0, k, INSERT, k);
     workload_dn_insert_n = drive_n;
+    // The stream starts this late so that its 40 frames outlast the last table write below by a few frames.
+    start_microphones();
     for (int k = 0; k < 16; k++)
       slot_entry(0, k, EXTRACT, k);
     workload_extract_n = drive_n;
@@ -2071,6 +2075,17 @@ module kenora_tb;
       slot_entry(1, k, EXTRACT, k - 8);
     for (int k = 24; k < 32; k++)
       slot_entry(1, k, EXTRACT, k);
+
+    // PEAK WINDOW
+    // The last entry is used on the line side from the next superframe, and its words reach the TDM port two
+    // superframes later. The window then runs in whole TDM frames to the end of the microphone stream.
+    wait_superframes(3);
+    @(tdm_frame_tick);
+    if (mic_done || mic_period < 0)
+      fail("bench: the microphone stream is not running when every slot is in use");
+    $display("FIGURE peak_start_ns %0d", longint'($realtime));
+    wait (mic_done);
+    $display("FIGURE peak_end_ns %0d", longint'($realtime));
     finish_microphones();
     read_mac_cycles(cycles);
     $display("FIGURE mac_cycles %0d", cycles);
