@@ -455,7 +455,8 @@ Memory BIST
 backgrounds (``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``) through the BIST port of each column
 macro and port B of both slot buffers, with port A idle. It then hands a synchronized done to
 ``u_mbist_line``, which runs the same test through port A of both slot buffers with port B idle. ``bist_done``
-rises when both are done, and ``bist_fail`` is high if any read differed. Both hold until reset. While
+rises when both are done, and ``bist_fail`` is high if any read differed. Both hold until reset, and BIST
+runs again only after a reset. If ``bist_en`` falls during a run and rises again, the run starts over. While
 ``bist_en`` is high, the functional ports of the macros are not used. When ``bist_en`` falls, the sequencer
 clears the histories and reloads the coefficients, as after a core reset.
 

@@ -1,13 +1,4 @@
-// Local BIST stage of one macro port. The controller's commands are registered here, beside the macro, and
-// the read data is compared here too, so that no read data leaves the macro's neighbourhood in the read cycle
-// and each command bus from the controller ends on one register a macro.
-//
-// Pipeline, counted in edges of the port's clock from the controller's command register (edge 0):
-//   1  command registers (the macro's BIST pins); the BIST enable follows the controller's start directly
-//   2  the macro samples the read and its data settles after this edge
-//   3  group registers: 4-bit groups of the read data compared with the expected value
-//   4  mismatch flag: any group differed
-// The controller takes the flag into its fail flag at edge 5.
+// Local BIST stage of one macro port, with the command registers and the read compare beside the macro.
 module mbist_port #(
   parameter int WIDTH = 32
 ) (
@@ -64,7 +55,8 @@ module mbist_port #(
   // The macro samples a read one edge after port_ren is registered and its output settles after that edge,
   // so the data is compared at the edge after, in groups of 4 bits. The groups stay small because the
   // macro's data comes 5.6 ns after the clock at the slow corner. Bits above WIDTH take the expected value,
-  // so they never differ.
+  // so they never differ. A read is compared only if the enable was high with it: when start falls, the enable
+  // drops one edge ahead of the last command, and the macro does not do that read.
   always_comb begin
     read_padded = {(GROUPS * GROUP_BITS){compare_expected}};
     read_padded[WIDTH-1:0] = read_data;
@@ -83,7 +75,7 @@ module mbist_port #(
       group_mismatch <= '0;
       mismatch <= 1'b0;
     end else begin
-      compare_pending <= port_ren;
+      compare_pending <= port_ren & port_enable;
       compare_expected <= port_value;
       group_mismatch <= compare_pending ? group_difference : '0;
       mismatch <= |group_mismatch;
