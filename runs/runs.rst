@@ -223,3 +223,14 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t14_hold_fast_corner.rst``
+   * - t14g
+     - - (not taken into the flow) on a copy of trial t14h's tree database
+     - global-route stage with slew and setup repaired with both corners loaded, hold at the fast corner alone,
+       setup at the slow corner alone, then antennas; detailed routing not run
+     - -0.314 (global routes)
+     - -1.16
+     - -0.062 ns at fast (3 scan links)
+     - 0
+     - -
+     - -
+     - ``t14g_route_repair_split.rst``
