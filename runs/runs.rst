@@ -223,6 +223,16 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t14_hold_fast_corner.rst``
+   * - t14b
+     - - (not taken into the flow) on a copy of run 14's placement
+     - clock tree: lone registers moved, second clustering level; clock pin slew 142.7 ps at the tree estimate
+     - -0.121
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``t14b_clock_pin_slew.rst``
    * - t14g
      - - (not taken into the flow) on a copy of trial t14h's tree database
      - global-route stage with slew and setup repaired with both corners loaded, hold at the fast corner alone,
