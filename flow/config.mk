@@ -113,6 +113,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
+# A register clock pin on a branch net farther than this (um) from the net's driver gets a leaf buffer of
+# its own (flow/post_cts.tcl): twice the 50 um cluster diameter, so that no ordinary leaf is touched.
+export LONE_SINK_REACH = 100
+
 # SRAM read data nets longer than this (um, half perimeter) get a buffer beside the pin (flow/post_cts.tcl).
 export SRAM_OUTPUT_SPAN = 150
 

@@ -180,6 +180,63 @@ set ::clock_tree_built 1
 read_sdc $::env(KENORA_SDC)
 estimate_parasitics -placement
 
+# LONE CLOCK SINKS
+# The tree builder gives a leaf buffer only to a cluster of two or more sinks, and wires a register with no
+# other sink within its cluster diameter straight onto the branch net above, which may end hundreds of um
+# away: run 15 hung u_core_running_sync/q 865 um from its branch buffer (243 ps of clock slew at sign-off,
+# against 150). Each register clock pin on a net that also drives tree buffers, and more than LONE_SINK_REACH
+# um from the net's driver, gets a leaf buffer beside it, which also puts it at its peers' depth.
+set lone_sink_reach [expr { $::env(LONE_SINK_REACH) * $dbu }]
+set lone_sinks {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL"
+       || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set branches 0
+  set registers {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set role [clock_role $load]
+    if { $role == "buffer" || $role == "inverter" } {
+      incr branches
+    } elseif { [is_register_clock $load] } {
+      lappend registers $load
+    }
+  }
+  if { $branches == 0 } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach load $registers {
+    lassign [[$load getInst] getLocation] x y
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $distance > $lone_sink_reach } {
+      lappend lone_sinks [list [$net getName] [[$load getInst] getName]/[[$load getMTerm] getName] $x $y \
+                            $distance [[$driver getInst] getName]]
+    }
+  }
+}
+
+set lone_buffers 0
+foreach entry $lone_sinks {
+  lassign $entry net_name pin_name x y distance driver_name
+  set buffer [insert_buffer -net $net_name -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_8 \
+                -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+                -buffer_name kenora_lone_clkbuf_$lone_buffers -net_name kenora_lone_clknet_$lone_buffers]
+  [output_net [sta::sta_to_db_inst $buffer]] setSigType CLOCK
+  puts [format "post_cts: %s on a leaf buffer of its own, %.0f um from %s" $pin_name \
+          [expr { $distance / double($dbu) }] $driver_name]
+  incr lone_buffers
+}
+global_connect
+detailed_placement
+puts "post_cts: $lone_buffers lone clock sinks on leaf buffers of their own"
+estimate_parasitics -placement
+
 # SRAM READ DATA
 # The macros' output tables end at 64 fF, which sign-off reads as their limit at the typical and fast corners,
 # while the slow view that the flow repairs against has no limit. Run 09 had read data nets of up to 396 um

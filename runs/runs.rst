@@ -233,6 +233,16 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t14b_clock_pin_slew.rst``
+   * - t14c
+     - ``LONE_SINK_REACH`` commit on a copy of run 14's placement
+     - tree stage with a leaf buffer for each lone clock sink; clock pin slew 85.0 ps at the tree estimate
+     - -0.081
+     - -0.12
+     - met at fast, every mode (+0.049)
+     - -
+     - -
+     - -
+     - ``t14c_lone_clock_sinks.rst``
    * - t14g
      - - (not taken into the flow) on a copy of trial t14h's tree database
      - global-route stage with slew and setup repaired with both corners loaded, hold at the fast corner alone,
