@@ -234,7 +234,7 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - ``t14b_clock_pin_slew.rst``
    * - t14c
-     - ``LONE_SINK_REACH`` commit on a copy of run 14's placement
+     - ``57d9a40`` on a copy of run 14's placement
      - tree stage with a leaf buffer for each lone clock sink; clock pin slew 85.0 ps at the tree estimate
      - -0.081
      - -0.12
