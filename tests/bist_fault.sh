@@ -33,7 +33,9 @@ if [ $? -ne 0 ] || [ ! -x "$out_dir/obj/bist_fault" ]; then
 fi
 
 # RUNS
-# One run with good macros, then one for every read data bit of every macro port, stuck at 0 and at 1.
+# Good macros, once straight through and once for each March element with reads on each controller, with
+# bist_en dropped as the element's first read is issued and raised again. Then one run for every read data
+# bit of every macro port, stuck at 0 and at 1.
 runs=0
 failed=0
 
@@ -54,6 +56,16 @@ run() {
 
 run none
 
+for side in core line; do
+  passed=0
+  element=1
+  while [ $element -le 5 ]; do
+    run "abort_${side}_${element}" "+abort=$side" "+element=$element" && passed=$((passed + 1))
+    element=$((element + 1))
+  done
+  echo "$side controller: $passed of 5 aborted and restarted runs pass"
+done
+
 for port in slot_dn_a:32 slot_dn_b:32 slot_up_a:32 slot_up_b:32 \
     column0_hist0:48 column0_hist1:48 column0_coef:32 \
     column1_hist0:48 column1_hist1:48 column1_coef:32; do
@@ -70,9 +82,10 @@ for port in slot_dn_a:32 slot_dn_b:32 slot_up_a:32 slot_up_b:32 \
   echo "$name: $caught of $((2 * width)) stuck read data bits caught"
 done
 
-# Every port with a stuck bit, both values, plus the good run: 2 x (6 x 32 + 4 x 48) + 1.
-if [ $runs -ne 769 ]; then
-  echo "BIST_FAULT FAIL: $runs runs, 769 expected"
+# The good run, five aborts on each controller, and every port with a stuck bit, both values:
+# 1 + 2 x 5 + 2 x (6 x 32 + 4 x 48).
+if [ $runs -ne 779 ]; then
+  echo "BIST_FAULT FAIL: $runs runs, 779 expected"
   exit 1
 fi
 if [ $failed -ne 0 ]; then

@@ -7,11 +7,13 @@ module bist_fault_tb;
   localparam real LINE_PHASE = 3.3;
   localparam real WATCHDOG_NS = 200000.0;
   localparam real AFTER_DONE_NS = 5000.0;
+  localparam real ABORT_NS = 3000.0;
 
   // PADS
   logic       core_clk = 1'b0;
   logic       rst_n = 1'b0;
   logic       a_clk = 1'b0;
+  logic       bist_en = 1'b1;
   wire        bist_done;
   wire        bist_fail;
   wire        line_lock;
@@ -30,7 +32,7 @@ module bist_fault_tb;
     .rst_n     (rst_n),
     .test_mode (1'b0),
     .scan_en   (1'b0),
-    .bist_en   (1'b1),
+    .bist_en   (bist_en),
     .a_clk     (a_clk),
     .a_rx      (1'b0),
     .b_rx      (1'b0),
@@ -98,6 +100,65 @@ module bist_fault_tb;
 
   `undef STUCK_BIT
 
+  // ABORT SELECTION
+  // With +abort=core or +abort=line and +element=1 to 5, bist_en falls as that controller issues the first read
+  // of the element, and rises again after ABORT_NS. The macros are good, so the restarted run must pass.
+  string abort_side = "none";
+  int    abort_element = 0;
+  bit    abort_line = 1'b0;
+
+  // Controller under abort, and one of its ports
+  wire       watch_clk = abort_line ? dut.u_core.u_mbist_line.clk : dut.u_core.u_mbist_core.clk;
+  wire       watch_start = abort_line ? dut.u_core.u_mbist_line.start : dut.u_core.u_mbist_core.start;
+  wire [2:0] watch_element = abort_line ? dut.u_core.u_mbist_line.element : dut.u_core.u_mbist_core.element;
+  wire       watch_second_op = abort_line ? dut.u_core.u_mbist_line.second_op : dut.u_core.u_mbist_core.second_op;
+  wire [7:0] watch_address = abort_line ? dut.u_core.u_mbist_line.address : dut.u_core.u_mbist_core.address;
+  wire       watch_port_enable = abort_line ? dut.u_core.u_slot_dn.u_bist_a.port_enable :
+                                              dut.u_core.gen_column[0].u_column.u_hist0.u_bist.port_enable;
+  wire       watch_port_ren = abort_line ? dut.u_core.u_slot_dn.u_bist_a.port_ren :
+                                           dut.u_core.gen_column[0].u_column.u_hist0.u_bist.port_ren;
+
+  // Reads that reached the port after its enable fell
+  int skipped_reads = 0;
+  int skipped_element = -1;
+
+  always @(negedge watch_clk)
+    if (watch_port_ren && !watch_port_enable) begin
+      skipped_reads++;
+      skipped_element = watch_element;
+    end
+
+  // ABORT
+  // bist_en falls while the controller is on the given operation, and start falls through its synchronizer at
+  // the second rising edge after, which registers the next operation. bist_en rises again after ABORT_NS.
+  bit operation_reached;
+
+  task automatic abort_after(input int element, input bit second_op, input int address);
+    operation_reached = 1'b0;
+    fork
+      begin
+        do @(negedge watch_clk);
+        while (!(watch_start && watch_element == 3'(element) && watch_second_op == second_op &&
+                 watch_address == 8'(address)));
+        operation_reached = 1'b1;
+      end
+      #(WATCHDOG_NS);
+    join_any
+    disable fork;
+    if (!operation_reached) begin
+      fail($sformatf("%s controller did not reach element %0d, second operation %b, address %0d", abort_side,
+                     element, second_op, address));
+    end else begin
+      bist_en = 1'b0;
+      $display("bist_en low at %0.1f ns", $realtime);
+      #(ABORT_NS);
+      if (bist_done !== 1'b0)
+        fail("bist_done high with bist_en low");
+      bist_en = 1'b1;
+      $display("bist_en high at %0.1f ns", $realtime);
+    end
+  endtask
+
   // MACRO PORTS
   function automatic int port_width(input string name);
     case (name)
@@ -123,10 +184,24 @@ module bist_fault_tb;
   initial begin : main
     real done_ns;
     bit  faulty;
+    bit  aborted;
+    string label;
     void'($value$plusargs("port=%s", fault_port));
     void'($value$plusargs("bit=%d", fault_bit));
     void'($value$plusargs("value=%d", fault_value));
+    void'($value$plusargs("abort=%s", abort_side));
+    void'($value$plusargs("element=%d", abort_element));
     faulty = fault_port != "none";
+    aborted = abort_side != "none";
+    abort_line = abort_side == "line";
+    label = aborted ? $sformatf("abort %s %0d", abort_side, abort_element) :
+                      $sformatf("%s %0d %0d", fault_port, fault_bit, fault_value);
+    if (aborted && abort_side != "core" && abort_side != "line")
+      fail($sformatf("no controller %s to abort", abort_side));
+    if (aborted && (abort_element < 1 || abort_element > 5))
+      fail($sformatf("element %0d has no first read", abort_element));
+    if (aborted && faulty)
+      fail("abort runs use good macros");
     if (faulty && (port_width(fault_port) == 0 || fault_bit < 0 || fault_bit >= port_width(fault_port)))
       fail($sformatf("no bit %0d on macro port %s", fault_bit, fault_port));
     if (fault_value != 0 && fault_value != 1)
@@ -140,6 +215,21 @@ module bist_fault_tb;
       fail($sformatf("bist_done %b, bist_fail %b in reset", bist_done, bist_fail));
     @(negedge core_clk);
     rst_n = 1'b1;
+
+    // ABORT AND RESTART
+    // The macro models' outputs start at 0 in this simulation, which element 1 expects, so an abort at element 1
+    // is preceded by one at the write after element 2's first read. That leaves a 1 on the output of each macro.
+    if (aborted && errors == 0 && abort_element == 1) begin
+      abort_after(2, 1'b0, 0);
+      if (skipped_reads != 0)
+        fail($sformatf("%0d reads reached the port with its enable low on a write", skipped_reads));
+    end
+    if (aborted && errors == 0) begin
+      abort_after(abort_element - 1, abort_element != 1, (abort_element == 4 || abort_element == 5) ? 0 : 255);
+      if (skipped_reads != 1 || skipped_element != abort_element)
+        fail($sformatf("%0d reads reached the port with its enable low, last in element %0d, one in element %0d expected",
+                       skipped_reads, skipped_element, abort_element));
+    end
 
     // BIST
     fork
@@ -163,7 +253,8 @@ module bist_fault_tb;
         if (dut.u_core.u_mbist_line.fail !== line_side(fault_port))
           fail($sformatf("line controller fail flag %b", dut.u_core.u_mbist_line.fail));
       end else if (bist_fail !== 1'b0 || fail_rise_ns >= 0.0) begin
-        fail("bist_fail rose on good macros");
+        fail($sformatf("bist_fail rose on good macros, core controller fail flag %b, line controller fail flag %b",
+                       dut.u_core.u_mbist_core.fail, dut.u_core.u_mbist_line.fail));
       end
       #(AFTER_DONE_NS);
       if (bist_done !== 1'b1 || bist_fail !== faulty)
@@ -171,9 +262,9 @@ module bist_fault_tb;
     end
 
     if (errors != 0)
-      $display("BIST_FAULT FAIL %s %0d %0d: %0d errors", fault_port, fault_bit, fault_value, errors);
+      $display("BIST_FAULT FAIL %s: %0d errors", label, errors);
     else
-      $display("BIST_FAULT PASS %s %0d %0d", fault_port, fault_bit, fault_value);
+      $display("BIST_FAULT PASS %s", label);
     $finish;
   end
 

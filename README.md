@@ -114,7 +114,8 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 
 - Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check,
   `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and
-  the BIST fault simulation (every read data bit of every macro port stuck in turn), and beside them the flow
+  the BIST fault simulation (every read data bit of every macro port stuck in turn, and good macros with BIST
+  stopped and restarted at each March element boundary on both controllers), and beside them the flow
   through the clock trees with its gates, the floorplan check on the clock tree database, `signoff run --early`
   on the placed database and the scan shift simulation.
 - `make cts` builds the chip through its clock trees in `build/kenora`; `make signoff` builds the filled GDS
