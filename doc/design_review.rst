@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had no part in it, working concrete cases against the kit's LEF and
-Liberty files. Each row gives the failing case, its severity, the fix, and the test or run that shows the fix
+Liberty files, and the BIST change after RTL freeze once more in the same way. Each row gives the failing case, its severity, the fix, and the test or run that shows the fix
 holds. Bench runs are named by their plusargs (``test=workload`` and so on).
 
 First review
@@ -154,3 +154,40 @@ Second review
      - The specification counts 33 taps (130 a microphone a frame, 1,040 a column); the goal of 1,152 cycles
        still holds.
      - ``test=workload``, figure ``mac_cycles``
+
+Review of the BIST change
+-------------------------
+
+Run 15 missed setup by 1.084 ns on the BIST compare, whose registers sat in the controller while the read data
+crossed the core. The change moves the command registers and the compare into a stage beside each macro port
+(specification, Memory BIST). A reader who had no part in it was given the requirements and the changed plan,
+and worked cases in an RTL simulation of ``kenora_core`` with the kit's SRAM models, faults written into the
+macros' arrays. Every macro and every data bit reached ``fail`` (86 runs, both stuck values, both A ports),
+``fail`` rose one edge before ``done`` on a fault that only the last read could see, the March C- operations
+at one core and one line macro matched the full 10n sequence, and the first functional access after BIST
+met the BIST enable low. The reader found one fault of the change and one older limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - ``bist_en`` falls just after the controller issues the first read of a March element and rises again
+       later. The port's enable drops one edge ahead of that read, so the macro skips it, but the stage still
+       compared the macro's stale output, and a good chip ended the restarted run with ``bist_fail`` high
+       (elements 2 to 5, core and line side). The RTL before the change ended with ``fail`` low.
+     - low
+     - A read is compared only if the enable was high with it (``compare_pending`` takes ``port_ren`` and
+       ``port_enable``).
+     - abort and restart runs of ``tests/bist_fault.sh``
+   * - B2
+     - After BIST has finished, lowering and raising ``bist_en`` does not run it again: ``done`` stays high and
+       ``fail`` clears only on reset. This was so before the change.
+     - low
+     - The specification states that BIST runs again only after a reset.
+     - specification, Memory BIST
