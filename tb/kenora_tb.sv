@@ -2276,8 +2276,10 @@ module kenora_tb;
     slot_entry(1, 1, EXTRACT, 3);
     slot_entry(1, 2, EXTRACT, 9);
     write_register(REG_CONTROL_ERRORS, 32'h0);
-    wait_superframes(6);
-    chip_reset(300);
+    wait_superframes(7);
+    // A bit 494 lies in TDM bit period 251, when the port has taken 11 words of the transmit group. The reset
+    // then finds both FIFO pointers in the middle of a group, which the Gray read pointer must not keep.
+    chip_reset(494);
     wait_lock();
     disturb_until_n = lock_gain_n + 4;
     // an undiscovered node takes no command for its old address
