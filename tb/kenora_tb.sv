@@ -2276,10 +2276,8 @@ module kenora_tb;
     slot_entry(1, 1, EXTRACT, 3);
     slot_entry(1, 2, EXTRACT, 9);
     write_register(REG_CONTROL_ERRORS, 32'h0);
-    wait_superframes(7);
-    // A bit 494 lies in TDM bit period 251, when the port has taken 11 words of the transmit group. The reset
-    // then finds both FIFO pointers in the middle of a group, which the Gray read pointer must not keep.
-    chip_reset(494);
+    wait_superframes(6);
+    chip_reset(300);
     wait_lock();
     disturb_until_n = lock_gain_n + 4;
     // an undiscovered node takes no command for its old address
@@ -2309,6 +2307,27 @@ module kenora_tb;
     expect_status();
     if (checks_tdm_out - tdm_out_before < 6 || checks_extract_nonzero - extracted_before < 12)
       fail($sformatf("chip reset: %0d TDM frames with %0d extracted words checked after the new table",
+                     checks_tdm_out - tdm_out_before, checks_extract_nonzero - extracted_before));
+
+    // SECOND RESET IN A TAKE
+    // A bit 494 lies in TDM bit period 251, when the port has taken 11 words of the transmit group, so the reset
+    // finds both FIFO pointers in the middle of a group. The Gray read pointer must start again from zero.
+    chip_reset(494);
+    wait_lock();
+    disturb_until_n = lock_gain_n + 4;
+    discover();
+    main_dn_code = 4;
+    main_dn_count = 16;
+    enable_b(300, 4, 16);
+    write_register(REG_DN_FORMAT, 32'h0000_0410);
+    write_register(REG_UP_FORMAT, 32'h0000_0410);
+    slot_entry(0, 3, EXTRACT, 2);
+    slot_entry(1, 6, EXTRACT, 11);
+    tdm_out_before = checks_tdm_out;
+    extracted_before = checks_extract_nonzero;
+    wait_superframes(6);
+    if (checks_tdm_out - tdm_out_before < 4 || checks_extract_nonzero - extracted_before < 4)
+      fail($sformatf("second chip reset: %0d TDM frames with %0d extracted words checked after the new table",
                      checks_tdm_out - tdm_out_before, checks_extract_nonzero - extracted_before));
   endtask
 
@@ -2692,7 +2711,7 @@ module kenora_tb;
     check_example();
     case (test_name)
       "workload", "bist": limit = 130.0;
-      "slot_limits": limit = 130.0;
+      "slot_limits", "chip_reset": limit = 130.0;
       default: limit = 90.0;
     endcase
     watchdog_ns = limit * SUPERFRAME_NS;
