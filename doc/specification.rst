@@ -412,6 +412,36 @@ microphones thus uses 8 x (2 x 33 + 64) = 1,040 tap cycles a frame, plus pipelin
 cycles. The testbench figure ``mac_cycles`` is the busiest column's busy cycles in one frame, and its goal is
 1,152.
 
+Pass timing. The CIC serves one microphone a line cycle in a rotation of 16 cycles. Rising edges of ``a_clk``
+are counted from the one on which the line reset ends (the second after ``rst_n`` rises), and a rotation starts
+on every edge whose count is a multiple of 16. A quarter ends on the edge on which ``d`` reaches a multiple of
+256, so quarter 3 ends at the TDM frame start. Its words are written to the CIC FIFO in the first rotation that
+starts at least seven edges after that, microphone ``m`` on the edge ``m + 3`` after the rotation start. The
+sequencer takes a word on the second core clock edge after the line edge that writes it, and microphone 15's
+word of quarter 1 or 3 starts the passes. From the sixth core clock edge after that line edge both columns are
+busy in the same cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - busy
+     - idle
+     - busy
+   * - quarter 1
+     - 269 (half-band)
+     -
+     -
+   * - quarter 3
+     - 269 (half-band)
+     - 2
+     - 517 (compensation)
+
+A busy period is its taps plus five cycles of pipeline, and the two idle cycles are what remains of the seven
+cycles of wait. A frame thus has 1,055 busy cycles in each column. ``mac_cycles`` can read 1,056, because it
+counts a frame from one quarter 0 arrival to the next, and each arrival crosses to the core clock with a
+rounding of its own.
+
 This corrects the plan's 128 taps a microphone: a half-band filter has an odd number of taps that are not zero
 (here 33), and we compute the centre tap as an ordinary product rather than adding a special path.
 
@@ -608,11 +638,14 @@ Power and electromigration budgets
 The architecture's first estimate of peak power is 25 to 40 mW at the typical corner; the workload run gives
 the figure that replaces it. At 1.25 times a 40 mW peak the core draws 42 mA a rail at 1.2 V.
 
-Sign-off takes the workload's power over its peak window alone, between the testbench figures
-``peak_start_ns`` and ``peak_end_ns``. The window opens at the first TDM frame start three superframes after
-the last slot table write, when every slot of both directions is in use, and closes when the 40-frame
-microphone stream ends. It covers four whole TDM frames, each with one full busy period of both columns (1,056
-of 2,771 core cycles).
+The workload's peak window, between the testbench figures ``peak_start_ns`` and ``peak_end_ns``, opens at the
+first TDM frame start three superframes after the last slot table write, when every slot of both directions is
+in use, and closes when the 40-frame microphone stream ends. It covers four whole TDM frames. Sign-off takes the
+power over the first busy period of the columns in that window alone, between the figures ``burst_start_ns``
+and ``burst_end_ns`` (the 788 cycles after quarter 3 in the pass timing above, about 5.9 us). Static IR drop and
+current density must be taken at the peak current, and the supply grid settles within nanoseconds, far sooner
+than the burst ends, so an average over whole frames would understate both. On run 14's final database with its
+supplies connected (trial t14), the four frames average 66.5 mW and the busy period 91.9 mW.
 
 - Static IR drop: under 2% per rail at 1.25 times peak power. A static drop is linear in current, so sign-off
   holds the workload's drop to 1.6% (19 mV a rail).

@@ -100,11 +100,11 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [power]
 mode = "func"
-# Power is averaged over the workload's peak alone, four whole TDM frames in which every microphone streams,
-# every slot of both directions is in use and both columns run. Lock, discovery and the slot table written one
-# entry a superframe come before it and would lower the average.
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+# Power is taken over the columns' first busy period in the workload's peak window (figures peak_start_ns and
+# peak_end_ns), because static IR and current density need the peak and the grid settles in nanoseconds, far
+# within the 5.9 us burst. The four-frame average would hide the burst.
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
 
 # Each rail is fed only at its core supply pads, on the TopMetal2 joint where it enters the pad (frozen
 # outline, 2,541 um die).

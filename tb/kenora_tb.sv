@@ -433,6 +433,7 @@ module kenora_tb;
 
   // EDGE RECORDS
   int  edge_count = 0;
+  int  line_reset_end_edge = 0;
   real last_rise = 0.0;
   bit  a_in [EDGES];
   int  a_virt [EDGES];
@@ -690,6 +691,8 @@ module kenora_tb;
     checks_insert++;
     if (!relaxed && kind == EXACT && entry[12:8] < 16 && mic_label >= 0 && label - 4 - mic_label >= 0) begin
       checks_mic++;
+      if (label == burst_label)
+        checks_burst_mic++;
       if (expected != 32'h0)
         checks_mic_nonzero++;
     end
@@ -1948,6 +1951,7 @@ module kenora_tb;
     rst_n = 1'b0;
     #(1000.0);
     rst_n = 1'b1;
+    line_reset_end_edge = edge_count + 2;
   endtask
 
   task automatic wait_lock();
@@ -2051,8 +2055,14 @@ module kenora_tb;
   int workload_dn_insert_n = -1;
   int workload_extract_n = -1;
 
+  // microphone checks of the superframe that carries the burst's samples
+  int burst_label = -1;
+  int checks_burst_mic = 0;
+
   task automatic test_workload();
     logic [31:0] cycles;
+    int          frame_edge;
+    int          rotation_edge;
     wait_lock();
     discover();
     main_dn_code = 4;
@@ -2084,9 +2094,29 @@ module kenora_tb;
     if (mic_done || mic_period < 0)
       fail("bench: the microphone stream is not running when every slot is in use");
     $display("FIGURE peak_start_ns %0d", longint'($realtime));
+
+    // BURST
+    // The first busy period of the window computes quarter 3 of the frame that has just ended, timed from that
+    // frame's end by the specification's pass timing. Its samples go out in the superframe four after the
+    // frame's start.
+    frame_edge = edge_count;
+    rotation_edge = frame_edge + 7;
+    while ((rotation_edge - line_reset_end_edge) % 16 != 0)
+      rotation_edge++;
+    burst_label = (a_virt[frame_edge & (EDGES - 1)] >> 10) - 1 + 4;
+    repeat (rotation_edge + 18 - frame_edge)
+      @(posedge a_clk);
+    repeat (6)
+      @(posedge core_clk);
+    $display("FIGURE burst_start_ns %0d", longint'($realtime));
+    repeat (269 + 2 + 517)
+      @(posedge core_clk);
+    $display("FIGURE burst_end_ns %0d", longint'($realtime));
+
     wait (mic_done);
     $display("FIGURE peak_end_ns %0d", longint'($realtime));
     finish_microphones();
+    require("microphone samples of the burst", checks_burst_mic, 16);
     read_mac_cycles(cycles);
     $display("FIGURE mac_cycles %0d", cycles);
     expect_register(REG_SLOT_ERRORS, 32'h0);
