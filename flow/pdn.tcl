@@ -23,12 +23,17 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 #   straps: a strap at 75.6 um feeds 75.6 / 1550 of the core, 2.0 mA, and three
 #     times that where the columns draw, 6.1 mA, so 1.2 um of TopMetal1; 2.2 um is
 #     kept for drop, and 6 um by the east pads and around the keep-out
+#   rails: a followpin rail takes the current of the cells up to half a TopMetal1
+#     pitch from its via stack.  At the columns' busy period (91.9 mW) trial t14 read
+#     1.068 of the limit on Metal1 beside a stack with TopMetal1 at 75.6 um, so over
+#     the logic TopMetal1 runs at 50.4 um, as it does by the east pads
 #   SRAM straps: a macro takes about 1.3 mA a rail, 1.9 um of Metal5 and 10 Via4
 #     cuts in all, spread over four 3 um straps a rail
 set ring_width 10.0
 set strap_width 2.2
 set wide_strap_width 6.0
 set strap_pitch 75.6
+set rail_strap_pitch 50.4
 set wide_strap_pitch 50.4
 set sram_strap_width 3.0
 set sram_strap_pitch 30.0
@@ -64,11 +69,11 @@ add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths $ring_width
   -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid {core_grid} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 
-# TopMetal1 runs at the normal pitch up to the keep-out's west edge, then wide to the east edge.
+# TopMetal1 runs at the rails' pitch up to the keep-out's west edge, then wide to the east edge.
 set wide_start [expr { $core_width - $keepout - $wide_strap_pitch / 2.0 }]
-set strap_count [expr { int(($wide_start - 13.6 - $strap_pitch / 2.0) / $strap_pitch) + 1 }]
+set strap_count [expr { int(($wide_start - 13.6 - $rail_strap_pitch / 2.0) / $rail_strap_pitch) + 1 }]
 set wide_count [expr { int(($core_width - $wide_start - $wide_strap_width) / $wide_strap_pitch) + 1 }]
-add_pdn_stripe -grid {core_grid} -layer {TopMetal1} -width $strap_width -pitch $strap_pitch \
+add_pdn_stripe -grid {core_grid} -layer {TopMetal1} -width $strap_width -pitch $rail_strap_pitch \
   -offset 13.6 -number_of_straps $strap_count -extend_to_core_ring
 add_pdn_stripe -grid {core_grid} -layer {TopMetal1} -width $wide_strap_width -pitch $wide_strap_pitch \
   -offset $wide_start -number_of_straps $wide_count -extend_to_core_ring

@@ -51,3 +51,8 @@ Run 15's routed figure on such a net was about 1.4 times the tree estimate, so t
 BIST change. OpenROAD's timing graph did not take the new buffers' delay in the session that inserts them
 (the buffer read zero delay until the database was read again), so the repair that follows in that session
 sees the old arrival at these 44 pins; the hold and setup sessions after it read the database afresh.
+
+Trial t16g rebuilt the tree on run 16's netlist (after the BIST change) with this hook: 35 lone sinks got a
+buffer, and the tree stage's worst register clock pin slew read 62.6 ps, none over 105 ps, where run 16's own
+tree, built without the hook, read 180.1 ps on ``u_clock_reset/u_core_reset_sync/stage1`` with 2 pins over
+150 ps (the same reading on both databases).
