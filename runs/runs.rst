@@ -255,7 +255,7 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - ``t14g_route_repair_split.rst``
    * - t16g
-     - TopMetal1 at 50.4 um, on run 16's synthesis
+     - ``bfccff2`` on run 16's synthesis
      - floorplan to global route with the denser grid over the logic and the lone sink buffers; stopped in the
        global-route hold repair
      - +0.002 (global routes)
