@@ -202,6 +202,17 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC 1 marker (M2Fil.h 24.6%); LVS pass
      - 1,160,594
      - ``r12_read_data_buffers.rst``
+   * - 16
+     - ``2f04e38``
+     - ``make signoff`` from an empty build folder, stopped in the seal ring and fill stage; every sign-off check
+       but DRC and LVS run on its final database: FAIL (setup, clock pin slew, one crossing, stale pending rows)
+     - -0.321 (extracted)
+     - -3.17
+     - met in every mode and corner (+0.034 ns)
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - 1,175,902
+     - ``r16_bist_stage.rst``
    * - t14
      - ``a6f3498`` and ``1be61fc`` on a copy of run 14's final database
      - supplies of dont_touch cells connected: grid, power and IR sign-off checks, current density; Metal2 fill
