@@ -67,6 +67,14 @@ Stages
 Sign-off on the final database
 ------------------------------
 
+The sign-off run on the final database printed::
+
+  SIGNOFF FAIL kenora (not signed off): 17 passed; failed: crossings, grid, electrical, goals; open: routing, slack, clocks; not applicable: frozen, rebuilt, levels, faults; not run: bench, coverage, mutants, drc, lvs, record
+
+The function checks ran beside it at the same commit (``--only lock,design,bench,coverage,mutants``), so the
+goals check found no bench figures in this run and stopped with an error on them; the function run measured
+1,056 MAC cycles and a latency of 4, within their goals, and the die area goal passes.
+
 Passed: design, size, placement, structure, antenna, equiv, macros, parasitics, corners, exceptions,
 constrained, sdc, gatesim (24 of 24), power, ir, and the function checks (bench, coverage 98.84% of lines and
 98.64% of branches, mutants 26 of 30 and 20 of 20). Hold is met in every mode and corner (worst +0.034 ns at
@@ -108,7 +116,7 @@ Worst paths per mode (sign-off's reports)::
   bist  setup slow  -0.321 ns  core_clk    as func
   bist  hold fast   +0.034 ns  core_clk    as func
 
-Power and IR at the four-frame peak window (this run's configuration): the IR check passes, 0.36% (4.33 mV)
+Power and IR at the four-frame peak window (this run's configuration): 68.1 mW, and the IR check passes, 0.36% (4.33 mV)
 on VDD and 0.33% (3.90 mV) on VSS. With main's configuration after ``363255a``, the columns' busy
 period, the same database draws 93.7 mW, drops 0.47% on VDD and 0.42% on VSS, and the current density check
 reads::

@@ -6,105 +6,115 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, run 15: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 15's database)](runs/kenora_routed.png)
+![Routed chip, run 16: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 16's database)](runs/kenora_routed.png)
 
-The chip is **not signed off**. The RTL is frozen, and the chip is built from synthesis to the filled GDS
-on its frozen outline: a 1,780 um core on a 2,541 x 2,541 um die, 6,456,681 um2. Run 15 is the newest whole
-`make signoff`: commit `f34ab34`, whose final stage runs the ECO on the routed database, on run 14's stages up
-to routing (run 14 is `make signoff` at `5b1f90f` from an empty build folder; the stage hashes of both commits
-are equal up to routing, so the build reran only the final stage, the GDS and the checks). Every check of
-the sign-off command ran in all three modes, and the project's own checks after it. The verdict is
-SIGNOFF FAIL. Failed: grid and IR (the supply pins of 98 buffers are on no net, which stopped the IR check),
-DRC (one Metal2 density window), and slack and electrical, whose misses (setup in the BIST compare, slew on 4
-pins) stand on the pending list but whose rows for hold, recovery and capacitance had nothing left to cover
-(those rows are removed since). Open: the clock pin slew and the tool row for the pad ports. Hold and
-recovery are met in every mode and corner.
+The chip is **not signed off**. It is built from synthesis to the routed, extracted database on its frozen
+outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2, the locked outline goal). Run 16 is the
+newest `make signoff`: commit `2f04e38` from an empty build folder. It was stopped in the seal ring and fill
+stage when the session's time ran out, so sign-off's DRC and LVS did not run on it; every other check of the
+sign-off command ran on its final database, in all three modes, from the same checkout, and so did the
+project's own checks. That sign-off run printed:
 
-Two of those failures have fixes that no whole run has taken yet: commit `a6f3498` connects the read data
-buffers' supplies (on a copy of run 14's final database with the supplies connected, sign-off's grid and IR
-checks pass: trial t14), and commit `1be61fc` fills Metal2 once more (trial on a copy of run 14's GDS, in the record). The README's figures are
-from runs 14, 15 and the trial t14, each named.
+    SIGNOFF FAIL kenora (not signed off): 17 passed; failed: crossings, grid, electrical, goals; open: routing, slack, clocks; not applicable: frozen, rebuilt, levels, faults; not run: bench, coverage, mutants, drc, lvs, record
+
+The misses are setup in `func` and `bist` (-0.321 ns), the clock pin slew (165 ps against 150 ps) and one
+reset crossing into a scan lockup latch. Grid and electrical failed only on pending rows that had nothing left
+under them (removed since), and goals only because the bench's figures came from a separate run of the
+function checks at the same commit (bench, coverage and mutants pass there; the die area goal passes). Run 15
+(commit `f34ab34`) is the newest run whose DRC and LVS ran.
+
+The README's figures are from run 16 (record `runs/r16_bist_stage.rst`) unless a row names another run or a
+trial. Commits after `2f04e38` change the tree stage, the power grid and the power window; no whole run has
+taken them yet (listed under Open). `runs/signoff.csv` still holds run 15's recorded figures, since run 16's
+record step did not run.
 
 ## Targets
 
-Figures are from run 15 unless the last column says otherwise (record `runs/r12_read_data_buffers.rst`; the
-figures of `runs/signoff.csv` are run 15's).
-
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -1.084 ns, 6 of 20,646 endpoints, TNS -2.47 ns (BIST compare into `group_mismatch`) | run 15 (run 14: -1.134 ns, 16 endpoints) |
-| hold, every mode and corner | >= 0 | met | run 15 (run 14: -0.004 ns, 1 endpoint) |
-| shift mode hold at the fast corner (R7) | >= 0 | met | run 15 |
-| shift mode recovery, slow corner | >= 0 | met | run 15 (run 14: -0.144 ns, 8 endpoints) |
-| line, TDM and microphone ports | met against their pins | met | run 15 |
-| slew and capacitance | Liberty and SDC limits | slew: 4 pins over at slow (worst 0.97 ns against 0.595 ns on column 1 `hist0` `A_BIST_ADDR[0]`), 1 at typical; capacitance: none over | run 15 (run 14: 1 pin, 0.5959 against 0.5952 ns) |
-| clock pin slew at typical | <= 150 ps | 243 ps on 3 pins (`u_core_running_sync`) | run 15 |
-| structure, crossings, exceptions, constraints | pass | pass | run 15 |
-| pass-through latency | <= 5 line cycles | 4 | run 15, bench |
-| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 15, bench |
-| line and branch coverage | >= 90% each | 98.83%, 98.63% | run 15 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 15 |
-| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 15, gatesim |
-| equivalence and RTL comparison | pass | pass | run 15 |
-| power at the workload | - | 62.9 mW | run 15 |
-| supply pins on their nets | all | 196 pins of the 98 read data buffers on no net; 0 in trial t14 | run 15; trial t14 |
-| static IR drop per rail at 1.25 x peak | <= 1.6% at workload power | not measured in runs 14 and 15 (the IR check stopped on the 196 pins); 0.36% (4.32 mV) on VDD, 0.32% on VSS in trial t14, fed at the twelve supply pads | trial t14 |
-| supply current density at 1.25 x workload | < 0.35 x LEF DC limit | not measured in runs 14 and 15; 0.909 of that limit in trial t14 | trial t14, `tests/check_em.py` |
-| clock trunks above leaf level | double width | 0 of 576 short | run 15, `tests/check_clock_trunks.tcl` |
-| utilization of the free area | 52 +- 3% | 50.7% | run 15, `flow/check_floorplan.tcl` |
-| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 15 |
-| DRC (main rules and density) and LVS | no markers | DRC: 1 marker, Metal2 at 24.60% in one 800 um window against 25% (M2Fil.h; run 14: 24.815%); LVS pass | run 15 |
-| scan | eight chains flush | 8 chains, 2,512 shift cycles | run 15, `tests/scan_shift.sh` |
-| cells, synthesized | <= 96,000 (1.5 x 64,000) | 39,519 | run 15 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -0.321 ns in `func` and `bist`, 16 of 20,958 endpoints, TNS -3.17 ns (core reset into the TDM transmit FIFO); `shift` met | run 16 (run 15: -1.084 ns on the BIST compare, now met) |
+| hold, every mode and corner | >= 0 | met, worst +0.034 ns at the fast corner | run 16 |
+| shift mode hold at the fast corner (R7) | >= 0 | met | run 16 |
+| shift mode recovery, slow corner | >= 0 | met (+1.657 ns) | run 16 |
+| line, TDM and microphone ports | met against their pins | met | run 16 |
+| slew and capacitance | Liberty and SDC limits | none over | run 16 (run 15: 4 slew pins at the BIST address) |
+| clock pin slew at typical | <= 150 ps | 165 ps on 2 pins (`u_core_running_sync/q`); the tree stage since `57d9a40` reads 62.6 ps | run 16; trial t16g |
+| structure, exceptions, constraints | pass | pass | run 16 |
+| clock domain crossings | pass | 17 of 18: `u_line_por_sync`'s first stage feeds the lockup latch `scan_lockup_3_0` | run 16 |
+| pass-through latency | <= 5 line cycles | 4 | run 16, bench |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 16, bench |
+| line and branch coverage | >= 90% each | 98.84%, 98.64% | run 16; the same at `1f74128` in CI |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; 27 of 30 and 20 of 20 with the bench of `a9ff27d` | run 16; CI at `1f74128` |
+| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 16, gatesim |
+| equivalence and RTL comparison | pass | equivalence pass | run 16 |
+| BIST: every macro port tested, a fault caught | every stuck read bit | 768 of 768 caught; 10 aborted and restarted runs pass | `tests/bist_fault.sh`, CI at `1f74128` |
+| power | - | 68.1 mW over the four-frame peak window (run 16's configuration); 93.7 mW at the columns' busy period (main's) | run 16; probe |
+| supply pins on their nets | all | all (grid check passes) | run 16 |
+| static IR drop per rail | <= 1.6% at workload power | 0.36% VDD, 0.33% VSS over the four frames; 0.47% and 0.42% at the busy period | run 16; probe |
+| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 1.045 at the busy period on 4 VDD followpin segments; 0.70 estimated with the grid of `bfccff2` | probe on run 16; trial t16g (estimate) |
+| clock trunks above leaf level | double width | 0 of 562 short | run 16, `tests/check_clock_trunks.tcl` |
+| utilization of the free area | 52 +- 3% | 51.4% | run 16, `flow/check_floorplan.tcl` |
+| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 16 |
+| DRC (main rules and density) and LVS | no markers | not run on run 16; run 15: 1 density marker (M2Fil.h 24.60%), LVS pass; trial t14 with the second Metal2 fill: DRC pass | run 15; trial t14 |
+| scan | eight chains flush | 8 chains, 2,552 shift cycles | run 16, `tests/scan_shift.sh` |
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (`doc/`), reference model with generated vectors (`model/`,
+- Specification, interface and review tables (`doc/`), reference model with generated vectors (`model/`,
   `tests/`).
-- Full-size RTL of every unit (`rtl/`), frozen at commit `b4207be`; the outline derived from it (specification,
-  Size and floorplan).
-- Chip testbench with twelve runs, passing on RTL and on the final netlist; coverage and mutants in CI.
+- Full-size RTL of every unit (`rtl/`), frozen at commit `b4207be`, with one change after freeze: the BIST
+  stage beside each macro port (`02ea48d`, `2f04e38`; reason in `runs/r16_bist_stage.rst` and the
+  specification, Memory BIST), reviewed by a reader who had no part in it (design review, B1 and B2).
+- Chip testbench with twelve runs, passing on RTL and on the final netlist; coverage and mutants in CI; the
+  BIST fault simulation in CI and in `make signoff`.
 - Constraints for the three modes and the flow (`constraints/`), sign-off configuration (`signoff/`).
 - The flow from synthesis to the filled GDS (`flow/`, `Makefile`): pad ring, macro placement with 250 um
   column bands, power grid with all twelve core supply pads joined, scan replacement and eight stitched
-  chains, clock trees on double width trunks, repair with slew and capacitance margins after the trees and
-  again on the global routes, buffers on the SRAMs' long read data nets, routing on Metal2 to Metal5, antenna
-  repair, the ECO on the routed database (repair on extracted parasitics, every signal net routed again), seal
-  ring and fill.
-- Hold and recovery in every mode and corner (run 15), which closes R7 at the fast corner in `shift`.
-- The ECO's new route passes sign-off's routing and antenna checks (run 15: no open net, no marker; runs 10 and
-  11 had failed them, `runs/r10_eco.rst`).
-- The whole `make signoff` with every check run: run 09 (commit `bff10c2`) from a clean checkout. Run 15
-  (commit `f34ab34`, with the ECO) started every check too, but its IR check could not run (open below).
+  chains, clock trees on double width trunks, hold repaired at the tree stage with the fast corner alone and
+  setup with the slow corner alone, repair with slew and capacitance margins, buffers on the SRAMs' long read
+  data nets, routing on Metal2 to Metal5, antenna repair, the ECO on the routed database, seal ring and fill.
+- The BIST compare's setup miss (run 15: -1.084 ns) and the slew misses at the BIST pins (run 15: 4 pins),
+  closed by the BIST stage (run 16).
+- Hold in every mode and corner, shift recovery, slew and capacitance (run 16).
+- The read data buffers' supply pins (run 16: the grid check passes, IR 0.36% and 0.33%).
+- CI in about 21 minutes on a clean clone at `1f74128` (29 at `a6f3498`): the placed design's checks run
+  while the clock tree is built, and the flow takes six threads.
 
-Open (`signoff/pending`):
-- Setup misses by 1.08 ns on 6 endpoints, all of them the BIST compare from the SRAMs' read data into
-  `u_mbist_core/group_mismatch`. The worst path spends 5.48 ns in the macro's read and 2.0 ns from the compare's
-  last gate to the central register (an `a21oi_2` driving 235 fF, then a `buf_16` driving 312 fF). Neither the
-  read data buffers nor the ECO closes it; it needs the compare registered beside each macro, an RTL change
-  after freeze with the run record as its reason, or useful skew on the `group_mismatch` registers.
-- 196 supply pins of the 98 SRAM read data buffers are on no net in runs 14 and 15 (`global_connect` passes
-  over dont_touch cells), so the IR check could not run and the current density was not measured. Fixed in
-  `a6f3498` in the tree stage, and the ECO now stops on any supply pin left on no net; shown on a copy of run 14's database (trial t14: grid and IR pass, 0.36% drop,
-  current density 0.909 of the limit), not yet in a whole run. The IR error has no pending row: a check
-  that could not run is not waived.
-- One Metal2 density window at 24.8% against 25% (M2Fil.h) in run 14; 24.6% in run 15. Commit `1be61fc` fills
-  Metal2 once more; on a copy of run 14's GDS the project's own measurement reads 26.18% in that window,
-  and sign-off's DRC check passes on that GDS (trial t14), not yet in a whole run.
-- Slew: 4 pins over at the slow corner after the ECO (worst `A_BIST_ADDR[0]` of column 1's `hist0`, 0.97 ns
-  against 0.595 ns), and the clock pin `u_core_running_sync` at 243 ps at the typical corner on 3 pins.
-- The flow repairs hold with both corners loaded, so a divided clock's edge at the fast corner carries slow
-  delays up to its divider: about 2.3 ns of the 3.0 ns that the flow repairs on `u_tdm/period_ending`, where the
-  global-route hold repair (30 minutes, 276 hold buffers) spent most of its iterations. Hold repair in a session with the fast corner
-  alone is the next step.
+Open (`signoff/pending`, and below):
+- Setup misses by 0.321 ns on 16 endpoints in `func` and `bist`: the core reset synchronizer's output reaches
+  the TDM transmit FIFO's write logic through weak fanout buffers (a `sg13g2_buf_1` driving 162 fF with 1.02 ns
+  of slew). The ECO's own extraction read +0.040 ns after its repair, so its parasitics and sign-off's differ
+  on this path by more than its 0.4 ns margin; the next step is to find that difference.
+- Clock pin slew: 165 ps on 2 pins in run 16. The tree stage now gives each lone register on a far branch a
+  leaf buffer (`57d9a40`, trials t14c and t16g: 62.6 ps at the tree), not yet in a whole run. Trial t14b,
+  which moved such registers instead, was not taken.
+- Crossings: the scan stitch made the first stage of `u_line_por_sync` the source of a lockup latch. The
+  stitch must skip a synchronizer's first stage at a chain's tree crossing; not fixed yet.
+- Current density at the columns' busy period: 1.045 of the derated limit on 4 VDD followpin segments of
+  run 16 (1.068 on trial t14), beside a TopMetal1 strap's via stack. TopMetal1 runs at 50.4 um over the logic
+  since `bfccff2` (trial t16g: no overflow at global route, an estimated 0.70), not yet in a whole run.
+  Metal1 inside cells' pins, which the check leaves out, reads up to 1.444 of the limit at the busy period;
+  the denser grid shortens those rails' spans too, but this stays a listed weakness until it is measured.
+- The power window: sign-off now takes the columns' busy period (`363255a`), 93.7 mW on run 16 against the
+  four frames' average; the specification gives the reason (Power and electromigration budgets).
+- Run 16's seal ring, fill, DRC and LVS did not run. The second Metal2 fill (`1be61fc`) has passed DRC only on
+  trial t14.
+- The global-route repair still runs hold with both corners loaded (2,172 s in run 16, stopping at -0.651 ns
+  on the mixed view). Splitting it by corner (trial t14g) is not taken yet, since the ECO's hold repair would
+  then chase the mixed view and three scan links still missed hold.
 - `routing:top_layer` stands as a tool row: the check counts the signal ports on the bond pads' TopMetal2.
-  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again with sign-off version
-  1.6d in runs 14 and 15: the same 34 ports.
+  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again in run 16: the same
+  34 ports.
 - The kit's extra DRC rules are left out of sign-off, as a release run does above 10,000 cells; they found
   nothing on run 05's layout.
-- The current density check judges supply wires and vias, not the Metal1 inside cells' pins (worst there
-  1.072 of the limit in trial t14).
+- Mutants 13, 17 and 27 survive: no test at the chip's pins can tell them from the design (the scan input of a
+  test mux, a hold branch after the last sampled bit, one address bit inverted at every access). The scan
+  shift simulation covers the first on the netlist.
+- With Verilator's random initial values on RTL (`+verilator+rand+reset+2`, seeds 2 and 5 among the few
+  tried), the bench runs tried fail at 1,061 ns with `tdm_dout` high before any slot extracts to a channel. The cause is
+  not found yet. Sign-off's bench runs RTL from its default start, and its gate-level runs from random starts
+  pass (run 16, 24 of 24).
 
 ## Building and testing
 
