@@ -124,6 +124,9 @@ reads::
   FAIL: em_ratio 1.045 at 1.25 times the workload current, limit 0.35 of the LEF figure, 4 over it, worst VDD Metal1 (602.59, 1784.16) to (603.38, 1784.16), 0.366 mA/um on 0.44 um
   Not judged, worst on pin metal 1.444: VSS Metal1 (573.88, 1893.78) to (573.98, 1893.36), 0.505 mA/um on 0.25 um
 
+The current density check on this run's own IR results (the four-frame window) passes at 0.939, worst at the
+same VDD segment, with 1.216 on Metal1 inside cells' pins, which it leaves out.
+
 Own checks on the final database: scan shift passes (8 chains, 2,552 shift cycles), the four-state simulation
 passes, the BIST fault simulation passes (769 runs at this commit), the clock trunk check passes (0 of 562
 trunk nets short of double width), the floorplan check passes (51.4% of the free area).

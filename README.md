@@ -51,7 +51,7 @@ record step did not run.
 | power | - | 68.1 mW over the four-frame peak window (run 16's configuration); 93.7 mW at the columns' busy period (main's) | run 16; probe |
 | supply pins on their nets | all | all (grid check passes) | run 16 |
 | static IR drop per rail | <= 1.6% at workload power | 0.36% VDD, 0.33% VSS over the four frames; 0.47% and 0.42% at the busy period | run 16; probe |
-| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 1.045 at the busy period on 4 VDD followpin segments; 0.70 estimated with the grid of `bfccff2` | probe on run 16; trial t16g (estimate) |
+| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 0.939 over the four-frame window (run 16's configuration); 1.045 at the busy period on 4 VDD followpin segments; 0.70 estimated with the grid of `bfccff2` | run 16, `tests/check_em.py`; probe; trial t16g (estimate) |
 | clock trunks above leaf level | double width | 0 of 562 short | run 16, `tests/check_clock_trunks.tcl` |
 | utilization of the free area | 52 +- 3% | 51.4% | run 16, `flow/check_floorplan.tcl` |
 | routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 16 |
