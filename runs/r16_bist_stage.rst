@@ -29,9 +29,9 @@ Fixes
 - Power window (``0669c82``): the workload's peak, four TDM frames with every microphone, every slot and both
   columns active. After this run's commit it was narrowed to the columns' busy period (``363255a``).
 
-Run 16 is ``make signoff`` at ``2f04e38`` from an empty build folder, on eight threads. It reached the seal
-ring and fill stage; the session's time ran out before that stage and sign-off's DRC and LVS, so the run was
-stopped there. Every other check of the sign-off command ran on its final database, from the same checkout
+Run 16 is ``make signoff`` at ``2f04e38`` from an empty build folder, on eight threads. The session's time
+would have run out in its own sign-off step, so that step was stopped once the filled GDS was written, and
+the checks were run in two parts from the same checkout. Every other check of the sign-off command ran on its final database, from the same checkout
 (``signoff run signoff/kenora.toml --only`` with every check but drc, lvs and record, eight threads), and so did
 the project's own checks.
 
@@ -169,13 +169,13 @@ Before and after
      - fail: a synchronizer's first stage feeds a lockup latch
    * - DRC and LVS
      - 1 density marker (M2Fil.h); LVS pass
-     - not run
+     - DRC not finished; LVS pass
 
 Not run or not closed
 ---------------------
 
-- The seal ring, the fill, DRC and LVS of run 16; the second Metal2 fill of ``1be61fc`` has passed DRC only on
-  trial t14.
+- LVS passed on run 16's filled GDS (26 of 26 items, ``--only drc,lvs``); DRC did not finish before the session
+  ended. The second Metal2 fill of ``1be61fc`` has passed DRC only on trial t14.
 - The lone sink buffers (``57d9a40``), the denser TopMetal1 grid (``bfccff2``) and the busy-period window
   (``363255a``) have been judged on trials (t14c, t16g) and probes, not in a whole run.
 - The ``record`` step did not run, so ``runs/signoff.csv`` still holds run 15's figures.
