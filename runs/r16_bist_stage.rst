@@ -169,13 +169,13 @@ Before and after
      - fail: a synchronizer's first stage feeds a lockup latch
    * - DRC and LVS
      - 1 density marker (M2Fil.h); LVS pass
-     - DRC not finished; LVS pass
+     - DRC no marker; LVS pass
 
 Not run or not closed
 ---------------------
 
-- LVS passed on run 16's filled GDS (26 of 26 items, ``--only drc,lvs``); DRC did not finish before the session
-  ended. The second Metal2 fill of ``1be61fc`` has passed DRC only on trial t14.
+- DRC and LVS ran on run 16's filled GDS afterwards (``--only drc,lvs``): LVS passes (26 of 26), and DRC finds
+  no marker; it failed only on the pending row for M2Fil.h, under which nothing failed (removed since).
 - The lone sink buffers (``57d9a40``), the denser TopMetal1 grid (``bfccff2``) and the busy-period window
   (``363255a``) have been judged on trials (t14c, t16g) and probes, not in a whole run.
 - The ``record`` step did not run, so ``runs/signoff.csv`` still holds run 15's figures.

@@ -205,12 +205,13 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
    * - 16
      - ``2f04e38``
      - ``make signoff`` from an empty build folder to the filled GDS; every sign-off check but DRC and LVS run on
-       its final database: FAIL (setup, clock pin slew, one crossing, stale pending rows); LVS pass
+       its final database: FAIL (setup, clock pin slew, one crossing, stale pending rows); DRC and LVS on its
+       filled GDS: no marker, LVS pass
      - -0.321 (extracted)
      - -3.17
      - met in every mode and corner (+0.034 ns)
      - 0
-     - 0 router markers; DRC not finished; LVS pass
+     - 0 router markers; DRC 0 markers; LVS pass
      - 1,175,902
      - ``r16_bist_stage.rst``
    * - t14

@@ -12,8 +12,9 @@ The chip is **not signed off**. It is built from synthesis to the routed, extrac
 outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2, the locked outline goal). Run 16 is the
 newest `make signoff`: commit `2f04e38` from an empty build folder. Its own sign-off step was stopped when
 the session's time ran short; every check of the sign-off command but DRC and LVS ran on its final database,
-in all three modes, from the same checkout, and so did the project's own checks. LVS then passed on its
-filled GDS; DRC did not finish before the session ended. That sign-off run printed:
+in all three modes, from the same checkout, and so did the project's own checks. DRC and LVS then ran on its
+filled GDS: LVS passes, and DRC finds no marker (it failed only on the stale Metal2 density row, removed
+since, so the second Metal2 fill of `1be61fc` holds in a whole run). That sign-off run printed:
 
     SIGNOFF FAIL kenora (not signed off): 17 passed; failed: crossings, grid, electrical, goals; open: routing, slack, clocks; not applicable: frozen, rebuilt, levels, faults; not run: bench, coverage, mutants, drc, lvs, record
 
@@ -55,7 +56,7 @@ record step did not run.
 | clock trunks above leaf level | double width | 0 of 562 short | run 16, `tests/check_clock_trunks.tcl` |
 | utilization of the free area | 52 +- 3% | 51.4% | run 16, `flow/check_floorplan.tcl` |
 | routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 16 |
-| DRC (main rules and density) and LVS | no markers | LVS pass on run 16's filled GDS (26 of 26); DRC not finished on run 16; run 15: 1 density marker (M2Fil.h 24.60%); trial t14 with the second Metal2 fill: DRC pass | run 16; run 15; trial t14 |
+| DRC (main rules and density) and LVS | no markers | DRC: no marker (run 15: M2Fil.h at 24.60%); LVS pass (26 of 26) | run 16 |
 | scan | eight chains flush | 8 chains, 2,552 shift cycles | run 16, `tests/scan_shift.sh` |
 
 ## Closed and open
@@ -98,8 +99,6 @@ Open (`signoff/pending`, and below):
   the denser grid shortens those rails' spans too, but this stays a listed weakness until it is measured.
 - The power window: sign-off now takes the columns' busy period (`363255a`), 93.7 mW on run 16 against the
   four frames' average; the specification gives the reason (Power and electromigration budgets).
-- DRC did not finish on run 16's filled GDS (LVS passes). The second Metal2 fill (`1be61fc`) has passed DRC
-  only on trial t14.
 - The global-route repair still runs hold with both corners loaded (2,172 s in run 16, stopping at -0.651 ns
   on the mixed view). Splitting it by corner (trial t14g) is not taken yet, since the ECO's hold repair would
   then chase the mixed view and three scan links still missed hold.
