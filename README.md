@@ -78,7 +78,8 @@ Closed:
 - The BIST compare's setup miss (run 15: -1.084 ns) and the slew misses at the BIST pins (run 15: 4 pins),
   closed by the BIST stage (run 16).
 - Hold in every mode and corner, shift recovery, slew and capacitance (run 16).
-- The read data buffers' supply pins (run 16: the grid check passes, IR 0.36% and 0.33%).
+- The read data buffers' supply pins (run 16: the grid check passes, IR 0.36% and 0.33%), and the Metal2
+  density window (run 16: DRC finds no marker; LVS passes).
 - CI in about 21 minutes on a clean clone at `1f74128` (29 at `a6f3498`): the placed design's checks run
   while the clock tree is built, and the flow takes six threads.
 
