@@ -137,23 +137,31 @@ FORCE:
 
 # SIGN-OFF
 # The whole chip from its sources to the filled GDS, then the sign-off command and our own checks of the
-# final netlist. The routing stages are pinned to eight threads.
-SIGNOFF_CORES = 8
+# final netlist. The routing stages and the sign-off command are pinned to ten threads.
+SIGNOFF_CORES = 10
 
 # Every check runs even when one before it fails, and the target fails if any did. The run's figures are
-# recorded in runs/signoff.csv, which is committed with the run. The last three cover
-# targets that the sign-off command does not measure (supply current density, clock trunk wiring,
-# utilization), on the final database.
+# recorded in runs/signoff.csv, which is committed with the run. Our own checks cover targets that the
+# sign-off command does not measure (scan shift, four-state simulation, BIST fault detection, clock trunk
+# wiring, utilization, on the final database) and run beside it on four threads, their output kept in
+# $(BUILD)/own_checks.log and printed after it; the supply current density check reads its IR results and
+# runs last.
+OWN_CHECKS = status=0; \
+  bash tests/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
+  bash tests/fourstate.sh || status=1; \
+  bash tests/bist_fault.sh || status=1; \
+  CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \
+  $(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/6_final.odb || status=1; \
+  exit $$status
+
 signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
+	( $(OWN_CHECKS) ) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/kenora.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora || status=1; \
-	bash tests/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
-	bash tests/fourstate.sh || status=1; \
-	bash tests/bist_fault.sh || status=1; \
+	wait $$own || { status=1; echo "own checks: at least one failed ($(BUILD)/own_checks.log)"; }; \
+	cat $(BUILD)/own_checks.log; \
 	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/kenora/ir || status=1; \
-	CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \
-	$(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/6_final.odb || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

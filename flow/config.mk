@@ -142,6 +142,12 @@ export OR_SEED = 1
 # The seal ring and the density fill go into the streamed layout (flow/seal_fill.py).
 export USE_FILL = 0
 
+# The ECO's extraction (flow/eco_extract.tcl) scales capacitance for each corner: sign-off times the slow
+# corner at maximum RC and the fast at minimum, about 11% from the kit's nominal rules, and run 16's sign-off
+# parasitics carry capacitance units of 1.12 and 0.88 pF.
+export KENORA_C_SCALE_SLOW = 1.12
+export KENORA_C_SCALE_FAST = 0.88
+
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk

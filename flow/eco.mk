@@ -11,4 +11,4 @@ kenora-eco:
 	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/6_0_eco.log
 	set -o pipefail; KENORA_ECO_PHASE=after $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco_extract.tcl 2>&1 \
 	  | tee $(LOG_DIR)/6_0_eco_after.log
-	rm -f $(RESULTS_DIR)/6_0_eco_before.spef $(RESULTS_DIR)/6_0_eco_after.spef
+	rm -f $(RESULTS_DIR)/6_0_eco_before_*.spef $(RESULTS_DIR)/6_0_eco_after_*.spef

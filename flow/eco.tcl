@@ -20,10 +20,12 @@ set block [ord::get_db_block]
 # serves routed databases from before that.
 set_false_path -hold -to [get_clocks b_clk_out]
 
-# The kit's extraction rules have one corner, and sign-off's slow-corner parasitics read up to 0.4 ns slower
-# on run 08's long reset path (recovery -0.12 ns here, -0.53 ns at sign-off) and 0.2 ns slower on the worst
-# setup path. Setup is repaired with that margin; hold with the flow's.
-set eco_setup_margin 0.4
+# Each corner reads its own parasitics, capacitance scaled as sign-off's (flow/eco_extract.tcl). Until run 16
+# both corners read the nominal extraction, and a margin of 0.4 ns stood in for the difference; run 16 still
+# missed by 0.321 ns where the ECO read +0.040 ns. What remains between this view and sign-off's is the new
+# routing of the edited nets (below): run 16's repair ended at +0.223 ns and its new routes read +0.040 ns.
+# Setup is repaired with that margin; hold with the flow's.
+set eco_setup_margin 0.2
 
 # Extraction rewrites every routed wire in memory. In run 10 the database written after it held none of the
 # router's 91,411 patch shapes as such; sign-off's routing check then read 9,588 minimum-area markers (the DRC
@@ -31,7 +33,9 @@ set eco_setup_margin 0.4
 # extracted in sessions of their own (flow/eco_extract.tcl), before and after this one, and this session only
 # reads them.
 proc eco_parasitics {} {
-  read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before_$corner.spef
+  }
 }
 
 # Master, place and orientation of each cell, and the pins of each signal net.

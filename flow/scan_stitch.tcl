@@ -37,6 +37,12 @@ proc scan_clock_root { iterm } {
   }
 }
 
+# First stage of a synchronizer or reset synchronizer (rtl/synchronizer.sv, rtl/reset_synchronizer.sv): a
+# register named stage1 without an index. The multiplier's pipeline registers stage1[N] are none.
+proc scan_first_stage { inst } {
+  return [regexp {/stage1\$} [$inst getName]]
+}
+
 proc scan_pad_net { block name } {
   set pad [$block findInst $name]
   if { $pad == "NULL" } {
@@ -119,20 +125,33 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lrange $sequence $start [expr { $start + $length - 1 }]]
   incr start $length
 
-  # A synchronizer's first stage must not end a chain. With test_mode high its output would also reach a pad
-  # through the test mux, a second load that the crossing check rejects.
-  if { [string match *stage1* [[lindex $members end 0] getName]] } {
-    set last_tree [lindex $members end 1]
-    for { set index [expr { $length - 2 }] } { $index >= 0 } { incr index -1 } {
-      lassign [lindex $members $index] inst tree
-      if { $tree == $last_tree && ![string match *stage1* [$inst getName]] } {
-        break
+  # A synchronizer's first stage must end no run of flops on one tree. At the chain's end its output would
+  # also reach a pad through the test mux with test_mode high, and before a change of tree it would feed a
+  # lockup latch or another tree's flop: a second load that the crossing check rejects (run 16:
+  # u_line_por_sync stage1 into scan_lockup_3_0). The last flop of such a run trades places with the nearest
+  # earlier flop of the same run that is no first stage.
+  set index 0
+  while { $index < $length } {
+    set tree [lindex $members $index 1]
+    set last $index
+    while { $last + 1 < $length && [lindex $members [expr { $last + 1 }] 1] == $tree } {
+      incr last
+    }
+    if { [scan_first_stage [lindex $members $last 0]] } {
+      set swap [expr { $last - 1 }]
+      while { $swap >= $index && [scan_first_stage [lindex $members $swap 0]] } {
+        incr swap -1
       }
+      if { $swap < $index } {
+        error "scan_stitch: chain $chain has a run of [expr { $last - $index + 1 }] flops on tree\
+          [lindex $tree 1] with no flop to end it on"
+      }
+      set moved [lindex $members $swap]
+      set members [linsert [lreplace $members $swap $swap] $last $moved]
+      puts "scan_stitch: chain $chain, tree [lindex $tree 1]: [[lindex $moved 0] getName] ends the run,\
+        after [[lindex $members [expr { $last - 1 }] 0] getName]"
     }
-    if { $index < 0 } {
-      error "scan_stitch: chain $chain has no flop to end on"
-    }
-    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    set index [expr { $last + 1 }]
   }
 
   set previous_net [scan_pad_net $block u_pad_pdm_data_$chain/u_cell]
