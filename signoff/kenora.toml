@@ -100,9 +100,9 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [power]
 mode = "func"
-# Power is taken over the columns' first busy period in the workload's peak window (figures peak_start_ns and
-# peak_end_ns), because static IR and current density need the peak and the grid settles in nanoseconds, far
-# within the 5.9 us burst. The four-frame average would hide the burst.
+# Power is taken over the columns' first busy period in the workload's peak window (figures burst_start_ns and
+# burst_end_ns, inside peak_start_ns to peak_end_ns), because static IR and current density need the peak and
+# the grid settles in nanoseconds, far within the 5.9 us burst. The four-frame average would hide the burst.
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
 
