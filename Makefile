@@ -33,7 +33,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-early ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image pad-list clean ci ci-function ci-early ci-flow FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -129,6 +129,14 @@ check-floorplan: $(STAMP)/place.done
 
 image: $(STAMP)/place.done
 	$(ORFS) kenora-image IMAGE_STAGE=3_place IMAGE_FILE=$(abspath $(BUILD))/placed.png
+
+# The pad list of the final database. doc/pad_list.csv is this list from the run named in its first line,
+# and the specification's pad table is written from it (python3 flow/pad_list.py --table).
+PAD_LIST_SOURCE ?= $(RESULTS)/6_final.odb (checkout at commit $(shell git rev-parse --short HEAD))
+
+pad-list:
+	openroad -no_splash -exit -threads 1 -python flow/pad_list.py $(RESULTS)/6_final.odb $(BUILD)/pad_list.csv \
+	  --source "$(PAD_LIST_SOURCE)"
 
 clean:
 	rm -rf $(BUILD)
