@@ -259,6 +259,65 @@ dict for {side count} $side_count {
   }
 }
 
+# PAD ORDER
+# The side lists of the ring script give the order, west to east on the north and south sides and south to
+# north on the east and west sides. Only its four list commands are read.
+set ring_file [open $::env(FOOTPRINT_TCL)]
+set ring_script [read $ring_file]
+close $ring_file
+
+set placed [dict create north {} east {} south {} west {}]
+foreach inst $pads {
+  if { [regexp {^u_pad_([A-Za-z0-9_]+?)(?:[./\\].*)?$} [$inst getName] -> name] } {
+    lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+    set side [pad_side $inst]
+    set along [expr { $side == "north" || $side == "south" ? $x1 + $x2 : $y1 + $y2 }]
+    dict lappend placed $side [list $along $name]
+  }
+}
+set place_of [dict create]
+dict for {side row} $placed {
+  set order 0
+  foreach entry [lsort -integer -index 0 $row] {
+    dict set place_of [lindex $entry 1] "$side [incr order]"
+  }
+}
+
+set out_of_order 0
+set listed {}
+foreach side {north east south west} {
+  if { ![regexp [format {(?:^|\n)set %s_pads \{([^\}]*)\}} $side] $ring_script -> names] } {
+    fail "[file tail $::env(FOOTPRINT_TCL)] has no ${side}_pads list"
+    incr out_of_order
+    continue
+  }
+  if { [llength $names] != 16 } {
+    fail "[file tail $::env(FOOTPRINT_TCL)] lists [llength $names] pads on the $side side, expected 16"
+    incr out_of_order
+  }
+  set order 0
+  foreach name $names {
+    lappend listed $name
+    set wanted "$side [incr order]"
+    if { ![dict exists $place_of $name] } {
+      fail "pad $name, listed at $wanted, is not placed"
+      incr out_of_order
+    } elseif { [dict get $place_of $name] != $wanted } {
+      fail "pad $name is placed at [dict get $place_of $name], listed at $wanted"
+      incr out_of_order
+    }
+  }
+}
+dict for {name place} $place_of {
+  if { [lsearch -exact $listed $name] < 0 } {
+    fail "pad $name is placed at $place and is in no side list"
+    incr out_of_order
+  }
+}
+if { $out_of_order == 0 } {
+  puts "Pads: [dict size $place_of] placed in the order of the side lists in [file tail $::env(FOOTPRINT_TCL)]"
+}
+
 # MACRO ORIENTATION
 # Each macro's signal pins face a band, PIN_BAND um between the slot buffers and
 # COLUMN_BAND um between a column's rows, across which another macro's pins face back.
