@@ -594,6 +594,107 @@ enters on the west and the B line leaves on the east.
 - Halos are 20 um, channels between macros at least 40 um, and soft blockages keep logic out of channel
   mouths.
 
+Pad ring
+--------
+
+The ring holds 64 pads of the IHP I/O library, 16 on each side. Inputs are ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. The core supply enters only at three VDD and three VSS pads on each of the west and
+east sides, and the I/O supply has pads on every side.
+
+- West: the A line, with ``a_clk`` between a VDD and a VSS pad at mid height. The slot at the north end holds
+  I/O supply, because a core supply pad there would reach past the core ring and get no joint (run 05).
+- East: I/O supply in front of the keep-out, the core supply pads facing the MAC columns, and the B line at
+  the north end beside framer B, with ``b_clk`` between two I/O supply pads.
+- South: the microphone pads west of the keep-out, each ``pdm_clk`` beside its two data lines, and two I/O
+  supply pads in front of the keep-out, so that no pad wire crosses it.
+- North: TDM, clocks, reset, test and BIST, with ``core_clk`` between the two north I/O supply pads.
+
+The north, east and west pads are spread at a pitch of 118.8 um, a sixteenth of the row between the corner
+cells. On the south side the first fourteen pads are spread at 108.6 um over the row up to 20 um short of
+the keep-out, and the last two are 110 um apart in front of it. Corner cells (``sg13g2_Corner``) and I/O
+fillers close the ring and are not pads. A 70 x 70 um bond pad sits just outside the outer edge of every pad
+cell.
+
+The order is that of the side lists in the ring script (``flow/pad_ring.tcl``), from which the pads are
+placed. It runs from the west end of the north and south sides and from the south end of the east and west
+sides. The floorplan check holds every placed pad to its side and its place in those lists, in CI on the
+clock tree database and at sign-off on the final one. The table below is written from the pad list
+(``doc/pad_list.csv``, which adds instance names and the centres of each pad cell and its bond pad), and
+``make pad-list`` writes that list from the final database.
+
+.. BEGIN PAD TABLE (written by flow/pad_list.py --table from doc/pad_list.csv)
+
+=====  =====  ===============  =========  =======================  ===========
+side   order  signal           direction  pad cell                 kind
+=====  =====  ===============  =========  =======================  ===========
+north  1      ``tdm_din[0]``   input      ``sg13g2_IOPadIn``       signal
+north  2      ``tdm_din[1]``   input      ``sg13g2_IOPadIn``       signal
+north  3      ``tdm_dout[0]``  output     ``sg13g2_IOPadOut16mA``  signal
+north  4      ``tdm_dout[1]``  output     ``sg13g2_IOPadOut16mA``  signal
+north  5      ``tdm_fsync``    output     ``sg13g2_IOPadOut16mA``  signal
+north  6      ``tdm_bclk``     output     ``sg13g2_IOPadOut16mA``  signal
+north  7      ``test_mode``    input      ``sg13g2_IOPadIn``       signal
+north  8      IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+north  9      ``core_clk``     input      ``sg13g2_IOPadIn``       signal
+north  10     IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+north  11     ``scan_en``      input      ``sg13g2_IOPadIn``       signal
+north  12     ``rst_n``        input      ``sg13g2_IOPadIn``       signal
+north  13     ``bist_en``      input      ``sg13g2_IOPadIn``       signal
+north  14     ``bist_done``    output     ``sg13g2_IOPadOut16mA``  signal
+north  15     ``bist_fail``    output     ``sg13g2_IOPadOut16mA``  signal
+north  16     ``line_lock``    output     ``sg13g2_IOPadOut16mA``  signal
+east   1      IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+east   2      IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+east   3      IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+east   4      IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+east   5      VDD              supply     ``sg13g2_IOPadVdd``      core supply
+east   6      VSS              supply     ``sg13g2_IOPadVss``      core supply
+east   7      VDD              supply     ``sg13g2_IOPadVdd``      core supply
+east   8      VSS              supply     ``sg13g2_IOPadVss``      core supply
+east   9      VDD              supply     ``sg13g2_IOPadVdd``      core supply
+east   10     VSS              supply     ``sg13g2_IOPadVss``      core supply
+east   11     ``b_rx``         input      ``sg13g2_IOPadIn``       signal
+east   12     IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+east   13     ``b_clk``        output     ``sg13g2_IOPadOut16mA``  signal
+east   14     IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+east   15     ``b_tx``         output     ``sg13g2_IOPadOut16mA``  signal
+east   16     ``b_tx_en``      output     ``sg13g2_IOPadOut16mA``  signal
+south  1      ``pdm_data[0]``  input      ``sg13g2_IOPadIn``       signal
+south  2      ``pdm_data[1]``  input      ``sg13g2_IOPadIn``       signal
+south  3      ``pdm_clk[0]``   output     ``sg13g2_IOPadOut16mA``  signal
+south  4      ``pdm_data[2]``  input      ``sg13g2_IOPadIn``       signal
+south  5      ``pdm_data[3]``  input      ``sg13g2_IOPadIn``       signal
+south  6      ``pdm_clk[1]``   output     ``sg13g2_IOPadOut16mA``  signal
+south  7      IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+south  8      IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+south  9      ``pdm_data[4]``  input      ``sg13g2_IOPadIn``       signal
+south  10     ``pdm_data[5]``  input      ``sg13g2_IOPadIn``       signal
+south  11     ``pdm_clk[2]``   output     ``sg13g2_IOPadOut16mA``  signal
+south  12     ``pdm_data[6]``  input      ``sg13g2_IOPadIn``       signal
+south  13     ``pdm_data[7]``  input      ``sg13g2_IOPadIn``       signal
+south  14     ``pdm_clk[3]``   output     ``sg13g2_IOPadOut16mA``  signal
+south  15     IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+south  16     IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+west   1      VSS              supply     ``sg13g2_IOPadVss``      core supply
+west   2      VDD              supply     ``sg13g2_IOPadVdd``      core supply
+west   3      IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+west   4      ``a_tx_en``      output     ``sg13g2_IOPadOut16mA``  signal
+west   5      ``a_tx``         output     ``sg13g2_IOPadOut16mA``  signal
+west   6      IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+west   7      VDD              supply     ``sg13g2_IOPadVdd``      core supply
+west   8      ``a_clk``        input      ``sg13g2_IOPadIn``       signal
+west   9      VSS              supply     ``sg13g2_IOPadVss``      core supply
+west   10     IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+west   11     ``a_rx``         input      ``sg13g2_IOPadIn``       signal
+west   12     IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+west   13     VDD              supply     ``sg13g2_IOPadVdd``      core supply
+west   14     VSS              supply     ``sg13g2_IOPadVss``      core supply
+west   15     IOVSS            supply     ``sg13g2_IOPadIOVss``    I/O supply
+west   16     IOVDD            supply     ``sg13g2_IOPadIOVdd``    I/O supply
+=====  =====  ===============  =========  =======================  ===========
+
+.. END PAD TABLE
+
 Clocking
 --------
 
