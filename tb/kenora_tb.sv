@@ -1947,6 +1947,9 @@ module kenora_tb;
   endtask
 
   // The reset covers the first sync word, so that the lock model and the chip both start from superframe 1.
+  // rst_n is low from time zero, so a two-state run from random initial values sees no falling edge on it. Build
+  // such a run with Verilator's --x-initial-edge, because the TDM domain gets no clock edge during the line reset
+  // and would otherwise keep its power-up state.
   task automatic reset_chip();
     rst_n = 1'b0;
     #(1000.0);
