@@ -175,15 +175,8 @@ def distance(x, y, box):
 
 
 # CURRENTS
-def check_net(block, tech, net_name, path, limits, worst, over, worst_pins):
-    dbu = block.getDbUnitsPerMicron()
-    drawn, pins, arrays = read_geometry(block, net_name, BUCKET_UM * dbu)
-    reach = VIA_REACH_UM * dbu
-    rows_read = 0
-    wires = 0
-    pin_wires = 0
-    unmatched = []
-
+# Rows of one rail's current file, with node positions in database units
+def read_rows(path, dbu):
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
         if next(rows, None) != HEADER:
@@ -197,76 +190,110 @@ def check_net(block, tech, net_name, path, limits, worst, over, worst_pins):
                     raise ValueError
             except (ValueError, IndexError):
                 raise CheckError(f"{path}:{number}: cannot read {','.join(row)}")
-            where = f"{net_name} {path}:{number}"
-            rows_read += 1
+            yield number, layer0, x0, y0, layer1, x1, y1, current
 
-            # A segment on pin metal alone lies inside a cell, macro or pad, whose pins the analysis joins
-            # at one point, so it is shown but left to that library.
-            if layer0 == layer1:
-                if layer0 not in limits:
-                    raise CheckError(f"{where}: layer {layer0} has no DC current limit")
-                width = segment_width([drawn[layer0], pins[layer0]], x0, y0, x1, y1)
-                if width <= 0:
-                    unmatched.append(f"{where}: no {layer0} metal under the segment")
-                    continue
-                density = WORKLOAD_SCALE * current * 1e3 / (width / dbu)
-                ratio = density / (DERATE * limits[layer0])
-                text = (f"{net_name} {layer0} ({x0 / dbu:.2f}, {y0 / dbu:.2f}) to ({x1 / dbu:.2f}, {y1 / dbu:.2f}), "
-                        f"{density:.3f} mA/um on {width / dbu:.2f} um")
-                if segment_width([drawn[layer0]], x0, y0, x1, y1) > 0:
-                    wires += 1
-                    over[layer0] += ratio > 1.0
-                    if ratio > worst[layer0][0]:
-                        worst[layer0] = (ratio, text)
-                else:
-                    pin_wires += 1
-                    if ratio > worst_pins[0]:
-                        worst_pins[:] = [ratio, text]
-                continue
 
-            bottom, top = tech.findLayer(layer0), tech.findLayer(layer1)
-            if bottom is None or top is None:
-                raise CheckError(f"{where}: unknown layer {layer0} or {layer1}")
-            if bottom.getRoutingLevel() > top.getRoutingLevel():
-                bottom, top = top, bottom
-            if top.getRoutingLevel() != bottom.getRoutingLevel() + 1:
-                raise CheckError(f"{where}: {layer0} to {layer1} is not one via layer")
-            cut = bottom.getUpperLayer().getName()
-            if cut not in limits:
-                raise CheckError(f"{where}: via layer {cut} has no DC current limit")
-            best = None
-            for array in arrays[cut].near(min(x0, x1) - reach, min(y0, y1) - reach,
-                                          max(x0, x1) + reach, max(y0, y1) + reach):
-                gap = distance(x0, y0, array["box"]) + distance(x1, y1, array["box"])
-                if gap <= reach and (best is None or gap < best[0]):
-                    best = (gap, array)
-            if best is None:
-                unmatched.append(f"{where}: no {cut} array within {VIA_REACH_UM} um")
+# Density of every wire segment and current a cut of every via array, at the workload scale
+def measure_net(block, tech, net_name, path, limits):
+    dbu = block.getDbUnitsPerMicron()
+    drawn, pins, arrays = read_geometry(block, net_name, BUCKET_UM * dbu)
+    reach = VIA_REACH_UM * dbu
+    rows_read = 0
+    wires = []
+    unmatched = []
+
+    for number, layer0, x0, y0, layer1, x1, y1, current in read_rows(path, dbu):
+        where = f"{net_name} {path}:{number}"
+        rows_read += 1
+
+        # A segment on pin metal alone lies inside a cell, macro or pad, whose pins the analysis joins
+        # at one point, so it is shown but left to that library.
+        if layer0 == layer1:
+            if layer0 not in limits:
+                raise CheckError(f"{where}: layer {layer0} has no DC current limit")
+            width = segment_width([drawn[layer0], pins[layer0]], x0, y0, x1, y1)
+            if width <= 0:
+                unmatched.append(f"{where}: no {layer0} metal under the segment")
                 continue
-            best[1]["current"] += current
-            best[1]["rows"] += 1
+            density = WORKLOAD_SCALE * current * 1e3 / (width / dbu)
+            wires.append({"net": net_name, "layer": layer0, "ends": (x0, y0, x1, y1), "current": current,
+                          "width": width, "density": density, "ratio": density / (DERATE * limits[layer0]),
+                          "drawn": segment_width([drawn[layer0]], x0, y0, x1, y1) > 0})
+            continue
+
+        bottom, top = tech.findLayer(layer0), tech.findLayer(layer1)
+        if bottom is None or top is None:
+            raise CheckError(f"{where}: unknown layer {layer0} or {layer1}")
+        if bottom.getRoutingLevel() > top.getRoutingLevel():
+            bottom, top = top, bottom
+        if top.getRoutingLevel() != bottom.getRoutingLevel() + 1:
+            raise CheckError(f"{where}: {layer0} to {layer1} is not one via layer")
+        cut = bottom.getUpperLayer().getName()
+        if cut not in limits:
+            raise CheckError(f"{where}: via layer {cut} has no DC current limit")
+        best = None
+        for array in arrays[cut].near(min(x0, x1) - reach, min(y0, y1) - reach,
+                                      max(x0, x1) + reach, max(y0, y1) + reach):
+            gap = distance(x0, y0, array["box"]) + distance(x1, y1, array["box"])
+            if gap <= reach and (best is None or gap < best[0]):
+                best = (gap, array)
+        if best is None:
+            unmatched.append(f"{where}: no {cut} array within {VIA_REACH_UM} um")
+            continue
+        best[1]["current"] += current
+        best[1]["rows"] += 1
 
     if rows_read == 0:
         raise CheckError(f"{path} holds no segments")
     # The analysis merges the cuts of an array into one resistor or a few, so each array's current is
     # summed over its rows and shared evenly by its cuts.
-    vias = 0
-    idle = 0
+    vias = []
     for cut, index in arrays.items():
         for array in {id(a): a for bucket in index.buckets.values() for a in bucket}.values():
-            idle += array["rows"] == 0
-            per_cut = WORKLOAD_SCALE * array["current"] * 1e3 / array["cuts"]
-            ratio = per_cut / (DERATE * limits[cut])
-            vias += 1
-            over[cut] += ratio > 1.0
-            box = array["box"]
-            text = (f"{net_name} {cut} array at ({(box[0] + box[2]) / 2 / dbu:.2f}, {(box[1] + box[3]) / 2 / dbu:.2f}), "
-                    f"{array['cuts']} cuts, {per_cut:.3f} mA a cut")
-            if ratio > worst[cut][0]:
-                worst[cut] = (ratio, text)
+            array["net"] = net_name
+            array["per_cut"] = WORKLOAD_SCALE * array["current"] * 1e3 / array["cuts"]
+            array["ratio"] = array["per_cut"] / (DERATE * limits[cut])
+            vias.append(array)
+    return wires, vias, rows_read, unmatched
 
-    print(f"{net_name}: {rows_read} rows, {wires} wire segments, {pin_wires} segments on pin metal, "
-          f"{vias} via arrays ({idle} merged into a neighbour's row), {len(unmatched)} rows without geometry")
+
+def describe_wire(wire, dbu):
+    x0, y0, x1, y1 = wire["ends"]
+    return (f"{wire['net']} {wire['layer']} ({x0 / dbu:.2f}, {y0 / dbu:.2f}) to ({x1 / dbu:.2f}, {y1 / dbu:.2f}), "
+            f"{wire['density']:.3f} mA/um on {wire['width'] / dbu:.2f} um")
+
+
+def describe_array(array, dbu):
+    box = array["box"]
+    return (f"{array['net']} {array['layer']} array at ({(box[0] + box[2]) / 2 / dbu:.2f}, "
+            f"{(box[1] + box[3]) / 2 / dbu:.2f}), {array['cuts']} cuts, {array['per_cut']:.3f} mA a cut")
+
+
+def check_net(block, tech, net_name, path, limits, worst, over, worst_pins):
+    dbu = block.getDbUnitsPerMicron()
+    wires, vias, rows_read, unmatched = measure_net(block, tech, net_name, path, limits)
+
+    pin_wires = 0
+    for wire in wires:
+        ratio = wire["ratio"]
+        if wire["drawn"]:
+            over[wire["layer"]] += ratio > 1.0
+            if ratio > worst[wire["layer"]][0]:
+                worst[wire["layer"]] = (ratio, describe_wire(wire, dbu))
+        else:
+            pin_wires += 1
+            if ratio > worst_pins[0]:
+                worst_pins[:] = [ratio, describe_wire(wire, dbu)]
+
+    idle = 0
+    for array in vias:
+        idle += array["rows"] == 0
+        over[array["layer"]] += array["ratio"] > 1.0
+        if array["ratio"] > worst[array["layer"]][0]:
+            worst[array["layer"]] = (array["ratio"], describe_array(array, dbu))
+
+    print(f"{net_name}: {rows_read} rows, {len(wires) - pin_wires} wire segments, {pin_wires} segments on pin metal, "
+          f"{len(vias)} via arrays ({idle} merged into a neighbour's row), {len(unmatched)} rows without geometry")
     return unmatched
 
 
@@ -315,4 +342,5 @@ def main():
     sys.exit(0 if ratio <= 1.0 else 1)
 
 
-main()
+if __name__ == "__main__":
+    main()
