@@ -33,7 +33,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-early ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-early ci-flow ir-record FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -163,6 +163,14 @@ signoff:
 	cat $(BUILD)/own_checks.log; \
 	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/kenora/ir || status=1; \
 	exit $$status
+
+# IR AND CURRENT DENSITY RECORD
+# A run record of the static drop, the supply pads' currents and the current density, from the final database
+# and the sign-off command's IR results. RUN names the run as the run table does.
+ir-record:
+	$(if $(RUN),,$(error RUN must name the run, for example make ir-record RUN="run 17"))
+	openroad -no_splash -exit -threads 1 -python tests/ir_em_record.py "$(RUN)" $(RESULTS)/6_final.odb \
+	  $(SIGNOFF_OUT)/kenora $(BUILD)/ir_record
 
 # CONTINUOUS INTEGRATION
 # The README's test command. The function checks, the placed design's checks and the flow through the clock

@@ -133,6 +133,8 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
   `kenora-eco`), the final report and the GDS; `make gds` adds the seal ring and fill.
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
+- `make ir-record RUN="run N"` writes the record of static drop, supply pad currents and current density
+  of the last `make signoff` (`tests/ir_em_record.py`, with its two voltage maps) to `build/kenora/ir_record`.
 
 ## Layout of the repository
 
@@ -142,7 +144,7 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | chip testbench |
 | `model/` | reference model and filter coefficients |
-| `tests/` | vector generator, own checks (coefficients, four-state, BIST faults, scan shift, current density, clock trunks), `cases/` |
+| `tests/` | vector generator, own checks (coefficients, four-state, BIST faults, scan shift, current density, clock trunks), the IR and current density record, `cases/` |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration and hooks, placement, floorplan and timing scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
