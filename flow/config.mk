@@ -148,6 +148,10 @@ export USE_FILL = 0
 export KENORA_C_SCALE_SLOW = 1.12
 export KENORA_C_SCALE_FAST = 0.88
 
+# The ECO repairs hold only at endpoints with less hold slack than this (ns) at the fast corner alone
+# (flow/eco_hold_view.tcl), far more than its setup repair's resizing takes off a path.
+export KENORA_ECO_HOLD_REACH = 0.2
+
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk
