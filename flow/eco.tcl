@@ -63,6 +63,32 @@ proc eco_snapshot { block } {
 
 eco_parasitics
 
+# Hold is repaired only where the fast corner alone reads less than KENORA_ECO_HOLD_REACH of slack
+# (flow/eco_hold_view.tcl). Any other hold miss in this two-corner session comes from the divided clocks'
+# mixed latency: on run 16's routed database the fast corner alone read +2.280 ns on
+# u_pdm_capture/falling_bits[4] RESET_B where this session read -0.355 ns, and the repair stalled there and
+# inserted nothing. Those endpoints are false for hold in this session only; sign-off times each corner alone.
+# They are chosen ahead of the edits, within the same reach here, since the timer stops on an assertion when
+# asked for paths after repair_timing has changed the netlist.
+set near [dict create]
+set file [open $::env(RESULTS_DIR)/6_0_eco_hold_ends.txt]
+foreach line [split [string trim [read $file]] \n] {
+  dict set near [lindex $line 0] [lindex $line 1]
+}
+close $file
+set mixed_only {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(KENORA_ECO_HOLD_REACH) \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if { ![dict exists $near [get_full_name $pin]] } {
+    lappend mixed_only $pin
+  }
+}
+if { $mixed_only != {} } {
+  set_false_path -hold -to $mixed_only
+}
+puts "eco: [llength $mixed_only] endpoints within the reach here and not at the fast corner alone are false for hold"
+
 # EDITS
 # Fill cells leave the rows first, so that new and resized cells find room; they come back at the end.
 remove_fillers
@@ -71,27 +97,6 @@ global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
-# Hold is repaired only where the fast corner alone reads less than KENORA_ECO_HOLD_REACH of slack
-# (flow/eco_hold_view.tcl). Any other hold miss in this two-corner session comes from the divided clocks'
-# mixed latency: on run 16's routed database the fast corner alone read +2.280 ns on
-# u_pdm_capture/falling_bits[4] RESET_B where this session read -0.355 ns, and the repair stalled there and
-# inserted nothing. Those endpoints are false for hold in this session only; sign-off times each corner alone.
-set near [dict create]
-set file [open $::env(RESULTS_DIR)/6_0_eco_hold_ends.txt]
-foreach line [split [string trim [read $file]] \n] {
-  dict set near [lindex $line 0] [lindex $line 1]
-}
-close $file
-set mixed_only 0
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
-                    -group_path_count 1000000 -endpoint_path_count 1] {
-  set pin [$path_end pin]
-  if { ![dict exists $near [get_full_name $pin]] } {
-    set_false_path -hold -to $pin
-    incr mixed_only
-  }
-}
-puts "eco: $mixed_only hold misses of this session that the fast corner alone does not have are left out"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Cells that the edits left as they were are locked, so that legalization moves only new and resized cells.
