@@ -1,9 +1,10 @@
 Kenora-ABN interface
 ====================
 
-The chip has 64 pads, 16 a side. Signal pads are of the IHP I/O library (``sg13g2_IOPadIn`` and
-``sg13g2_IOPadOut16mA``). Core supply enters only at the three VDD and three VSS pads on each of the west and
-east edges.
+The chip has 64 pads, 16 a side. Signal pads are of the IHP I/O library, ``sg13g2_IOPadIn`` for inputs and
+``sg13g2_IOPadOut16mA`` for outputs, so every output is always driven. Core supply enters only at the three VDD
+and three VSS pads on each of the west and east edges, and the I/O supply has pads on every side. The order of
+the pads on each side is in the specification (Pad ring).
 
 Ports
 -----
@@ -143,7 +144,7 @@ Interface timing
      - output delay 8 ns against ``b_clk``
    * - ``pdm_data``
      - microphone, after each edge of ``pdm_clk``
-     - the opposite edge of ``mic_clk``
+     - the opposite edge of ``pdm_clk``
      - input delay 70 ns against each edge
    * - ``tdm_din``
      - peer, rising ``tdm_bclk``
@@ -153,6 +154,13 @@ Interface timing
      - rising ``tdm_bclk``
      - peer, next rising ``tdm_bclk``
      - output delay 30 ns
+   * - ``bist_done``, ``bist_fail``, ``line_lock``
+     - rising ``line_clk``
+     - board, next rising ``a_clk``
+     - output delay half a line period (10.17 ns)
+
+These budgets hold in functional and BIST operation. Every minimum delay is 0 ns, and outputs are timed into a
+board load of 5 pF.
 
 Registers
 ---------
@@ -180,12 +188,12 @@ Registers are written and read in-band by control frames. Addresses and fields n
    * - ``8'h02``
      - ``DN_FORMAT``
      - read, write
-     - [5:0] slot count, [10:8] width code
+     - [5:0] slot count (0 to 32; a larger value is used as 32), [10:8] width code
      - 0
    * - ``8'h03``
      - ``UP_FORMAT``
      - read, write
-     - [5:0] slot count, [10:8] width code
+     - [5:0] slot count, [10:8] width code, as ``DN_FORMAT``
      - 0
    * - ``8'h04``
      - ``STATUS``
@@ -200,7 +208,7 @@ Registers are written and read in-band by control frames. Addresses and fields n
    * - ``8'h06``
      - ``CONTROL_ERRORS``
      - read, write clears
-     - [15:0] control frames with a bad CRC, saturating
+     - [15:0] control frames with a bad CRC received while the A side is locked, saturating
      - 0
    * - ``8'h07``
      - ``MAC_CYCLES``
@@ -218,9 +226,19 @@ Registers are written and read in-band by control frames. Addresses and fields n
      - [1:0] action, [12:8] channel
      - 0
 
-Write data bits outside the fields are ignored and read as zero. ``NODE``, ``CONTROL``, the formats and the
-slot tables are reset by ``rst_n`` only; a line reset or a core reset keeps them. ``core running`` is set once
-the core is out of reset and the sequencer has loaded the coefficients.
+Write data bits outside the fields are ignored and read as zero. A read returns the value last written, while
+the line side takes a new ``CONTROL``, format or slot table value at the next superframe start of its direction:
+the downstream start for ``CONTROL``, ``DN_FORMAT`` and ``DN_SLOT``, the upstream start for ``UP_FORMAT`` and
+``UP_SLOT``. A slot count above 32 reads back as written.
+
+``NODE``, ``CONTROL``, the formats and the slot tables are reset by ``rst_n`` only, so a line reset or a core
+reset keeps them. ``SLOT_ERRORS``, ``CONTROL_ERRORS`` and ``MAC_CYCLES`` are cleared by ``rst_n`` and by a line
+reset. A core reset clears no register, but ``MAC_CYCLES`` then reads its old value or zero until the first
+whole frame after the reset has been counted, and it is not updated while ``bist_en`` is high.
+
+In ``STATUS``, ``core running`` is set once the core is out of reset, ``bist_en`` is low and the sequencer has
+loaded the coefficients, and it is clear otherwise. ``BIST done`` and ``BIST fail`` are the values of the
+``bist_done`` and ``bist_fail`` pins. ``B locked`` follows ``b_rx`` also while ``b_enable`` is clear.
 
 For an extract slot the channel is the TDM output channel (0 to 15; 16 to 31 extract to no channel). For an
 insert slot the channel is the source: 0 to 15 microphones, 16 to 31 TDM input channels 0 to 15.
@@ -251,9 +269,11 @@ Where requests meet
        to ``hist1`` only outside compensation passes, and seven idle cycles separate the last half-band pass
        from the first compensation pass
    * - a second response before the first was sent
-     - the second replaces the first
+     - a response becomes pending eight line cycles after bit 79 of its control frame and from then on replaces
+       one that has not started to be sent; an upstream superframe whose bit 16 comes within those eight cycles
+       still carries the earlier one
    * - a control frame during a line reset or without lock
-     - ignored
+     - ignored, and not counted even if its CRC is bad
    * - TDM transmit FIFO without a marked head and 16 words at the check (start of bit period 240 of the
        previous frame)
      - the frame is sent as zero and the head word is dropped; unmarked head words are dropped outside a take,
