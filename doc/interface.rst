@@ -243,6 +243,56 @@ loaded the coefficients, and it is clear otherwise. ``BIST done`` and ``BIST fai
 For an extract slot the channel is the TDM output channel (0 to 15; 16 to 31 extract to no channel). For an
 insert slot the channel is the source: 0 to 15 microphones, 16 to 31 TDM input channels 0 to 15.
 
+Memory BIST
+-----------
+
+BIST runs from reset: ``bist_en`` must be high when ``rst_n`` rises, with both clocks running. The core side
+first tests the two history macros and the coefficient macro of every column and port B of both slot buffers,
+all at once, while port A is idle. The line side then tests port A of both slot buffers while port B is idle.
+Each side runs March C- with solid backgrounds over the 256 addresses,
+``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``.
+
+``bist_done`` rises when both sides are done. Each side takes 2,569 rising edges of its own clock, counted from
+the first edge that samples its start:
+
+- 2 edges through the synchronizer of its start (``bist_en`` for the core side, the core side's done, taken on
+  ``a_clk``, for the line side);
+- 1 edge to leave idle;
+- 2,560 March operations, one an edge (10 on each of 256 addresses);
+- 6 edges while the compare of the last read reaches the fail flag (5 counted, then done is set).
+
+With ``bist_en`` high while ``rst_n`` rises, the core side's start is first sampled on the third rising
+``core_clk`` edge after ``rst_n`` rises, since its synchronizer is held in reset until the second. So
+``bist_done`` rises 2,571 ``core_clk`` edges and then 2,569 ``a_clk`` edges after ``rst_n`` rises, the first of
+the ``a_clk`` edges being the first after the core side is done. At the nominal clocks that is 71.57 to 71.60 us
+after ``rst_n`` rises.
+
+``bist_fail`` is high when at least one read since the last reset returned a value other than the one its March
+element expects, on any macro port. It can rise during the run, as soon as the flag of a failing read reaches the
+pin, and does not fall before a reset. It is final from the ``a_clk`` edge on which ``bist_done`` rises, because the line
+side's fail flag is set at least one edge before its done and the core side's flag reaches the line side before
+the line side starts. Before that only a high ``bist_fail`` means something. The pins do not tell which macro
+failed.
+
+If ``bist_en`` falls before ``bist_done`` rises, the side that is running stops on the third edge of its clock
+after the fall, the BIST enable of its macros falls on the same edge, and ``bist_done`` stays low. The fail flags
+keep what they have seen, and the stop itself never sets one. When ``bist_en`` rises again, that side starts
+again from its first March element and takes its 2,569 edges again. A core side that had finished is not
+repeated, so then only the line side runs.
+
+``bist_done`` and ``bist_fail`` hold until ``rst_n``. Lowering and raising ``bist_en`` after ``bist_done`` has
+risen does not run BIST again: a new run needs ``rst_n`` low and ``bist_en`` high when it rises. A core reset
+command or a line reset clears the part of the result that its own domain holds (Where requests meet).
+
+While ``bist_en`` is high the line side works as usual: bits pass through, lock is found and held, and control
+frames are decoded, so the node can be discovered and its registers read. The core side does no frame steps, so
+TDM frames carry zero, inserted slots carry zero and ``STATUS`` bit 2 is low. Every slot must stay at pass, its
+reset value, until ``bist_en`` falls, because the line side's slot buffer accesses are not held off by BIST.
+
+To return to functional operation, ``bist_en`` is lowered. The core side then starts as after a core reset: the
+histories are cleared and the coefficients loaded again before ``STATUS`` bit 2 is set, and microphone samples
+start with the next TDM frame. ``bist_done`` and ``bist_fail`` keep their values.
+
 Where requests meet
 -------------------
 
@@ -282,3 +332,19 @@ Where requests meet
      - the take stops and drops that word too, and the frame is sent as zero
    * - a push to a full FIFO
      - dropped
+   * - an extract or insert slot while ``bist_en`` is high
+     - the line side reads or writes port A of a slot buffer while BIST tests that buffer, and the macro has no
+       conflict handling, so the slot's word and the BIST result are undefined
+   * - ``bist_en`` raised without a reset
+     - if BIST has not finished since the last reset it starts at once, in the middle of traffic, with the outcome of
+       the row above for every slot in use; after ``bist_done`` has risen nothing happens
+   * - a core reset command while ``bist_en`` is high
+     - the core side clears its fail flag and runs BIST again from its start; a line side in progress stops and
+       runs again after it; if both had finished, ``bist_done`` stays high while the core side runs again, and
+       ``bist_fail`` can fall and rise again
+   * - a core reset command after BIST, with ``bist_en`` low
+     - the core side's fail flag is cleared, so ``bist_fail`` shows the line side's result alone, and
+       ``bist_done`` stays high
+   * - a line reset during or after BIST
+     - ``bist_done`` and ``bist_fail`` fall; when ``a_clk`` returns, ``bist_fail`` shows the core side's flag
+       again, and if ``bist_en`` is still high the line side runs again and ``bist_done`` rises after it
