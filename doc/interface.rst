@@ -21,7 +21,7 @@ Ports
      - in
      - north
      - own
-     - core clock, 133 MHz; scan clock (20 MHz) in test mode
+     - core clock; scan clock in test mode
    * - ``rst_n``
      - in
      - north
@@ -41,7 +41,7 @@ Ports
      - in
      - north
      - static
-     - start memory BIST after reset
+     - runs memory BIST from reset while high
    * - ``bist_done``, ``bist_fail``
      - out
      - north
@@ -56,12 +56,12 @@ Ports
      - out
      - north
      - forwarded
-     - TDM bit clock, 12.288 MHz
+     - TDM bit clock
    * - ``tdm_fsync``
      - out
      - north
      - ``tdm_bclk``
-     - TDM frame sync, one bit period at the frame start
+     - TDM frame sync, high in bit period 0
    * - ``tdm_din[1:0]``
      - in
      - north
@@ -76,7 +76,7 @@ Ports
      - in
      - west
      - own
-     - line clock from the A transceiver, 49.152 MHz
+     - line clock from the A transceiver
    * - ``a_rx``
      - in
      - west
@@ -111,10 +111,55 @@ Ports
      - out
      - south
      - forwarded
-     - microphone clock, 3.072 MHz, each to two PDM lines
+     - microphone clock, ``pdm_clk[j]`` to PDM lines 2j and 2j + 1
 
-In test mode the outputs ``a_tx``, ``a_tx_en``, ``b_tx``, ``b_tx_en``, ``tdm_dout[0]``, ``tdm_dout[1]``,
-``tdm_fsync`` and ``line_lock`` carry scan chains 0 to 7.
+In test mode eight of the outputs carry the scan chains (Test mode and scan).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - frequency
+     - period
+     - source
+   * - ``core_clk``
+     - 133 MHz
+     - 7.5188 ns
+     - board oscillator, asynchronous to ``a_clk``; scan clock of 20 MHz in test mode
+   * - ``a_clk``
+     - 49.152 MHz (1,024 x 48 kHz)
+     - 20.3451 ns
+     - A transceiver
+   * - ``b_clk``
+     - as ``a_clk``
+     - as ``a_clk``
+     - ``a_clk`` passed on to the B transceiver, which sends ``b_rx`` on it
+   * - ``tdm_bclk``
+     - 12.288 MHz
+     - 81.3802 ns
+     - ``a_clk`` divided by 4
+   * - ``pdm_clk[3:0]``
+     - 3.072 MHz
+     - 325.5208 ns
+     - ``a_clk`` divided by 16, the same clock on all four pads
+
+``tdm_bclk`` and ``pdm_clk`` come from a 10-bit divider count ``d`` that steps on rising ``a_clk`` edges, so
+they change only on those edges. ``tdm_bclk`` is high while ``d[1]`` is low and ``pdm_clk`` while ``d[3]`` is
+low: ``tdm_bclk`` rises where ``d`` becomes a multiple of 4, ``pdm_clk`` where it becomes a multiple of 16, and
+a TDM frame starts where ``d`` becomes 0.
+
+The divider is steered so that ``d`` becomes 0 on the ``a_clk`` edge that samples downstream bit 512 on
+``a_rx``. While it is off that target, ``d`` holds for one line cycle whenever ``d[1:0]`` is 3. A hold lengthens
+one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around it) by one line period and never makes a short
+pulse. After a new lock the divider reaches its target within 5,115 line cycles (five frames), and it does not
+move while lock is held. Before lock the target follows the A bit counter, which the sync search reloads.
+
+In a line reset ``d`` is 0 and both divided clocks are held high, so the first TDM frame after the reset starts
+without a rising edge of either and without ``tdm_fsync``. In test mode ``b_clk``, ``tdm_bclk`` and every
+``pdm_clk`` pad carry ``core_clk``.
 
 Interface timing
 ----------------
@@ -158,9 +203,158 @@ Interface timing
      - rising ``line_clk``
      - board, next rising ``a_clk``
      - output delay half a line period (10.17 ns)
+   * - every input and output in test mode
+     - tester or chip, rising ``core_clk``
+     - chip or tester, next rising ``core_clk``
+     - input and output delay a quarter of the scan period (12.5 ns)
 
-These budgets hold in functional and BIST operation. Every minimum delay is 0 ns, and outputs are timed into a
-board load of 5 pF.
+The budgets above the last row hold in functional and BIST operation, and the last row in test mode. Every
+minimum delay is 0 ns, and outputs are timed into a board load of 5 pF.
+
+Line format at the pins
+-----------------------
+
+Each direction carries one 1,024-bit superframe every 48 kHz frame, one bit a line cycle. The downstream stream
+enters on ``a_rx`` and leaves on ``b_tx``, and the upstream stream enters on ``b_rx`` and leaves on ``a_tx``. Bits
+are numbered 0 to 1,023 in the order sent, and fields are sent most significant bit first. The bit sampled on
+``a_rx`` at a rising edge of ``a_clk`` leaves on ``b_tx`` at the fourth rising edge after it, and likewise from
+``b_rx`` to ``a_tx``, locked or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - downstream
+     - upstream
+   * - 0 to 15
+     - sync word ``16'hE4B1``
+     - sync word ``16'h1B4E``
+   * - 16 to 79
+     - control frame
+     - response frame
+   * - 80 onwards
+     - downstream slots
+     - upstream slots
+   * - after the last slot
+     - idle (zero data)
+     - idle (zero data)
+
+Sync words are sent as they are. Every bit from 16 to 1,023 is the data bit XOR the output of a 15-bit Fibonacci
+LFSR ``s`` with polynomial x\ :sup:`15` + x\ :sup:`14` + 1, which is ``15'h7FFF`` at bit 16. For each bit from 16
+on the output is ``o = s[14] ^ s[13]``, and then ``s <= {s[13:0], o}``.
+
+Slot ``k`` (0 to count - 1) starts at bit ``80 + k * (W + 4)`` and holds ``W`` data bits, then a 4-bit CRC.
+``W`` is set by the direction's width code: codes 0 to 6 give 8, 12, 16, 20, 24, 28 and 32 bits, and code 7
+gives 32. A slot whose last CRC bit would lie beyond bit 1,023 is not processed and passes unchanged, so at most
+29 slots of 28 bits and 26 of 32 bits are used. A slot word is 32 bits, with the data bits left-justified in
+bits 31 down to ``32 - W`` and the rest zero.
+
+The slot CRC is CRC-4 with polynomial x\ :sup:`4` + x + 1 over the ``W`` descrambled data bits in the order sent,
+starting from zero, with no final XOR. Its register ``c`` takes each bit ``d`` as ``f = c[3] ^ d``,
+``c <= {c[2:0], 1'b0} ^ (f ? 4'b0011 : 4'b0000)``, and it is sent ``c[3]`` first, scrambled like the data. The
+control and response frames carry CRC-8 with polynomial x\ :sup:`8` + x\ :sup:`2` + x + 1 (``8'h07``) over
+their 56 leading bits, in the same form. All-zero data has an all-zero CRC, so an idle frame or slot is all zero
+before scrambling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame bits
+     - control frame
+     - response frame
+   * - 63 to 56
+     - target node address (``8'hFF`` broadcast)
+     - responding node address
+   * - 55 to 52
+     - command
+     - response code: 0 none, 1 acknowledge, 2 refused
+   * - 51 to 44
+     - register address
+     - register address, echoed
+   * - 43 to 12
+     - write data
+     - read data, zero unless the command was a read
+   * - 11 to 8
+     - zero
+     - command, echoed
+   * - 7 to 0
+     - CRC-8
+     - CRC-8
+
+Frame bit 63 is superframe bit 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - taken by
+     - effect
+   * - 0
+     - no operation
+     - nobody
+     - none
+   * - 1
+     - discover
+     - a node that is not yet discovered, for a target other than ``8'hFF``
+     - the node takes the target field as its address and becomes discovered
+   * - 2
+     - write
+     - the addressed node, or every discovered node for a broadcast
+     - the register is written
+   * - 3
+     - read
+     - the addressed node
+     - the register is read into the response
+   * - 4
+     - core reset
+     - the addressed node, or every discovered node for a broadcast
+     - the core domain is reset alone (Resets)
+   * - other
+     - none
+     - the addressed node
+     - refused
+
+A command for our own address is taken only once we are discovered. It gets a response with code 1, or code 2
+when the command or the register address is not valid: a write to a read-only or unlisted register, a read of an
+unlisted register, an unknown command, or a discover once we are discovered. A discover that we take is answered
+with code 1 from the new address. A broadcast, a no operation and a command for another node get no response from
+us. A control frame with a bad CRC is ignored and counted, and control frames are decoded only while the A side is
+locked.
+
+The response goes into the response frame of the first upstream superframe whose bit 16 is sampled on ``b_rx`` at
+least eight ``a_clk`` edges after bit 79 of the control frame was sampled on ``a_rx``. It replaces the response
+frame that came from below, with a new CRC, and it waits while the upstream stream is not locked. When we
+originate the upstream stream, its bit 16 comes with downstream bit 16, so the response goes into the next
+superframe. Response frames from nodes below pass unchanged.
+
+Each side searches its received stream for its sync word on every bit. A match loads the side's bit counter so
+that the bit just received is bit 15, and the side locks when the sync word is found again at bit 15 of the next
+superframe; a miss there returns to the search. While checking or locked, sync words at other places are
+ignored, and the fourth missed sync word in a row drops lock, so lock holds through three. ``line_lock`` is the
+A side's lock, and the B side's is ``STATUS`` bit 1. The A side's counter gives the node's frame timing: a
+superframe starts (bit 0) where it wraps from 1,023 to 0. The first control frame decoded after lock is gained
+is the one of the superframe whose sync word gave lock.
+
+Each slot of each direction has one action in the slot tables (Registers). Actions apply only while the
+stream's side is locked: the A side for downstream, and for upstream the B side, or the A side when we originate
+the stream.
+
+- Pass: the slot leaves as it came.
+- Extract: the slot leaves as it came, and its word goes to TDM (TDM port). If its CRC is bad, the word is zero
+  and the error is counted in ``SLOT_ERRORS``.
+- Insert: the data bits and the CRC are replaced by the word of the slot's source and its CRC, both scrambled.
+  Where the source has nothing to give, zero data is sent with a zero CRC.
+
+A loss of lock stops insert and extract at once: the rest of the superframe passes unchanged, and a partly
+received extract slot gives no word.
+
+While ``CONTROL.b_enable`` is clear we are the last node. ``b_tx`` and ``b_tx_en`` are low, and we originate the
+upstream stream as a node below would that is aligned to the A side and has nothing to add: its sync word and
+scrambled zero data, with our response frame and inserted slots. The originated superframe leaves ``a_tx`` four
+cycles after the matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high while the line domain is out
+of reset and either ``b_enable`` is set or ``line_lock`` is high, and ``a_tx`` is low while ``a_tx_en`` is low.
+``b_tx_en`` equals ``b_enable`` while the line domain is out of reset.
 
 Registers
 ---------
@@ -243,6 +437,144 @@ loaded the coefficients, and it is clear otherwise. ``BIST done`` and ``BIST fai
 For an extract slot the channel is the TDM output channel (0 to 15; 16 to 31 extract to no channel). For an
 insert slot the channel is the source: 0 to 15 microphones, 16 to 31 TDM input channels 0 to 15.
 
+TDM port
+--------
+
+The chip is the TDM master. A TDM frame is 256 bit periods of ``tdm_bclk`` and starts at downstream bit 512
+(Clocks). ``tdm_fsync`` is high in bit period 0 only. In bit period ``k`` (0 to 255), lane ``l`` of ``tdm_dout``
+and of ``tdm_din`` carries bit ``31 - (k mod 32)`` of slot ``k / 32``, which is TDM channel ``8 * l + k / 32``.
+Outputs change on the rising edge that starts a bit period, and ``tdm_din`` is sampled on the rising edge that
+ends it.
+
+Output channel ``c`` carries the word of the extract slot whose channel is ``c``, or zero when no slot feeds it.
+A word extracted from superframe ``s`` goes out in the TDM frame that starts at A bit 512 of superframe
+``s + 2``. Input channel ``c`` is insert source ``16 + c``, and the words of the TDM frame that starts at A bit
+512 of superframe ``s`` are inserted in superframe ``s + 4``. An insert slot takes the latest word received on
+its channel, and zero while nothing has come since the last core reset. An upstream superframe counts as
+superframe ``s`` when its bit 0 arrives during A superframe ``s``.
+
+A frame is sent as zero when its transmit group is missing or broken (Where requests meet). A received frame is
+used only if it was received from its first bit, so the first frame after a line reset is dropped.
+
+Microphones
+-----------
+
+PDM line ``n`` (``pdm_data[n]``) carries microphones ``2n`` and ``2n + 1``. Microphone ``2n`` drives its bit
+after the rising edge of ``pdm_clk`` and microphone ``2n + 1`` after the falling edge, and we take ``2n`` on the
+falling edge and ``2n + 1`` on the rising edge. A TDM frame holds 64 microphone periods, period ``p`` starting at
+the rising edge of ``pdm_clk`` where ``d = 16 p``. Its two bits are the one taken at the falling edge inside it
+and the one taken at the rising edge that ends it. Sixteen periods make a quarter.
+
+Every TDM frame gives one signed 24-bit sample a microphone, through the CIC, half-band and compensation filters
+(specification, Microphone path), and the reference model gives the expected values. Microphone ``m`` is insert
+source ``m``, with the slot word ``{sample, 8'h00}``. The sample computed from the TDM frame that starts at A bit
+512 of superframe ``s`` is inserted in superframe ``s + 4``.
+
+- After a line reset the CIC starts from zero, and the first eight quarters give no output.
+- After a core reset and after BIST the histories are cleared, and samples are taken from quarter 0 of the first
+  TDM frame that starts after the coefficients are loaded.
+- An alternating pattern on a line (a zero in even and a one in odd microphone periods) gives a CIC output of
+  exactly zero, so a testbench that drives it for at least the whole TDM frame before its data starts from
+  histories as if cleared. The reference vectors assume this, with their first frame at least eight quarters
+  after a line reset.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and resets both domains and every register. Each domain leaves reset on the
+second rising edge of its own clock after ``rst_n`` rises (``core_clk`` for the core, ``a_clk`` for the line
+side), so both clocks must run when it is released. ``test_mode`` must be set before ``rst_n`` rises and held.
+
+While the line domain is in reset, ``a_tx``, ``a_tx_en``, ``b_tx``, ``b_tx_en``, ``line_lock``, ``tdm_dout``,
+``tdm_fsync``, ``bist_done`` and ``bist_fail`` are low, ``tdm_bclk`` and ``pdm_clk`` are high, and ``b_clk``
+follows ``a_clk``. No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` we are not
+discovered, every slot is pass and ``b_enable`` is clear, so ``b_tx`` and ``b_tx_en`` stay low and we originate
+the upstream stream once the A side locks.
+
+Each domain also has a reset of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cause
+     - seen at the pins
+     - kept
+   * - line clock gap
+     - no ``a_clk`` edge for 8 core cycles
+     - both locks drop at once, so ``line_lock`` falls and insert and extract stop; the bit counters go on when the
+       clock returns, and lock is searched for again
+     - everything else
+   * - line reset
+     - no ``a_clk`` edge for 64 core cycles
+     - asserted at once and released on ``a_clk`` a few cycles after it returns; the outputs are as in reset above,
+       pass-through stops, lock is lost, the CIC starts again from zero, and ``SLOT_ERRORS``,
+       ``CONTROL_ERRORS``, ``MAC_CYCLES``, a pending response and the line side's BIST result are cleared
+     - ``NODE``, ``CONTROL``, the formats and the slot tables
+   * - core reset
+     - a core reset command, for 16 core cycles
+     - acknowledged like other commands; decimation and TDM data stop and restart cleanly, ``STATUS`` bit 2 is low
+       until the coefficients are loaded again, and the core side's BIST result is cleared
+     - every register, pass-through and lock; the line side goes on extracting and inserting
+
+For a core reset command decoded in superframe ``n``, inserted slots of superframes ``n + 1`` to ``n + 3``
+carry zero, and from ``n + 4`` on they carry words received or computed after the reset. Those of ``n - 1`` and
+``n`` carry their word or zero. After a line reset the A side must lock again before a control frame is decoded
+(Line format at the pins), while after a core reset the next control frame is decoded as usual.
+
+Test mode and scan
+------------------
+
+Test mode is entered by holding ``test_mode`` high, with ``bist_en`` low. Every clock tree then runs on
+``core_clk``, the divided clocks included, and ``a_clk`` is not used. Every reset synchronizer is bypassed, so
+``rst_n`` resets every flop directly and must be high to shift or capture. Eight outputs carry the chain ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+   * - 0
+     - ``pdm_data[0]``
+     - ``a_tx``
+   * - 1
+     - ``pdm_data[1]``
+     - ``a_tx_en``
+   * - 2
+     - ``pdm_data[2]``
+     - ``b_tx``
+   * - 3
+     - ``pdm_data[3]``
+     - ``b_tx_en``
+   * - 4
+     - ``pdm_data[4]``
+     - ``tdm_dout[0]``
+   * - 5
+     - ``pdm_data[5]``
+     - ``tdm_dout[1]``
+   * - 6
+     - ``pdm_data[6]``
+     - ``tdm_fsync``
+   * - 7
+     - ``pdm_data[7]``
+     - ``line_lock``
+
+While ``scan_en`` is high, each rising ``core_clk`` edge shifts every chain by one bit, at up to 20 MHz, and
+every clock gate is open. With ``scan_en`` low the next edge captures. ``scan_en`` must be low outside test
+mode, because it drives the scan enables and the clock gates' test enables directly. The macros are not in the
+chains.
+
+Falling-edge flops stand first in their chain, and a lockup latch joins a chain where it passes from one clock
+tree to another. So a chain takes one shift cycle for each rising-edge flop, plus one for each falling-edge flop
+but the first. Inputs change within a quarter scan period of the rising edge (Interface timing), so they are
+stable at the falling edge that a leading falling-edge flop takes. The chains are stitched after placement, and
+their order and length come with each stitched netlist. In run 16 they hold 1,243 or 1,244 flops, and chain 0
+begins with 16 falling-edge flops.
+
+Test mode is left through a reset: ``scan_en`` is lowered, then ``test_mode`` while ``rst_n`` is low, and
+``rst_n`` is released.
+
 Memory BIST
 -----------
 
@@ -268,11 +600,11 @@ the ``a_clk`` edges being the first after the core side is done. At the nominal 
 after ``rst_n`` rises.
 
 ``bist_fail`` is high when at least one read since the last reset returned a value other than the one its March
-element expects, on any macro port. It can rise during the run, as soon as the flag of a failing read reaches the
-pin, and does not fall before a reset. It is final from the ``a_clk`` edge on which ``bist_done`` rises, because the line
-side's fail flag is set at least one edge before its done and the core side's flag reaches the line side before
-the line side starts. Before that only a high ``bist_fail`` means something. The pins do not tell which macro
-failed.
+element expects, on any macro port. It can rise during the run, as soon as the flag of a failing read reaches
+the pin, and does not fall before a reset. It is final from the ``a_clk`` edge on which ``bist_done`` rises,
+because the line side's fail flag is set at least one edge before its done and the core side's flag reaches the
+line side before the line side starts. Before that only a high ``bist_fail`` means something. The pins do not
+tell which macro failed.
 
 If ``bist_en`` falls before ``bist_done`` rises, the side that is running stops on the third edge of its clock
 after the fall, the BIST enable of its macros falls on the same edge, and ``bist_done`` stays low. The fail flags
@@ -302,9 +634,8 @@ Where requests meet
    * - case
      - outcome
    * - a slot table or format write during traffic
-     - the line side uses the new entry from the next superframe start of its direction; the core's copy
-       follows within about 20 core cycles, so inserted words of the next two superframes may be from the old
-       channel or zero
+     - the line side takes it at the superframe start that Registers gives; the core's copy follows within
+       about 20 core cycles, so inserted words of the next two superframes may be from the old channel or zero
    * - two extract slots feeding one TDM channel
      - the later slot in the order downstream 0 to 31, upstream 0 to 31 wins
    * - one source feeding several insert slots
@@ -336,8 +667,8 @@ Where requests meet
      - the line side reads or writes port A of a slot buffer while BIST tests that buffer, and the macro has no
        conflict handling, so the slot's word and the BIST result are undefined
    * - ``bist_en`` raised without a reset
-     - if BIST has not finished since the last reset it starts at once, in the middle of traffic, with the outcome of
-       the row above for every slot in use; after ``bist_done`` has risen nothing happens
+     - if BIST has not finished since the last reset it starts at once, in the middle of traffic, with the
+       outcome of the row above for every slot in use; after ``bist_done`` has risen nothing happens
    * - a core reset command while ``bist_en`` is high
      - the core side clears its fail flag and runs BIST again from its start; a line side in progress stops and
        runs again after it; if both had finished, ``bist_done`` stays high while the core side runs again, and
