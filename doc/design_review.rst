@@ -2,8 +2,13 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had no part in it, working concrete cases against the kit's LEF and
-Liberty files, and the BIST change after RTL freeze once more in the same way. Each row gives the failing case, its severity, the fix, and the test or run that shows the fix
-holds. Bench runs are named by their plusargs (``test=workload`` and so on).
+Liberty files, and the BIST change after RTL freeze once more in the same way. Each row gives the failing case,
+its severity, the fix, and the test or run that shows the fix holds, or says that none does and why.
+
+Bench runs are named by their plusargs (``test=workload`` and so on). Every bench run is part of sign-off's
+bench on RTL, in CI and in ``make signoff``, and of its gate simulation, which repeats it on the synthesized and
+the final netlist from four starting states (run 16: 24 of 24). The rows below do not repeat that. Timing
+figures are run 16's sign-off at the slow corner on extracted parasitics unless a row says otherwise.
 
 First review
 ------------
@@ -22,8 +27,12 @@ First review
        ``coef`` stood 23 um outside the core. The slot band was too small for a 702.83 um macro.
      - high
      - Bands sized from the LEFs: columns from x = 497 to 1,550, slot band 743 x 394 um with halos, core near
-       1,550 um.
-     - floorplan run with a clean placement check, and ``flow/check_floorplan.py`` in CI
+       1,550 um. Superseded in its figures: the outline was set at RTL freeze to a 1,780 um core, and the column
+       bands were widened to 250 um (R2; specification, Size and floorplan).
+     - the placement gate (``flow/check_place.tcl``: every macro fixed, inside the core, on the grid and clear of
+       the others, and ``check_placement``) at every ``make place``, so in CI; ``flow/check_floorplan.tcl``
+       (macro orientation and facing, keep-out, utilization) in CI on the clock tree database and in
+       ``make signoff`` on the final one; run 16: sign-off's placement and macros checks pass
    * - R2
      - The 100 um bands between macro rows leave 60 um of rows after halos. A whole column there would need
        about 95,000 um2 against 61,800.
@@ -32,84 +41,108 @@ First review
        the slot engines at the ends of the slot band. The placer did not follow that: in run 06 both
        multipliers lay beyond the macro rows, and 124 paths failed setup on detoured nets. The column bands
        are now 250 um, which holds the whole column.
-     - density map and layout picture of the first placed run; run 06 (failed) and run 07
+     - run 06 failed it (both multipliers outside their macro rows, setup -2.42 ns on 124 endpoints); runs 07
+       and 08 with 250 um bands (run 08: -1.09 ns, 24 of its 38 misses still in the multipliers); run 16: every
+       column path meets setup (worst +0.18 ns). No check holds a column's cells inside its band, so only timing
+       covers it
    * - R3
      - A multiplier stage that ends in its own 48-bit add takes about 8.5 ns with OCV at the slow corner,
        against 7.29 ns.
      - high
      - The multiplier ends in registered sum and carry rows; the accumulate is a 3:2 row and a 48-bit prefix
        adder in one cycle.
-     - placed slow-corner timing of the column paths
+     - run 16: the multiplier's registers meet setup by +0.19 ns or more (its sum and carry rows by +3.8 ns) and
+       the accumulate by +0.38 ns; the chip's 16 setup misses are all in the TDM transmit FIFO
    * - R4
      - Both BIST controllers started together on the two ports of one two-port macro; the line side read a one
        that the core side wrote and failed a good macro.
      - high
      - The core port is tested first with port A idle, then the line port with port B idle; ``bist_done``
        waits for both.
-     - ``test=bist`` on RTL and on the final netlist
+     - ``test=bist`` (good macros: ``bist_fail`` low when ``bist_done`` rises) and the good-macro run of
+       ``tests/bist_fault.sh`` in CI. Port A is idle during the core side only while every slot is pass, as in
+       these runs (interface, Where requests meet). The BIST change after freeze kept this order
    * - R5
      - A reset of one domain cleared its Gray index or FIFO pointer, so several bits changed at once and the
        other side read words that never came.
      - high
      - Crossing registers are reset by ``rst_n`` only; the side that was reset discards until its next
        superframe boundary.
-     - ``test=line_reset`` and ``test=core_reset``, each with an access right after the reset ends
+     - ``test=line_reset`` (``a_clk`` stopped for 40 line periods at A bit 500, then a read in the first control
+       frame that finds lock) and ``test=core_reset`` (a read in the next control frame, resets in two
+       consecutive superframes, and a broadcast reset with the upstream superframe 950 bits late); each access is
+       the first that the pins allow after its reset
    * - R6
      - After a core reset the line side replayed the eight old inserted superframes, a 6 kHz pattern, instead
        of zero.
      - medium
      - One valid flag a superframe on the line side, cleared by the core reset and set by the core's write
        index; zero is inserted while it is clear.
-     - ``test=core_reset``
+     - ``test=core_reset``: inserted slots of the three superframes after each reset must be zero, and from the
+       fourth on they must carry the TDM words received after the reset
    * - R7
      - Scan chains that pass from the line tree to the core tree had no lockup latch, and the flow never
        repaired shift hold.
      - medium
      - Lockup latch where a chain changes tree; the flow's constraints leave ``test_mode`` and ``scan_en``
        free.
-     - hold in ``shift`` at the fast corner, and the scan shift simulation
+     - run 16: hold in ``shift`` at the fast corner met (+0.034 ns); ``tests/scan_shift.sh`` through all eight
+       chains in CI on the placed database and in ``make signoff`` on the final one (run 16: 2,552 shift cycles,
+       pass). Run 16's crossings check found a synchronizer's first stage feeding the lockup latch
+       ``scan_lockup_3_0``; the stitch avoids that since ``7362383``, which no whole run has taken yet
    * - R8
      - A 300 ns gap in ``a_clk`` is shorter than the 64-cycle monitor, so the flywheel held lock 15 bits late
        and inserted over the next node's slot.
      - medium
      - A gap of more than 8 core cycles drops lock at once; 64 cycles still reset the line domain.
-     - ``test=clock_gap``
+     - ``test=clock_gap``: ``a_clk`` stopped for 7 line periods (about 19 core cycles) at A bit 300, with
+       ``line_lock`` low after it, and for 3 (just over 8 core cycles) at A bit 700; around both, every bit
+       that the bench's lock model does not expect us to replace must pass unchanged
    * - R9
      - Upstream slots used the A-side index, which changes partway through a late upstream superframe, so
        channels of one superframe came from different frames.
      - medium
      - The upstream index is the A index latched at the upstream superframe start; the core writes two
        superframes ahead.
-     - ``test=offsets``
+     - ``test=offsets``: the node below at upstream offsets of 150, 900, 1,000 and 68 bits, each inserted word
+       checked against the frame of its superframe
    * - R10
      - Nothing wrote the coefficient macros, so after power-up and after BIST every microphone slot was wrong.
      - medium
      - The sequencer loads the coefficients from its table after every core reset and after BIST.
-     - ``test=workload`` and ``test=bist`` (bit-exact samples after BIST)
+     - ``test=workload`` (samples bit-exact against the reference model) and ``test=bist`` (at least 240 samples
+       bit-exact after ``bist_en`` falls, 192 of them not zero); ``tests/check_coefficients.py`` in CI compares
+       the loader's table with the model's
    * - R11
      - A 64-deep half-band ring has no spare entry, so a frame batch read a sample already overwritten.
      - medium
      - The sequencer runs on CIC arrivals, each pass within its window.
-     - ``test=workload``, bit-exact against the model
+     - ``test=workload``: every microphone sample of the vector frames bit-exact against the reference model
    * - R12
      - The last half-band result needs ``hist1`` about 7 cycles after its last tap, while compensation passes
        read it every cycle.
      - low
      - Seven idle ``hist1`` cycles between the last half-band pass and the first compensation pass.
-     - ``test=workload``, and ``mac_cycles`` within its goal
+     - ``test=workload``, bit-exact, and its figure ``mac_cycles`` under the goal of 1,152 in sign-off's goals
+       check (run 16's function checks: 1,056)
    * - R13
      - The two-port macro's A and B data pins alternate bit by bit, so splitting line and core logic by side
        crossed 320 nets over up to 700 um.
      - medium
      - Both ports' pin registers run the full width of the band, each on its own clock.
-     - placed timing of the slot buffer paths at both clocks
+     - run 16: the core ports' paths meet setup by +0.19 ns (read data into the core engine), the line ports'
+       by more than 12 ns, and hold is met in every mode and corner
    * - R14
      - The unit table summed to 35,800 cells, and with hold buffers and clock trees about 40,000 placed cells,
        so the first core size gave 56 to 61% utilization.
      - medium
      - Sum corrected, outline derived from the synthesized area; planned size corrected after the first
-       synthesis if two columns stay well above 32,000.
-     - first synthesis cell count and placed utilization
+       synthesis if two columns stay well above 32,000. Carried out: the planned size is now about 35,000 logic
+       and 50,000 placed cells, and the outline a 1,780 um core from run 05's cell area (specification, Size and
+       floorplan).
+     - run 01 (46,779 logic cells, ``MAC_COLUMNS`` kept at 2) and run 03 (49,227 placed cells); utilization by
+       ``flow/check_floorplan.tcl`` in CI and in ``make signoff`` (run 16: 51.4% of the free area, against
+       52 +- 3%)
 
 Second review
 -------------
@@ -130,14 +163,16 @@ Second review
      - high
      - One macro a direction (``u_slot_dn``, ``u_slot_up``), addressed by superframe index and slot number. A
        slot has one action, so 8 x 32 words a direction always fit.
-     - ``test=slot_limits``
+     - ``test=slot_limits``: 32 upstream and one downstream insert slot, upstream slots ``k`` and ``k + 16`` on
+       channels in opposite order so that an aliased word shows, then 33 extract slots
    * - S2
      - Nothing stopped the core from reading upstream extracted words of index ``k`` when the A index became
        ``k + 1``; with the upstream sync 600 bits late, the last slots had not arrived and a read could meet the
        line port's write.
      - high
      - The core reads extracted row ``s`` only when the A index is ``s + 2``.
-     - ``test=offsets``, upstream offsets near the end of the frame
+     - ``test=offsets`` with the upstream superframe 900 and 1,000 bits late, upstream extract slots 28 and 29
+       checked on TDM
    * - S3
      - A core reset while the core had written half of an inserted superframe left its write index there; the
        next step set the row's flag with six new and six stale words.
@@ -145,15 +180,15 @@ Second review
      - The core writes every word of a row, zero where its source has nothing since the reset, and catches up
        row by row before the index passes.
      - ``test=core_reset``: inserted slots are zero until new data, for resets at two upstream offsets and
-       back to back. A reset command is decoded at A bit 79, after the frame step's writes, so no bench run
-       can land one inside the write burst.
+       back to back. A reset inside the write burst is not covered: a reset command is decoded at A bit 79,
+       after the frame step's writes, so no run at the pins can place one there
    * - S4
      - A half-band filter has an odd number of taps that are not zero, so the plan's 32 multiplies for a 63-tap
        half-band cannot hold exactly.
      - low
      - The specification counts 33 taps (130 a microphone a frame, 1,040 a column); the goal of 1,152 cycles
        still holds.
-     - ``test=workload``, figure ``mac_cycles``
+     - ``test=workload``, figure ``mac_cycles`` under the goal of 1,152 (run 16's function checks: 1,056)
 
 Review of the BIST change
 -------------------------
@@ -184,10 +219,15 @@ met the BIST enable low. The reader found one fault of the change and one older 
      - low
      - A read is compared only if the enable was high with it (``compare_pending`` takes ``port_ren`` and
        ``port_enable``).
-     - abort and restart runs of ``tests/bist_fault.sh``
+     - the ten abort runs of ``tests/bist_fault.sh`` (``+abort=core`` or ``+abort=line``, ``+element=1`` to
+       ``5``): exactly one read skipped, and the restarted run ends with ``bist_done`` high and ``bist_fail``
+       low. All ten fail on the RTL before the fix. In CI (779 of 779 runs); run 16's copy of the simulation
+       came before them (769 runs). RTL only
    * - B2
      - After BIST has finished, lowering and raising ``bist_en`` does not run it again: ``done`` stays high and
        ``fail`` clears only on reset. This was so before the change.
      - low
      - The specification states that BIST runs again only after a reset.
-     - specification, Memory BIST
+     - ``test=bist``: ``bist_done`` and ``bist_fail`` hold after ``bist_en`` falls, to the end of the run. Not
+       covered: no run raises ``bist_en`` again after ``bist_done``, or sends a core reset or stops ``a_clk``
+       after BIST, which clear the part of the result held in that domain (interface, Where requests meet)
