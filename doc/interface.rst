@@ -359,7 +359,8 @@ of reset and either ``b_enable`` is set or ``line_lock`` is high, and ``a_tx`` i
 Registers
 ---------
 
-Registers are written and read in-band by control frames. Addresses and fields not listed are refused.
+Registers are written and read in-band by control frames. Addresses not listed are refused, and so are writes
+to the read-only registers.
 
 .. list-table::
    :header-rows: 1
