@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS = $(RTL_FILES) $(sort $(SDC) $(dir $(SDC))kenora_functional.sdc)
 FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
   flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_joints.tcl \
-  $(foreach v,$(COMMAND_HOOKS),$($(v)))
+  flow/check_supplies.tcl $(foreach v,$(COMMAND_HOOKS),$($(v)))
 PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.tcl flow/repair_setup.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl

@@ -298,3 +298,5 @@ foreach inst [$block getInsts] {
   incr joints
 }
 puts "Joined $joints VDD pads to the ring on TopMetal2."
+
+source [file join [file dirname [info script]] check_supplies.tcl]
