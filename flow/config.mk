@@ -148,7 +148,11 @@ export USE_FILL = 0
 export KENORA_C_SCALE_SLOW = 1.12
 export KENORA_C_SCALE_FAST = 0.88
 
+# The hand-off parasitics (flow/handoff.mk) have a typical copy too, at the nominal capacitance.
+export KENORA_C_SCALE_TYP = 1.0
+
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/repair.mk
+include $(FLOW_DIR)/handoff.mk
