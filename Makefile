@@ -32,8 +32,10 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
+HANDOFF_INPUTS = flow/handoff.mk $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
+  $(foreach mode,func shift bist functional,constraints/kenora_$(mode).sdc)
 
-.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image clean ci ci-function ci-early ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image clean ci ci-function ci-early ci-flow FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -43,6 +45,7 @@ cts: $(STAMP)/cts.done
 route: $(STAMP)/route.done
 final: $(STAMP)/final.done
 gds: $(STAMP)/gds.done
+handoff: $(STAMP)/handoff.done
 
 # STAGE HASHES
 # A stage reruns when the content of its inputs changes, not their dates.  Its .sha
@@ -66,6 +69,7 @@ $(eval $(call stage_hash,cts,place,$(CTS_INPUTS),$(call SETTINGS_UNTIL,ROUTING))
 $(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(call SETTINGS_UNTIL,FINISHING)))
 $(eval $(call stage_hash,final,route,$(FINAL_INPUTS),cat flow/config.mk))
 $(eval $(call stage_hash,gds,final,$(GDS_INPUTS),true))
+$(eval $(call stage_hash,handoff,gds,$(HANDOFF_INPUTS),true))
 
 $(STAMP)/synth.done: $(STAMP)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "No RTL in rtl/"; exit 1; }
@@ -121,11 +125,22 @@ $(STAMP)/gds.done: $(STAMP)/gds.sha $(STAMP)/final.done
 	$(ORFS) kenora-seal-fill
 	touch $@
 
+# Hand-off views in $(BUILD)/handoff: the filled GDS, the abstract, a timing model at each corner, the netlists,
+# the parasitics at each corner and each mode's constraints, each read back and checked (flow/handoff.mk).
+$(STAMP)/handoff.done: $(STAMP)/handoff.sha $(STAMP)/gds.done
+	$(ORFS) kenora-handoff
+	$(ORFS) kenora-handoff-check
+	touch $@
+
 check-place: $(STAMP)/place.done
 	$(ORFS) kenora-check-place
 
 check-floorplan: $(STAMP)/place.done
 	$(ORFS) kenora-check-floorplan
+
+# Each hand-off check must fail on its bad input in tests/cases.
+check-handoff-cases: $(STAMP)/handoff.done
+	$(ORFS) kenora-handoff-check-cases
 
 image: $(STAMP)/place.done
 	$(ORFS) kenora-image IMAGE_STAGE=3_place IMAGE_FILE=$(abspath $(BUILD))/placed.png
@@ -156,6 +171,7 @@ OWN_CHECKS = status=0; \
 
 signoff:
 	$(MAKE) --no-print-directory gds NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory handoff NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
 	( $(OWN_CHECKS) ) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/kenora.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora || status=1; \
