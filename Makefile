@@ -33,8 +33,10 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_hold_view.tcl \
   flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
+HANDOFF_INPUTS = flow/handoff.mk $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
+  $(foreach mode,func shift bist functional,constraints/kenora_$(mode).sdc)
 
-.PHONY: all synth floorplan place cts route final gds signoff check-place check-floorplan image pad-list clean ci ci-function ci-early ci-flow ir-record FORCE
+.PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -44,6 +46,7 @@ cts: $(STAMP)/cts.done
 route: $(STAMP)/route.done
 final: $(STAMP)/final.done
 gds: $(STAMP)/gds.done
+handoff: $(STAMP)/handoff.done
 
 # STAGE HASHES
 # A stage reruns when the content of its inputs changes, not their dates.  Its .sha
@@ -67,6 +70,7 @@ $(eval $(call stage_hash,cts,place,$(CTS_INPUTS),$(call SETTINGS_UNTIL,ROUTING))
 $(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(call SETTINGS_UNTIL,FINISHING)))
 $(eval $(call stage_hash,final,route,$(FINAL_INPUTS),cat flow/config.mk))
 $(eval $(call stage_hash,gds,final,$(GDS_INPUTS),true))
+$(eval $(call stage_hash,handoff,gds,$(HANDOFF_INPUTS),true))
 
 $(STAMP)/synth.done: $(STAMP)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "No RTL in rtl/"; exit 1; }
@@ -122,11 +126,22 @@ $(STAMP)/gds.done: $(STAMP)/gds.sha $(STAMP)/final.done
 	$(ORFS) kenora-seal-fill
 	touch $@
 
+# Hand-off views in $(BUILD)/handoff: the filled GDS, the abstract, a timing model at each corner, the netlists,
+# the parasitics at each corner and each mode's constraints, each read back and checked (flow/handoff.mk).
+$(STAMP)/handoff.done: $(STAMP)/handoff.sha $(STAMP)/gds.done
+	$(ORFS) kenora-handoff
+	$(ORFS) kenora-handoff-check
+	touch $@
+
 check-place: $(STAMP)/place.done
 	$(ORFS) kenora-check-place
 
 check-floorplan: $(STAMP)/place.done
 	$(ORFS) kenora-check-floorplan
+
+# Each hand-off check must fail on its bad input in tests/cases.
+check-handoff-cases: $(STAMP)/handoff.done
+	$(ORFS) kenora-handoff-check-cases
 
 image: $(STAMP)/place.done
 	$(ORFS) kenora-image IMAGE_STAGE=3_place IMAGE_FILE=$(abspath $(BUILD))/placed.png
@@ -146,16 +161,18 @@ FORCE:
 
 # SIGN-OFF
 # The whole chip from its sources to the filled GDS, then the sign-off command and our own checks of the
-# final netlist. The routing stages and the sign-off command are pinned to ten threads.
+# final netlist, and the hand-off views. The routing stages and the sign-off command are pinned to ten threads.
 SIGNOFF_CORES = 10
 
 # Every check runs even when one before it fails, and the target fails if any did. The run's figures are
-# recorded in runs/signoff.csv, which is committed with the run. Our own checks cover targets that the
+# recorded in runs/signoff.csv, which is committed with the run. The hand-off views are written and checked
+# beside the sign-off command, ahead of our own checks, which cover targets that the
 # sign-off command does not measure (scan shift, four-state simulation, BIST fault detection, clock trunk
 # wiring, utilization, on the final database) and run beside it on four threads, their output kept in
 # $(BUILD)/own_checks.log and printed after it; the supply current density check reads its IR results and
 # runs last.
 OWN_CHECKS = status=0; \
+  $(MAKE) --no-print-directory handoff NUM_CORES=4 || status=1; \
   bash tests/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
   bash tests/fourstate.sh || status=1; \
   bash tests/bist_fault.sh || status=1; \

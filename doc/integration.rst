@@ -85,9 +85,103 @@ Pad list
 Hand-off views
 --------------
 
-VIEWS
+``make handoff`` writes the hand-off views of the final database into ``build/kenora/handoff`` once the filled
+GDS exists, and ``make signoff`` runs it beside the sign-off command. None of them is kept in the repository.
+Each view is read back by a check of its own (``tests/check_handoff_*.tcl``), the verdicts are collected in
+``checks.txt`` beside the views, and ``make handoff`` fails if any check fails or cannot run.
+``make check-handoff-cases`` shows every check failing on a bad input from ``tests/cases``.
+
+The results are from a copy of run 16's final database (``make signoff`` at commit ``2f04e38``), with the views
+written and checked at commit ``88922b5``. ``make handoff`` took 9.5 minutes on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - checked with
+     - result on run 16
+   * - layout with seal ring and fill
+     - ``kenora_chip.gds``
+     - no hand-off check; it is a copy of the GDS that sign-off's DRC and LVS read
+     - unchecked here (sign-off: DRC without marker, LVS pass)
+   * - abstract
+     - ``kenora_chip.lef``
+     - read into a fresh database after the technology LEF; one macro of the die's size, every block terminal a
+       pin of the same direction with all of its shapes, every bond pad a pin shape
+     - 2,541 x 2,541 um, 38 of 38 terminals, 64 of 64 bond pads
+   * - timing models
+     - ``kenora_chip_slow.lib``, ``kenora_chip_typ.lib``, ``kenora_chip_fast.lib``
+     - a pin for every port; one instance of the model and the flat database timed under the same port
+       constraints at the same corner, 10 ps tolerance
+     - 48 arcs a corner, worst difference 0.01 ps; 16 ports without arc, unchecked
+   * - netlists
+     - ``kenora_chip.v``, ``kenora_chip_pwr.v`` (supply pins)
+     - linked by Yosys against the Liberty views, the supply netlist against the cells' LEF pins; instances
+       counted cell by cell and supply pins net by net against the database
+     - 54,279 instances of 65 cells; 108,694 supply pins on their nets
+   * - parasitics
+     - ``kenora_chip_slow.spef``, ``kenora_chip_typ.spef``, ``kenora_chip_fast.spef``
+     - read by OpenSTA on the netlist without a warning; the corner's capacitance unit; only nets without wire
+       left unannotated
+     - 1.12, 1.0 and 0.88 pF; 53,421 nets; unannotated 34 port nets, 1,009 unconnected outputs, 1 net without
+       load
+   * - constraints
+     - ``kenora_chip_func.sdc``, ``kenora_chip_shift.sdc``, ``kenora_chip_bist.sdc``
+     - read by OpenSTA on the netlist without a warning; ``check_setup`` clean but for the items confirmed below
+     - no unmatched name in any mode
+
+How the views are made:
+
+- The netlists leave out fill, I/O filler, corner and bond pad cells, as the flow's own final netlist does. The
+  178 antenna diodes stay, because the parasitics name their pins.
+- The parasitics are extracted by OpenRCX with the kit's rules, which have one nominal corner. Each corner's copy
+  scales the capacitance unit as sign-off's parasitics do and keeps resistance nominal.
+- The constraints are each mode's SDC as read on the final database and written out whole by OpenSTA, so they
+  source no other file. Clocks are propagated.
+- Each timing model is written in an OpenROAD session with only its corner loaded, from that corner's
+  parasitics and the ``func`` constraints. With several corners loaded, the fast model would take the slow
+  corner's clock-to-output delays. The driving cells are left out, since the model would count them into every
+  arc, and the forwarded clocks are deleted, since a clock generated on an output gives an arc from that output
+  to itself. ``b_clk`` then takes its arcs from ``a_clk``.
+
+Using the timing models:
+
+- The models carry no derating and no clock uncertainty. The top applies its own.
+- A port has arcs only where it is timed against ``core_clk`` or ``line_clk`` at its own pad. The TDM ports
+  (``tdm_din``, ``tdm_dout``, ``tdm_fsync``, ``tdm_bclk``) and the microphone ports (``pdm_data``,
+  ``pdm_clk``) are timed against ``tdm_bclk`` and ``mic_clk``, which are divided inside the chip, and a Liberty
+  cell cannot describe a divider. These ports must be timed flat, from the netlist, parasitics and constraints.
+  The arcs of ``pdm_data[1]`` to ``pdm_data[6]`` are those of the scan chain heads. ``test_mode``,
+  ``scan_en`` and ``bist_en`` are held by case analysis and have no arc.
+- ``rst_n`` has recovery arcs to both clocks, but its constraint is a ``set_max_delay`` of one line period,
+  which a check arc cannot carry, so these arcs are left unchecked.
+- Each clock-to-output arc is taken from the latest path. At a hold check the model's outputs therefore arrive
+  later than the chip's earliest paths, by up to 0.33 ns at the slow corner, 0.19 ns at typical and 0.11 ns at
+  fast (``bist_fail`` in run 16). Hold at a receiver of these outputs should be taken from flat timing or allow
+  that margin.
+- The clock tree path arcs of ``a_clk`` and ``core_clk`` are not compared by the check.
+
+The constraints check accepts three kinds of ``check_setup`` item, each confirmed on its own: ``rst_n`` without
+input delay, whose every path is bounded by ``set_max_delay`` (``func``, ``bist``); the six forwarded clock
+outputs (``b_clk``, ``tdm_bclk``, ``pdm_clk[3:0]``) without output delay; and 6,191 register pins that
+``check_setup`` places in the networks of several clocks while exactly one clock times each (``func``,
+``bist``). Any other item fails the check.
 
 What was not checked
 --------------------
 
-NOTCHECKED
+- The kit's extra DRC rules are left out of sign-off, as a release run above 10,000 cells leaves them out. They
+  found nothing on an earlier layout of the chip (run 06).
+- The stricter antenna deck, which counts only drivers joined at the antenna's own layer, was not run on the
+  chip's GDS. The flow repairs antennas with the kit's rules, and the macros' abstracts carry no antenna
+  values.
+- Power integrity is judged statically, with the supply fed at the twelve core supply pads. Dynamic drop, the
+  package and the bond wires are not analysed.
+- Metal inside cells' pins, followpin rail ends under the cells among them, is left out of the current density
+  check. The run record gives its worst figure as a listed weakness.
+- The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
+- Output pads are held to the range of their delay tables at the 5 pF board load, which lies beyond the pads'
+  own capacitance limit.
+- The flow's own LVS target does not run as installed. Sign-off's LVS on the filled GDS is the check.
+- No test drives slot traffic during BIST, or a core or line reset after BIST (see Test and BIST).

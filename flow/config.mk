@@ -148,6 +148,9 @@ export USE_FILL = 0
 export KENORA_C_SCALE_SLOW = 1.12
 export KENORA_C_SCALE_FAST = 0.88
 
+# The hand-off parasitics (flow/handoff.mk) have a typical copy too, at the nominal capacitance.
+export KENORA_C_SCALE_TYP = 1.0
+
 # The ECO repairs hold only at endpoints with less hold slack than this (ns) at the fast corner alone
 # (flow/eco_hold_view.tcl), far more than its setup repair's resizing takes off a path.
 export KENORA_ECO_HOLD_REACH = 0.2
@@ -156,3 +159,4 @@ include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/repair.mk
+include $(FLOW_DIR)/handoff.mk
