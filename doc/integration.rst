@@ -172,9 +172,9 @@ What was not checked
 --------------------
 
 - The kit's extra DRC rules are left out of sign-off, as a release run above 10,000 cells leaves them out. They
-  found nothing on an earlier layout of the chip (run 06).
+  found nothing on run 05's layout (record of run 06).
 - The stricter antenna deck, which counts only drivers joined at the antenna's own layer, was not run on the
-  chip's GDS. The flow repairs antennas with the kit's rules, and the macros' abstracts carry no antenna
+  chip's GDS. The flow repairs antennas with the kit's rules, and the SRAM abstracts carry no antenna
   values.
 - Power integrity is judged statically, with the supply fed at the twelve core supply pads. Dynamic drop, the
   package and the bond wires are not analysed.
