@@ -231,3 +231,43 @@ met the BIST enable low. The reader found one fault of the change and one older 
      - ``test=bist``: ``bist_done`` and ``bist_fail`` hold after ``bist_en`` falls, to the end of the run. Not
        covered: no run raises ``bist_en`` again after ``bist_done``, or sends a core reset or stops ``a_clk``
        after BIST, which clear the part of the result held in that domain (interface, Where requests meet)
+
+Interface against the RTL
+-------------------------
+
+When the interface description was made complete for verification, each of its statements was read against
+the RTL and the specification. Three cases differ from the specification's wording and are not changed in the
+RTL. They are listed here, and the interface says what the chip does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The specification says the macros' functional ports are not used while ``bist_en`` is high, but the
+       line side's slot buffer port is not held off during BIST. An extract or insert slot written during BIST
+       would use port A while the core side tests port B.
+     - low
+     - None in the RTL. The interface requires every slot to stay at pass while ``bist_en`` is high.
+     - not covered: no run sends slot traffic during BIST
+   * - D2
+     - The specification says ``bist_done`` and ``bist_fail`` hold until reset. Each controller sits on its
+       domain's reset, so a core reset command after BIST clears the core side's fail flag while ``bist_done``
+       stays high, and a line reset clears ``bist_done`` and the line side's flag. With ``bist_en`` still high
+       the reset side runs again.
+     - low
+     - None in the RTL. The interface and the integration notes say to read the BIST pins before either
+       reset.
+     - not covered: no run resets a domain after BIST
+   * - D3
+     - The specification says a run starts over if ``bist_en`` falls and rises again. Only the side that had
+       not finished runs again.
+     - low
+     - None in the RTL. The interface states it.
+     - the abort runs of ``tests/bist_fault.sh`` stop the core or the line side before it finishes; no run
+       stops BIST after the core side has finished
