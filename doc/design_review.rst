@@ -269,5 +269,6 @@ RTL. They are listed here, and the interface says what the chip does.
        not finished runs again.
      - low
      - None in the RTL. The interface states it.
-     - the abort runs of ``tests/bist_fault.sh`` stop the core or the line side before it finishes; no run
-       stops BIST after the core side has finished
+     - the five line-side abort runs of ``tests/bist_fault.sh`` (``+abort=line``) stop BIST after the core side
+       has finished and end with ``bist_done`` high and ``bist_fail`` low; they do not check which side ran
+       again
