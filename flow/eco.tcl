@@ -94,7 +94,29 @@ puts "eco: [llength $mixed_only] endpoints within the reach here and not at the 
 remove_fillers
 lassign [eco_snapshot $block] cells_before nets_before
 global_route -start_incremental
+
+# Antenna diodes count against the Liberty fanout limit of 8 here, and sign-off sets them aside. The router adds
+# them after the last repair, so in run 17 the ECO's fanout repair split 12 nets behind sg13g2_buf_1 buffers,
+# and one of them, on the core reset's branch to the TDM transmit FIFO (8 loads and 5 diodes), cost 1.5 ns
+# once routed. The diodes leave their nets while slew, capacitance and fanout are repaired.
+set diodes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      lappend diodes [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
 repair_design_helper
+foreach entry $diodes {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+puts "eco: [llength $diodes] antenna diodes left out of the fanout repair"
+
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
