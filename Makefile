@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
   flow/check_supplies.tcl $(foreach v,$(COMMAND_HOOKS),$($(v)))
 PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.tcl flow/repair_setup.tcl
-ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_fillcell.tcl
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_hold_view.tcl \
   flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk

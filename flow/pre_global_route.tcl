@@ -6,3 +6,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CORNER RC
+# Global-route repair judges each corner with its own capacitance, as the ECO does.
+source [file join [file dirname [info script]] corner_rc.tcl]
