@@ -20,8 +20,11 @@ Supplies
 - Static drop and current density are judged with the supply fed only at the twelve core supply pads, at
   1.25 times the power of the columns' busy period. The figures of the closing run, each pad's current among
   them, are in its IR and current density record in ``runs/``.
-- We plan for 14 mA a core supply pad at 1.25 times peak power. The busiest pads carry more than that at the
-  busy period (see the run record), although every joint stays under a quarter of its derated limit.
+- We plan for 14 mA a core supply pad at 1.25 times peak power. At the busy period of run 17 the busiest pads
+  carry up to 19.3 mA at 1.25 times, although every joint stays under a quarter of its derated limit.
+- In run 17's layout ``u_pad_vss_w0`` has no joint of its own and feeds VSS along the pad ring's rail. The
+  pad joint script completes that joint since commit ``befe482``, and the supply check then fails on any core
+  supply pad without one, but no whole run has taken it yet.
 
 Clocks and resets
 -----------------
@@ -91,8 +94,8 @@ Each view is read back by a check of its own (``tests/check_handoff_*.tcl``), th
 ``checks.txt`` beside the views, and ``make handoff`` fails if any check fails or cannot run.
 ``make check-handoff-cases`` shows every check failing on a bad input from ``tests/cases``.
 
-The results are from a copy of run 16's final database (``make signoff`` at commit ``2f04e38``), with the views
-written and checked at commit ``88922b5``. ``make handoff`` took 9.5 minutes on one thread.
+The results are from run 17's final database (``make signoff`` at commit ``231be45``), with the views written
+and checked at commit ``0af20b2`` by the flow targets that ``make handoff`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +103,7 @@ written and checked at commit ``88922b5``. ``make handoff`` took 9.5 minutes on 
    * - view
      - file
      - checked with
-     - result on run 16
+     - result on run 17
    * - layout with seal ring and fill
      - ``kenora_chip.gds``
      - no hand-off check; it is a copy of the GDS that sign-off's DRC and LVS read
@@ -119,13 +122,12 @@ written and checked at commit ``88922b5``. ``make handoff`` took 9.5 minutes on 
      - ``kenora_chip.v``, ``kenora_chip_pwr.v`` (supply pins)
      - linked by Yosys against the Liberty views, the supply netlist against the cells' LEF pins; instances
        counted cell by cell and supply pins net by net against the database
-     - 54,279 instances of 65 cells; 108,694 supply pins on their nets
+     - 54,390 instances of 64 cells; 108,916 supply pins on their nets
    * - parasitics
      - ``kenora_chip_slow.spef``, ``kenora_chip_typ.spef``, ``kenora_chip_fast.spef``
      - read by OpenSTA on the netlist without a warning; the corner's capacitance unit; only nets without wire
        left unannotated
-     - 1.12, 1.0 and 0.88 pF; 53,421 nets; unannotated 34 port nets, 1,009 unconnected outputs, 1 net without
-       load
+     - 1.12, 1.0 and 0.88 pF; 53,511 nets; unannotated 34 port nets and 1,010 unconnected outputs
    * - constraints
      - ``kenora_chip_func.sdc``, ``kenora_chip_shift.sdc``, ``kenora_chip_bist.sdc``
      - read by OpenSTA on the netlist without a warning; ``check_setup`` clean but for the items confirmed below
@@ -157,8 +159,8 @@ Using the timing models:
 - ``rst_n`` has recovery arcs to both clocks, but its constraint is a ``set_max_delay`` of one line period,
   which a check arc cannot carry, so these arcs are left unchecked.
 - Each clock-to-output arc is taken from the latest path. At a hold check the model's outputs therefore arrive
-  later than the chip's earliest paths, by up to 0.33 ns at the slow corner, 0.19 ns at typical and 0.11 ns at
-  fast (``bist_fail`` in run 16). Hold at a receiver of these outputs should be taken from flat timing or allow
+  later than the chip's earliest paths, by up to 0.29 ns at the slow corner, 0.18 ns at typical and 0.11 ns at
+  fast (``bist_fail`` in run 17). Hold at a receiver of these outputs should be taken from flat timing or allow
   that margin.
 - The clock tree path arcs of ``a_clk`` and ``core_clk`` are not compared by the check.
 

@@ -746,12 +746,12 @@ power over the first busy period of the columns in that window alone, between th
 and ``burst_end_ns`` (the 788 cycles after quarter 3 in the pass timing above, about 5.9 us). Static IR drop and
 current density must be taken at the peak current, and the supply grid settles within nanoseconds, far sooner
 than the burst ends, so an average over whole frames would understate both. On run 14's final database with its
-supplies connected (trial t14), the four frames average 66.5 mW and the busy period 91.9 mW. At the busy
-period that layout drops 0.46% on VDD and 0.42% on VSS, and its worst supply wire carries 1.068 times the
-derated limit: two VDD followpin segments at (589.6 to 591.4, 1,844.6) um, 7 um east of the via stack of a
-TopMetal1 strap, where the rail collects the current of the cells up to half the 75.6 um strap pitch away.
-Over the four frames the same place reads 0.915. The grid is therefore short of the target at the burst, and
-the strap pitch over the logic must come down (open in the README).
+supplies connected (trial t14), the four frames average 66.5 mW and the busy period 91.9 mW, and at the busy
+period its worst supply wire carried 1.068 times the derated limit: two VDD followpin segments 7 um east of
+the via stack of a TopMetal1 strap, where the rail collects the current of the cells up to half the 75.6 um
+strap pitch away. TopMetal1 therefore runs at 50.4 um over the logic. On run 17 the busy period takes
+93.6 mW, the drop is 0.44% on VDD and 0.38% on VSS, and the worst supply wire carries 0.955 times the derated
+limit, a VSS followpin where it leaves the west ring (record of run 17, IR drop and current density).
 
 - Static IR drop: under 2% per rail at 1.25 times peak power. A static drop is linear in current, so sign-off
   holds the workload's drop to 1.6% (19 mV a rail).

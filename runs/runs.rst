@@ -214,6 +214,17 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC 0 markers; LVS pass
      - 1,175,902
      - ``r16_bist_stage.rst``
+   * - 17
+     - ``7362383``, final stage and sign-off at ``231be45``
+     - ``make signoff`` from an empty build folder to sign-off: FAIL (setup and hold; crossings and clocks only
+       on stale pending rows; routing open on its tool row); DRC 0 markers, LVS pass
+     - -1.507 (extracted)
+     - -275.5
+     - -0.000235 ns at fast, 1 endpoint
+     - 0
+     - 0 router markers; DRC 0 markers; LVS pass
+     - 1,174,354
+     - ``r17_corner_parasitics.rst``, ``r17_ir_em.rst``
    * - t14
      - ``a6f3498`` and ``1be61fc`` on a copy of run 14's final database
      - supplies of dont_touch cells connected: grid, power and IR sign-off checks, current density; Metal2 fill
@@ -277,3 +288,33 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t16g_rail_strap_pitch.rst``
+   * - t16e
+     - ``7362383`` on run 16's routed database
+     - the ECO with each corner's parasitics; stopped in its detailed routing
+     - +0.127 (ECO's view, before routing)
+     - -
+     - -0.355 ns mixed view, +0.006 ns at fast alone; the hold repair stalled
+     - -
+     - -
+     - -
+     - ``t16e_eco_corner_parasitics.rst``
+   * - t17e
+     - ``ede4ea8`` on run 17's routed database
+     - the ECO's first steps up to its setup repair, antenna diodes set aside; not routed
+     - -0.195 (ECO's view, before routing)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``t17e_eco_diodes.rst``
+   * - t17g
+     - ``0af20b2`` on run 17's tree database
+     - global route with each corner's capacitance in the repair
+     - +0.005 (global routes, scaled slow corner)
+     - 0
+     - -1.470 ns mixed view (artefact)
+     - -
+     - -
+     - -
+     - ``t17g_corner_rc.rst``

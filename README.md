@@ -6,115 +6,118 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, run 16: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 16's database)](runs/kenora_routed.png)
+![Routed chip, run 17: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 17's database)](runs/kenora_routed.png)
 
-The chip is **not signed off**. It is built from synthesis to the routed, extracted database on its frozen
-outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2, the locked outline goal). Run 16 is the
-newest `make signoff`: commit `2f04e38` from an empty build folder. Its own sign-off step was stopped when
-the session's time ran short; every check of the sign-off command but DRC and LVS ran on its final database,
-in all three modes, from the same checkout, and so did the project's own checks. DRC and LVS then ran on its
-filled GDS: LVS passes, and DRC finds no marker (it failed only on the stale Metal2 density row, removed
-since, so the second Metal2 fill of `1be61fc` holds in a whole run). That sign-off run printed:
+The chip is **not signed off**, and release 1.0 has not been made. It is built from synthesis to the filled
+GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2, the locked outline
+goal). Run 17 is the newest `make signoff`, from an empty build folder: it started at commit `7362383`, and
+before its final stage began the checkout moved to `231be45`, which changes no input of the stages up to
+routing (their content hashes are the same at both commits). Its ECO, GDS, sign-off command and own checks
+ran at `231be45`. The sign-off command printed:
 
-    SIGNOFF FAIL kenora (not signed off): 17 passed; failed: crossings, grid, electrical, goals; open: routing, slack, clocks; not applicable: frozen, rebuilt, levels, faults; not run: bench, coverage, mutants, drc, lvs, record
+    SIGNOFF FAIL kenora (not signed off): 25 passed; failed: crossings, slack, clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-The misses are setup in `func` and `bist` (-0.321 ns), the clock pin slew (165 ps against 150 ps) and one
-reset crossing into a scan lockup latch. Grid and electrical failed only on pending rows that had nothing left
-under them (removed since), and goals only because the bench's figures came from a separate run of the
-function checks at the same commit (bench, coverage and mutants pass there; the die area goal passes). Run 15
-(commit `f34ab34`) is the newest run whose DRC and LVS ran.
+Crossings and clocks failed only on pending rows with nothing left under them (removed since). The misses are
+setup in `func` and `bist` (-1.507 ns) and hold at the fast corner (-0.000235 ns on one endpoint). The
+project's own checks all pass on run 17. `runs/signoff.csv` holds run 17's recorded figures.
 
-The README's figures are from run 16 (record `runs/r16_bist_stage.rst`) unless a row names another run or a
-trial. Commits after `2f04e38` change the tree stage, the power grid and the power window; no whole run has
-taken them yet (listed under Open). `runs/signoff.csv` still holds run 15's recorded figures, since run 16's
-record step did not run.
+The README's figures are from run 17 (records `runs/r17_corner_parasitics.rst` and `runs/r17_ir_em.rst`)
+unless a row names a trial. Commits after `231be45` change the ECO's fanout repair, the global-route repair's
+wire estimates and the pad joints; no whole run has taken them yet (listed under Open).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -0.321 ns in `func` and `bist`, 16 of 20,958 endpoints, TNS -3.17 ns (core reset into the TDM transmit FIFO); `shift` met | run 16 (run 15: -1.084 ns on the BIST compare, now met) |
-| hold, every mode and corner | >= 0 | met, worst +0.034 ns at the fast corner | run 16 |
-| shift mode hold at the fast corner (R7) | >= 0 | met | run 16 |
-| shift mode recovery, slow corner | >= 0 | met (+1.657 ns) | run 16 |
-| line, TDM and microphone ports | met against their pins | met | run 16 |
-| slew and capacitance | Liberty and SDC limits | none over | run 16 (run 15: 4 slew pins at the BIST address) |
-| clock pin slew at typical | <= 150 ps | 165 ps on 2 pins (`u_core_running_sync/q`); the tree stage since `57d9a40` reads 62.6 ps | run 16; trial t16g |
-| structure, exceptions, constraints | pass | pass | run 16 |
-| clock domain crossings | pass | 17 of 18: `u_line_por_sync`'s first stage feeds the lockup latch `scan_lockup_3_0` | run 16 |
-| pass-through latency | <= 5 line cycles | 4 | run 16, bench |
-| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 16, bench |
-| line and branch coverage | >= 90% each | 98.84%, 98.64% | run 16; the same at `1f74128` in CI |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20; 27 of 30 and 20 of 20 with the bench of `a9ff27d` | run 16; CI at `1f74128` |
-| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 16, gatesim |
-| equivalence and RTL comparison | pass | equivalence pass | run 16 |
-| BIST: every macro port tested, a fault caught | every stuck read bit | 768 of 768 caught; 10 aborted and restarted runs pass | `tests/bist_fault.sh`, CI at `1f74128` |
-| power | - | 68.1 mW over the four-frame peak window (run 16's configuration); 93.7 mW at the columns' busy period (main's) | run 16; probe |
-| supply pins on their nets | all | all (grid check passes) | run 16 |
-| static IR drop per rail | <= 1.6% at workload power | 0.36% VDD, 0.33% VSS over the four frames; 0.47% and 0.42% at the busy period | run 16; probe |
-| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 0.939 over the four-frame window (run 16's configuration); 1.045 at the busy period on 4 VDD followpin segments; 0.70 estimated with the grid of `bfccff2` | run 16, `tests/check_em.py`; probe; trial t16g (estimate) |
-| clock trunks above leaf level | double width | 0 of 562 short | run 16, `tests/check_clock_trunks.tcl` |
-| utilization of the free area | 52 +- 3% | 51.4% | run 16, `flow/check_floorplan.tcl` |
-| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 16 |
-| DRC (main rules and density) and LVS | no markers | DRC: no marker (run 15: M2Fil.h at 24.60%); LVS pass (26 of 26) | run 16 |
-| scan | eight chains flush | 8 chains, 2,552 shift cycles | run 16, `tests/scan_shift.sh` |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -1.507 ns in `func` and `bist`, 471 of 20,958 endpoints, TNS -275.5 ns (core reset into the TDM transmit FIFO, behind two buffers of the ECO's fanout repair); `shift` met (+1.120 ns) | run 17 (run 16: -0.321 ns on the same branch) |
+| hold, every mode and corner | >= 0 | -0.000235 ns at the fast corner in every mode, 1 endpoint (`u_line_port/up_data_in[1]` to `u_slot_up` `A_DIN[1]`); typical +0.081 ns | run 17 |
+| line, TDM and microphone ports | met against their pins | met | run 17 |
+| slew and capacitance | Liberty and SDC limits | none over | run 17 |
+| clock pin slew at typical | <= 150 ps | 112.9 ps | run 17 (run 16: 165 ps) |
+| structure, exceptions, constraints | pass | pass | run 17 |
+| clock domain crossings | pass | pass | run 17 (run 16: a synchronizer's first stage into a lockup latch) |
+| pass-through latency | <= 5 line cycles | 4 | run 17, bench |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,056 | run 17, bench |
+| line and branch coverage | >= 90% each | 98.84%, 98.64% | run 17 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | run 17 |
+| bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 17, gatesim |
+| equivalence and RTL comparison | pass | pass | run 17 |
+| BIST: every macro port tested, a fault caught | every stuck read bit | 768 of 768 caught; 10 aborted and restarted runs pass | run 17, `tests/bist_fault.sh` (779 runs) |
+| power at the columns' busy period | - | 93.6 mW | run 17 |
+| supply pins on their nets | all | all (grid check passes) | run 17 |
+| static IR drop per rail | <= 1.6% at workload power | 0.44% VDD, 0.38% VSS | run 17 |
+| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 0.955, none over (VSS followpin end at the west ring) | run 17, `tests/check_em.py` (run 16: 1.045 at the same window, a probe) |
+| clock trunks above leaf level | double width | 0 of 564 short | run 17, `tests/check_clock_trunks.tcl` |
+| utilization of the free area | 52 +- 3% | 51.3% | run 17, `flow/check_floorplan.tcl` |
+| pads in the specification's order | all 64 | all 64 | run 17, `flow/check_floorplan.tcl` |
+| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 17 |
+| DRC (main rules and density) and LVS | no markers | DRC: no marker; LVS pass (26 of 26) | run 17 |
+| scan | eight chains flush | 8 chains, 2,552 shift cycles | run 17, `tests/scan_shift.sh` |
+| hand-off views | each checked | all pass (abstract, three timing models, netlists, parasitics, constraints); 16 ports without a timing arc | run 17's database, `make handoff` targets at `0af20b2` |
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review tables (`doc/`), reference model with generated vectors (`model/`,
-  `tests/`).
+- Specification, interface and review tables (`doc/`), with the pad table, reference model with generated
+  vectors (`model/`, `tests/`).
 - Full-size RTL of every unit (`rtl/`), frozen at commit `b4207be`, with one change after freeze: the BIST
   stage beside each macro port (`02ea48d`, `2f04e38`; reason in `runs/r16_bist_stage.rst` and the
   specification, Memory BIST), reviewed by a reader who had no part in it (design review, B1 and B2).
 - Chip testbench with twelve runs, passing on RTL and on the final netlist; coverage and mutants in CI; the
   BIST fault simulation in CI and in `make signoff`.
 - Constraints for the three modes and the flow (`constraints/`), sign-off configuration (`signoff/`).
-- The flow from synthesis to the filled GDS (`flow/`, `Makefile`): pad ring, macro placement with 250 um
-  column bands, power grid with all twelve core supply pads joined, scan replacement and eight stitched
-  chains, clock trees on double width trunks, hold repaired at the tree stage with the fast corner alone and
-  setup with the slow corner alone, repair with slew and capacitance margins, buffers on the SRAMs' long read
-  data nets, routing on Metal2 to Metal5, antenna repair, the ECO on the routed database, seal ring and fill.
-- The BIST compare's setup miss (run 15: -1.084 ns) and the slew misses at the BIST pins (run 15: 4 pins),
-  closed by the BIST stage (run 16).
-- Hold in every mode and corner, shift recovery, slew and capacitance (run 16).
-- The read data buffers' supply pins (run 16: the grid check passes, IR 0.36% and 0.33%), and the Metal2
-  density window (run 16: DRC finds no marker; LVS passes).
-- CI in about 21 minutes on a clean clone at `1f74128` (29 at `a6f3498`): the placed design's checks run
-  while the clock tree is built, and the flow takes six threads.
+- The flow from synthesis to the filled GDS (`flow/`, `Makefile`) and the hand-off views (`make handoff`,
+  run by `make signoff`), each read back by a check that fails on a bad input in `tests/cases/`.
+- The pad list (`doc/pad_list.csv`, from run 17) and the IR and current density record of run 17.
+- Clock pin slew (run 16: 165 ps; run 17: 112.9 ps, with a leaf buffer for each lone sink).
+- The reset crossing into a lockup latch (run 16), closed by a scan stitch that lets no synchronizer first
+  stage end a tree's run (run 17).
+- Current density at the columns' busy period (probe on run 16: 1.045; run 17: 0.955), with TopMetal1 at
+  50.4 um over the logic.
+- The ECO's parasitics: it reads each corner's capacitance since `7362383`, and its extraction read run 17's
+  worst setup path exactly as sign-off did (-1.507 ns against run 16's +0.040 ns where sign-off read -0.321).
+- CI on a clean clone: 25 minutes at `0e8674c` beside a whole run on the same machine (21 at `1f74128`
+  alone).
 
 Open (`signoff/pending`, and below):
-- Setup misses by 0.321 ns on 16 endpoints in `func` and `bist`: the core reset synchronizer's output reaches
-  the TDM transmit FIFO's write logic through weak fanout buffers (a `sg13g2_buf_1` driving 162 fF with 1.02 ns
-  of slew). The ECO's own extraction read +0.040 ns after its repair, so its parasitics and sign-off's differ
-  on this path by more than its 0.4 ns margin; the next step is to find that difference.
-- Clock pin slew: 165 ps on 2 pins in run 16. The tree stage now gives each lone register on a far branch a
-  leaf buffer (`57d9a40`, trials t14c and t16g: 62.6 ps at the tree), not yet in a whole run. Trial t14b,
-  which moved such registers instead, was not taken.
-- Crossings: the scan stitch made the first stage of `u_line_por_sync` the source of a lockup latch. The
-  stitch must skip a synchronizer's first stage at a chain's tree crossing; not fixed yet.
-- Current density at the columns' busy period: 1.045 of the derated limit on 4 VDD followpin segments of
-  run 16 (1.068 on trial t14), beside a TopMetal1 strap's via stack. TopMetal1 runs at 50.4 um over the logic
-  since `bfccff2` (trial t16g: no overflow at global route, an estimated 0.70), not yet in a whole run.
-  Metal1 inside cells' pins, which the check leaves out, reads up to 1.444 of the limit at the busy period;
-  the denser grid shortens those rails' spans too, but this stays a listed weakness until it is measured.
-- The power window: sign-off now takes the columns' busy period (`363255a`), 93.7 mW on run 16 against the
-  four frames' average; the specification gives the reason (Power and electromigration budgets).
-- The global-route repair still runs hold with both corners loaded (2,172 s in run 16, stopping at -0.651 ns
-  on the mixed view). Splitting it by corner (trial t14g) is not taken yet, since the ECO's hold repair would
-  then chase the mixed view and three scan links still missed hold.
+- Setup misses by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
+  diodes that the router had added and split 12 nets behind `sg13g2_buf_1` buffers whose new nets it could
+  not time; the core reset's branch to the TDM transmit FIFO lost 1.5 ns once routed, and run 16's miss went
+  through two such buffers too. Since `ede4ea8` the diodes leave their nets during that repair (trial t17e:
+  no fanout violation, that branch +0.419 ns in the ECO's view). The BIST compare at `u_slot_up` (-0.196 ns)
+  and column 0's accumulator (-0.596 ns) came to the ECO unrepaired, because every repair before it
+  estimates both corners with nominal capacitance; since `0af20b2` the global-route repair scales each
+  corner's capacitance (trial t17g: +0.005 ns in that view). Neither is in a whole run yet. This is the third
+  cause found in the setup class (run 15: the BIST compare, closed by the RTL change; run 16: the ECO's
+  nominal parasitics, closed by `7362383`).
+- Hold misses by 0.000235 ns on one SRAM data pin (`u_slot_up` `A_DIN[1]`) at the fast corner: the ECO
+  repaired hold to +0.051 ns in its view before it routed again, and the new routes took the rest.
+- `u_pad_vss_w0` has no joint of its own to the VSS ring in run 17 (pdngen cuts it 2 um short at the ring's
+  corner, silently); it feeds along the pad ring's rail. Since `befe482` the pad joint script completes it and
+  the supply check fails without it, not yet in a whole run. The busiest core supply pads carry up to
+  19.3 mA at 1.25 times the busy period's power, above the 14 mA that the specification plans.
 - `routing:top_layer` stands as a tool row: the check counts the signal ports on the bond pads' TopMetal2.
-  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again in run 16: the same
+  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again in run 17: the same
   34 ports.
 - The kit's extra DRC rules are left out of sign-off, as a release run does above 10,000 cells; they found
-  nothing on run 05's layout.
+  nothing on run 05's layout. The stricter antenna deck was not run.
+- Metal1 inside cells' pins, which the current density check leaves out, reads up to 1.325 of the derated
+  limit at the busy period (run 17). It stays a listed weakness.
+- The global-route repair runs hold with both corners loaded and stops on the mixed view's artefact (319 s in
+  run 17, 944 s with the corner capacitance of trial t17g).
 - Mutants 13, 17 and 27 survive: no test at the chip's pins can tell them from the design (the scan input of a
   test mux, a hold branch after the last sampled bit, one address bit inverted at every access). The scan
   shift simulation covers the first on the netlist.
-- With Verilator's random initial values on RTL (`+verilator+rand+reset+2`, seeds 2 and 5 among the few
-  tried), the bench runs tried fail at 1,061 ns with `tdm_dout` high before any slot extracts to a channel. The cause is
-  not found yet. Sign-off's bench runs RTL from its default start, and its gate-level runs from random starts
-  pass (run 16, 24 of 24).
+- Three cases where the RTL's BIST differs from the specification's wording (design review, D1 to D3): the
+  line side's slot buffer port is not held off during BIST, a domain reset after BIST clears that domain's
+  part of the result, and only the unfinished side runs again. None is covered by a test.
+- Runs of the bench on RTL from Verilator's random initial values (`+verilator+rand+reset+2`) must be built
+  with `--x-initial-edge`. `rst_n` is low from time zero, so a two-state simulator sees no falling edge on
+  it; the TDM domain, whose clock the divider holds high during the line reset, then keeps its random
+  power-up state, and `tdm_dout` shows it at 1,061 ns. With the option, seeds 2, 5 and 7 pass all twelve
+  runs. The four-state simulation and sign-off's gate-level runs from random starts clear these flops at
+  time zero.
+- Release 1.0 (a `make signoff` at the release commit and `signoff run --release`) has not been run.
 
 ## Building and testing
 
@@ -129,7 +132,10 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   through the clock trees with its gates, the floorplan check on the clock tree database, `signoff run --early`
   on the placed database and the scan shift simulation.
 - `make cts` builds the chip through its clock trees in `build/kenora`; `make signoff` builds the filled GDS
-  and runs the sign-off command and the project's own checks.
+  and runs the sign-off command, and beside it the hand-off views and the project's own checks.
+- `make handoff` writes the hand-off views of the final database to `build/kenora/handoff` and checks each
+  (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
+- `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
   `kenora-eco`), the final report and the GDS; `make gds` adds the seal ring and fill.
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
