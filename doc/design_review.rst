@@ -86,10 +86,12 @@ First review
      - medium
      - Lockup latch where a chain changes tree; the flow's constraints leave ``test_mode`` and ``scan_en``
        free.
-     - run 16: hold in ``shift`` at the fast corner met (+0.034 ns); ``tests/scan_shift.sh`` through all eight
-       chains in CI on the placed database and in ``make signoff`` on the final one (run 16: 2,552 shift cycles,
-       pass). Run 16's crossings check found a synchronizer's first stage feeding the lockup latch
-       ``scan_lockup_3_0``; the stitch avoids that since ``7362383``, which no whole run has taken yet
+     - ``tests/scan_shift.sh`` through all eight chains in CI on the placed database and in ``make signoff`` on
+       the final one (run 17: 2,552 shift cycles, pass). Hold in ``shift`` at the fast corner: run 16 met
+       (+0.034 ns); run 17 misses by 0.000235 ns on one SRAM data pin, a functional path that every mode
+       shares, with every scan link met. Run 16's crossings check found a synchronizer's first stage feeding
+       the lockup latch ``scan_lockup_3_0``; the stitch avoids that since ``7362383``, and run 17's crossings
+       pass
    * - R8
      - A 300 ns gap in ``a_clk`` is shorter than the 64-cycle monitor, so the flywheel held lock 15 bits late
        and inserted over the next node's slot.
