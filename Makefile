@@ -15,7 +15,9 @@ OVERRIDES = $(foreach v,CORE_SIZE PLACE_DENSITY $(COMMAND_HOOKS),$(v)=$($(v)))
 STAMP = $(BUILD)/stamp
 RESULTS = $(BUILD)/results/ihp-sg13g2/kenora/base
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs serially: under make -j (as in make ci) it builds 1_2_yosys.v and 1_2_yosys.sdc, two
+# targets of one rule, with two synthesis runs at once, and one read the other's half-written mem.json.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(BUILD)) \
   NUM_CORES=$(NUM_CORES) \
