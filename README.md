@@ -76,8 +76,9 @@ Closed:
   50.4 um over the logic.
 - The ECO's parasitics: it reads each corner's capacitance since `7362383`, and its extraction read run 17's
   worst setup path exactly as sign-off did (-1.507 ns against run 16's +0.040 ns where sign-off read -0.321).
-- CI on a clean clone: 25 minutes at `0e8674c` beside a whole run on the same machine (21 at `1f74128`
-  alone).
+- CI on a clean clone: 21.5 minutes at `8a8fc54`, beside a routing trial on the same machine. The flow's make
+  now runs serially under `make ci`'s `-j3`, which had started two synthesis runs at once for one rule's two
+  targets and failed a dry run at `d425255`.
 
 Open (`signoff/pending`, and below):
 - Setup misses by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
