@@ -45,3 +45,14 @@ The trial was not routed, so the new buffers' nets are still unextracted in the 
 at ``u_slot_up`` stays: its last gate, a sg13g2_a221oi_1, drives 62 fF of wire to the group register with
 1.26 ns of slew, and the ECO's setup repair buffers no net (``makeBufferedNet failed`` on the macro's outputs,
 0 buffers in every pass). Trial t17g repairs it before routing.
+
+A whole ECO with the fix was then run on run 17's routed database at ``8a8fc54``, on eight threads: its repair
+left the 176 diodes out, found no fanout violation, inserted 24 buffers in 78 nets, repaired setup to
+-0.195 ns and hold with 25 buffers to +0.051 ns in its view, and routed clean (0 markers, 0 antenna nets). It
+then stopped at the supply check, as it must on run 17's layout, where ``u_pad_vss_w0`` has no joint of its
+own::
+
+  [ERROR FLW-0952] 1 core supply pads lack their own joint onto their ring (9 um, 20 TopVia2 cuts).
+
+so it wrote no database, and its extraction after routing, which read run 17's worst path as sign-off did,
+was not run. The routed figure therefore waits for the next whole run.
