@@ -32,10 +32,10 @@ FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
 PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.tcl flow/repair_setup.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.tcl
-FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_hold_view.tcl \
+FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/corner_spef.tcl flow/eco_hold_view.tcl \
   flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
-HANDOFF_INPUTS = flow/handoff.mk $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
+HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
   $(foreach mode,func shift bist functional,constraints/kenora_$(mode).sdc)
 
 .PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record FORCE

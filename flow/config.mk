@@ -126,14 +126,14 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
 
 # Capacitance scale of each corner, for the global-route repair's estimates (flow/corner_rc.tcl) and the ECO's
-# extraction (flow/eco_extract.tcl): sign-off times the slow corner at maximum RC and the fast at minimum,
+# extraction (flow/corner_spef.tcl): sign-off times the slow corner at maximum RC and the fast at minimum,
 # about 11% from the kit's nominal rules, and run 16's sign-off parasitics carry capacitance units of 1.12 and
 # 0.88 pF.
 export KENORA_C_SCALE_SLOW = 1.12
 export KENORA_C_SCALE_FAST = 0.88
-export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
 
 # Slew, capacitance and hold are repaired again on the global routes, which show detours that placement
 # estimates miss: run 06 had 251 slew misses and 0.21 ns of hold on routed nets that the tree step's repair

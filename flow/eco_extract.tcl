@@ -15,31 +15,14 @@ set spef $::env(RESULTS_DIR)/6_0_eco_$phase.spef
 write_spef $spef
 
 # CORNER PARASITICS
-# The kit's extraction rules have one, nominal, corner. Sign-off times the slow corner at maximum RC and the
-# fast corner at minimum RC (capacitance 1.12 and 0.88 times nominal in run 16's sign-off parasitics), and
-# run 16 missed setup by 0.321 ns at sign-off on paths that read +0.040 ns here with nominal parasitics for
-# both corners. Each corner therefore gets its own copy of the parasitics with the capacitance unit scaled
-# (KENORA_C_SCALE_SLOW and KENORA_C_SCALE_FAST, flow/config.mk); resistance stays nominal, as in sign-off's.
-# The ECO (flow/eco.tcl) reads the same copies.
-proc eco_corner_spef { spef corner scale } {
-  set in [open $spef r]
-  set text [read $in]
-  close $in
-  set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]
-  if { $count != 1 } {
-    error "eco_extract: $spef has $count lines '*C_UNIT 1 PF', expected one"
-  }
-  set name [file rootname $spef]_$corner.spef
-  set out [open $name w]
-  puts -nonewline $out $text
-  close $out
-  return $name
-}
+# Run 16 missed setup by 0.321 ns at sign-off on paths that read +0.040 ns here with nominal parasitics for
+# both corners, so each corner reads its own copy (flow/corner_spef.tcl). The ECO (flow/eco.tcl) reads the
+# same copies.
+source [file join [file dirname [info script]] corner_spef.tcl]
 foreach corner $::env(CORNERS) {
-  set scale $::env(KENORA_C_SCALE_[string toupper $corner])
-  set corner_spef [eco_corner_spef $spef $corner $scale]
-  read_spef -corner $corner $corner_spef
-  puts "eco ($phase): corner $corner reads [file tail $corner_spef], capacitance x $scale"
+  set corner_copy [file rootname $spef]_$corner.spef
+  corner_spef $spef $corner $corner_copy
+  read_spef -corner $corner $corner_copy
 }
 file delete $spef
 

@@ -10,20 +10,9 @@ set nominal $::env(OBJECTS_DIR)/handoff_nominal.spef
 write_spef $nominal
 
 # CORNER COPIES
-# The kit's rules have one, nominal, corner. As for the ECO (flow/eco_extract.tcl), each corner's copy scales
-# the capacitance unit by KENORA_C_SCALE_SLOW, _TYP or _FAST and keeps resistance nominal.
-set in [open $nominal r]
-set text [read $in]
-close $in
+# As for the ECO (flow/eco_extract.tcl), one copy a corner, typical at the nominal capacitance.
+source [file join [file dirname [info script]] corner_spef.tcl]
 foreach corner {slow typ fast} {
-  set scale $::env(KENORA_C_SCALE_[string toupper $corner])
-  set copy $text
-  if { [regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT $scale PF" copy] != 1 } {
-    error "handoff: $nominal has no single line '*C_UNIT 1 PF'"
-  }
-  set out [open $handoff/kenora_chip_$corner.spef w]
-  puts -nonewline $out $copy
-  close $out
-  puts "handoff: kenora_chip_$corner.spef, capacitance x $scale"
+  corner_spef $nominal $corner $handoff/kenora_chip_$corner.spef
 }
 file delete $nominal
