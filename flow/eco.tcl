@@ -24,8 +24,13 @@ set_false_path -hold -to [get_clocks b_clk_out]
 # both corners read the nominal extraction, and a margin of 0.4 ns stood in for the difference; run 16 still
 # missed by 0.321 ns where the ECO read +0.040 ns. What remains between this view and sign-off's is the new
 # routing of the edited nets (below): run 16's repair ended at +0.223 ns and its new routes read +0.040 ns.
-# Setup is repaired with that margin; hold with the flow's.
+# Setup is repaired with that margin.
 set eco_setup_margin 0.2
+
+# Hold is repaired to 0.1 ns, twice the flow's margin, because the ECO routes every signal net again. On run 17
+# that moved the fast corner's hold slack by up to -0.101 ns (-0.055 ns among endpoints under 0.1 ns before it),
+# and an SRAM data pin left at +0.055 ns ended at -0.0002 ns.
+set eco_hold_margin 0.1
 
 # Extraction rewrites every routed wire in memory. In run 10 the database written after it held none of the
 # router's 91,411 patch shapes as such; sign-off's routing check then read 9,588 minimum-area markers (the DRC
@@ -119,7 +124,7 @@ puts "eco: [llength $diodes] antenna diodes left out of the fanout repair"
 
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Cells that the edits left as they were are locked, so that legalization moves only new and resized cells.
 set locked {}
