@@ -318,3 +318,13 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t17g_corner_rc.rst``
+   * - t18h
+     - ``6800a0a`` on run 17's routed database
+     - the ECO up to its detailed placement, hold repaired to 0.1 ns; not routed
+     - -0.195 (ECO's view, before routing)
+     - -
+     - +0.100 ns in the ECO's view, 127 hold buffers
+     - -
+     - -
+     - -
+     - ``t18h_eco_hold_margin.rst``
