@@ -35,7 +35,8 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.t
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/corner_spef.tcl flow/eco_hold_view.tcl \
   flow/check_supplies.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
-HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
+HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl tests/handoff_common.tcl \
+  $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
   $(foreach mode,func shift bist functional,constraints/kenora_$(mode).sdc)
 
 .PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record FORCE

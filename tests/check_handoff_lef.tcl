@@ -1,15 +1,8 @@
 # Usage: CHECK_LEF=<abstract> CHECK_ODB=<final database> openroad -no_splash -exit tests/check_handoff_lef.tcl
 
-proc fail_unchecked { message } {
-  puts "HANDOFF lef UNCHECKED: $message"
-  exit 1
-}
-
-foreach name {CHECK_LEF CHECK_ODB TECH_LEF} {
-  if { ![info exists ::env($name)] || ![file isfile $::env($name)] } {
-    fail_unchecked "no file in $name"
-  }
-}
+set handoff_view lef
+source [file join [file dirname [info script]] handoff_common.tcl]
+need_files {CHECK_LEF CHECK_ODB TECH_LEF}
 
 # ABSTRACT IN A FRESH DATABASE
 read_lef $::env(TECH_LEF)

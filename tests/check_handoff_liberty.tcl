@@ -14,27 +14,15 @@
 # use up the margin that a top's hold check relies on.
 set tolerance 0.010
 
-proc fail_unchecked { message } {
-  puts "HANDOFF liberty UNCHECKED: $message"
-  exit 1
-}
-
-proc need_files { names } {
-  foreach name $names {
-    if { ![info exists ::env($name)] || ![file isfile $::env($name)] } {
-      fail_unchecked "no file in $name"
-    }
-  }
-}
+set handoff_view liberty
+source [file join [file dirname [info script]] handoff_common.tcl]
 
 if { ![info exists ::env(CHECK_SIDE)] || $::env(CHECK_SIDE) ni {flat model} } {
   fail_unchecked "CHECK_SIDE must be flat or model"
 }
 set side $::env(CHECK_SIDE)
 need_files CHECK_SDC
-if { ![info exists ::env(CHECK_TABLE)] } {
-  fail_unchecked "CHECK_TABLE is not set"
-}
+need_settings CHECK_TABLE
 
 # Port loads of the hand-off constraints
 proc sdc_lines { pattern } {
@@ -177,9 +165,7 @@ if { $side == "flat" } {
 
 # MODEL SIDE
 need_files {CHECK_LIB CHECK_TABLE}
-if { ![info exists ::env(CHECK_DIR)] } {
-  fail_unchecked "CHECK_DIR is not set"
-}
+need_settings CHECK_DIR
 source $::env(CHECK_TABLE)
 set view [file tail $::env(CHECK_LIB)]
 set errors {}
@@ -214,8 +200,7 @@ if { [llength $errors] > 0 } {
 }
 
 # One instance of the model, with the chip's own ports
-file mkdir $::env(CHECK_DIR)
-set wrapper $::env(CHECK_DIR)/[file rootname $view]_top.v
+set wrapper [scratch_stem $view]_top.v
 set out [open $wrapper w]
 puts $out "module handoff_top ([join [dict keys $buses] {, }]);"
 dict for {name indices} $buses {

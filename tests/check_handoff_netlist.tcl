@@ -3,26 +3,14 @@
 # in the flow's environment (TECH_LEF, SC_LEF, ADDITIONAL_LEFS, LIB_FILES and YOSYS_EXE). A netlist whose name
 # ends in _pwr.v has supply pins.
 
-proc fail_unchecked { message } {
-  puts "HANDOFF netlist UNCHECKED: $message"
-  exit 1
-}
-
-foreach name {CHECK_NETLIST CHECK_ODB} {
-  if { ![info exists ::env($name)] || ![file isfile $::env($name)] } {
-    fail_unchecked "no file in $name"
-  }
-}
-foreach name {CHECK_DIR YOSYS_EXE LIB_FILES} {
-  if { ![info exists ::env($name)] } {
-    fail_unchecked "$name is not set"
-  }
-}
+set handoff_view netlist
+source [file join [file dirname [info script]] handoff_common.tcl]
+need_files {CHECK_NETLIST CHECK_ODB}
+need_settings {CHECK_DIR YOSYS_EXE LIB_FILES}
 set netlist $::env(CHECK_NETLIST)
 set view [file tail $netlist]
 set supplies [string match *_pwr.v $view]
-file mkdir $::env(CHECK_DIR)
-set stem $::env(CHECK_DIR)/[file rootname $view]
+set stem [scratch_stem $view]
 
 # FINAL DATABASE
 # Spacers (fill, I/O filler and corner cells), covers (bond pads) and cells without a Liberty view carry no

@@ -1,48 +1,18 @@
 # Usage: CHECK_SDC=<constraints> CHECK_NETLIST=<netlist> CHECK_DIR=<scratch> sta -no_splash -exit tests/check_handoff_sdc.tcl
 # with LIB_FILES holding one corner's libraries.
 
-proc fail_unchecked { message } {
-  puts "HANDOFF sdc UNCHECKED: $message"
-  exit 1
-}
-
-foreach name {CHECK_SDC CHECK_NETLIST} {
-  if { ![info exists ::env($name)] || ![file isfile $::env($name)] } {
-    fail_unchecked "no file in $name"
-  }
-}
-foreach name {CHECK_DIR LIB_FILES} {
-  if { ![info exists ::env($name)] } {
-    fail_unchecked "$name is not set"
-  }
-}
+set handoff_view sdc
+source [file join [file dirname [info script]] handoff_common.tcl]
+need_files {CHECK_SDC CHECK_NETLIST}
+need_settings {CHECK_DIR LIB_FILES}
 set sdc $::env(CHECK_SDC)
 set view [file tail $sdc]
-file mkdir $::env(CHECK_DIR)
-set stem $::env(CHECK_DIR)/[file rootname $view]
+set stem [scratch_stem $view]
 set errors {}
 
 # READ ON THE NETLIST
 # A name that matches nothing gives a warning, and the constraints must give none.
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-log_begin $stem.read.log
-read_verilog $::env(CHECK_NETLIST)
-link_design kenora_chip
-if { [catch { read_sdc $sdc } message] } {
-  lappend errors "read_sdc: $message"
-}
-log_end
-set in [open $stem.read.log r]
-set warnings [lsearch -all -inline -regexp [split [read $in] \n] {^(Warning|Error)}]
-close $in
-foreach warning [lrange $warnings 0 4] {
-  lappend errors $warning
-}
-if { [llength $warnings] > 5 } {
-  lappend errors "[expr { [llength $warnings] - 5 }] more warnings in $stem.read.log"
-}
+read_on_netlist $stem [list read_sdc $sdc] errors
 
 # SETUP
 # check_setup must report nothing but three kinds of item, each confirmed here on its own: an input whose every

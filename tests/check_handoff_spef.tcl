@@ -2,25 +2,13 @@
 #   sta -no_splash -exit tests/check_handoff_spef.tcl
 # with LIB_FILES holding the corner's libraries.
 
-proc fail_unchecked { message } {
-  puts "HANDOFF spef UNCHECKED: $message"
-  exit 1
-}
-
-foreach name {CHECK_SPEF CHECK_NETLIST} {
-  if { ![info exists ::env($name)] || ![file isfile $::env($name)] } {
-    fail_unchecked "no file in $name"
-  }
-}
-foreach name {CHECK_SCALE CHECK_DIR LIB_FILES} {
-  if { ![info exists ::env($name)] } {
-    fail_unchecked "$name is not set"
-  }
-}
+set handoff_view spef
+source [file join [file dirname [info script]] handoff_common.tcl]
+need_files {CHECK_SPEF CHECK_NETLIST}
+need_settings {CHECK_SCALE CHECK_DIR LIB_FILES}
 set spef $::env(CHECK_SPEF)
 set view [file tail $spef]
-file mkdir $::env(CHECK_DIR)
-set stem $::env(CHECK_DIR)/[file rootname $view]
+set stem [scratch_stem $view]
 set errors {}
 
 # CAPACITANCE UNIT
@@ -38,25 +26,7 @@ if { $unit == "" } {
 
 # READ BACK ON THE NETLIST
 # Every name in the parasitics must be found in the netlist, so read_spef must give no warning.
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-log_begin $stem.read.log
-read_verilog $::env(CHECK_NETLIST)
-link_design kenora_chip
-if { [catch { read_spef $spef } message] } {
-  lappend errors "read_spef: $message"
-}
-log_end
-set in [open $stem.read.log r]
-set warnings [lsearch -all -inline -regexp [split [read $in] \n] {^(Warning|Error)}]
-close $in
-foreach warning [lrange $warnings 0 4] {
-  lappend errors $warning
-}
-if { [llength $warnings] > 5 } {
-  lappend errors "[expr { [llength $warnings] - 5 }] more warnings in $stem.read.log"
-}
+set warnings [read_on_netlist $stem [list read_spef $spef] errors]
 
 # ANNOTATION
 # A driver may lack parasitics only where its net has no wire: an unconnected output (the tree's dummy clock
