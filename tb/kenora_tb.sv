@@ -713,6 +713,8 @@ module kenora_tb;
 
   int bist_done_change_edge = -1000;
   bit bist_expected = 1'b0;
+  int bist_fail_change_edge = -1000;
+  bit bist_fail_expected = 1'b0;
 
   function automatic int slot_errors_at(input int e, output bit ambiguous);
     int count;
@@ -740,13 +742,15 @@ module kenora_tb;
       REG_DN_FORMAT: value = reg_dn_format;
       REG_UP_FORMAT: value = reg_up_format;
       REG_STATUS: begin
-        value = {27'h0, 1'b0, bist_expected, 1'b1, lock_state[1] == LOCKED, 1'b1};
+        value = {27'h0, bist_fail_expected, bist_expected, 1'b1, lock_state[1] == LOCKED, 1'b1};
         if (!reg_control[0] || (e - lock_change_edge[1]) < 64)
           mask[1] = 1'b0;
         if (bist_en)
           mask[2] = 1'b0;
         if ((e - bist_done_change_edge) < 200)
           mask[3] = 1'b0;
+        if ((e - bist_fail_change_edge) < 200)
+          mask[4] = 1'b0;
       end
       REG_SLOT_ERRORS: begin
         value = 32'(slot_errors_at(e, ambiguous));
@@ -2527,23 +2531,92 @@ module kenora_tb;
     wait_superframes(1);
   endtask
 
-  task automatic test_bist();
-    int waited;
-    waited = 0;
-    while (bist_done !== 1'b1 && waited < 40) begin
-      if (bist_done !== 1'b0)
-        fail("bist_done unknown");
-      wait_superframes(1);
-      waited++;
+  // BIST PINS
+  // Each check looks at the pins 2 ns after a rising a_clk edge, when the line side's flops have settled.
+  task automatic hold_bist_pins(input int count, input logic done, input logic failed, input string when);
+    for (int edge_index = 1; edge_index <= count; edge_index++) begin
+      @(posedge a_clk);
+      #2.0;
+      if (bist_done !== done || bist_fail !== failed) begin
+        fail($sformatf("%s: bist_done %b and bist_fail %b at a_clk edge %0d, expected %b and %b", when, bist_done,
+                       bist_fail, edge_index, done, failed));
+        return;
+      end
     end
-    if (bist_done !== 1'b1)
-      fail("bist_done never rose");
+    checks_misc++;
+  endtask
+
+  // Counts rising a_clk edges until one pin reaches a value while the other holds its own; 0 if it does not.
+  task automatic await_bist_pin(input bit watch_fail, input logic value, input logic other, input int limit,
+                                input string when, output int edges);
+    string watched_name;
+    string held_name;
+    logic  watched;
+    logic  held;
+    watched_name = watch_fail ? "bist_fail" : "bist_done";
+    held_name = watch_fail ? "bist_done" : "bist_fail";
+    for (edges = 1; edges <= limit; edges++) begin
+      @(posedge a_clk);
+      #2.0;
+      watched = watch_fail ? bist_fail : bist_done;
+      held = watch_fail ? bist_done : bist_fail;
+      if (held !== other) begin
+        fail($sformatf("%s: %s is %b at a_clk edge %0d, expected %b", when, held_name, held, edges, other));
+        edges = 0;
+        return;
+      end
+      if (watched === value) begin
+        checks_misc++;
+        return;
+      end
+    end
+    fail($sformatf("%s: %s not %b within %0d a_clk edges", when, watched_name, value, limit));
+    edges = 0;
+  endtask
+
+  // Stops a_clk for 40 line periods, past the line reset threshold. The upstream insert slots of test=bist end at
+  // A bit 828, and a slot cut by the reset would go out with a bad CRC, so the clock stops at A bit 900.
+  task automatic line_reset_after_bist();
+    while ((a_drive_virt & 1023) != 900)
+      @(posedge a_clk);
+    fork
+      stop_line_clock(40);
+      begin
+        #(90.0 * core_period);
+        expect_line_idle();
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+          fail($sformatf("line reset: bist_done %b and bist_fail %b, both must be low", bist_done, bist_fail));
+      end
+    join
+    bist_expected = 1'b0;
+    bist_done_change_edge = edge_count;
+    bist_fail_change_edge = edge_count;
+  endtask
+
+  task automatic test_bist();
+    int edges;
+    int returned;
+
+    // ABORT AND RESTART
+    // The core side is done about 950 a_clk edges after rst_n rises, so 1,500 edges after it the line side is
+    // running. It stops, and when bist_en rises again the line side alone starts over: bist_done rises on the
+    // 2,569th a_clk edge, counted from the first that samples bist_en. Both sides again would take about 950
+    // edges more.
+    while (edge_count < line_reset_end_edge + 1500)
+      @(posedge a_clk);
+    @(negedge a_clk);
+    bist_en = 1'b0;
+    hold_bist_pins(250, 1'b0, 1'b0, "bist_en low while the line side runs");
+    @(negedge a_clk);
+    bist_en = 1'b1;
+    await_bist_pin(1'b0, 1'b1, 1'b0, 4000, "BIST started again", edges);
     bist_done_change_edge = edge_count;
     bist_expected = 1'b1;
-    $display("BIST done after %0d superframes, bist_fail %b", waited, bist_fail);
-    if (bist_fail !== 1'b0)
-      fail("bist_fail high");
-    checks_misc++;
+    $display("BIST done %0d a_clk edges after bist_en rose again, bist_fail %b", edges, bist_fail);
+    if (edges != 2569)
+      fail($sformatf("bist_done rose %0d a_clk edges after bist_en rose again, the line side alone takes 2,569",
+                     edges));
+
     // BIST is held until the divider has settled. The microphones send noise for one TDM frame, and bist_en
     // falls at A bit 740 of the next superframe, after the next frame began at A bit 512 and shortly before its
     // quarter 0 ends at A bit 768. That frame's samples are not zero and must be discarded, so the stream that
@@ -2576,6 +2649,58 @@ module kenora_tb;
     expect_status();
     if (bist_done !== 1'b1 || bist_fail !== 1'b0)
       fail("bist_done and bist_fail must hold until reset");
+
+    // AFTER BIST
+    // bist_en stops the core's frame steps, and the resets below follow each other closely, so the bench
+    // expects no inserted or TDM word from here on.
+    disturb_from_n = drive_n;
+    disturb_until_n = 1 << 30;
+    write_register(REG_DN_FORMAT, 32'h0000_0408);
+    bist_en = 1'b1;
+    hold_bist_pins(2048, 1'b1, 1'b0, "bist_en raised again after bist_done");
+
+    // core reset with bist_en high and every slot at pass
+    command(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
+    hold_bist_pins(1200, 1'b1, 1'b0, "core reset with bist_en high");
+
+    // The same with four extract slots: the line side writes port A of the downstream slot buffer while the
+    // core side tests port B, so good macros fail.
+    for (int k = 0; k < 4; k++)
+      slot_entry(0, k, EXTRACT, k);
+    command(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
+    await_bist_pin(1'b1, 1'b1, 1'b1, 1200, "core reset with bist_en high and extract slots", edges);
+    $display("bist_fail rose %0d a_clk edges after a core reset with extract slots during BIST", edges);
+    bist_fail_expected = 1'b1;
+    bist_fail_change_edge = edge_count;
+    hold_bist_pins(1200, 1'b1, 1'b1, "after the core side's run with extract slots");
+    expect_status();
+
+    // Line reset with bist_en high: the core side's flag returns, and the line side runs again once the line reset
+    // and the core side's done have passed their synchronizers, so bist_done rises on the 2,573rd a_clk edge.
+    line_reset_after_bist();
+    await_bist_pin(1'b1, 1'b1, 1'b0, 16, "line reset with bist_en high", edges);
+    returned = 1 + edges;
+    await_bist_pin(1'b0, 1'b1, 1'b1, 3000, "line reset with bist_en high", edges);
+    returned += edges;
+    bist_expected = 1'b1;
+    bist_done_change_edge = edge_count;
+    $display("bist_done rose again %0d a_clk edges after a_clk returned", returned);
+    if (returned != 2573)
+      fail($sformatf("bist_done rose %0d a_clk edges after a_clk returned, expected 2,573", returned));
+    read_first_locked(REG_NODE, 32'h0000_0101);
+
+    // core reset with bist_en low: the core side's flag clears and bist_done holds
+    bist_en = 1'b0;
+    command(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
+    await_bist_pin(1'b1, 1'b0, 1'b1, 200, "core reset after BIST with bist_en low", edges);
+    bist_fail_expected = 1'b0;
+    bist_fail_change_edge = edge_count;
+    hold_bist_pins(1200, 1'b1, 1'b0, "core reset after BIST with bist_en low");
+
+    // line reset with bist_en low: bist_done stays low for longer than the line side's run
+    line_reset_after_bist();
+    hold_bist_pins(3000, 1'b0, 1'b0, "line reset after BIST with bist_en low");
+    read_first_locked(REG_NODE, 32'h0000_0101);
   endtask
 
   task automatic test_slot_limits();
