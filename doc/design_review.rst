@@ -230,9 +230,9 @@ met the BIST enable low. The reader found one fault of the change and one older 
        ``fail`` clears only on reset. This was so before the change.
      - low
      - The specification states that BIST runs again only after a reset.
-     - ``test=bist``: ``bist_done`` and ``bist_fail`` hold after ``bist_en`` falls, to the end of the run. Not
-       covered: no run raises ``bist_en`` again after ``bist_done``, or sends a core reset or stops ``a_clk``
-       after BIST, which clear the part of the result held in that domain (interface, Where requests meet)
+     - ``test=bist``: ``bist_done`` and ``bist_fail`` hold after ``bist_en`` falls, and for 2,048 ``a_clk``
+       edges after it rises again. The same run then sends core resets and stops ``a_clk`` after BIST, which
+       clear the part of the result held in that domain (D2)
 
 Interface against the RTL
 -------------------------
@@ -256,7 +256,11 @@ RTL. They are listed here, and the interface says what the chip does.
        would use port A while the core side tests port B.
      - low
      - None in the RTL. The interface requires every slot to stay at pass while ``bist_en`` is high.
-     - not covered: no run sends slot traffic during BIST
+     - ``test=bist``, after BIST with ``bist_en`` raised again: a core reset command with every slot at pass
+       leaves ``bist_fail`` low while the core side runs again, and the same reset with four downstream extract
+       slots raises it on good macros (157 ``a_clk`` edges after the command), because the line side writes
+       port A of ``u_slot_dn`` between the March operations on port B. The run's upstream insert slots stay in
+       use through these steps, and only their CRC is checked
    * - D2
      - The specification says ``bist_done`` and ``bist_fail`` hold until reset. Each controller sits on its
        domain's reset, so a core reset command after BIST clears the core side's fail flag while ``bist_done``
@@ -265,12 +269,18 @@ RTL. They are listed here, and the interface says what the chip does.
      - low
      - None in the RTL. The interface and the integration notes say to read the BIST pins before either
        reset.
-     - not covered: no run resets a domain after BIST
+     - ``test=bist``, with ``bist_fail`` high from the core side (D1): a core reset with ``bist_en`` high keeps
+       ``bist_done`` high; a line reset with ``bist_en`` high clears both pins while ``a_clk`` is stopped,
+       brings ``bist_fail`` back once it runs, and ``bist_done`` rises again on exactly the 2,573rd ``a_clk``
+       edge; a core reset with ``bist_en`` low clears ``bist_fail`` and keeps ``bist_done``; a line reset with
+       ``bist_en`` low keeps ``bist_done`` low for 3,000 edges, longer than the line side's run
    * - D3
      - The specification says a run starts over if ``bist_en`` falls and rises again. Only the side that had
        not finished runs again.
      - low
      - None in the RTL. The interface states it.
-     - the five line-side abort runs of ``tests/bist_fault.sh`` (``+abort=line``) stop BIST after the core side
-       has finished and end with ``bist_done`` high and ``bist_fail`` low; they do not check which side ran
-       again
+     - ``test=bist`` lowers ``bist_en`` 1,500 ``a_clk`` edges after ``rst_n`` rises, while the line side runs,
+       and raises it 250 edges later. ``bist_done`` must stay low until the 2,569th edge after the rise and
+       rise on it, which the line side alone takes, and ``bist_fail`` must stay low; both sides again would take
+       about 950 edges more. The five line-side abort runs of ``tests/bist_fault.sh`` (``+abort=line``) stop
+       BIST at each March element boundary and end with ``bist_done`` high and ``bist_fail`` low

@@ -186,4 +186,6 @@ What was not checked
 - Output pads are held to the range of their delay tables at the 5 pF board load, which lies beyond the pads'
   own capacitance limit.
 - The flow's own LVS target does not run as installed. Sign-off's LVS on the filled GDS is the check.
-- No test drives slot traffic during BIST, or a core or line reset after BIST (see Test and BIST).
+- Slot traffic during BIST is checked only for extract slots during the core side's run, which make good
+  macros fail (``test=bist``). Insert slots stay in use through BIST in the same run, but only their CRC is
+  checked.

@@ -508,8 +508,8 @@ Each domain also has a reset of its own:
      - everything else
    * - line reset
      - no ``a_clk`` edge for 64 core cycles
-     - asserted at once and released on ``a_clk`` a few cycles after it returns; the outputs are as in reset above,
-       pass-through stops, lock is lost, the CIC starts again from zero, and ``SLOT_ERRORS``,
+     - asserted at once and released on the fourth ``a_clk`` edge after it returns; the outputs are as in reset
+       above, pass-through stops, lock is lost, the CIC starts again from zero, and ``SLOT_ERRORS``,
        ``CONTROL_ERRORS``, ``MAC_CYCLES``, a pending response and the line side's BIST result are cleared
      - ``NODE``, ``CONTROL``, the formats and the slot tables
    * - core reset
@@ -615,7 +615,10 @@ repeated, so then only the line side runs.
 
 ``bist_done`` and ``bist_fail`` hold until ``rst_n``. Lowering and raising ``bist_en`` after ``bist_done`` has
 risen does not run BIST again: a new run needs ``rst_n`` low and ``bist_en`` high when it rises. A core reset
-command or a line reset clears the part of the result that its own domain holds (Where requests meet).
+command or a line reset clears the part of the result that its own domain holds (Where requests meet). After a
+line reset with ``bist_en`` high, the line side's start is the core side's done again, whose synchronizer
+leaves reset with the line domain, so ``bist_done`` rises on the 2,573rd ``a_clk`` edge after the clock
+returns.
 
 While ``bist_en`` is high the line side works as usual: bits pass through, lock is found and held, and control
 frames are decoded, so the node can be discovered and its registers read. The core side does no frame steps, so

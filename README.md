@@ -111,7 +111,10 @@ Open (`signoff/pending`, and below):
   shift simulation covers the first on the netlist.
 - Three cases where the RTL's BIST differs from the specification's wording (design review, D1 to D3): the
   line side's slot buffer port is not held off during BIST, a domain reset after BIST clears that domain's
-  part of the result, and only the unfinished side runs again. None is covered by a test.
+  part of the result, and only the unfinished side runs again. The RTL is kept as it is, and `test=bist`
+  asserts each at the pins: extract slots during the core side's run make good macros fail, each domain's
+  reset clears its part of the result, and a restart during the line side takes the line side's 2,569 edges
+  alone. Insert slots during BIST are exercised, but only their CRC is checked.
 - Runs of the bench on RTL from Verilator's random initial values (`+verilator+rand+reset+2`) must be built
   with `--x-initial-edge`. `rst_n` is low from time zero, so a two-state simulator sees no falling edge on
   it; the TDM domain, whose clock the divider holds high during the line reset, then keeps its random
