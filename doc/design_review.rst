@@ -239,7 +239,8 @@ Interface against the RTL
 
 When the interface description was made complete for verification, each of its statements was read against
 the RTL and the specification. Three cases differ from the specification's wording and are not changed in the
-RTL. They are listed here, and the interface says what the chip does.
+RTL. They are listed here, and the interface says what the chip does. The steps of ``test=bist`` that cover
+them have run on RTL only so far, not yet in a gate simulation.
 
 .. list-table::
    :header-rows: 1
