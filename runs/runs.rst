@@ -328,3 +328,14 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t18h_eco_hold_margin.rst``
+   * - 18
+     - ``afffd50``, ``make signoff`` from an empty build folder
+     - the whole flow with the ECO's diodes set aside, each corner's capacitance in the global-route repair, hold
+       repaired to 0.1 ns in the ECO, the ``u_pad_vss_w0`` joint; sign-off FAIL on slack only
+     - -0.047 (1 endpoint, BIST compare of ``u_slot_dn``)
+     - 0
+     - +0.085 ns
+     - -
+     - -
+     - -
+     - record not yet written

@@ -8,29 +8,31 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 
 ![Routed chip, run 17: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 17's database)](runs/kenora_routed.png)
 
-The chip is **not signed off**, and release 1.0 has not been made. It is built from synthesis to the filled
-GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2, the locked outline
-goal). Run 17 is the newest `make signoff`, from an empty build folder: it started at commit `7362383`, and
-before its final stage began the checkout moved to `231be45`, which changes no input of the stages up to
-routing (their content hashes are the same at both commits). Its ECO, GDS, sign-off command and own checks
-ran at `231be45`. The sign-off command printed:
+The chip is **not signed off**, and release 1.0 has not been made (`signoff run --release` was not run). It
+is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die
+(6,456,681 um2, the locked outline goal). Run 18 is the newest `make signoff`, from an empty build folder at
+commit `afffd50`. The sign-off command printed:
 
-    SIGNOFF FAIL kenora (not signed off): 25 passed; failed: crossings, slack, clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL kenora (not signed off): 27 passed; failed: slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Crossings and clocks failed only on pending rows with nothing left under them (removed since). The misses are
-setup in `func` and `bist` (-1.507 ns) and hold at the fast corner (-0.000235 ns on one endpoint). The
-project's own checks all pass on run 17. `runs/signoff.csv` holds run 17's recorded figures.
+Slack failed on setup, -0.047 ns on one endpoint in `func` and `bist` (`u_slot_dn` `B_DOUT[14]` into the BIST
+compare `u_bist_b/group_mismatch[3]`), and on the pending hold row, which had nothing left under it (hold
++0.085 ns; the row is removed since). The project's own checks all pass on run 18 (scan shift 8 chains,
+four-state, BIST faults 779 runs, clock trunks 0 of 564 short, floorplan, current density 0.938), and every
+hand-off view passed its check. `runs/signoff.csv` holds run 18's recorded figures.
 
-The README's figures are from run 17 (records `runs/r17_corner_parasitics.rst` and `runs/r17_ir_em.rst`)
-unless a row names a trial. Commits after `231be45` change the ECO's fanout repair, the global-route repair's
-wire estimates and the pad joints; no whole run has taken them yet (listed under Open).
+The table below still gives run 17's figures (records `runs/r17_corner_parasitics.rst` and
+`runs/r17_ir_em.rst`) except where a row names run 18; run 18's record, IR and current density record, layout
+picture and pad list have not been written yet.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -1.507 ns in `func` and `bist`, 471 of 20,958 endpoints, TNS -275.5 ns (core reset into the TDM transmit FIFO, behind two buffers of the ECO's fanout repair); `shift` met (+1.120 ns) | run 17 (run 16: -0.321 ns on the same branch) |
-| hold, every mode and corner | >= 0 | -0.000235 ns at the fast corner in every mode, 1 endpoint (`u_line_port/up_data_in[1]` to `u_slot_up` `A_DIN[1]`); typical +0.081 ns | run 17 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -0.047 ns in `func` and `bist`, 1 of 20,958 endpoints (BIST compare of `u_slot_dn`) | run 18 |
+| core clock setup, run 17 | WNS >= 0 | -1.507 ns in `func` and `bist`, 471 of 20,958 endpoints, TNS -275.5 ns (core reset into the TDM transmit FIFO, behind two buffers of the ECO's fanout repair); `shift` met (+1.120 ns) | run 17 (run 16: -0.321 ns on the same branch) |
+| hold, every mode and corner | >= 0 | +0.085 ns, met | run 18 |
+| hold, run 17 | >= 0 | -0.000235 ns at the fast corner in every mode, 1 endpoint (`u_line_port/up_data_in[1]` to `u_slot_up` `A_DIN[1]`); typical +0.081 ns | run 17 |
 | line, TDM and microphone ports | met against their pins | met | run 17 |
 | slew and capacitance | Liberty and SDC limits | none over | run 17 |
 | clock pin slew at typical | <= 150 ps | 112.9 ps | run 17 (run 16: 165 ps) |
