@@ -83,6 +83,8 @@ Closed:
   targets and failed a dry run at `d425255`.
 
 Open (`signoff/pending`, and below):
+- Run 18: setup misses by 0.047 ns on one endpoint in `func` and `bist`, `u_slot_dn` `B_DOUT[14]` into the BIST
+  compare beside the macro. Hold is met (+0.085 ns). The bullets below that name run 17 give its figures.
 - Setup misses by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
   diodes that the router had added and split 12 nets behind `sg13g2_buf_1` buffers whose new nets it could
   not time; the core reset's branch to the TDM transmit FIFO lost 1.5 ns once routed, and run 16's miss went
@@ -93,8 +95,6 @@ Open (`signoff/pending`, and below):
   corner's capacitance (trial t17g: +0.005 ns in that view). Neither is in a whole run yet. This is the third
   cause found in the setup class (run 15: the BIST compare, closed by the RTL change; run 16: the ECO's
   nominal parasitics, closed by `7362383`).
-- Hold misses by 0.000235 ns on one SRAM data pin (`u_slot_up` `A_DIN[1]`) at the fast corner: the ECO
-  repaired hold to +0.051 ns in its view before it routed again, and the new routes took the rest.
 - `u_pad_vss_w0` has no joint of its own to the VSS ring in run 17 (pdngen cuts it 2 um short at the ring's
   corner, silently); it feeds along the pad ring's rail. Since `befe482` the pad joint script completes it and
   the supply check fails without it, not yet in a whole run. The busiest core supply pads carry up to
