@@ -85,19 +85,19 @@ Closed:
 Open (`signoff/pending`, and below):
 - Run 18: setup misses by 0.047 ns on one endpoint in `func` and `bist`, `u_slot_dn` `B_DOUT[14]` into the BIST
   compare beside the macro. Hold is met (+0.085 ns). The bullets below that name run 17 give its figures.
-- Setup misses by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
+- Run 17 (no longer the newest figure): setup missed by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
   diodes that the router had added and split 12 nets behind `sg13g2_buf_1` buffers whose new nets it could
   not time; the core reset's branch to the TDM transmit FIFO lost 1.5 ns once routed, and run 16's miss went
   through two such buffers too. Since `ede4ea8` the diodes leave their nets during that repair (trial t17e:
   no fanout violation, that branch +0.419 ns in the ECO's view). The BIST compare at `u_slot_up` (-0.196 ns)
   and column 0's accumulator (-0.596 ns) came to the ECO unrepaired, because every repair before it
   estimates both corners with nominal capacitance; since `0af20b2` the global-route repair scales each
-  corner's capacitance (trial t17g: +0.005 ns in that view). Neither is in a whole run yet. This is the third
+  corner's capacitance (trial t17g: +0.005 ns in that view). Run 18 took both; its one miss is listed above. This is the third
   cause found in the setup class (run 15: the BIST compare, closed by the RTL change; run 16: the ECO's
   nominal parasitics, closed by `7362383`).
 - `u_pad_vss_w0` has no joint of its own to the VSS ring in run 17 (pdngen cuts it 2 um short at the ring's
   corner, silently); it feeds along the pad ring's rail. Since `befe482` the pad joint script completes it and
-  the supply check fails without it, not yet in a whole run. The busiest core supply pads carry up to
+  the supply check fails without it; run 18 took it and its grid check passed (its IR record is not yet written). The busiest core supply pads carry up to
   19.3 mA at 1.25 times the busy period's power, above the 14 mA that the specification plans.
 - `routing:top_layer` stands as a tool row: the check counts the signal ports on the bond pads' TopMetal2.
   The floorplan check holds every signal wire of the core to Metal5 instead. Tried again in run 17: the same
