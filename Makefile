@@ -29,7 +29,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(sort $(SDC) $(dir $(SDC))kenora_functional.sdc)
 FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
   flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_joints.tcl \
   flow/check_supplies.tcl $(foreach v,$(COMMAND_HOOKS),$($(v)))
-PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/check_place.tcl
+PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/compare_place.tcl flow/check_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.tcl flow/repair_setup.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.tcl
 FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/corner_spef.tcl flow/eco_hold_view.tcl \

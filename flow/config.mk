@@ -89,6 +89,8 @@ export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The BIST compare registers go onto their compare gates before legalization (flow/compare_place.tcl).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/compare_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
