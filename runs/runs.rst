@@ -339,3 +339,23 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - record not yet written
+   * - 19
+     - ``6309a0e``, ``make signoff`` from an empty build folder
+     - stopped during global routing once its tree database had shown the cause of run 18's miss
+     - +0.320 at the tree for run 18's missed compare (placement parasitics); worst +0.046
+     - 0
+     - +0.050 ns at the fast corner alone, 473 hold buffers
+     - -
+     - -
+     - -
+     - ``t19a_compare_place.rst``
+   * - t19a
+     - ``64c48a4`` on run 19's resized placement
+     - compare registers on their compare gates; detailed placement to the tree stage
+     - +0.734 for run 18's missed compare; worst compare +0.211; worst +0.002
+     - 0
+     - +0.050 ns at the fast corner alone, 473 hold buffers
+     - -
+     - -
+     - -
+     - ``t19a_compare_place.rst``
