@@ -85,6 +85,10 @@ Closed:
 Open (`signoff/pending`, and below):
 - Run 18: setup misses by 0.047 ns on one endpoint in `func` and `bist`, `u_slot_dn` `B_DOUT[14]` into the BIST
   compare beside the macro. Hold is met (+0.085 ns). The bullets below that name run 17 give its figures.
+  Read on run 19's tree database (trial t19a, `runs/t19a_compare_place.rst`), the compare register sat 170 um
+  from its gate, a `sg13g2_a221oi_1` driving 32 fF; since `64c48a4` each compare register is placed on its
+  gate before legalization, which takes that path from +0.320 to +0.734 ns at the tree. That fix has not yet
+  been through routing and sign-off in a whole run.
 - Run 17 (no longer the newest figure): setup missed by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
   diodes that the router had added and split 12 nets behind `sg13g2_buf_1` buffers whose new nets it could
   not time; the core reset's branch to the TDM transmit FIFO lost 1.5 ns once routed, and run 16's miss went
