@@ -137,6 +137,10 @@ export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
 export KENORA_C_SCALE_SLOW = 1.12
 export KENORA_C_SCALE_FAST = 0.88
 
+# Setup margin of the global-route repair (flow/pre_global_route.tcl): run 20's detailed routes cost some paths
+# more than 0.1 ns against the global routes' estimate.
+export KENORA_GRT_SETUP_MARGIN = 0.1
+
 # Slew, capacitance and hold are repaired again on the global routes, which show detours that placement
 # estimates miss: run 06 had 251 slew misses and 0.21 ns of hold on routed nets that the tree step's repair
 # never saw. Setup reads somewhat worse there than on the extracted layout.

@@ -24,8 +24,12 @@ set_false_path -hold -to [get_clocks b_clk_out]
 # both corners read the nominal extraction, and a margin of 0.4 ns stood in for the difference; run 16 still
 # missed by 0.321 ns where the ECO read +0.040 ns. What remains between this view and sign-off's is the new
 # routing of the edited nets (below): run 16's repair ended at +0.223 ns and its new routes read +0.040 ns.
-# Setup is repaired with that margin.
-set eco_setup_margin 0.2
+# Setup was repaired with that margin, 0.2 ns, until run 20, whose ECO ended at +0.204 ns in its own view and
+# whose sign-off read -0.036 ns on column 0's accumulator[38]. Its repair had upsized that path's last gate, a
+# sg13g2_nor4_1, and read +0.209 ns; after legalization and the new routes that gate drove 30 fF instead of 21
+# (setup time 0.467 ns instead of 0.426) and the launching register's output net 149 fF instead of 118, which
+# no edit had touched: the new routes of unedited nets cost that path 0.245 ns. Setup is repaired to 0.3 ns.
+set eco_setup_margin 0.3
 
 # Hold is repaired to 0.1 ns, twice the flow's margin, because the ECO routes every signal net again. On run 17
 # that moved the fast corner's hold slack by up to -0.101 ns (-0.055 ns among endpoints under 0.1 ns before it),

@@ -232,9 +232,92 @@ foreach entry $lone_sinks {
           [expr { $distance / double($dbu) }] $driver_name]
   incr lone_buffers
 }
+
+# FAR SINKS ON A LEAF NET
+# The tree builder's clusters can also leave part of a leaf far from its buffer: in run 20 the leaf
+# clknet_2_0__leaf of column 0's result_clk, a sg13g2_buf_16 at (1531, 1210) um, drove three result registers
+# near it and three about 205 um south at y = 1005 um, across the column 1 macro band, and sign-off read
+# 195.9 ps of clock slew at the typical corner on those three pins (against 150). On a leaf net (one that drives
+# no tree buffer), the registers more than LONE_SINK_REACH um from the driver are gathered into groups of at
+# most eight whose pins lie within half that reach of the group's first pin, and each group gets a leaf buffer
+# at its centre, on the old leaf net.
+set far_groups {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL"
+       || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set branches 0
+  set registers {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set role [clock_role $load]
+    if { $role == "buffer" || $role == "inverter" } {
+      incr branches
+    } elseif { [is_register_clock $load] } {
+      lappend registers $load
+    }
+  }
+  if { $branches > 0 } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set groups {}
+  foreach load $registers {
+    lassign [[$load getInst] getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= $lone_sink_reach } {
+      continue
+    }
+    set placed 0
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      lassign [lindex $groups $i] first_x first_y members
+      if { abs($x - $first_x) + abs($y - $first_y) <= $lone_sink_reach / 2 && [llength $members] < 8 } {
+        lset groups $i 2 [concat $members [list [list $load $x $y]]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list [list $load $x $y]]]
+    }
+  }
+  foreach group $groups {
+    lappend far_groups [list [$net getName] [[$driver getInst] getName] $driver_x $driver_y [lindex $group 2]]
+  }
+}
+set far_buffers 0
+foreach entry $far_groups {
+  lassign $entry net_name driver_name driver_x driver_y members
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member load x y
+    # One pin at a time: a list of names would quote their escaped brackets once more.
+    lappend pins {*}[get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr { $sum_x / double([llength $members]) }]
+  set centre_y [expr { $sum_y / double([llength $members]) }]
+  if { [llength $pins] != [llength $members] } {
+    utl::error FLW 943 "post_cts: [llength $members] far sinks on $net_name, but [llength $pins] pins found."
+  }
+  set buffer [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 \
+                -location [list [expr { $centre_x / $dbu }] [expr { $centre_y / $dbu }]] \
+                -buffer_name kenora_far_clkbuf_$far_buffers -net_name kenora_far_clknet_$far_buffers]
+  [output_net [sta::sta_to_db_inst $buffer]] setSigType CLOCK
+  puts [format "post_cts: %d sinks of %s on a leaf buffer of their own, %.0f um from %s" [llength $members] \
+          $net_name [expr { (abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu }] $driver_name]
+  incr far_buffers
+}
 global_connect
 detailed_placement
 puts "post_cts: $lone_buffers lone clock sinks on leaf buffers of their own"
+puts "post_cts: $far_buffers groups of far sinks on leaf nets on leaf buffers of their own"
 estimate_parasitics -placement
 
 # SRAM READ DATA

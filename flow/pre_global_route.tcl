@@ -10,3 +10,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # CORNER RC
 # Global-route repair judges each corner with its own capacitance, as the ECO does.
 source [file join [file dirname [info script]] corner_rc.tcl]
+
+# SETUP MARGIN
+# The global-route repair (repair_timing_helper in the flow's global_route.tcl) repairs setup to
+# KENORA_GRT_SETUP_MARGIN ns rather than to zero. In run 20 it ended at +0.003 ns, and on the routed layout,
+# before the ECO, u_core_engine/tdm_tx_data[17] read -0.115 ns and column 0's accumulator[38] -0.017 ns: the
+# detailed routes cost some paths more than 0.1 ns against the global routes' estimate.
+set ::env(SETUP_SLACK_MARGIN) $::env(KENORA_GRT_SETUP_MARGIN)
+puts "pre_global_route: setup repaired to $::env(SETUP_SLACK_MARGIN) ns"
