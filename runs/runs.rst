@@ -333,12 +333,12 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - the whole flow with the ECO's diodes set aside, each corner's capacitance in the global-route repair, hold
        repaired to 0.1 ns in the ECO, the ``u_pad_vss_w0`` joint; sign-off FAIL on slack only
      - -0.047 (1 endpoint, BIST compare of ``u_slot_dn``)
-     - 0
+     - -0.047
      - +0.085 ns
      - -
      - -
      - -
-     - record not yet written
+     - no record of its own: its build folder went with its machine; its verdict is in ``r20_compare_place.rst`` and ``t19a_compare_place.rst``
    * - 19
      - ``6309a0e``, ``make signoff`` from an empty build folder
      - stopped during global routing once its tree database had shown the cause of run 18's miss
@@ -359,3 +359,24 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``t19a_compare_place.rst``
+   * - 20
+     - ``57f3c0f``, ``make signoff`` from an empty build folder
+     - the whole flow with the compare registers on their gates; sign-off FAIL on clock pin slew (195.9 ps on 3
+       pins of column 0's ``result_clk`` at the typical corner), setup open
+     - -0.036 (1 endpoint, column 0 accumulator); worst compare +0.178
+     - -0.036
+     - +0.091 ns
+     - 0
+     - 0
+     - 1,177,928
+     - ``r20_compare_place.rst``
+   * - t21
+     - ``67a2270`` on run 20's placement
+     - tree stage with far sinks of leaf nets on leaf buffers of their own
+     - +0.002 at the tree
+     - 0
+     - +0.050 ns at the fast corner alone, 471 hold buffers
+     - -
+     - -
+     - -
+     - ``r20_compare_place.rst``

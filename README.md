@@ -10,32 +10,32 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 
 The chip is **not signed off**, and release 1.0 has not been made (`signoff run --release` was not run). It
 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die
-(6,456,681 um2, the locked outline goal). Run 18 is the newest `make signoff`, from an empty build folder at
-commit `afffd50`. The sign-off command printed:
+(6,456,681 um2, the locked outline goal). Run 20 is the newest finished `make signoff`, from an empty build
+folder at commit `57f3c0f`. The sign-off command printed:
 
-    SIGNOFF FAIL kenora (not signed off): 27 passed; failed: slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL kenora (not signed off): 26 passed; failed: clocks; open: routing, slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Slack failed on setup, -0.047 ns on one endpoint in `func` and `bist` (`u_slot_dn` `B_DOUT[14]` into the BIST
-compare `u_bist_b/group_mismatch[3]`), and on the pending hold row, which had nothing left under it (hold
-+0.085 ns; the row is removed since). The project's own checks all pass on run 18 (scan shift 8 chains,
-four-state, BIST faults 779 runs, clock trunks 0 of 564 short, floorplan, current density 0.938), and every
-hand-off view passed its check. `runs/signoff.csv` holds run 18's recorded figures.
+Run 18's setup miss, a BIST compare register 170 um from its gate, is closed: the worst compare endpoint reads
++0.178 ns. Setup missed by 0.036 ns on one column adder endpoint, where the ECO's new routes of every signal
+net undid its repair, and clock pin slew at the typical corner read 195.9 ps on three registers of one clock
+leaf that reaches 205 um (record `runs/r20_compare_place.rst`). Hold is met (+0.091 ns). The project's own
+checks all pass on run 20 (scan shift 8 chains, four-state, BIST faults 779 runs, clock trunks 0 of 564 short,
+floorplan, current density 0.952), and every hand-off view passed its check. `runs/signoff.csv` holds run 20's
+recorded figures. Run 21, a `make signoff` at `67a2270` with the fixes for both misses, has not finished.
 
-The table below still gives run 17's figures (records `runs/r17_corner_parasitics.rst` and
-`runs/r17_ir_em.rst`) except where a row names run 18; run 18's record, IR and current density record, layout
-picture and pad list have not been written yet.
+The table below gives run 20's figures where a row names run 20, and run 17's elsewhere (records
+`runs/r17_corner_parasitics.rst` and `runs/r17_ir_em.rst`); run 20's IR and current density record, layout
+picture and pad list were not written.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -0.047 ns in `func` and `bist`, 1 of 20,958 endpoints (BIST compare of `u_slot_dn`) | run 18 |
-| core clock setup, run 17 | WNS >= 0 | -1.507 ns in `func` and `bist`, 471 of 20,958 endpoints, TNS -275.5 ns (core reset into the TDM transmit FIFO, behind two buffers of the ECO's fanout repair); `shift` met (+1.120 ns) | run 17 (run 16: -0.321 ns on the same branch) |
-| hold, every mode and corner | >= 0 | +0.085 ns, met | run 18 |
-| hold, run 17 | >= 0 | -0.000235 ns at the fast corner in every mode, 1 endpoint (`u_line_port/up_data_in[1]` to `u_slot_up` `A_DIN[1]`); typical +0.081 ns | run 17 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | -0.036 ns in `func` and `bist`, 1 of 20,958 endpoints (column 0 `product2_first` to `accumulator[38]`); worst BIST compare +0.178 ns; `shift` +0.727 ns | run 20 (run 18: -0.047 ns on the BIST compare of `u_slot_dn`) |
+| hold, every mode and corner | >= 0 | +0.091 ns at the fast corner, met | run 20 (run 18: +0.085 ns) |
 | line, TDM and microphone ports | met against their pins | met | run 17 |
 | slew and capacitance | Liberty and SDC limits | none over | run 17 |
-| clock pin slew at typical | <= 150 ps | 112.9 ps | run 17 (run 16: 165 ps) |
+| clock pin slew at typical | <= 150 ps | 195.9 ps on 3 of 9,950 pins (column 0 `result_clk` leaf reaching 205 um) | run 20 (run 17: 112.9 ps) |
 | structure, exceptions, constraints | pass | pass | run 17 |
 | clock domain crossings | pass | pass | run 17 (run 16: a synchronizer's first stage into a lockup latch) |
 | pass-through latency | <= 5 line cycles | 4 | run 17, bench |
@@ -45,15 +45,15 @@ picture and pad list have not been written yet.
 | bench runs on the final netlist (R5 to R9) | pass | 24 of 24 | run 17, gatesim |
 | equivalence and RTL comparison | pass | pass | run 17 |
 | BIST: every macro port tested, a fault caught | every stuck read bit | 768 of 768 caught; 10 aborted and restarted runs pass | run 17, `tests/bist_fault.sh` (779 runs) |
-| power at the columns' busy period | - | 93.6 mW | run 17 |
+| power in the peak window | - | 93.75 mW | run 20 |
 | supply pins on their nets | all | all (grid check passes) | run 17 |
-| static IR drop per rail | <= 1.6% at workload power | 0.44% VDD, 0.38% VSS | run 17 |
-| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 0.955, none over (VSS followpin end at the west ring) | run 17, `tests/check_em.py` (run 16: 1.045 at the same window, a probe) |
+| static IR drop per rail | <= 1.6% at workload power | 0.42% VDD, 0.37% VSS | run 20 |
+| supply current density at 1.25 x peak | < 0.35 x LEF DC limit | 0.952, none over | run 20, `tests/check_em.py` (run 17: 0.955) |
 | clock trunks above leaf level | double width | 0 of 564 short | run 17, `tests/check_clock_trunks.tcl` |
 | utilization of the free area | 52 +- 3% | 51.3% | run 17, `flow/check_floorplan.tcl` |
 | pads in the specification's order | all 64 | all 64 | run 17, `flow/check_floorplan.tcl` |
-| routing | no overflow, no markers | 0 overflow, 0 router markers, 0 antenna | run 17 |
-| DRC (main rules and density) and LVS | no markers | DRC: no marker; LVS pass (26 of 26) | run 17 |
+| routing | no overflow, no markers | 0 router markers, 0 antenna | run 20 |
+| DRC (main rules and density) and LVS | no markers | DRC: no marker; LVS pass (26 of 26) | run 20 |
 | scan | eight chains flush | 8 chains, 2,552 shift cycles | run 17, `tests/scan_shift.sh` |
 | hand-off views | each checked | all pass (abstract, three timing models, netlists, parasitics, constraints); 16 ports without a timing arc | run 17's database, `make handoff` targets at `0af20b2` |
 
@@ -83,12 +83,16 @@ Closed:
   targets and failed a dry run at `d425255`.
 
 Open (`signoff/pending`, and below):
-- Run 18: setup misses by 0.047 ns on one endpoint in `func` and `bist`, `u_slot_dn` `B_DOUT[14]` into the BIST
-  compare beside the macro. Hold is met (+0.085 ns). The bullets below that name run 17 give its figures.
-  Read on run 19's tree database (trial t19a, `runs/t19a_compare_place.rst`), the compare register sat 170 um
-  from its gate, a `sg13g2_a221oi_1` driving 32 fF; since `64c48a4` each compare register is placed on its
-  gate before legalization, which takes that path from +0.320 to +0.734 ns at the tree. That fix has not yet
-  been through routing and sign-off in a whole run.
+- Run 20: setup misses by 0.036 ns on one endpoint in `func` and `bist`, column 0's `product2_first` into
+  `accumulator[38]`. The ECO had upsized that path's last gate and read +0.209 ns; it then routes every signal
+  net again, and the new routes cost the path 0.245 ns, 31 fF of it on the launching register's net, which no
+  edit touched. Since `67a2270` the ECO repairs setup to 0.3 ns and the global-route repair to 0.1 ns. Run 18's
+  miss (-0.047 ns, a BIST compare register 170 um from its gate) is closed by `64c48a4`: run 20's worst
+  compare endpoint reads +0.178 ns.
+- Run 20: clock pin slew at the typical corner reads 195.9 ps on three registers of column 0's `result_clk`,
+  which hang 205 um from their leaf buffer on a leaf net that the lone-sink rule did not take. Since `67a2270`
+  such far sinks get a leaf buffer of their own (trial t21 at the tree stage: three groups, all on that clock).
+- Run 21, a `make signoff` at `67a2270` that carries both fixes, has not finished.
 - Run 17 (no longer the newest figure): setup missed by 1.507 ns on 471 endpoints in `func` and `bist`. The ECO's fanout repair counted the antenna
   diodes that the router had added and split 12 nets behind `sg13g2_buf_1` buffers whose new nets it could
   not time; the core reset's branch to the TDM transmit FIFO lost 1.5 ns once routed, and run 16's miss went
@@ -101,17 +105,17 @@ Open (`signoff/pending`, and below):
   nominal parasitics, closed by `7362383`).
 - `u_pad_vss_w0` has no joint of its own to the VSS ring in run 17 (pdngen cuts it 2 um short at the ring's
   corner, silently); it feeds along the pad ring's rail. Since `befe482` the pad joint script completes it and
-  the supply check fails without it; run 18 took it and its grid check passed (its IR record is not yet written). The busiest core supply pads carry up to
+  the supply check fails without it; runs 18 and 20 took it and their grid checks passed. The busiest core supply pads carry up to
   19.3 mA at 1.25 times the busy period's power, above the 14 mA that the specification plans.
 - `routing:top_layer` stands as a tool row: the check counts the signal ports on the bond pads' TopMetal2.
-  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again in run 17: the same
+  The floorplan check holds every signal wire of the core to Metal5 instead. Tried again in run 20: the same
   34 ports.
 - The kit's extra DRC rules are left out of sign-off, as a release run does above 10,000 cells; they found
   nothing on run 05's layout. The stricter antenna deck was not run.
 - Metal1 inside cells' pins, which the current density check leaves out, reads up to 1.325 of the derated
   limit at the busy period (run 17). It stays a listed weakness.
 - The global-route repair runs hold with both corners loaded and stops on the mixed view's artefact (319 s in
-  run 17, 944 s with the corner capacitance of trial t17g).
+  run 17, 944 s with the corner capacitance of trial t17g; in run 20 its setup and hold repair took 717 s).
 - Mutants 13, 17 and 27 survive: no test at the chip's pins can tell them from the design (the scan input of a
   test mux, a hold branch after the last sampled bit, one address bit inverted at every access). The scan
   shift simulation covers the first on the netlist.
