@@ -380,3 +380,14 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``r20_compare_place.rst``
+   * - 21
+     - ``67a2270``, ``make signoff`` from an empty build folder; sign-off at ``4e1d349`` (pending only)
+     - the whole flow with far clock sinks on leaf buffers and setup margins of 0.1 ns (global route) and 0.3 ns
+       (ECO); sign-off OPEN on the ``routing:top_layer`` tool row alone
+     - +0.222 (met); worst compare +0.303
+     - 0
+     - +0.079 ns
+     - 0
+     - 0
+     - 1,177,322
+     - ``r21_closing_run.rst``
