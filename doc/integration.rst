@@ -20,11 +20,12 @@ Supplies
 - Static drop and current density are judged with the supply fed only at the twelve core supply pads, at
   1.25 times the power of the columns' busy period. The figures of the closing run, each pad's current among
   them, are in its IR and current density record in ``runs/``.
-- We plan for 14 mA a core supply pad at 1.25 times peak power. At the busy period of run 17 the busiest pads
-  carry up to 19.3 mA at 1.25 times, although every joint stays under a quarter of its derated limit.
-- In run 17's layout ``u_pad_vss_w0`` has no joint of its own and feeds VSS along the pad ring's rail. The
-  pad joint script completes that joint since commit ``befe482``, and the supply check then fails on any core
-  supply pad without one, but no whole run has taken it yet.
+- We plan for 14 mA a core supply pad at 1.25 times peak power. In the peak window of run 21, the closing
+  run, the busiest pad (``u_pad_vss_e0``) carries 17.9 mA at 1.25 times, although every joint stays under a
+  quarter of its derated limit (TopMetal2 at 0.220 of it, at ``u_pad_vdd_w1``).
+- Every core supply pad has a joint of its own to its ring: the pad joint script completes the one of
+  ``u_pad_vss_w0``, which the grid generator cuts 2 um short (run 17), and the supply check fails on any core
+  supply pad without one. Runs 18, 20 and 21 took it.
 
 Clocks and resets
 -----------------
@@ -94,8 +95,8 @@ Each view is read back by a check of its own (``tests/check_handoff_*.tcl``), th
 ``checks.txt`` beside the views, and ``make handoff`` fails if any check fails or cannot run.
 ``make check-handoff-cases`` shows every check failing on a bad input from ``tests/cases``.
 
-The results are from run 17's final database (``make signoff`` at commit ``231be45``), with the views written
-and checked at commit ``0af20b2`` by the flow targets that ``make handoff`` runs.
+The results are from run 21's final database (``make signoff`` from an empty build folder at commit
+``67a2270``), with the views written and checked by ``make handoff`` inside that ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ and checked at commit ``0af20b2`` by the flow targets that ``make handoff`` runs
    * - view
      - file
      - checked with
-     - result on run 17
+     - result on run 21
    * - layout with seal ring and fill
      - ``kenora_chip.gds``
      - no hand-off check; it is a copy of the GDS that sign-off's DRC and LVS read
@@ -117,17 +118,17 @@ and checked at commit ``0af20b2`` by the flow targets that ``make handoff`` runs
      - ``kenora_chip_slow.lib``, ``kenora_chip_typ.lib``, ``kenora_chip_fast.lib``
      - a pin for every port; one instance of the model and the flat database timed under the same port
        constraints at the same corner, 10 ps tolerance
-     - 48 arcs a corner, worst difference 0.01 ps; 16 ports without arc, unchecked
+     - 48 arcs a corner, worst difference under 0.1 ps (printed as 0.0000 ns); 16 ports without arc, unchecked
    * - netlists
      - ``kenora_chip.v``, ``kenora_chip_pwr.v`` (supply pins)
      - linked by Yosys against the Liberty views, the supply netlist against the cells' LEF pins; instances
        counted cell by cell and supply pins net by net against the database
-     - 54,390 instances of 64 cells; 108,916 supply pins on their nets
+     - 54,534 instances of 65 cells; 109,204 supply pins on their nets
    * - parasitics
      - ``kenora_chip_slow.spef``, ``kenora_chip_typ.spef``, ``kenora_chip_fast.spef``
      - read by OpenSTA on the netlist without a warning; the corner's capacitance unit; only nets without wire
        left unannotated
-     - 1.12, 1.0 and 0.88 pF; 53,511 nets; unannotated 34 port nets and 1,010 unconnected outputs
+     - 1.12, 1.0 and 0.88 pF; 53,658 nets; unannotated 34 port nets and 1,008 unconnected outputs
    * - constraints
      - ``kenora_chip_func.sdc``, ``kenora_chip_shift.sdc``, ``kenora_chip_bist.sdc``
      - read by OpenSTA on the netlist without a warning; ``check_setup`` clean but for the items confirmed below
@@ -136,7 +137,7 @@ and checked at commit ``0af20b2`` by the flow targets that ``make handoff`` runs
 How the views are made:
 
 - The netlists leave out fill, I/O filler, corner and bond pad cells, as the flow's own final netlist does. The
-  178 antenna diodes stay, because the parasitics name their pins.
+  antenna diodes stay (198 in run 21), because the parasitics name their pins.
 - The parasitics are extracted by OpenRCX with the kit's rules, which have one nominal corner. Each corner's copy
   scales the capacitance unit as sign-off's parasitics do and keeps resistance nominal.
 - The constraints are each mode's SDC as read on the final database and written out whole by OpenSTA, so they

@@ -749,9 +749,10 @@ than the burst ends, so an average over whole frames would understate both. On r
 supplies connected (trial t14), the four frames average 66.5 mW and the busy period 91.9 mW, and at the busy
 period its worst supply wire carried 1.068 times the derated limit: two VDD followpin segments 7 um east of
 the via stack of a TopMetal1 strap, where the rail collects the current of the cells up to half the 75.6 um
-strap pitch away. TopMetal1 therefore runs at 50.4 um over the logic. On run 17 the busy period takes
-93.6 mW, the drop is 0.44% on VDD and 0.38% on VSS, and the worst supply wire carries 0.955 times the derated
-limit, a VSS followpin where it leaves the west ring (record of run 17, IR drop and current density).
+strap pitch away. TopMetal1 therefore runs at 50.4 um over the logic. On run 21, the closing run, the busy
+period takes 93.73 mW, the drop is 0.42% on VDD and 0.37% on VSS, and the worst supply wire carries 0.952 times
+the derated limit, a VDD followpin at (581, 2,049) um; the busiest core supply pad carries 17.9 mA at 1.25 times
+(record of run 21, IR drop and current density).
 
 - Static IR drop: under 2% per rail at 1.25 times peak power. A static drop is linear in current, so sign-off
   holds the workload's drop to 1.6% (19 mV a rail).
