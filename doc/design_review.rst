@@ -7,8 +7,11 @@ its severity, the fix, and the test or run that shows the fix holds, or says tha
 
 Bench runs are named by their plusargs (``test=workload`` and so on). Every bench run is part of sign-off's
 bench on RTL, in CI and in ``make signoff``, and of its gate simulation, which repeats it on the synthesized and
-the final netlist from four starting states (run 16: 24 of 24). The rows below do not repeat that. Timing
-figures are run 16's sign-off at the slow corner on extracted parasitics unless a row says otherwise.
+the final netlist from four starting states (run 16: 24 of 24; run 21, the closing run: 24 of 24). The rows
+below do not repeat that. Timing figures are run 16's sign-off at the slow corner on extracted parasitics unless
+a row says otherwise. Run 21 passed every sign-off check but the ``routing:top_layer`` tool row, with setup met
+by 0.222 ns and hold by 0.079 ns in every mode (its record in ``runs/``), so every path that a row names meets
+timing there.
 
 First review
 ------------
