@@ -129,6 +129,18 @@ Hold, fast corner, every mode (+0.079 ns)::
   u_hist1/load_slew11962/X          buf_1         7 fF  0.078     1.383
   u_hist1/u_macro/A_DIN[15]   (A_CLK at 0.927 ns, hold time 0.396 ns)  slack +0.079
 
+Release run
+-----------
+
+``signoff run signoff/kenora.toml --release -j 10`` on run 21's build, at ``4e1d349``, from 23:42 to 00:06,
+with its own output folder. Every check passed but ``routing``, where a release allows no pending item, and its
+``record`` check compared all 21 figures with ``runs/signoff.csv``. It noted that the kit's extra DRC rules are
+not run for a release of over 10,000 cells. It printed::
+
+  SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.0 is therefore not signed off; the one failing item is the ``routing:top_layer`` tool row.
+
 Remaining risk
 --------------
 

@@ -9,7 +9,7 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 ![Routed chip, run 21: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 21's database)](runs/kenora_routed.png)
 
 The chip is **not signed off**: the sign-off command ends in SIGNOFF OPEN, with one open item that is the
-command's own ('tool:' row below), and release 1.0 is not signed off (its `signoff run --release` on run 21's build had not ended at this commit). It is built from
+command's own ('tool:' row below), and release 1.0 is not signed off: `signoff run --release` on run 21's build printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults`, where the same tool row fails, since a release allows nothing open. It is built from
 synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2,
 the locked outline goal). Run 21 is the closing `make signoff`, from an empty build folder at commit `67a2270`,
 with its sign-off step at `4e1d349`, which changes only `signoff/pending` and documents (record
@@ -130,7 +130,10 @@ Open (`signoff/pending`, and below):
   power-up state, and `tdm_dout` shows it at 1,061 ns. With the option, seeds 2, 5 and 7 pass all twelve
   runs. The four-state simulation and sign-off's gate-level runs from random starts clear these flops at
   time zero.
-- Release 1.0: `signoff run --release` on run 21's build had not ended at this commit.
+- Release 1.0 is not signed off. `signoff run signoff/kenora.toml --release` on run 21's build (at `4e1d349`)
+  passed every check but `routing` (the same tool row) and compared all 21 recorded figures with
+  `runs/signoff.csv`; it printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not
+  applicable: frozen, rebuilt, levels, faults`.
 
 ## Building and testing
 
