@@ -9,7 +9,9 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 ![Routed chip, run 21: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 21's database)](runs/kenora_routed.png)
 
 The chip is **not signed off**: the sign-off command ends in SIGNOFF OPEN, with one open item that is the
-command's own ('tool:' row below), and release 1.0 is not signed off: `signoff run --release` on run 21's build printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults`, where the same tool row fails, since a release allows nothing open. It is built from
+command's own ('tool:' row below). Release 1.0 is not signed off either: `signoff run --release` on run 21's
+build printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen,
+rebuilt, levels, faults`, where the same tool row fails, since a release leaves nothing open. It is built from
 synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2,
 the locked outline goal). Run 21 is the closing `make signoff`, from an empty build folder at commit `67a2270`,
 with its sign-off step at `4e1d349`, which changes only `signoff/pending` and documents (record
@@ -70,14 +72,13 @@ Closed:
   run by `make signoff`), each read back by a check that fails on a bad input in `tests/cases/`.
 - The reset crossing into a lockup latch (run 16), closed by a scan stitch that lets no synchronizer first
   stage end a tree's run (run 17).
-- Current density at the columns' busy period (probe on run 16: 1.045; run 17: 0.955), with TopMetal1 at
-  50.4 um over the logic.
+- Current density at the columns' busy period (probe on run 16: 1.045; run 17: 0.955; run 21: 0.952), with
+  TopMetal1 at 50.4 um over the logic.
 - The ECO's parasitics: it reads each corner's capacitance since `7362383`, and its extraction read run 17's
   worst setup path exactly as sign-off did (-1.507 ns against run 16's +0.040 ns where sign-off read -0.321).
 - CI on a clean clone: 21.5 minutes at `8a8fc54`, beside a routing trial on the same machine. The flow's make
   now runs serially under `make ci`'s `-j3`, which had started two synthesis runs at once for one rule's two
-  targets and failed a dry run at `d425255`.
-
+  targets and failed a dry run at `d425255`. A dry run at `9738310` took 9.1 minutes beside run 21.
 - Setup (run 15: -1.084 ns; run 16: -0.321; run 17: -1.507; run 18: -0.047; run 20: -0.036; run 21:
   +0.222 ns), closed cause by cause: the BIST compare beside each macro (RTL change, run 16), each corner's
   parasitics in the ECO (`7362383`) and in the global-route repair (`0af20b2`), the antenna diodes set aside in
