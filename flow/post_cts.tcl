@@ -180,19 +180,13 @@ set ::clock_tree_built 1
 read_sdc $::env(KENORA_SDC)
 estimate_parasitics -placement
 
-# LONE CLOCK SINKS
-# The tree builder gives a leaf buffer only to a cluster of two or more sinks, and wires a register with no
-# other sink within its cluster diameter straight onto the branch net above, which may end hundreds of um
-# away: run 15 hung u_core_running_sync/q 865 um from its branch buffer (243 ps of clock slew at sign-off,
-# against 150). Each register clock pin on a net that also drives tree buffers, and more than LONE_SINK_REACH
-# um from the net's driver, gets a leaf buffer beside it, which also puts it at its peers' depth.
-set lone_sink_reach [expr { $::env(LONE_SINK_REACH) * $dbu }]
-set lone_sinks {}
-foreach net [$block getNets] {
+# Loads of a clock net driven by a buffer: the driver, the number of tree buffers and inverters it drives, and
+# the register clock pins on it. Any other net gives an empty list.
+proc buffered_clock_loads { net } {
   set driver [$net getFirstOutput]
   if { [$net getSigType] != "CLOCK" || $driver == "NULL"
        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-    continue
+    return {}
   }
   set branches 0
   set registers {}
@@ -207,6 +201,23 @@ foreach net [$block getNets] {
       lappend registers $load
     }
   }
+  return [list $driver $branches $registers]
+}
+
+# LONE CLOCK SINKS
+# The tree builder gives a leaf buffer only to a cluster of two or more sinks, and wires a register with no
+# other sink within its cluster diameter straight onto the branch net above, which may end hundreds of um
+# away: run 15 hung u_core_running_sync/q 865 um from its branch buffer (243 ps of clock slew at sign-off,
+# against 150). Each register clock pin on a net that also drives tree buffers, and more than LONE_SINK_REACH
+# um from the net's driver, gets a leaf buffer beside it, which also puts it at its peers' depth.
+set lone_sink_reach [expr { $::env(LONE_SINK_REACH) * $dbu }]
+set lone_sinks {}
+foreach net [$block getNets] {
+  set loads [buffered_clock_loads $net]
+  if { $loads == {} } {
+    continue
+  }
+  lassign $loads driver branches registers
   if { $branches == 0 } {
     continue
   }
@@ -243,24 +254,11 @@ foreach entry $lone_sinks {
 # at its centre, on the old leaf net.
 set far_groups {}
 foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if { [$net getSigType] != "CLOCK" || $driver == "NULL"
-       || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+  set loads [buffered_clock_loads $net]
+  if { $loads == {} } {
     continue
   }
-  set branches 0
-  set registers {}
-  foreach load [$net getITerms] {
-    if { ![$load isInputSignal] } {
-      continue
-    }
-    set role [clock_role $load]
-    if { $role == "buffer" || $role == "inverter" } {
-      incr branches
-    } elseif { [is_register_clock $load] } {
-      lappend registers $load
-    }
-  }
+  lassign $loads driver branches registers
   if { $branches > 0 } {
     continue
   }

@@ -149,3 +149,11 @@ The worst setup path is the slot buffer's read into the TDM word register: after
 ECO could not reach its 0.3 ns margin there (+0.198 ns in its view; the read data pins reported RSZ-0075). The
 path is met at sign-off by 0.222 ns, but it is the one that a change of the routes moves most. Placing those
 registers beside their read data, as the compare registers are, would take it away; that is not done.
+
+After the run
+-------------
+
+The clock tree hook's two passes over clock nets (lone sinks on branch nets, far sinks on leaf nets) shared
+their classification of a net's loads as a copy; it became one procedure, ``buffered_clock_loads``, after run
+21. The tree stage at that commit, run on run 21's placement, wrote ``4_1_cts.odb`` and ``4_cts.odb``
+byte-identical to run 21's (sha1 ``f89d9e61`` and ``fe379140``), so run 21's results stand for it.
