@@ -109,6 +109,18 @@ Before and after
      - 1,177,928 um2
      - 1,177,322 um2, 51.5% of the free area (``flow/check_floorplan.tcl``, target 52 +- 3%)
 
+Global route congestion
+-----------------------
+
+The global router's final report (after 7 extra iterations), before its repair::
+
+  Layer     Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+  Metal2      344248   115357     33.51%     0 / 0 / 0
+  Metal3      615892   177037     28.74%     0 / 0 / 0
+  Metal4      854304    78949      9.24%     0 / 0 / 0
+  Metal5     1049345    65493      6.24%     0 / 0 / 0
+  Total      2863789   436836     15.25%     0 / 0 / 0
+
 Worst paths per mode (sign-off's reports)
 -----------------------------------------
 

@@ -391,3 +391,13 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0
      - 1,177,322
      - ``r21_closing_run.rst``
+   * - p20
+     - ``57f3c0f`` on run 20's routed database
+     - a probe: the ECO's steps up to its setup repair, with its parasitics, reporting run 20's missed path
+     - -0.017 before the ECO, +0.209 in the ECO's view after its repair (sign-off: -0.036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r20_compare_place.rst``
