@@ -39,7 +39,7 @@ HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl tests/handoff_common.tcl \
   $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
   $(foreach mode,func shift bist functional,constraints/kenora_$(mode).sdc)
 
-.PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record FORCE
+.PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record ir-record-case FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -200,6 +200,18 @@ ir-record:
 	$(if $(RUN),,$(error RUN must name the run, for example make ir-record RUN="run 17"))
 	openroad -no_splash -exit -threads 1 -python tests/ir_em_record.py "$(RUN)" $(RESULTS)/6_final.odb \
 	  $(SIGNOFF_OUT)/kenora $(BUILD)/ir_record
+
+# The record must fail when one joint's rows are taken out of its rail's current file.
+IR_CASE = $(BUILD)/ir_record_case
+
+ir-record-case:
+	rm -rf $(IR_CASE)
+	openroad -no_splash -exit -threads 1 -python tests/cases/ir_without_joint.py $(RESULTS)/6_final.odb \
+	  $(SIGNOFF_OUT)/kenora $(IR_CASE)/signoff u_pad_vss_w0 VSS
+	openroad -no_splash -exit -threads 1 -python tests/ir_em_record.py "bad input" $(RESULTS)/6_final.odb \
+	  $(IR_CASE)/signoff $(IR_CASE)/record > $(IR_CASE)/record.log 2>&1 || true
+	@grep "^FAIL: ir_em_record the VSS joints carry" $(IR_CASE)/record.log || \
+	  { cat $(IR_CASE)/record.log; echo "bad input passed or went unchecked: $(IR_CASE)/record.log"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # The README's test command. The function checks, the placed design's checks and the flow through the clock

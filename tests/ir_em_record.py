@@ -24,6 +24,7 @@ VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "
 PLACE_UM = 10                  # a worse item this close on the same rail and layer stands for the place
 EAST_MARGIN_UM = 100           # west of the keep-out, still counted as the grid beside it
 PICTURE_PX = 320
+JOINT_TOLERANCE = 0.01         # of a rail's current: above the current files' rounding, below any joint's share
 
 
 def fail(message):
@@ -158,15 +159,18 @@ def overlap(a, b):
 
 
 def supply_shapes(block, net_name):
-    rings, stripes = [], []
+    rings, stripes, ring_vias = [], [], []
     for swire in block.findNet(net_name).getSWires():
         for box in swire.getWires():
-            if not box.isVia():
-                shape = (box.getTechLayer().getName(), check_em.rect_of(box))
-                (rings if box.getWireShapeType() == "RING" else stripes).append(shape)
+            if box.isVia():
+                if box.getWireShapeType() == "RING":
+                    ring_vias.append(check_em.rect_of(box))
+                continue
+            shape = (box.getTechLayer().getName(), check_em.rect_of(box))
+            (rings if box.getWireShapeType() == "RING" else stripes).append(shape)
     if not rings:
         raise CheckError(f"{net_name} has no core ring")
-    return rings, stripes
+    return rings, stripes, ring_vias
 
 
 def find_pads(block, sources):
@@ -197,15 +201,66 @@ def find_pads(block, sources):
     return pads
 
 
-# A joint is a wire of the rail, not its ring, that reaches from a ring shape into the pad.
-def find_joints(pads, shapes):
+# A joint is the rail's own metal, not its ring, from the pad to a ring shape. It can be several abutting
+# shapes: where pdngen stops a joint short of the ring, the pad joint script carries it over the ring with a
+# shape of its own (u_pad_vss_w0), so shapes that touch on one layer are followed, within the pad's span along
+# its edge and outside the core.
+def find_joints(pads, shapes, core):
     joints = {net: [] for net in NETS}
     for pad in pads.values():
+        box = pad["box"]
+        along_y = pad["side"] in ("east", "west")
         for net in NETS:
-            rings, stripes = shapes[net]
-            joints[net] += [{"pad": pad["name"], "layer": layer, "rect": rect} for layer, rect in stripes
-                            if overlap(rect, pad["box"]) and any(overlap(rect, ring) for _, ring in rings)]
+            rings, stripes, _ = shapes[net]
+            span = (1, 3) if along_y else (0, 2)
+            nearby = [(layer, rect) for layer, rect in stripes if not overlap(rect, core)
+                      and box[span[0]] <= rect[span[0]] and rect[span[1]] <= box[span[1]]]
+            members = [shape for shape in nearby if overlap(shape[1], box)]
+            grown = True
+            while grown:
+                grown = False
+                for shape in nearby:
+                    if shape not in members and any(layer == shape[0] and overlap(rect, shape[1])
+                                                    for layer, rect in members):
+                        members.append(shape)
+                        grown = True
+            if not any(overlap(rect, ring) for _, rect in members for _, ring in rings):
+                continue
+
+            # Width across the run, of the shapes that lie off the ring
+            off_ring = [rect for _, rect in members if not any(inside(rect[0], rect[1], ring)
+                                                               and inside(rect[2], rect[3], ring) for _, ring in rings)]
+            width = min((rect[span[1]] - rect[span[0]] for rect in off_ring), default=None)
+            joints[net].append({"pad": pad["name"], "shapes": members, "width": width})
     return joints
+
+
+# A joint's current into the ring is that of the rows that run from its metal off the ring onto the ring: its
+# TopVia2 arrays and, where it merges with the ring's own TopMetal2, its wire. Rows that cross the ring's outer
+# edge elsewhere are summed apart.
+def joint_currents(path, dbu, joints, rings):
+    outer = (min(r[0] for _, r in rings), min(r[1] for _, r in rings),
+             max(r[2] for _, r in rings), max(r[3] for _, r in rings))
+    into = {joint["pad"]: 0.0 for joint in joints}
+    elsewhere = 0.0
+
+    def on_ring(x, y):
+        return any(inside(x, y, rect) for _, rect in rings)
+
+    for number, layer0, x0, y0, layer1, x1, y1, current in check_em.read_rows(path, dbu):
+        first, second = on_ring(x0, y0), on_ring(x1, y1)
+        if first == second:
+            continue
+        x, y = (x1, y1) if first else (x0, y0)
+        if inside(x, y, outer):
+            continue
+        owner = next((joint["pad"] for joint in joints
+                      if any(inside(x, y, rect) for _, rect in joint["shapes"])), None)
+        if owner is None:
+            elsewhere += current
+        else:
+            into[owner] += current
+    return into, elsewhere
 
 
 def feed_currents(path, dbu, pads, net):
@@ -242,12 +297,15 @@ def centre(item):
     return (x0 + x1) / 2, (y0 + y1) / 2
 
 
-def classify(item, joints, rings, east, touches):
+# A via array that the ring drew belongs to the ring, even under a joint.
+def classify(item, joints, rings, ring_vias, east, touches):
     x, y = centre(item)
     is_wire = "ends" in item
-    for joint in joints:
-        if joint["layer"] in (item["layer"],) + touches.get(item["layer"], ()) and inside(x, y, joint["rect"]):
-            return "pad joint", joint["pad"]
+    layers = (item["layer"],) + touches.get(item["layer"], ())
+    if is_wire or not any(inside(x, y, rect) for rect in ring_vias):
+        for joint in joints:
+            if any(layer in layers and inside(x, y, rect) for layer, rect in joint["shapes"]):
+                return "pad joint", joint["pad"]
     if is_wire:
         if any(layer == item["layer"] and inside(x, y, rect) for layer, rect in rings):
             return "ring", None
@@ -380,6 +438,10 @@ def kind_text(item):
     return item["class"] + (f" ({item['pad']})" if item["pad"] else "")
 
 
+def link_text(link):
+    return f"{link['net']} at ``{link['pad']['name']}``"
+
+
 def places_table(items, dbu):
     rows = [[f"{item['ratio']:.3f}", item["net"], item["layer"], place_text(item, dbu), load_text(item, dbu),
              kind_text(item)] for item in items]
@@ -451,7 +513,7 @@ def main():
 
         pads = find_pads(block, sources)
         shapes = {net: supply_shapes(block, net) for net in NETS}
-        joints = find_joints(pads, shapes)
+        joints = find_joints(pads, shapes, core)
         east_pads = [pad["box"] for pad in pads.values() if pad["side"] == "east"]
         east = (keepout[0] - EAST_MARGIN_UM * dbu, core[1], core[2],
                 max([keepout[3]] + [box[3] for box in east_pads]))
@@ -476,9 +538,17 @@ def main():
                                  f"draws {expected * 1e3:.2f} mA")
             ir[net]["amperes"] = amperes
 
+            into, elsewhere = joint_currents(path, dbu, joints[net], shapes[net][0])
+            joined = sum(into.values())
+            if abs(joined - amperes) > JOINT_TOLERANCE * amperes:
+                raise CheckError(f"the {net} joints carry {joined * 1e3:.2f} mA into the ring, and the rail's pads "
+                                 f"pass {amperes * 1e3:.2f} mA ({100 * JOINT_TOLERANCE:.0f}% allowed)")
+            ir[net]["joined"] = joined
+            ir[net]["elsewhere"] = elsewhere
+
             wires, vias, _, missed = check_em.measure_net(block, tech, net, path, limits)
             unmatched += missed
-            rings = shapes[net][0]
+            rings, _, ring_vias = shapes[net]
             ring_box = (min(r[0] for _, r in rings), min(r[1] for _, r in rings),
                         max(r[2] for _, r in rings), max(r[3] for _, r in rings))
             for item in wires + vias:
@@ -489,18 +559,15 @@ def main():
                     elif pin_worst is None or item["ratio"] > pin_worst["ratio"]:
                         pin_worst = item
                     continue
-                item["class"], item["pad"] = classify(item, joints[net], rings, east, touches)
+                item["class"], item["pad"] = classify(item, joints[net], rings, ring_vias, east, touches)
                 judged.append(item)
 
-            # A joint's current into the ring is that of its via arrays on the ring.
             for pad in pads.values():
                 items = [item for item in judged if item["net"] == net and item["pad"] == pad["name"]]
-                on_ring = [item for item in items if "ends" not in item
-                           and any(inside(*centre(item), rect) for _, rect in rings)]
-                mine = [joint["rect"] for joint in joints[net] if joint["pad"] == pad["name"]]
+                joint = next((joint for joint in joints[net] if joint["pad"] == pad["name"]), None)
                 links.append({"pad": pad, "net": net, "items": items,
-                              "width": min((min(r[2] - r[0], r[3] - r[1]) for r in mine), default=None),
-                              "current": sum(item["current"] for item in on_ring) if on_ring else None})
+                              "width": joint["width"] if joint else None,
+                              "current": into[pad["name"]] if joint else None})
         if unmatched:
             raise CheckError(f"{len(unmatched)} current rows have no geometry, the first {unmatched[0]}")
     except CheckError as error:
@@ -576,8 +643,8 @@ def main():
     lines += ["A pad's current is the sum over the segments that leave its feed point. The current files give "
               "magnitudes alone, and every feed point is its rail's extreme potential, so all of them flow away "
               "from it. Part of it enters the core ring through the pad's own joint, and the rest runs along the "
-              "pad ring's rail and enters through the joints at other pads (next section). The specification "
-              "plans up to 14 mA a pad at 1.25 times a 40 mW peak.", ""]
+              "pad ring's rail and enters through the joints at other pads (next section). The specification's "
+              "power and electromigration budgets give the current that a pad connection is sized for.", ""]
     lines += [f"Current a pad at the workload, {source_note}:", ""]
     rows = []
     for net in NETS:
@@ -622,27 +689,43 @@ def main():
     # JOINTS
     lines += ["Pad and ring joints", "-------------------", ""]
     lines += ["Each supply pad can have a joint of either rail: on the rail's own pads it takes the feed, and on "
-              "the other rail's pads it joins the pad ring's rail to the core ring. A joint's current is that of "
-              "its via arrays on the ring, at the workload. Its ratios are the worst of its wire segments and "
-              f"of its via arrays, {source_note}.", ""]
+              "the other rail's pads it joins the pad ring's rail to the core ring. A joint can be several "
+              "abutting shapes, as where the pad joint script carries a joint that pdngen stopped short over the "
+              "ring. Its width is that of its narrowest shape off the ring, across the joint. Its current is the "
+              "current that passes from its metal onto the ring at the workload, through its TopVia2 arrays and, "
+              "where it meets the ring's own TopMetal2, through that metal. Its cuts on the ring are those of its "
+              "own via arrays there, not the ring's, and its ratios are the worst of its wire segments and of "
+              f"its via arrays, {source_note}.", ""]
     rows = []
     for link in sorted(links, key=lambda link: (link["pad"]["side"], link["pad"]["feed"][1], link["net"])):
         pad = link["pad"]
         wire = max((item for item in link["items"] if "ends" in item), key=lambda item: item["ratio"], default=None)
         via = max((item for item in link["items"] if "ends" not in item), key=lambda item: item["ratio"],
                   default=None)
+        rings = shapes[link["net"]][0]
+        cuts = sum(item["cuts"] for item in link["items"]
+                   if "ends" not in item and any(inside(*centre(item), rect) for _, rect in rings))
         rows.append([f"``{pad['name']}``", link["net"], "feed" if link["net"] == pad["net"] else "pad ring rail",
-                     um(link["width"], dbu) if link["width"] else "no joint",
+                     um(link["width"], dbu) if link["width"] else "no joint", cuts if link["width"] else "",
                      f"{link['current'] * 1e3:.2f}" if link["current"] is not None else "",
                      f"{wire['ratio']:.3f}" if wire else "",
                      f"{via['ratio']:.3f} ({via['layer']}, {via['cuts']} cuts)" if via else ""])
-    lines += table(["pad", "rail", "joint", "width (um)", "into the ring (mA)", "wire ratio", "via array ratio"], rows)
+    lines += table(["pad", "rail", "joint", "width (um)", "cuts on the ring", "into the ring (mA)", "wire ratio",
+                    "via array ratio"], rows)
     for net in NETS:
-        joined = sum(link["current"] or 0.0 for link in links if link["net"] == net)
-        lines += [f"The {net} joints together carry {joined * 1e3:.2f} mA into the ring, against the rail's "
-                  f"{ir[net]['amperes'] * 1e3:.2f} mA."]
+        lines += [f"The {net} joints together carry {ir[net]['joined'] * 1e3:.2f} mA into the ring, against the "
+                  f"rail's {ir[net]['amperes'] * 1e3:.2f} mA. Outside the joints, "
+                  f"{ir[net]['elsewhere'] * 1e3:.3f} mA crosses the ring's outer edge."]
     lines += [""]
-    missing = [f"{link['net']} at ``{link['pad']['name']}``" for link in links if link["width"] is None]
+    smallest = min((link for link in links if link["current"]),
+                   key=lambda link: link["current"] / ir[link["net"]]["amperes"])
+    lines += [f"The record fails when a rail's joints differ from its current by more than "
+              f"{100 * JOINT_TOLERANCE:.0f}% of it. The current files give four significant digits, so their "
+              f"rounding moves a sum by at most 0.05%, and the current that crosses the ring's outer edge outside "
+              f"the joints is given above. The smallest joint, {link_text(smallest)}, carries "
+              f"{100 * smallest['current'] / ir[smallest['net']]['amperes']:.1f}% of its rail, so a joint that the "
+              f"record does not recognise fails it.", ""]
+    missing = [link_text(link) for link in links if link["width"] is None]
     if missing:
         lines += ["No joint reaches the core ring for " + ", ".join(missing) + ". A pad's feed without a joint "
                   "reaches the core along the pad ring's rail alone.", ""]
