@@ -736,8 +736,9 @@ hold uncertainty 50 ps, and the derate is 5% early and late.
 Power and electromigration budgets
 ----------------------------------
 
-The architecture's first estimate of peak power is 25 to 40 mW at the typical corner; the workload run gives
-the figure that replaces it. At 1.25 times a 40 mW peak the core draws 42 mA a rail at 1.2 V.
+The architecture's first estimate of peak power was 25 to 40 mW at the typical corner, which gave 42 mA a
+rail and 14 mA a pad connection at 1.25 times a 40 mW peak. The current budget at the end of this section
+replaces that estimate. It is derived from the power that run 21, the closing run, measured in the peak window.
 
 The workload's peak window, between the testbench figures ``peak_start_ns`` and ``peak_end_ns``, opens at the
 first TDM frame start three superframes after the last slot table write, when every slot of both directions is
@@ -751,8 +752,7 @@ period its worst supply wire carried 1.068 times the derated limit: two VDD foll
 the via stack of a TopMetal1 strap, where the rail collects the current of the cells up to half the 75.6 um
 strap pitch away. TopMetal1 therefore runs at 50.4 um over the logic. On run 21, the closing run, the busy
 period takes 93.73 mW, the drop is 0.42% on VDD and 0.37% on VSS, and the worst supply wire carries 0.952 times
-the derated limit, a VDD followpin at (581, 2,049) um; the busiest core supply pad carries 17.9 mA at 1.25 times
-(record of run 21, IR drop and current density).
+the derated limit, a VDD followpin at (581, 2,049) um (record of run 21, IR drop and current density).
 
 - Static IR drop: under 2% per rail at 1.25 times peak power. A static drop is linear in current, so sign-off
   holds the workload's drop to 1.6% (19 mV a rail).
@@ -760,6 +760,48 @@ the derated limit, a VDD followpin at (581, 2,049) um; the busiest core supply p
   so every supply wire and via may carry 0.35 times its LEF figure at 1.25 times peak current: Metal1
   0.35 mA/um, Metal2 to Metal5 0.70 mA/um, Via1 to Via4 0.14 mA a cut, TopVia1 0.49 mA a cut, TopMetal1
   5.25 mA/um, TopVia2 3.5 mA a cut and TopMetal2 5.6 mA/um.
-- With 42 mA shared by six pads a rail, and the east pads taking up to twice their share because the columns
-  sit beside them, a pad connection carries up to 14 mA. That needs 2.5 um of TopMetal2 and four TopVia2 cuts
-  at the derated limits; the ring and its pad connections are drawn several times wider than that.
+
+Current budget at 1.25 times the peak window of run 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - basis
+   * - power in the peak window
+     - 93.73 mW
+     - sign-off's power at ``typ_1p20V_25C``, mode ``func``
+   * - core power a rail
+     - 86.3 mW
+     - the same, less the pads' own 7.48 mW
+   * - current a rail
+     - 71.88 mA, 89.85 mA at 1.25 times
+     - sum over the rail's six feed points at 1.20 V
+   * - busiest pad (``u_pad_vss_e0``)
+     - 19.9% of its rail, 17.86 mA at 1.25 times
+     - its feed point's current
+   * - TopMetal2 width for that current
+     - 3.19 um
+     - 17.86 mA at 5.6 mA/um
+   * - TopVia2 cuts for that current
+     - 6
+     - 5.1 cuts at 3.5 mA a cut, rounded up
+   * - narrowest joint drawn
+     - 9.00 um, 20 cuts on the ring
+     - every VDD pad's own joint (the VSS pads' are 13.33 um with 30 cuts)
+   * - margin of the narrowest joint
+     - 2.8 times in TopMetal2, 3.9 times in TopVia2
+     - 50.4 mA and 70 mA against 17.86 mA
+
+A joint is budgeted for the whole current of the busiest pad, because the split between a pad's own joint and
+the pad ring's rail depends on where the feed points lie. The busiest joint carries less, 11.07 mA at 1.25 times
+(``u_pad_vdd_w1``), which puts its TopMetal2 at 0.220 of the derated limit and its cuts at 0.158. The first
+estimate let an east pad take twice its even share of the rail, and the busiest pad takes 1.19 times it. The
+supply check fails on any core supply pad whose own joint is narrower than 9 um or has fewer than 20 TopVia2
+cuts on the ring, so the margin holds for every pad's own joint. The VDD joint at ``u_pad_vss_w0`` is the one joint without
+cuts. It meets the ring's 10 um TopMetal2 side at the southwest corner and carries 5.3 mA into it at 1.25 times.
+
+The power, and with it every current in the table, rests on the typical corner (``typ_1p20V_25C``) and the
+bench's workload in the peak window. It was not measured at the slow or fast corner. The derated limits and the
+drawn widths and cuts do not depend on a corner.
