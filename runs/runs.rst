@@ -390,7 +390,7 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0
      - 0
      - 1,177,322
-     - ``r21_closing_run.rst``
+     - ``r21_closing_run.rst``, ``r21_ir_em.rst``
    * - p20
      - ``57f3c0f`` on run 20's routed database
      - a probe: the ECO's steps up to its setup repair, with its parasitics, reporting run 20's missed path

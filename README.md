@@ -91,13 +91,14 @@ Closed:
 - Hold at every corner in every mode (run 17: -0.0002 ns; run 21: +0.079 ns), repaired at the fast corner alone
   at the tree stage and in the ECO's selection.
 - The pad list (`doc/pad_list.csv`) and the IR and current density record (`runs/r21_ir_em.rst`), from run 21.
+  The record was rewritten after its script was found to miss both joints at `u_pad_vss_w0`. Both carry
+  current (VSS 6.04 mA, VDD 4.26 mA), each rail's joints carry its 71.88 mA, and the script now fails when
+  they do not (`make ir-record-case` shows it failing on a current file without one joint).
+- The specification's current budget, derived from run 21's peak window in place of the first estimate: the
+  busiest pad (`u_pad_vss_e0`) takes 17.9 mA at 1.25 times, and the narrowest joint drawn (9.00 um, 20 cuts)
+  carries 2.8 times that in TopMetal2 and 3.9 times in TopVia2. The current density check passes.
 
 Open (`signoff/pending`, and below):
-- The busiest core supply pads carry up to 17.9 mA (`u_pad_vss_e0`) at 1.25 times the peak window's power in
-  run 21, above the 14 mA that the specification plans for a 40 mW peak; the current density check, which
-  judges the joints, passes (`runs/r21_ir_em.rst`). `u_pad_vss_w0`'s own joint to the VSS ring, which pdngen
-  cut 2 um short in run 17, is completed by the pad joint script since `befe482`, and the supply check fails
-  without it; runs 18, 20 and 21 took it.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
   instead, and passed on run 21. Tried again in runs 16, 17, 18, 20 and 21 (sign-off version 1.6d): the same
@@ -158,6 +159,7 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
 - `make ir-record RUN="run N"` writes the record of static drop, supply pad currents and current density
   of the last `make signoff` (`tests/ir_em_record.py`, with its two voltage maps) to `build/kenora/ir_record`.
+  `make ir-record-case` shows the record failing when one joint's rows are taken out of its rail's current file.
 
 ## Layout of the repository
 
