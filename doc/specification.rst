@@ -486,9 +486,12 @@ backgrounds (``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``) through 
 macro and port B of both slot buffers, with port A idle. It then hands a synchronized done to
 ``u_mbist_line``, which runs the same test through port A of both slot buffers with port B idle. ``bist_done``
 rises when both are done, and ``bist_fail`` is high if any read differed. Both hold until reset, and BIST
-runs again only after a reset. If ``bist_en`` falls during a run and rises again, the run starts over. While
-``bist_en`` is high, the functional ports of the macros are not used. When ``bist_en`` falls, the sequencer
-clears the histories and reloads the coefficients, as after a core reset.
+runs again only after a reset. If ``bist_en`` falls during a run and rises again, the run starts over. When
+``bist_en`` falls, the sequencer clears the histories and reloads the coefficients, as after a core reset.
+
+In release 1.1 the line side holds off its functional accesses to port A while ``bist_en`` is high, so extract
+and insert slots can be assigned at any time during BIST. Release 1.0 has no such hold, and its port A is idle
+during the core side's run only while every slot is pass.
 
 Each macro port has a local BIST stage (``mbist_port``, ``u_bist`` in the single-port wrappers and
 ``u_bist_a``, ``u_bist_b`` in ``sram_2p_256x32``). It registers the controller's commands and drives the
@@ -520,6 +523,118 @@ The controller waits 5 cycles after the last read before it raises ``done``, so 
 controller and the read data crossed about 1.2 mm of the core after 5.48 ns of macro read at the slow corner,
 missing setup by 1.084 ns on 6 endpoints. The command registers also end each BIST command bus on one register
 a macro, where the bus had driven the BIST pins of all eight macros (4 pins over the slew limit in run 15).
+
+Port A hold (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold is ``bist_en_line``, the output of the line side's ``bist_en`` synchronizer, which enters
+``u_line_port`` as ``bist_hold``. While it is high the port A enables of ``u_slot_dn`` and ``u_slot_up`` stay
+low, the row flag that an insert read picks up is forced low, and every insert valid flag is cleared on each
+cycle. The framers, the superframe indices and the line controller are not changed.
+
+The core controller's start is the AND of ``bist_en_core`` and ``bist_en_line_core``, which is ``bist_en_line``
+passed through a two-flop ``synchronizer`` (``u_bist_hold_sync``, on ``core_clk`` and ``core_por_n``). The March
+test on port B and on the column macros therefore waits until the line side holds port A, and it starts two
+``line_clk`` edges plus two ``core_clk`` edges after ``bist_en`` rises, where release 1.0 starts two ``core_clk``
+edges after it. The core's frame steps still stop on ``bist_en_core`` alone. BIST now needs ``a_clk`` to start as
+well as to finish: if ``a_clk`` is stopped when ``bist_en`` rises, the core side waits for it.
+
+In the table, H0 is the ``line_clk`` edge on which ``bist_en_line`` rises, which is the second edge that
+samples ``bist_en`` high, and F0 is the edge on which it falls, the second edge that samples it low. H1 is the
+next ``line_clk`` edge after H0, and F1 and F2 are the next two after F0.
+
+.. list-table:: Port A hold, in rising edges of the clock named
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - H0
+     - the last framer request that reaches port A is registered by the line port
+   * - H1
+     - the macro performs that last functional access; the first held request is registered, which enables
+       nothing and returns a zero insert word
+   * - second ``core_clk`` edge after H0
+     - ``bist_en_line_core`` rises
+   * - third ``core_clk`` edge after H0
+     - the B BIST enable (``port_enable``) of both slot buffers and the column macros rises
+   * - sixth ``core_clk`` edge after H0
+     - the first March write is performed on port B
+   * - F1
+     - the A BIST enable falls, if the line side was running; the first request that goes through again is
+       registered
+   * - F2
+     - the first functional access is performed on port A
+
+Every access is decided once, at the line port's pin register, so none is cut in half. The first March access on
+port B comes at least five core periods after H0 (37.6 ns), which is at least 17.2 ns after the access on H1.
+When ``bist_en`` falls, ``bist_en_core`` falls within two ``core_clk`` edges and the B BIST enable one edge
+later, so the last March access on port B is at most 22.6 ns after the fall (30 ns with a metastable first
+stage). F2 is at least three line periods (61 ns) after the fall. If ``bist_en`` rises again when the core side
+is done and the line side is not, the line controller's start rises on H0, its A BIST enable after H1 and its
+first March access on H4, so the functional access on H1 still uses the functional pins. These margins are worked
+from the clock periods and the register stages. No gate simulation or timing run has measured them.
+
+A low pulse on ``bist_en`` that only the line side sees releases the hold for a cycle. The same pulse reaches
+the core through ``u_bist_hold_sync`` and stops its run 3 to 4 core cycles after F0, ahead of the access on F2,
+and the run then starts over.
+
+Slots during and after BIST (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During the hold every inserted slot of both directions carries zero with a correct slot CRC, from the first
+slot whose read is registered on H1 or later. The held read still moves through the word-valid pipeline with
+its row flag low, so the framer takes a zero word as usual. Extract slot words whose write is registered
+during the hold are dropped. Pass-through, extract tracking, the response frame and the superframe indices go
+on as normal. The core reads no row and does not step its write index while ``bist_en_core`` is high.
+
+After ``bist_en`` falls, let m be the A superframe in which the hold ends and n the first superframe on which
+the core steps after ``bist_en_core`` falls (normally n = m + 1).
+
+- Inserted slots. Every valid flag is clear when the hold ends, and a slot carries zero until the core has
+  rewritten its row. At step n the core writes every row from its write index, which was frozen through BIST, up
+  to row n + 2, and it sets each flag only once the whole row is written. From superframe n + 3 on every inserted
+  slot carries core data by the usual rules (Slot buffers and the core side). In superframes n to n + 2 a slot
+  carries zero or a whole word of its own source, never a March pattern or a word read from the buffer before
+  BIST. The core keeps its source words through BIST, so that word can be the last one it took before BIST, for a
+  TDM source normally the word of the TDM frame received when ``bist_en`` rose. This differs from a core reset,
+  which clears the source words, so that those slots carry zero.
+- Extract slots. The first row that the line side writes completely after the hold is m + 1, and the core
+  reads it at its step m + 3. Rows that the core reads at earlier steps hold what BIST left, apart from the
+  words of row m that arrive after the hold. That is all zero after a complete run, because March C- ends with
+  every word 0 on both ports. After a run cut short it is a solid March background, or the words from before
+  BIST if the March never started. The TDM channels fed from those rows must not be checked.
+
+The catch-up writes of step n can meet a line side read of the same row in the same superframe, so a port A
+read can meet a port B write of the same word. That read is discarded because its row flag is still clear,
+and zero is sent. We have not checked the macro's behaviour on such a same-address collision against its
+datasheet. Release 1.0 does the same after BIST and after a core reset.
+
+Resets and a stopped ``a_clk`` during BIST (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bist_en_line`` and ``u_bist_hold_sync`` are reset by the power-on resets (``line_por_n``, ``core_por_n``)
+alone, so a domain reset leaves the hold in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event during BIST
+     - what happens
+   * - line clock gap (no ``a_clk`` edge for 8 core cycles)
+     - lock drops, which stops the framers' requests; the hold and the core side's run go on
+   * - line reset (64 core cycles without ``a_clk``)
+     - the hold stays high while the clock is stopped and the core side's run goes on undisturbed; the pin
+       registers are in reset, so port A is idle; when ``a_clk`` returns the line side runs again once the
+       core side's done has passed its synchronizer, as in release 1.0
+   * - ``bist_en`` falls while ``a_clk`` is stopped
+     - the core side stops at once; the hold ends two ``a_clk`` edges after the clock returns, and the line
+       side makes no request until it has lock again
+   * - core reset command
+     - the core controller starts over as soon as the core reset ends, because ``bist_en_line_core`` stays
+       high; the line side stays held, loses the core side's done, stops if it was running and runs again
+       after the core side finishes; a line side that had finished keeps ``bist_done`` high, as in release 1.0
+   * - ``rst_n``
+     - everything is reset and both synchronizers start again from zero
 
 Test
 ----
