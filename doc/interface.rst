@@ -588,8 +588,9 @@ Each side runs March C- with solid backgrounds over the 256 addresses,
 ``bist_done`` rises when both sides are done. Each side takes 2,569 rising edges of its own clock, counted from
 the first edge that samples its start:
 
-- 2 edges through the synchronizer of its start (``bist_en`` for the core side, the core side's done, taken on
-  ``a_clk``, for the line side);
+- 2 edges through the synchronizer of its start (for the core side ``bist_en`` in release 1.0 and the line
+  side's synchronized ``bist_en`` in release 1.1, taken on ``core_clk``, and for the line side the core side's
+  done, taken on ``a_clk``);
 - 1 edge to leave idle;
 - 2,560 March operations, one an edge (10 on each of 256 addresses);
 - 6 edges while the compare of the last read reaches the fail flag (5 counted, then done is set).
@@ -599,6 +600,13 @@ With ``bist_en`` high while ``rst_n`` rises, the core side's start is first samp
 ``bist_done`` rises 2,571 ``core_clk`` edges and then 2,569 ``a_clk`` edges after ``rst_n`` rises, the first of
 the ``a_clk`` edges being the first after the core side is done. At the nominal clocks that is 71.57 to 71.60 us
 after ``rst_n`` rises.
+
+In release 1.1 the core side starts only after the line side holds its port of the slot buffers, so BIST needs
+``a_clk`` to start as well as to finish, and the core side waits while ``a_clk`` is stopped. Its 2,569 edges are
+counted from the first ``core_clk`` edge after the ``a_clk`` edge that is the second to sample ``bist_en`` high.
+From reset that ``a_clk`` edge is the fourth after ``rst_n`` rises. The core side's 2,568 further periods are
+949.04 line periods at the nominal clocks, so the line side's start is sampled on the 950th ``a_clk`` edge after
+it, and ``bist_done`` rises on the 3,522nd ``a_clk`` edge after ``rst_n`` rises, 71.64 to 71.66 us after it.
 
 ``bist_fail`` is high when at least one read since the last reset returned a value other than the one its March
 element expects, on any macro port. It can rise during the run, as soon as the flag of a failing read reaches
@@ -622,12 +630,48 @@ returns.
 
 While ``bist_en`` is high the line side works as usual: bits pass through, lock is found and held, and control
 frames are decoded, so the node can be discovered and its registers read. The core side does no frame steps, so
-TDM frames carry zero, inserted slots carry zero and ``STATUS`` bit 2 is low. Every slot must stay at pass, its
-reset value, until ``bist_en`` falls, because the line side's slot buffer accesses are not held off by BIST.
+TDM frames carry zero and ``STATUS`` bit 2 is low.
+
+In release 1.1 slots may be assigned and used at any time during BIST. The line side performs no access to its
+port of the slot buffers from the fourth ``a_clk`` edge that samples ``bist_en`` high, and accesses it again from
+the fourth edge that samples ``bist_en`` low. In that time every inserted slot carries zero with a correct CRC,
+extracted words are dropped, and the BIST result depends on the macros alone. In release 1.0
+every slot must stay at pass, its reset value, until ``bist_en`` falls, because the line side's slot buffer
+accesses are not held off by BIST.
 
 To return to functional operation, ``bist_en`` is lowered. The core side then starts as after a core reset: the
 histories are cleared and the coefficients loaded again before ``STATUS`` bit 2 is set, and microphone samples
 start with the next TDM frame. ``bist_done`` and ``bist_fail`` keep their values.
+
+In release 1.1 the slot contents after BIST are as follows. Let m be the superframe that holds the second
+``a_clk`` edge sampling ``bist_en`` low, and n the first superframe on which the core steps afterwards (normally
+m + 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - superframes or rows
+     - content
+   * - inserted
+     - up to n - 1
+     - zero, with a correct CRC
+   * - inserted
+     - n to n + 2
+     - zero or a whole word of the slot's source; the core keeps its source words through BIST, so the word can
+       be the last one taken before BIST, for a TDM input channel normally that of the TDM frame received when
+       ``bist_en`` rose. After a core reset these slots are zero instead
+   * - inserted
+     - n + 3 on
+     - the word of the slot's source, as in TDM port
+   * - extracted
+     - rows read by the core before its step m + 3
+     - what BIST left in the buffer, except words of row m extracted after the line side's accesses resumed:
+       all zero after a complete run, a solid March background after a run cut short, or the words from before BIST if the March never
+       started; the TDM channels fed from these rows must not be checked
+   * - extracted
+     - row m + 1 on
+     - the extracted word, sent in the TDM frame that starts at A bit 512 of superframe ``s + 2`` for row ``s``
 
 Where requests meet
 -------------------
@@ -646,7 +690,8 @@ Where requests meet
      - every such slot carries the same word
    * - core write and line read of one slot buffer row
      - never at once in normal operation, because the core writes row ``s`` while the A index is ``s - 2``;
-       after a core reset a catch-up write can meet a read of a row whose flag is clear, and zero is sent
+       after a core reset, and in release 1.1 after BIST, a catch-up write can meet a read of a row whose flag
+       is clear, and zero is sent
    * - core read and line write of one slot buffer row
      - never at once, because the core reads row ``s`` while the A index is ``s + 2``
    * - history read against history write in a column
@@ -668,18 +713,22 @@ Where requests meet
    * - a push to a full FIFO
      - dropped
    * - an extract or insert slot while ``bist_en`` is high
-     - the line side reads or writes port A of a slot buffer while BIST tests that buffer, and the macro has no
-       conflict handling, so the slot's word and the BIST result are undefined
+     - release 1.1: the line side does not access the slot buffer (Memory BIST), so the inserted word is zero,
+       the extracted word is dropped and the BIST result is that of the macros; release 1.0: the line side
+       reads or writes port A of a slot buffer while BIST tests that buffer, and the macro has no conflict
+       handling, so the slot's word and the BIST result are undefined
    * - ``bist_en`` raised without a reset
      - if BIST has not finished since the last reset it starts at once, in the middle of traffic, with the
        outcome of the row above for every slot in use; after ``bist_done`` has risen nothing happens
    * - a core reset command while ``bist_en`` is high
      - the core side clears its fail flag and runs BIST again from its start; a line side in progress stops and
        runs again after it; if both had finished, ``bist_done`` stays high while the core side runs again, and
-       ``bist_fail`` can fall and rise again
+       ``bist_fail`` can fall and rise again; in release 1.1 the line side's hold stays in place throughout
    * - a core reset command after BIST, with ``bist_en`` low
      - the core side's fail flag is cleared, so ``bist_fail`` shows the line side's result alone, and
        ``bist_done`` stays high
    * - a line reset during or after BIST
      - ``bist_done`` and ``bist_fail`` fall; when ``a_clk`` returns, ``bist_fail`` shows the core side's flag
-       again, and if ``bist_en`` is still high the line side runs again and ``bist_done`` rises after it
+       again, and if ``bist_en`` is still high the line side runs again and ``bist_done`` rises after it; in
+       release 1.1 a core side run goes on undisturbed while ``a_clk`` is stopped, because the line side's hold
+       is reset by ``rst_n`` alone
