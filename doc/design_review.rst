@@ -63,8 +63,9 @@ First review
      - The core port is tested first with port A idle, then the line port with port B idle; ``bist_done``
        waits for both.
      - ``test=bist`` (good macros: ``bist_fail`` low when ``bist_done`` rises) and the good-macro run of
-       ``tests/bist_fault.sh`` in CI. Port A is idle during the core side only while every slot is pass, as in
-       these runs (interface, Where requests meet). The BIST change after freeze kept this order
+       ``tests/bist_fault.sh`` in CI. In release 1.0 port A is idle during the core side only while every slot
+       is pass, as in these runs (interface, Where requests meet), and release 1.1 holds it off (D1). The BIST
+       change after freeze kept this order
    * - R5
      - A reset of one domain cleared its Gray index or FIFO pointer, so several bits changed at once and the
        other side read words that never came.
@@ -241,9 +242,11 @@ Interface against the RTL
 -------------------------
 
 When the interface description was made complete for verification, each of its statements was read against
-the RTL and the specification. Three cases differ from the specification's wording and are not changed in the
-RTL. They are listed here, and the interface says what the chip does. The steps of ``test=bist`` that cover
-them have run on RTL only so far, not yet in a gate simulation.
+the RTL and the specification. Three cases differed from the specification's wording. Release 1.0 leaves all
+three in the RTL, and the interface says what the chip does. Release 1.1, a functional ECO on run 21's routed
+database, changes the RTL for D1, and one finding on the slots after BIST stays open in that row. D2 and D3
+are not changed in the RTL. The steps of ``test=bist`` that cover them have run on RTL only so far, not yet in a gate
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +262,26 @@ them have run on RTL only so far, not yet in a gate simulation.
        line side's slot buffer port is not held off during BIST. An extract or insert slot written during BIST
        would use port A while the core side tests port B.
      - low
-     - None in the RTL. The interface requires every slot to stay at pass while ``bist_en`` is high.
-     - ``test=bist``, after BIST with ``bist_en`` raised again: a core reset command with every slot at pass
-       leaves ``bist_fail`` low while the core side runs again, and the same reset with four downstream extract
-       slots raises it on good macros (157 ``a_clk`` edges after the command), because the line side writes
-       port A of ``u_slot_dn`` between the March operations on port B. The run's upstream insert slots stay in
-       use through these steps, and only their CRC is checked
+     - Release 1.0: none in the RTL, and the interface requires every slot to stay at pass while ``bist_en`` is
+       high. Release 1.1: while ``bist_en_line`` is high the line port keeps its port A enables and the row
+       flags of its insert reads low and clears every insert valid flag, and the core controller's start also
+       waits for ``bist_en_line`` through the new synchronizer ``u_bist_hold_sync``, so the March test on port
+       B begins at least 17.2 ns after the last port A access (specification, Memory BIST). Slots may then be
+       assigned at any time during BIST. Open in release 1.1: the core keeps its source words through BIST, so
+       in the three superframes from its first step after BIST an inserted slot can carry the last word it took
+       before BIST, for a TDM input channel the word of the TDM frame received when ``bist_en`` rose, where
+       after a core reset it carries zero. Release 1.0 does the same. The RTL is not changed for it, and the
+       specification and the interface state what is guaranteed
+     - Release 1.1's bench. The D1 step of ``test=bist`` now expects ``bist_fail`` to stay low when the core
+       reset with four downstream extract slots runs the core side again (release 1.0 raised it 157 ``a_clk``
+       edges after the command). Its new step "slots through BIST" raises ``bist_en`` with those slots and a
+       downstream insert slot fed from TDM channel 0 in use, and requires at least 64 inserted slots at zero
+       while ``bist_en`` is high, three TDM frames of zero from rows extracted during BIST, and the first
+       extracted and inserted words after it. There it accepts zero or any whole TDM word of the channel in
+       the three superframes left open above. No run shows a microphone sample kept through BIST.
+       ``tests/bist_fault.sh`` repeats the good run, the ten aborts and the 128 stuck read bits of both ports of
+       ``u_slot_dn`` with extract and insert slots in use on the line side (139 of its 918 runs), and 75 of
+       those 139 fail on release 1.0's RTL. RTL only
    * - D2
      - The specification says ``bist_done`` and ``bist_fail`` hold until reset. Each controller sits on its
        domain's reset, so a core reset command after BIST clears the core side's fail flag while ``bist_done``
@@ -273,11 +290,14 @@ them have run on RTL only so far, not yet in a gate simulation.
      - low
      - None in the RTL. The interface and the integration notes say to read the BIST pins before either
        reset.
-     - ``test=bist``, with ``bist_fail`` high from the core side (D1): a core reset with ``bist_en`` high keeps
-       ``bist_done`` high; a line reset with ``bist_en`` high clears both pins while ``a_clk`` is stopped,
-       brings ``bist_fail`` back once it runs, and ``bist_done`` rises again on exactly the 2,573rd ``a_clk``
-       edge; a core reset with ``bist_en`` low clears ``bist_fail`` and keeps ``bist_done``; a line reset with
-       ``bist_en`` low keeps ``bist_done`` low for 3,000 edges, longer than the line side's run
+     - ``test=bist`` in release 1.1, where ``bist_fail`` stays low on good macros (D1): a core reset with
+       ``bist_en`` high keeps ``bist_done`` high; a line reset with ``bist_en`` high clears both pins while
+       ``a_clk`` is stopped, and ``bist_done`` rises again on exactly the 2,573rd ``a_clk`` edge with
+       ``bist_fail`` low; a core reset with ``bist_en`` low keeps both pins; a line reset with ``bist_en`` low
+       keeps ``bist_done`` low for 3,000 edges, longer than the line side's run. Release 1.0's bench took
+       ``bist_fail`` high from D1 through these steps, so it also showed the flag come back after the line reset
+       and clear on the core reset with ``bist_en`` low. No run of release 1.1 shows either, because no good
+       macro raises ``bist_fail`` there
    * - D3
      - The specification says a run starts over if ``bist_en`` falls and rises again. Only the side that had
        not finished runs again.
@@ -286,5 +306,6 @@ them have run on RTL only so far, not yet in a gate simulation.
      - ``test=bist`` lowers ``bist_en`` 1,500 ``a_clk`` edges after ``rst_n`` rises, while the line side runs,
        and raises it 250 edges later. ``bist_done`` must stay low until the 2,569th edge after the rise and
        rise on it, which the line side alone takes, and ``bist_fail`` must stay low; both sides again would take
-       about 950 edges more. The five line-side abort runs of ``tests/bist_fault.sh`` (``+abort=line``) stop
-       BIST at each March element boundary and end with ``bist_done`` high and ``bist_fail`` low
+       about 950 edges more. The line-side abort runs of ``tests/bist_fault.sh`` (``+abort=line``, five, and in
+       release 1.1 five more with slot traffic) stop BIST at each March element boundary and end with
+       ``bist_done`` high and ``bist_fail`` low
