@@ -213,13 +213,116 @@ ir-record-case:
 	@grep "^FAIL: ir_em_record the VSS joints carry" $(IR_CASE)/record.log || \
 	  { cat $(IR_CASE)/record.log; echo "bad input passed or went unchecked: $(IR_CASE)/record.log"; exit 1; }
 
+# RELEASE 1.1
+# The functional ECO on release 1.0's final database. The patches in eco/ are applied to a copy of the sources,
+# which is synthesised with the flow's settings; flow/eco_patch.py copies the logic that differs into the
+# database, and the later steps place the new cells with every other cell locked, route the edited nets with
+# every other wire held, fill, report and stream the chip, add the seal ring and fill, and write the hand-off
+# views. The sign-off configuration is signoff/kenora_eco.toml.
+ECO_BUILD = build/eco
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_STAMP = $(ECO_BUILD)/stamp
+ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/kenora/base
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(RTL_FILES) design.json tb/kenora_tb.sv \
+  $(sort $(wildcard tests/*.sv tests/*.sh tests/cases/*))
+ECO_LAYOUT_INPUTS = flow/eco_config.mk flow/functional_eco.mk flow/eco_patch.py flow/eco_place.tcl \
+  flow/eco_route.py flow/eco_finish.tcl flow/check_supplies.tcl
+
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/eco_config.mk \
+  WORK_HOME=$(abspath $(ECO_BUILD)) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)))" \
+  SDC_FILE=$(abspath $(SDC)) \
+  ECO_START=$(abspath $(RESULTS))/6_final.odb
+
+.PHONY: eco eco-source signoff-eco eco-extra-rules ci-eco-function
+
+define eco_stage_hash
+$(ECO_STAMP)/$(1).sha: $(if $(2),$(ECO_STAMP)/$(2).sha) FORCE
+	@mkdir -p $(ECO_STAMP)
+	@{ $(if $(2),cat $(ECO_STAMP)/$(2).sha;) sha256sum $(3); $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+endef
+
+# The layout steps start from release 1.0's GDS stage, so any change there reruns them.
+$(eval $(call eco_stage_hash,source,,$(ECO_SOURCE_INPUTS),true))
+$(eval $(call eco_stage_hash,synth,source,$(SDC) $(dir $(SDC))kenora_functional.sdc,$(call SETTINGS_UNTIL,FLOORPLAN)))
+$(eval $(call eco_stage_hash,layout,synth,$(ECO_LAYOUT_INPUTS),cat $(STAMP)/gds.sha flow/config.mk))
+$(eval $(call eco_stage_hash,gds,layout,$(GDS_INPUTS),true))
+$(eval $(call eco_stage_hash,handoff,gds,$(HANDOFF_INPUTS),true))
+
+eco-source: $(ECO_STAMP)/source.done
+eco: $(ECO_STAMP)/handoff.done
+
+$(ECO_STAMP)/source.done: $(ECO_STAMP)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests constraints $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' -e 's#"tests/#"$(ECO_SOURCE)/tests/#' \
+	  -e 's#"flow/config.mk"#"flow/eco_config.mk"#' design.json > $(ECO_BUILD)/design.json
+	touch $@
+
+$(ECO_STAMP)/synth.done: $(ECO_STAMP)/synth.sha $(ECO_STAMP)/source.done
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	touch $@
+
+$(ECO_STAMP)/layout.done: $(ECO_STAMP)/layout.sha $(ECO_STAMP)/synth.done $(STAMP)/gds.done
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) kenora-eco-patch
+	$(ECO_ORFS) kenora-eco-place
+	$(ECO_ORFS) kenora-eco-route
+	$(ECO_ORFS) kenora-eco-finish
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(ECO_BUILD))/routed.png
+	touch $@
+
+$(ECO_STAMP)/gds.done: $(ECO_STAMP)/gds.sha $(ECO_STAMP)/layout.done
+	$(ECO_ORFS) kenora-seal-fill
+	touch $@
+
+$(ECO_STAMP)/handoff.done: $(ECO_STAMP)/handoff.sha $(ECO_STAMP)/gds.done
+	$(ECO_ORFS) kenora-handoff
+	$(ECO_ORFS) kenora-handoff-check
+	touch $@
+
+# The own checks of release 1.0, on the patched sources and the ECO's database; the scan chains are those of
+# release 1.0, which the ECO keeps.
+ECO_OWN_CHECKS = status=0; \
+  bash tests/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(ECO_BUILD)/scan_shift_final || status=1; \
+  bash $(ECO_SOURCE)/tests/fourstate.sh || status=1; \
+  bash $(ECO_SOURCE)/tests/bist_fault.sh || status=1; \
+  CHECK_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \
+  $(ECO_ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(ECO_RESULTS))/6_final.odb || status=1; \
+  exit $$status
+
+signoff-eco:
+	$(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_CORES)
+	status=0; \
+	( $(ECO_OWN_CHECKS) ) > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/kenora_eco.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora-eco || status=1; \
+	wait $$own || { status=1; echo "own checks: at least one failed ($(ECO_BUILD)/own_checks.log)"; }; \
+	cat $(ECO_BUILD)/own_checks.log; \
+	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(ECO_RESULTS)/6_final.odb \
+	  $(SIGNOFF_OUT)/kenora-eco/ir || status=1; \
+	exit $$status
+
+# The kit's extra DRC rules on release 1.1's GDS, once; they take over an hour on this die.
+eco-extra-rules: $(ECO_STAMP)/gds.done
+	signoff run signoff/kenora_eco_extra.toml --only drc -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora-eco-extra
+
 # CONTINUOUS INTEGRATION
 # The README's test command. The function checks, the placed design's checks and the flow through the clock
 # tree run side by side: sign-off's early checks and the scan shift read the placement while the tree is built.
 CI_CORES = 6
 
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-early ci-flow NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -j4 ci-function ci-eco-function ci-early ci-flow NUM_CORES=$(CI_CORES)
 
 ci-function:
 	python3 tests/test_model.py
@@ -231,6 +334,12 @@ ci-function:
 ci-early: $(STAMP)/place.done
 	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early
 	bash tests/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift
+
+# The patched bench of release 1.1, its coverage and mutants, and its four-state and BIST fault simulations.
+ci-eco-function: $(ECO_STAMP)/source.done
+	signoff run signoff/kenora_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-eco-function
+	bash $(ECO_SOURCE)/tests/fourstate.sh
+	bash $(ECO_SOURCE)/tests/bist_fault.sh
 
 # The floorplan check reads the chip after the clock trees and their repair, whose cell area is the one that
 # the outline was derived from; sign-off's early checks read the placement before them.

@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed database from the resynthesised netlist.
+
+openroad -no_splash -exit -threads 1 -python flow/eco_patch.py <start odb> <netlist odb> <patched odb> <report json>
+
+Environment: ECO_LIBERTY (standard cell Liberty files), ECO_PREFIX (name prefix of new cells and nets),
+ECO_HOLD_LOW (input ports held low in the comparison).
+"""
+import collections
+import hashlib
+import json
+import math
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+MAX_FANOUT = 8
+PLACE_ROUNDS = 8
+# Lockup latches come with scan, and bond pads with the pad ring; neither is in the synthesised netlist.
+BOUNDARY_ONLY = re.compile(r"scan_lockup_|IO_BOND_")
+SKIP_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
+
+
+class PatchError(Exception):
+    pass
+
+
+# LIBERTY FUNCTIONS
+# Each combinational output becomes a Python expression over the cell's input pins; sequential cells, clock
+# gates and cells without a Liberty entry (pads, SRAMs) are sources.
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = chunk.split(")", 1)[0].strip().strip('"')
+            sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", chunk))
+            outputs = {}
+            for match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", chunk):
+                body = group_body(chunk, match.end())
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", body)
+                if re.search(r"\bdirection\s*:\s*\"?output", body) and function:
+                    outputs[match.group(1)] = expression(function.group(1))
+            cells[name] = {"sequential": sequential, "outputs": outputs}
+    return cells
+
+
+def group_body(text, start):
+    depth = 1
+    position = start
+    while depth:
+        brace = re.compile(r"[{}]").search(text, position)
+        if brace is None:
+            raise PatchError("unbalanced braces in a Liberty file")
+        depth += 1 if brace.group() == "{" else -1
+        position = brace.end()
+    return text[start:position]
+
+
+def expression(function):
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "ZERO", text))
+    return compile(text, function, "eval")
+
+
+def source_value(key):
+    return int.from_bytes(hashlib.blake2b(key.encode(), digest_size=WIDTH // 8).digest(), "little")
+
+
+# NETLIST MODEL
+class Netlist:
+    def __init__(self, block, liberty, held):
+        self.block = block
+        self.liberty = liberty
+        self.value = {}
+        self.held = set()
+        for bterm in block.getBTerms():
+            if bterm.getName() in held and bterm.getNet() is not None:
+                self.held.add("port:" + bterm.getName())
+                for iterm in bterm.getNet().getITerms():
+                    for other in iterm.getInst().getITerms():
+                        if other.isOutputSignal():
+                            self.held.add(iterm.getInst().getName() + "/" + other.getMTerm().getName())
+
+    def source(self, key):
+        return 0 if key in self.held else source_value(key)
+
+    def kind(self, inst):
+        master = inst.getMaster().getName()
+        if SKIP_MASTERS.match(master):
+            return "skip"
+        cell = self.liberty.get(master)
+        if cell is None or cell["sequential"] or not cell["outputs"]:
+            return "source"
+        return "logic"
+
+    def signal_iterms(self, inst):
+        return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+    # Values are computed net by net from each net's driver, iteratively, so deep cones need no recursion.
+    def net_value(self, net):
+        if net is None:
+            return 0
+        key = net.getName()
+        if key in self.value:
+            return self.value[key]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = current.getName()
+            if name in self.value:
+                stack.pop()
+                continue
+            driver = self.driver(current)
+            if driver is None:
+                bterms = [b for b in current.getBTerms() if b.getIoType() in ("INPUT", "INOUT")]
+                self.value[name] = self.source("port:" + bterms[0].getName()) if bterms else 0
+                stack.pop()
+                continue
+            inst = driver.getInst()
+            pin = driver.getMTerm().getName()
+            if self.kind(inst) != "logic":
+                self.value[name] = self.source(inst.getName() + "/" + pin)
+                stack.pop()
+                continue
+            inputs = {}
+            pending = []
+            for iterm in self.signal_iterms(inst):
+                if iterm.isInputSignal():
+                    upstream = iterm.getNet()
+                    if upstream is None:
+                        inputs[iterm.getMTerm().getName()] = 0
+                    elif upstream.getName() in self.value:
+                        inputs[iterm.getMTerm().getName()] = self.value[upstream.getName()]
+                    else:
+                        pending.append(upstream)
+            if pending:
+                if len(stack) > 200000:
+                    raise PatchError(f"combinational loop through {inst.getName()}")
+                stack.extend(pending)
+                continue
+            inputs.update(MASK=MASK, ZERO=0)
+            function = self.liberty[inst.getMaster().getName()]["outputs"][pin]
+            self.value[name] = eval(function, {}, inputs) & MASK
+            stack.pop()
+        return self.value[key]
+
+    @staticmethod
+    def driver(net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm
+        return None
+
+
+def load_database(path):
+    database = openroad.Design_createDetachedDb()
+    odb.read_db(database, path)
+    return database
+
+
+def location(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def loads(net):
+    return [i for i in net.getITerms() if i.isInputSignal() and i.getInst().getMaster().getName() != "sg13g2_antennanp"]
+
+
+def distance(net, point):
+    best = math.inf
+    for iterm in net.getITerms():
+        x, y = location(iterm.getInst())
+        best = min(best, abs(x - point[0]) + abs(y - point[1]))
+    return best
+
+
+def main():
+    if len(sys.argv) != 5:
+        raise PatchError("usage: eco_patch.py <start odb> <netlist odb> <patched odb> <report json>")
+    start_path, netlist_path, patched_path, report_path = sys.argv[1:]
+    liberty = read_liberty(os.environ["ECO_LIBERTY"].split())
+    prefix = os.environ.get("ECO_PREFIX", "eco")
+
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(start_path)
+    block = design.getBlock()
+    database = block.getDataBase()
+    netlist_db = load_database(netlist_path)
+    new_block = netlist_db.getChip().getBlock()
+
+    # The comparison is made in functional mode, as equivalence is: scan and test inputs are held low, so that
+    # the scan chains stitched into the database compare equal to the netlist's tied scan outputs.
+    held = os.environ.get("ECO_HOLD_LOW", "").split()
+    start = Netlist(block, liberty, held)
+    patched = Netlist(new_block, liberty, held)
+
+    # SIGNATURES OF THE START DATABASE
+    by_value = collections.defaultdict(list)
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        by_value[start.net_value(net)].append(net)
+
+    # CHANGED ENDPOINTS
+    # Every input of a source cell (register, latch, clock gate, macro, pad) and every output port of the
+    # resynthesised netlist is compared with the same pin of the start database by its value.
+    changed = []
+    new_sources = []
+    for inst in new_block.getInsts():
+        if patched.kind(inst) != "source":
+            continue
+        old = block.findInst(inst.getName())
+        if old is None:
+            new_sources.append(inst)
+            continue
+        for iterm in patched.signal_iterms(inst):
+            if not iterm.isInputSignal():
+                continue
+            pin = iterm.getMTerm().getName()
+            old_iterm = old.findITerm(pin)
+            if old_iterm is None:
+                raise PatchError(f"{inst.getName()}/{pin} has no pin in the start database")
+            if patched.net_value(iterm.getNet()) != start.net_value(old_iterm.getNet()):
+                changed.append((inst.getName(), pin))
+    for bterm in new_block.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            old = block.findBTerm(bterm.getName())
+            if old is None or patched.net_value(bterm.getNet()) != start.net_value(old.getNet()):
+                raise PatchError(f"output port {bterm.getName()} changed; ports are frozen")
+    for inst in block.getInsts():
+        if start.kind(inst) == "source" and new_block.findInst(inst.getName()) is None:
+            if start.signal_iterms(inst) and not BOUNDARY_ONLY.match(inst.getName()):
+                raise PatchError(f"register or macro {inst.getName()} is not in the resynthesised netlist")
+
+    # COPY OF THE CHANGED CONES
+    new_names = {inst.getName() for inst in new_sources}
+    created = {}
+    new_insts = []
+    new_nets = []
+    touched = set()
+    count = [0]
+
+    def unique(kind):
+        count[0] += 1
+        return f"{prefix}_{kind}_{count[0]}"
+
+    def realize(net, near):
+        value = patched.net_value(net)
+        if value in created:
+            return created[value]
+        candidates = by_value.get(value, [])
+        if candidates:
+            free = [c for c in candidates if len(loads(c)) < MAX_FANOUT] or candidates
+            return min(free, key=lambda c: distance(c, near))
+        driver = Netlist.driver(net)
+        if driver is None:
+            raise PatchError(f"net {net.getName()} of the netlist has no driver and no equal in the database")
+        source = driver.getInst()
+        if patched.kind(source) == "source" and source.getName() in new_names:
+            copy = create(source, near)
+            return copy[1][driver.getMTerm().getName()]
+        if patched.kind(source) != "logic":
+            raise PatchError(f"{source.getName()}/{driver.getMTerm().getName()} has no equal in the database")
+        copy, outputs = create(source, near)
+        return outputs[driver.getMTerm().getName()]
+
+    def create(source, near):
+        master = database.findMaster(source.getMaster().getName())
+        name = source.getName() if patched.kind(source) == "source" else unique("cell")
+        inst = odb.dbInst_create(block, master, name)
+        inst.setLocation(*near)
+        inst.setPlacementStatus("PLACED")
+        new_insts.append(inst)
+        outputs = {}
+        for iterm in patched.signal_iterms(source):
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                net = odb.dbNet_create(block, unique("net"))
+                inst.findITerm(iterm.getMTerm().getName()).connect(net)
+                outputs[iterm.getMTerm().getName()] = net
+                new_nets.append(net)
+                created[patched.net_value(iterm.getNet())] = net
+        for iterm in patched.signal_iterms(source):
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                target = realize(iterm.getNet(), near)
+                inst.findITerm(iterm.getMTerm().getName()).connect(target)
+                touched.add(target.getName())
+        return inst, outputs
+
+    for inst_name, pin in changed:
+        inst = block.findInst(inst_name)
+        iterm = inst.findITerm(pin)
+        target = realize(new_block.findInst(inst_name).findITerm(pin).getNet(), location(inst))
+        old_net = iterm.getNet()
+        if old_net is not None:
+            touched.add(old_net.getName())
+            iterm.disconnect()
+        iterm.connect(target)
+        touched.add(target.getName())
+    for name in new_names:
+        if block.findInst(name) is None:
+            raise PatchError(f"new register {name} reaches no changed endpoint")
+
+    # DEAD LOGIC
+    # Logic cells whose outputs drive nothing (antenna diodes aside) are removed, back through their cones.
+    removed = []
+    queue = list(touched)
+    while queue:
+        net = block.findNet(queue.pop())
+        if net is None:
+            continue
+        driver = Netlist.driver(net)
+        if loads(net) or net.getBTerms():
+            continue
+        if driver is None or start.kind(driver.getInst()) != "logic" or driver.getInst() in new_insts:
+            continue
+        inst = driver.getInst()
+        if any(loads(i.getNet()) or i.getNet().getBTerms()
+               for i in start.signal_iterms(inst) if i.isOutputSignal() and i.getNet() is not None):
+            continue
+        for iterm in start.signal_iterms(inst):
+            upstream = iterm.getNet()
+            if upstream is not None:
+                touched.add(upstream.getName())
+                if iterm.isInputSignal():
+                    queue.append(upstream.getName())
+        removed.append((inst.getName(), inst.getMaster().getName()))
+        odb.dbInst_destroy(inst)
+
+    # Nets left with diodes alone lose them, and nets left with nothing go.
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is None:
+            continue
+        if Netlist.driver(net) is None and not net.getBTerms():
+            for iterm in list(net.getITerms()):
+                if iterm.getInst().getMaster().getName() == "sg13g2_antennanp":
+                    removed.append((iterm.getInst().getName(), "sg13g2_antennanp"))
+                    odb.dbInst_destroy(iterm.getInst())
+        if net.getITerms().__len__() == 0 and not net.getBTerms():
+            odb.dbNet_destroy(net)
+
+    # PLACES OF THE NEW CELLS
+    # Each new cell goes to the mean of the cells it connects to, repeated so that chains spread out; the
+    # detailed placer then legalizes them with every other cell locked.
+    for _ in range(PLACE_ROUNDS):
+        for inst in new_insts:
+            points = []
+            for iterm in start.signal_iterms(inst):
+                net = iterm.getNet()
+                if net is None:
+                    continue
+                for other in net.getITerms():
+                    if other.getInst() != inst and other.getInst().getMaster().getName() != "sg13g2_antennanp":
+                        points.append(location(other.getInst()))
+            if points:
+                x = sum(p[0] for p in points) // len(points)
+                y = sum(p[1] for p in points) // len(points)
+                width = inst.getMaster().getWidth()
+                inst.setLocation(x - width // 2, y - inst.getMaster().getHeight() // 2)
+
+    # Wires of every net whose pins changed are taken out; every other wire is kept.
+    edited = sorted(n for n in touched | {n.getName() for n in new_nets} if block.findNet(n) is not None)
+    for name in edited:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+
+    odb.write_db(database, patched_path)
+    report = {
+        "changed_endpoints": [f"{i}/{p}" for i, p in changed],
+        "cells_added": [[i.getName(), i.getMaster().getName()] for i in new_insts],
+        "cells_removed": removed,
+        "nets_edited": edited,
+    }
+    with open(report_path, "w") as stream:
+        json.dump(report, stream, indent=1)
+    print(f"eco_patch: {len(changed)} changed endpoints, {len(new_insts)} cells added, {len(removed)} removed, "
+          f"{len(edited)} nets edited")
+
+
+try:
+    main()
+except (PatchError, KeyError, OSError) as error:
+    print(f"FAIL: eco_patch {error}")
+    sys.exit(1)

@@ -1,0 +1,23 @@
+# Functional ECO of release 1.1 on the routed database of release 1.0 (ECO_START). The patched netlist is this
+# work folder's own synthesis; each step writes its database into the results folder.
+
+.PHONY: kenora-eco-patch kenora-eco-place kenora-eco-route kenora-eco-finish
+
+ECO_PYTHON = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -python
+
+# Pads and SRAMs are compared at their pins, so only the standard cells' functions are read.
+kenora-eco-patch:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; ECO_LIBERTY="$(filter %sg13g2_stdcell_typ_1p20V_25C.lib,$(TYP_LIB_FILES))" ECO_PREFIX=eco11 ECO_HOLD_LOW="scan_en test_mode" \
+	  $(ECO_PYTHON) $(FLOW_DIR)/eco_patch.py $(ECO_START) $(RESULTS_DIR)/1_synth.odb \
+	  $(RESULTS_DIR)/eco_1_patch.odb $(RESULTS_DIR)/eco_1_patch.json 2>&1 | tee $(LOG_DIR)/eco_1_patch.log
+
+kenora-eco-place:
+	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco_place.tcl 2>&1 | tee $(LOG_DIR)/eco_2_place.log
+
+kenora-eco-route:
+	set -o pipefail; $(ECO_PYTHON) $(FLOW_DIR)/eco_route.py $(RESULTS_DIR)/eco_2_place.odb \
+	  $(RESULTS_DIR)/eco_3_route.odb $(REPORTS_DIR)/eco_3_route.txt 2>&1 | tee $(LOG_DIR)/eco_3_route.log
+
+kenora-eco-finish:
+	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco_finish.tcl 2>&1 | tee $(LOG_DIR)/eco_4_finish.log

@@ -1,0 +1,18 @@
+# Release 1.1: the functional ECO on release 1.0's final database (flow/eco_patch.py and the steps after it).
+name = "kenora-eco"
+design = "build/eco/design.json"
+patience = 4
+
+[vars]
+results = "build/eco/results/ihp-sg13g2/kenora/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final_fill.gds"
+
+# FROZEN
+[frozen]
+start = "build/kenora/results/ihp-sg13g2/kenora/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes the logic behind the slot buffers' port A and the core BIST start, on release 1.0's placed and routed chip"
