@@ -1,43 +1,65 @@
 diff --git a/rtl/kenora_core.sv b/rtl/kenora_core.sv
-index 3932194..b0d87ad 100644
+index 3932194..0474c19 100644
 --- a/rtl/kenora_core.sv
 +++ b/rtl/kenora_core.sv
-@@ -332,6 +332,7 @@ module kenora_core #(
+@@ -308,6 +308,7 @@ module kenora_core #(
+   logic [7:0]  up_a_address;
+   logic [31:0] up_a_data_in;
+   logic [31:0] up_a_data_out;
++  logic        port_a_hold;  // from the memory BIST section
+ 
+   slot_line_port u_line_port (
+     .clk              (line_clk),
+@@ -332,6 +333,7 @@ module kenora_core #(
      .a_index_gray     (a_index_gray),
      .write_index_gray (write_index_gray),
      .core_in_reset    (core_in_reset_line),
-+    .bist_hold        (bist_en_line),
++    .bist_hold        (port_a_hold),
      .dn_enable        (dn_a_enable),
      .dn_write         (dn_a_write),
      .dn_read          (dn_a_read),
-@@ -423,8 +424,17 @@ module kenora_core #(
+@@ -423,8 +425,31 @@ module kenora_core #(
    logic                       line_bist_value;
    logic [1:0]                 line_bist_mismatch;
    logic                       bist_done_core_line;
-+  logic                       bist_en_line_core;
++  logic                       port_a_idle;
++  logic                       port_a_idle_core;
 +
-+  // The core side starts only once the line side holds port A, which takes longer to see bist_en.
++  // The line port's last functional access is performed on the edge after bist_en_line rises, however late
++  // that edge comes, so the core side starts only once this flag, set on that edge, has crossed to core_clk.
++  // The flag also stretches the hold by one edge. The core sees a low pulse of bist_en_line a line edge later
++  // through it, and without the stretch the line port would release port A while the core run still stops.
++  always_ff @(posedge line_clk or negedge line_por_n) begin
++    if (!line_por_n) begin
++      port_a_idle <= 1'b0;
++    end else begin
++      port_a_idle <= bist_en_line;
++    end
++  end
++
++  assign port_a_hold = bist_en_line | port_a_idle;
++
 +  synchronizer u_bist_hold_sync (
 +    .clk   (core_clk),
 +    .rst_n (core_por_n),
-+    .d     (bist_en_line),
-+    .q     (bist_en_line_core)
++    .d     (port_a_idle),
++    .q     (port_a_idle_core)
 +  );
  
 -  assign core_bist_start = bist_en_core;
-+  assign core_bist_start = bist_en_core & bist_en_line_core;
++  assign core_bist_start = bist_en_core & port_a_idle_core;
  
    mbist_controller #(
      .PORTS (CORE_BIST_PORTS)
 diff --git a/rtl/slot_line_port.sv b/rtl/slot_line_port.sv
-index da2be82..6666013 100644
+index da2be82..d57da69 100644
 --- a/rtl/slot_line_port.sv
 +++ b/rtl/slot_line_port.sv
 @@ -22,6 +22,7 @@ module slot_line_port (
    output logic [2:0]  a_index_gray,
    input  logic [2:0]  write_index_gray,
    input  logic        core_in_reset,
-+  input  logic        bist_hold,       // bist_en on the line clock
++  input  logic        bist_hold,       // bist_en on the line clock, one edge longer
    output logic        dn_enable,
    output logic        dn_write,
    output logic        dn_read,
