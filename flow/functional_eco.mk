@@ -16,6 +16,7 @@ kenora-eco-place:
 	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco_place.tcl 2>&1 | tee $(LOG_DIR)/eco_2_place.log
 
 kenora-eco-route:
+	mkdir -p $(REPORTS_DIR)
 	set -o pipefail; $(ECO_PYTHON) $(FLOW_DIR)/eco_route.py $(RESULTS_DIR)/eco_2_place.odb \
 	  $(RESULTS_DIR)/eco_3_route.odb $(REPORTS_DIR)/eco_3_route.txt 2>&1 | tee $(LOG_DIR)/eco_3_route.log
 
