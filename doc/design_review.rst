@@ -248,6 +248,11 @@ database, changes the RTL for D1, and one finding on the slots after BIST stays 
 are not changed in the RTL. The steps of ``test=bist`` that cover them have run on RTL only so far, not yet in a gate
 simulation.
 
+E1 to E4 were found by an independent review of the release 1.1 change. Its reader had no part in the change
+and worked directed cases in an RTL simulation of ``kenora_chip`` with the kit's cell, I/O and SRAM models,
+with a monitor on both ports of each slot buffer. E1 is fixed in the release 1.1 RTL, and E2 to E4 in the
+specification and the interface.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -263,14 +268,14 @@ simulation.
        would use port A while the core side tests port B.
      - low
      - Release 1.0: none in the RTL, and the interface requires every slot to stay at pass while ``bist_en`` is
-       high. Release 1.1: while ``bist_en_line`` is high the line port keeps its port A enables and the row
-       flags of its insert reads low and clears every insert valid flag, and the core controller's start also
-       waits for ``bist_en_line`` through the new synchronizer ``u_bist_hold_sync``, so the March test on port
-       B begins at least 17.2 ns after the last port A access (specification, Memory BIST). Slots may then be
-       assigned at any time during BIST. Open in release 1.1: the core keeps its source words through BIST, so
-       in the three superframes from its first step after BIST an inserted slot can carry the last word it took
-       before BIST, for a TDM input channel the word of the TDM frame received when ``bist_en`` rose, where
-       after a core reset it carries zero. Release 1.0 does the same. The RTL is not changed for it, and the
+       high. Release 1.1: while the hold is high the line port keeps its port A enables and the row flags of its
+       insert reads low and clears every insert valid flag, and the core controller's start waits, through the new
+       synchronizer ``u_bist_hold_sync``, for a flag that rises on the edge that performs the last port A access
+       (E1), so the March test on port B begins at least 37.6 ns after that access (specification, Memory BIST).
+       Slots may then be assigned at any time during BIST. Open in release 1.1: the core keeps its source words
+       through BIST, so in the three superframes from its first step after BIST an inserted slot can carry the last
+       word it took before BIST, for a TDM input channel the word of the TDM frame received when ``bist_en`` rose,
+       where after a core reset it carries zero. Release 1.0 does the same. The RTL is not changed for it, and the
        specification and the interface state what is guaranteed
      - Release 1.1's bench. The D1 step of ``test=bist`` now expects ``bist_fail`` to stay low when the core
        reset with four downstream extract slots runs the core side again (release 1.0 raised it 157 ``a_clk``
@@ -309,3 +314,56 @@ simulation.
        about 950 edges more. The line-side abort runs of ``tests/bist_fault.sh`` (``+abort=line``, five, and in
        release 1.1 five more with slot traffic) stop BIST at each March element boundary and end with
        ``bist_done`` high and ``bist_fail`` low
+   * - E1
+     - An extract write registered by the line port on H0, the second ``a_clk`` edge that samples ``bist_en`` high,
+       is performed on H1, one ``a_clk`` period later. With that period stretched to 55 ns, below the gap that drops
+       lock, the core side, started from ``bist_en_line`` through ``u_bist_hold_sync``, performed its first March
+       write on port B before H1. The line's write overwrote the w0 background, the next r0 raised ``bist_fail`` on
+       good macros, and the monitor saw the two ports of ``u_slot_dn`` 3.9 ns apart. A 300 ns period, which drops
+       lock but is shorter than a line reset, failed the same way. The 17.2 ns margin held only for a nominal line
+       period.
+     - high
+     - Release 1.1 RTL: a ``line_clk`` flop ``port_a_idle``, reset by ``line_por_n``, takes ``bist_en_line``
+       one edge later, so it rises on H1. ``u_bist_hold_sync`` synchronizes it in place of ``bist_en_line``,
+       and the core start waits for it. The hold is the OR of ``bist_en_line`` and ``port_a_idle``, so it ends
+       one edge later than before. With the start rewired alone, a low pulse on ``bist_en`` that only the line
+       side sees released port A on F2 while the core run was still stopping (a port A write 0.5 ns after a port
+       B March operation). The stretched hold keeps port A held through such a pulse. The change adds one flop
+       and one OR gate. The stop when ``bist_en`` falls still comes from ``bist_en_core``. The margin at the
+       start is now counted from the edge that performs the last port A access
+     - test=bist, step 'write in flight at the hold': an extract write registered on H0 and the next ``a_clk``
+       period stretched to 55 ns, and ``bist_fail`` must stay low. The review's 55 ns and 300 ns cases fail on
+       the previous release 1.1 RTL and pass on the fix, and its other cases (BIST from reset, low pulses,
+       core resets, line resets, ``bist_en`` raised with ``a_clk`` stopped) still pass. RTL only
+   * - E2
+     - ``bist_en`` falls during the line side's run, with a downstream slot extracting to a TDM channel.
+       ``bist_en_core`` falls within two ``core_clk`` edges, the core's frame steps resume, and the core read
+       port B 6.7 ns after a port A March operation, while the specification and the interface said that port
+       B is idle during the line side's test. A read does not disturb the March, so ``bist_fail`` stays low.
+       Release 1.0 does the same.
+     - medium
+     - None in the RTL. The specification (Memory BIST, Port A hold) and the interface (Memory BIST, Where
+       requests meet) state the overlap and its bound: at most three port B extract reads, up to 15.9 ns
+       before the last port A March operation (five reads and 36.3 ns if the line side's synchronizer goes
+       metastable), and no port B write. The words read go to TDM channels that must not be checked
+     - test=bist, step with ``bist_en`` falling during the line side's run, where ``bist_done`` and
+       ``bist_fail`` must be as specified. The bench checks the pins, not the overlap, whose bound is worked
+       from the register stages. RTL only
+   * - E3
+     - The specification's table of resets and a stopped ``a_clk`` during BIST said that the core side stops
+       at once when ``bist_en`` falls while ``a_clk`` is stopped. It stops on the third ``core_clk`` edge after
+       the fall, as the rest of the section states.
+     - low
+     - Wording corrected in the specification. The same row now gives the end of the hold after E1 (the third
+       ``a_clk`` edge after the clock returns)
+     - No run lowers ``bist_en`` while ``a_clk`` is stopped. The core side's stop on ``bist_en_core`` is the one
+       that the core-side abort runs of ``tests/bist_fault.sh`` exercise
+   * - E4
+     - The interface said that every inserted slot carries zero from the fourth ``a_clk`` edge that samples
+       ``bist_en`` high. The read registered on the third such edge still returns its word on the fourth, so a
+       slot whose word is taken at or after that edge can carry real data. The specification was correct.
+     - low
+     - The interface gives the boundary by the edge on which the slot's read is registered, from the third
+       edge that samples ``bist_en`` high to the third that samples it low, as the specification does
+     - test=bist, step "slots through BIST" (D1), which requires inserted slots at zero while ``bist_en`` is
+       high. No run checks the slot at the boundary

@@ -54,11 +54,14 @@ Test and BIST
   final netlist.
 - Test mode is left through a reset.
 - Memory BIST: hold ``bist_en`` high through and after reset, with both clocks running. ``bist_done`` rises
-  about 71.6 us after reset (2,569 cycles of each clock, the core side first). ``bist_fail`` high then means
-  that a read of some macro port differed. Lower ``bist_en`` to return to functional operation; the
-  coefficients are reloaded then. A second BIST run needs a reset.
-- Every slot must stay at pass while ``bist_en`` is high, since the line side's slot buffer port is not held
-  off during BIST.
+  about 71.7 us after reset in release 1.1 (on the 3,523rd ``a_clk`` edge) and about 71.6 us in release 1.0
+  (2,569 cycles of each clock, the core side first). In release 1.1 the core side starts only once ``a_clk``
+  runs. ``bist_fail`` high then means that a read of some macro port differed. Lower ``bist_en`` to return to
+  functional operation; the coefficients are reloaded then. A second BIST run needs a reset.
+- In release 1.1 slots may be assigned during BIST. Inserted slots carry zero and extracted words are dropped
+  while the line side holds its slot buffer port, and the TDM channels fed from rows extracted during BIST must
+  not be checked (interface, Memory BIST). In release 1.0 every slot must stay at pass while ``bist_en`` is
+  high, since the line side's slot buffer port is not held off during BIST.
 - A core reset command after BIST clears the core side's fail flag, and a line reset clears ``bist_done``. Read
   the BIST pins before either.
 
@@ -189,6 +192,8 @@ What was not checked
 - Output pads are held to the range of their delay tables at the 5 pF board load, which lies beyond the pads'
   own capacitance limit.
 - The flow's own LVS target does not run as installed. Sign-off's LVS on the filled GDS is the check.
-- Slot traffic during BIST is checked only for extract slots during the core side's run, which make good
-  macros fail (``test=bist``). Insert slots stay in use through BIST in the same run, but only their CRC is
-  checked.
+- Slot traffic during BIST in release 1.1 is checked on RTL only (``test=bist`` and the BIST fault
+  simulation), not in a gate simulation, and the margins of the port A hold are worked from the register
+  stages, not measured. When ``bist_en`` falls during the line side's run, a few core reads of a slot buffer
+  can come before the line side's March ends (interface, Memory BIST), and the macro's behaviour when such a
+  read meets a March write of the same word was not checked against its datasheet.

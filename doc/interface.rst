@@ -581,16 +581,16 @@ Memory BIST
 
 BIST runs from reset: ``bist_en`` must be high when ``rst_n`` rises, with both clocks running. The core side
 first tests the two history macros and the coefficient macro of every column and port B of both slot buffers,
-all at once, while port A is idle. The line side then tests port A of both slot buffers while port B is idle.
-Each side runs March C- with solid backgrounds over the 256 addresses,
-``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``.
+all at once, while port A is idle. The line side then tests port A of both slot buffers while port B is idle,
+except for a few core reads when ``bist_en`` falls during that test (below). Each side runs March C- with solid
+backgrounds over the 256 addresses, ``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``.
 
 ``bist_done`` rises when both sides are done. Each side takes 2,569 rising edges of its own clock, counted from
 the first edge that samples its start:
 
-- 2 edges through the synchronizer of its start (for the core side ``bist_en`` in release 1.0 and the line
-  side's synchronized ``bist_en`` in release 1.1, taken on ``core_clk``, and for the line side the core side's
-  done, taken on ``a_clk``);
+- 2 edges through the synchronizer of its start (for the core side ``bist_en`` in release 1.0 and, in release
+  1.1, the line side's synchronized ``bist_en`` delayed by one ``a_clk`` edge, taken on ``core_clk``, and for the
+  line side the core side's done, taken on ``a_clk``);
 - 1 edge to leave idle;
 - 2,560 March operations, one an edge (10 on each of 256 addresses);
 - 6 edges while the compare of the last read reaches the fail flag (5 counted, then done is set).
@@ -603,10 +603,11 @@ after ``rst_n`` rises.
 
 In release 1.1 the core side starts only after the line side holds its port of the slot buffers, so BIST needs
 ``a_clk`` to start as well as to finish, and the core side waits while ``a_clk`` is stopped. Its 2,569 edges are
-counted from the first ``core_clk`` edge after the ``a_clk`` edge that is the second to sample ``bist_en`` high.
-From reset that ``a_clk`` edge is the fourth after ``rst_n`` rises. The core side's 2,568 further periods are
-949.04 line periods at the nominal clocks, so the line side's start is sampled on the 950th ``a_clk`` edge after
-it, and ``bist_done`` rises on the 3,522nd ``a_clk`` edge after ``rst_n`` rises, 71.64 to 71.66 us after it.
+counted from the first ``core_clk`` edge after the ``a_clk`` edge that is the third to sample ``bist_en`` high,
+which is the edge on which the line side performs its last access to the slot buffers. From reset that ``a_clk``
+edge is the fifth after ``rst_n`` rises. The core side's 2,568 further periods are 949.04 line periods at the
+nominal clocks, so the line side's start is sampled on the 950th ``a_clk`` edge after it, and ``bist_done``
+rises on the 3,523rd ``a_clk`` edge after ``rst_n`` rises, 71.66 to 71.68 us after it.
 
 ``bist_fail`` is high when at least one read since the last reset returned a value other than the one its March
 element expects, on any macro port. It can rise during the run, as soon as the flag of a failing read reaches
@@ -621,6 +622,15 @@ keep what they have seen, and the stop itself never sets one. When ``bist_en`` r
 again from its first March element and takes its 2,569 edges again. A core side that had finished is not
 repeated, so then only the line side runs.
 
+When ``bist_en`` falls during the line side's run, the core side resumes its frame steps while the line side
+finishes its last March operations. The core's first extract read of a slot buffer can come on the seventh
+``core_clk`` edge after the fall, at least 45.1 ns after it, and the line side's last March operation is on the
+third ``a_clk`` edge after the fall, at most 61.0 ns after it (81.4 ns if the first stage of the line side's
+``bist_en`` synchronizer goes metastable). So at most three extract reads (five in the metastable case) can come
+up to 15.9 ns (36.3 ns) before the line side's March ends. The core writes nothing to the slot buffers in that
+time. ``bist_done`` stays low, ``bist_fail`` is not affected, and the words read go to TDM channels that must not
+be checked (table below). Release 1.0 behaves the same.
+
 ``bist_done`` and ``bist_fail`` hold until ``rst_n``. Lowering and raising ``bist_en`` after ``bist_done`` has
 risen does not run BIST again: a new run needs ``rst_n`` low and ``bist_en`` high when it rises. A core reset
 command or a line reset clears the part of the result that its own domain holds (Where requests meet). After a
@@ -634,16 +644,17 @@ TDM frames carry zero and ``STATUS`` bit 2 is low.
 
 In release 1.1 slots may be assigned and used at any time during BIST. The line side performs no access to its
 port of the slot buffers from the fourth ``a_clk`` edge that samples ``bist_en`` high, and accesses it again from
-the fourth edge that samples ``bist_en`` low. In that time every inserted slot carries zero with a correct CRC,
-extracted words are dropped, and the BIST result depends on the macros alone. In release 1.0
-every slot must stay at pass, its reset value, until ``bist_en`` falls, because the line side's slot buffer
-accesses are not held off by BIST.
+the fifth edge that samples ``bist_en`` low. An inserted slot carries zero with a correct CRC when its read is
+registered on any ``a_clk`` edge from the third that samples ``bist_en`` high to the third that samples it low,
+and an extracted word whose write is registered on those edges is dropped. The BIST result depends on the macros
+alone. In release 1.0 every slot must stay at pass, its reset value, until ``bist_en`` falls, because the line
+side's slot buffer accesses are not held off by BIST.
 
 To return to functional operation, ``bist_en`` is lowered. The core side then starts as after a core reset: the
 histories are cleared and the coefficients loaded again before ``STATUS`` bit 2 is set, and microphone samples
 start with the next TDM frame. ``bist_done`` and ``bist_fail`` keep their values.
 
-In release 1.1 the slot contents after BIST are as follows. Let m be the superframe that holds the second
+In release 1.1 the slot contents after BIST are as follows. Let m be the superframe that holds the third
 ``a_clk`` edge sampling ``bist_en`` low, and n the first superframe on which the core steps afterwards (normally
 m + 1).
 
@@ -694,6 +705,10 @@ Where requests meet
        is clear, and zero is sent
    * - core read and line write of one slot buffer row
      - never at once, because the core reads row ``s`` while the A index is ``s + 2``
+   * - core read and line BIST operation on one slot buffer word
+     - only when ``bist_en`` falls during the line side's BIST run (Memory BIST gives the bound); the read
+       returns an undefined word, which goes to a TDM channel that must not be checked, and the BIST result is
+       not affected
    * - history read against history write in a column
      - CIC samples are written to ``hist0`` only in cycles with no half-band read; half-band results are written
        to ``hist1`` only outside compensation passes, and seven idle cycles separate the last half-band pass

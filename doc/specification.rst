@@ -484,7 +484,8 @@ Memory BIST
 ``bist_en`` is a static input. When it is high after reset, ``u_mbist_core`` runs March C- with solid
 backgrounds (``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``) through the BIST port of each column
 macro and port B of both slot buffers, with port A idle. It then hands a synchronized done to
-``u_mbist_line``, which runs the same test through port A of both slot buffers with port B idle. ``bist_done``
+``u_mbist_line``, which runs the same test through port A of both slot buffers with port B idle, apart from
+the core's first reads when ``bist_en`` falls during that run (Port A hold). ``bist_done``
 rises when both are done, and ``bist_fail`` is high if any read differed. Both hold until reset, and BIST
 runs again only after a reset. If ``bist_en`` falls during a run and rises again, the run starts over. When
 ``bist_en`` falls, the sequencer clears the histories and reloads the coefficients, as after a core reset.
@@ -527,21 +528,25 @@ a macro, where the bus had driven the BIST pins of all eight macros (4 pins over
 Port A hold (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold is ``bist_en_line``, the output of the line side's ``bist_en`` synchronizer, which enters
-``u_line_port`` as ``bist_hold``. While it is high the port A enables of ``u_slot_dn`` and ``u_slot_up`` stay
-low, the row flag that an insert read picks up is forced low, and every insert valid flag is cleared on each
-cycle. The framers, the superframe indices and the line controller are not changed.
+The hold is ``port_a_hold``, the OR of ``bist_en_line`` (the output of the line side's ``bist_en``
+synchronizer) and ``port_a_idle``, a ``line_clk`` flop that takes ``bist_en_line`` one edge later and is reset
+by ``line_por_n``. It enters ``u_line_port`` as ``bist_hold``, so it rises with ``bist_en_line`` and falls one
+edge after it. While it is high the port A enables of ``u_slot_dn`` and ``u_slot_up`` stay low, the row flag
+that an insert read picks up is forced low, and every insert valid flag is cleared on each cycle. The framers,
+the superframe indices and the line controller are not changed.
 
-The core controller's start is the AND of ``bist_en_core`` and ``bist_en_line_core``, which is ``bist_en_line``
-passed through a two-flop ``synchronizer`` (``u_bist_hold_sync``, on ``core_clk`` and ``core_por_n``). The March
-test on port B and on the column macros therefore waits until the line side holds port A, and it starts two
-``line_clk`` edges plus two ``core_clk`` edges after ``bist_en`` rises, where release 1.0 starts two ``core_clk``
-edges after it. The core's frame steps still stop on ``bist_en_core`` alone. BIST now needs ``a_clk`` to start as
-well as to finish: if ``a_clk`` is stopped when ``bist_en`` rises, the core side waits for it.
+The core controller's start is the AND of ``bist_en_core`` and ``port_a_idle_core``, which is ``port_a_idle``
+passed through a two-flop ``synchronizer`` (``u_bist_hold_sync``, on ``core_clk`` and ``core_por_n``).
+``port_a_idle`` rises on the edge on which the line port performs its last functional access, so the March test
+on port B and on the column macros waits until port A has finished, however late that edge comes. The core side
+starts three ``line_clk`` edges plus two ``core_clk`` edges after ``bist_en`` rises, where release 1.0 starts
+two ``core_clk`` edges after it. When ``bist_en`` falls, the core run and the core's frame steps still stop on
+``bist_en_core`` alone. BIST now needs ``a_clk`` to start as well as to finish, and if ``a_clk`` is stopped when
+``bist_en`` rises, the core side waits for it.
 
 In the table, H0 is the ``line_clk`` edge on which ``bist_en_line`` rises, which is the second edge that
 samples ``bist_en`` high, and F0 is the edge on which it falls, the second edge that samples it low. H1 is the
-next ``line_clk`` edge after H0, and F1 and F2 are the next two after F0.
+next ``line_clk`` edge after H0, and F1 to F3 are the next three after F0.
 
 .. list-table:: Port A hold, in rising edges of the clock named
    :header-rows: 1
@@ -551,41 +556,58 @@ next ``line_clk`` edge after H0, and F1 and F2 are the next two after F0.
    * - H0
      - the last framer request that reaches port A is registered by the line port
    * - H1
-     - the macro performs that last functional access; the first held request is registered, which enables
-       nothing and returns a zero insert word
-   * - second ``core_clk`` edge after H0
-     - ``bist_en_line_core`` rises
-   * - third ``core_clk`` edge after H0
+     - the macro performs that last functional access and ``port_a_idle`` rises; the first held request is
+       registered, which enables nothing and returns a zero insert word
+   * - second ``core_clk`` edge after H1
+     - ``port_a_idle_core`` rises, and with it the core controller's start
+   * - third ``core_clk`` edge after H1
      - the B BIST enable (``port_enable``) of both slot buffers and the column macros rises
-   * - sixth ``core_clk`` edge after H0
+   * - sixth ``core_clk`` edge after H1
      - the first March write is performed on port B
    * - F1
-     - the A BIST enable falls, if the line side was running; the first request that goes through again is
-       registered
+     - the A BIST enable falls, if the line side was running; ``port_a_idle`` falls, which ends the hold
    * - F2
+     - the first request that goes through again is registered
+   * - F3
      - the first functional access is performed on port A
 
-Every access is decided once, at the line port's pin register, so none is cut in half. The first March access on
-port B comes at least five core periods after H0 (37.6 ns), which is at least 17.2 ns after the access on H1.
-When ``bist_en`` falls, ``bist_en_core`` falls within two ``core_clk`` edges and the B BIST enable one edge
-later, so the last March access on port B is at most 22.6 ns after the fall (30 ns with a metastable first
-stage). F2 is at least three line periods (61 ns) after the fall. If ``bist_en`` rises again when the core side
+Every access is decided once, at the line port's pin register, so none is cut in half. The margin at the start
+is counted from the line edge that performs the last port A access, not from a nominal line period. The first
+March access on port B comes at least five core periods (37.6 ns) after H1 for any ``a_clk`` period between H0
+and H1. When ``bist_en`` falls, ``bist_en_core`` falls within two ``core_clk`` edges and the B BIST enable one
+edge later, so the last March access on port B is at most 22.6 ns after the fall (30 ns with a metastable first
+stage). F3 is at least four line periods (81.4 ns) after the fall. If ``bist_en`` rises again when the core side
 is done and the line side is not, the line controller's start rises on H0, its A BIST enable after H1 and its
-first March access on H4, so the functional access on H1 still uses the functional pins. These margins are worked
-from the clock periods and the register stages. No gate simulation or timing run has measured them.
+first March access on H4, so the functional access on H1 still uses the functional pins. These margins are
+worked from the clock periods and the register stages. No gate simulation or timing run has measured them.
 
-A low pulse on ``bist_en`` that only the line side sees releases the hold for a cycle. The same pulse reaches
-the core through ``u_bist_hold_sync`` and stops its run 3 to 4 core cycles after F0, ahead of the access on F2,
-and the run then starts over.
+A low pulse on ``bist_en`` that only the line side sees lowers ``bist_en_line`` for one line period and
+``port_a_idle`` for the next, so the hold stays high and port A is not released. The core sees the low period of
+``port_a_idle`` through ``u_bist_hold_sync``, stops its run 3 to 4 core cycles after F1 and starts it over. The
+hold is stretched by ``port_a_idle`` because of this case. Without the stretch the line port would perform a
+functional access on F2 while the core run, which sees the pulse one line edge later than ``bist_en_line``,
+is still issuing March operations.
+
+When ``bist_en`` falls during the line side's run, port B is not idle until port A's March has ended. The core
+resumes its frame steps on ``bist_en_core``, and its first extract read on port B can be performed on the
+seventh ``core_clk`` edge after the fall, at least 45.1 ns after it. The line side's last March operation on port
+A is performed on F1, at most 61.0 ns after the fall (81.4 ns if the first stage of the line side's synchronizer
+goes metastable). Port B reads can therefore come up to 15.9 ns before the end of port A's March, which allows at
+most three reads (36.3 ns and five reads in the metastable case). The core's first port B write comes at least
+23 core periods (172.9 ns) after the fall, when the March has ended. A read does not disturb the March, so
+``bist_fail`` is not affected. The reads are of row ``a_index - 2``, which holds what BIST left, and a read that
+meets a March write of the same word sends an undefined word to a TDM channel that must not be checked (Slots
+during and after BIST). Release 1.0 behaves the same.
 
 Slots during and after BIST (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 During the hold every inserted slot of both directions carries zero with a correct slot CRC, from the first
-slot whose read is registered on H1 or later. The held read still moves through the word-valid pipeline with
-its row flag low, so the framer takes a zero word as usual. Extract slot words whose write is registered
-during the hold are dropped. Pass-through, extract tracking, the response frame and the superframe indices go
-on as normal. The core reads no row and does not step its write index while ``bist_en_core`` is high.
+slot whose read is registered on H1 to the last whose read is registered on F1. The held read still moves
+through the word-valid pipeline with its row flag low, so the framer takes a zero word as usual. Extract slot
+words whose write is registered during the hold are dropped. Pass-through, extract tracking, the response frame
+and the superframe indices go on as normal. The core reads no row and does not step its write index while
+``bist_en_core`` is high.
 
 After ``bist_en`` falls, let m be the A superframe in which the hold ends and n the first superframe on which
 the core steps after ``bist_en_core`` falls (normally n = m + 1).
@@ -612,8 +634,8 @@ datasheet. Release 1.0 does the same after BIST and after a core reset.
 Resets and a stopped ``a_clk`` during BIST (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bist_en_line`` and ``u_bist_hold_sync`` are reset by the power-on resets (``line_por_n``, ``core_por_n``)
-alone, so a domain reset leaves the hold in place.
+``bist_en_line``, ``port_a_idle`` and ``u_bist_hold_sync`` are reset by the power-on resets (``line_por_n``,
+``core_por_n``) alone, so a domain reset leaves the hold in place.
 
 .. list-table::
    :header-rows: 1
@@ -627,10 +649,11 @@ alone, so a domain reset leaves the hold in place.
        registers are in reset, so port A is idle; when ``a_clk`` returns the line side runs again once the
        core side's done has passed its synchronizer, as in release 1.0
    * - ``bist_en`` falls while ``a_clk`` is stopped
-     - the core side stops at once; the hold ends two ``a_clk`` edges after the clock returns, and the line
-       side makes no request until it has lock again
+     - the core side stops on the third ``core_clk`` edge after the fall, as in normal operation; the hold ends
+       on the third ``a_clk`` edge after the clock returns, and the line side makes no request until it has lock
+       again
    * - core reset command
-     - the core controller starts over as soon as the core reset ends, because ``bist_en_line_core`` stays
+     - the core controller starts over as soon as the core reset ends, because ``port_a_idle_core`` stays
        high; the line side stays held, loses the core side's done, stops if it was running and runs again
        after the core side finishes; a line side that had finished keeps ``bist_done`` high, as in release 1.0
    * - ``rst_n``
