@@ -1,5 +1,5 @@
 diff --git a/tb/kenora_tb.sv b/tb/kenora_tb.sv
-index 640a455..0e03d78 100644
+index 640a455..1f120db 100644
 --- a/tb/kenora_tb.sv
 +++ b/tb/kenora_tb.sv
 @@ -120,6 +120,10 @@ module kenora_tb;
@@ -13,7 +13,7 @@ index 640a455..0e03d78 100644
    int    unknown_inserts = 0;
    int    unknown_tdm_frames = 0;
    int    open_tdm_words = 0;
-@@ -470,6 +474,12 @@ module kenora_tb;
+@@ -470,7 +474,14 @@ module kenora_tb;
    int          disturb_from_n = 1 << 30;
    int          disturb_until_n = -1;
    int          bist_until_n = -1;
@@ -24,9 +24,11 @@ index 640a455..0e03d78 100644
 +  int          resumed_n = -1;              // first TDM frame fed from a row written after a hold
 +  int          insert_resumed_n = -1;       // first inserted superframe that the core rewrote after a hold
    int          line_stop = 0;
++  real         line_stretch = 0.0;          // added once to the next low phase of a_clk
    int          line_resets = 0;
    int          clock_gaps = 0;
-@@ -561,6 +571,22 @@ module kenora_tb;
+ 
+@@ -561,6 +572,22 @@ module kenora_tb;
    event        tdm_frame_tick;           // TDM frame start, after the period bookkeeping
  
    // EXPECTED INSERTED WORDS
@@ -49,7 +51,7 @@ index 640a455..0e03d78 100644
    function automatic int latest_core_reset_virt(input int before_virt);
      int best;
      best = -(1 << 30);
-@@ -622,6 +648,15 @@ module kenora_tb;
+@@ -622,6 +649,15 @@ module kenora_tb;
      word = {mic_vector[k * 16 + microphone][23:0], 8'h00};
    endfunction
  
@@ -65,7 +67,7 @@ index 640a455..0e03d78 100644
    // Word of a source for inserted superframe t, with the windows that the specification leaves open.
    function automatic void source_word(input int t, input int source, output logic [31:0] word, output int kind);
      if (source < 16)
-@@ -641,6 +676,8 @@ module kenora_tb;
+@@ -641,6 +677,8 @@ module kenora_tb;
        kind = EXACT_OR_ZERO;
      if (t <= bist_until_n && kind == EXACT)
        kind = EXACT_OR_ZERO;
@@ -74,7 +76,7 @@ index 640a455..0e03d78 100644
      if (t >= disturb_from_n && t <= disturb_until_n)
        kind = UNKNOWN;
    endfunction
-@@ -648,7 +685,7 @@ module kenora_tb;
+@@ -648,7 +686,7 @@ module kenora_tb;
    // Checks one inserted slot; direction 0 downstream, 1 upstream.
    function automatic void check_insert(input int direction, input int label, input int k, input logic [12:0] entry,
                                         input logic [31:0] observed_data, input logic [3:0] observed_crc,
@@ -83,7 +85,7 @@ index 640a455..0e03d78 100644
      logic [31:0] expected;
      logic [31:0] old_word;
      logic [31:0] mask;
-@@ -663,6 +700,12 @@ module kenora_tb;
+@@ -663,6 +701,12 @@ module kenora_tb;
                       crc4(observed_data, width)));
        return;
      end
@@ -96,7 +98,7 @@ index 640a455..0e03d78 100644
      source_word(label, int'(entry[12:8]), expected, kind);
      relaxed = (label >= entry_write_n[direction][k] && label <= entry_write_n[direction][k] + 2);
      if (relaxed) begin
-@@ -682,6 +725,10 @@ module kenora_tb;
+@@ -682,6 +726,10 @@ module kenora_tb;
                   label);
      end else if (kind == EXACT_OR_ZERO) begin
        ok = (observed_data == 32'h0) || (observed_data == slot_data(expected & mask, width));
@@ -107,7 +109,7 @@ index 640a455..0e03d78 100644
      end else begin
        ok = (observed_data == slot_data(expected & mask, width));
      end
-@@ -689,6 +736,8 @@ module kenora_tb;
+@@ -689,6 +737,8 @@ module kenora_tb;
        fail($sformatf("%s slot %0d (source %0d, row %0d): inserted %h, expected %h%s", where, k, entry[12:8], label,
                       observed_data, slot_data(expected & mask, width), (kind == EXACT_OR_ZERO) ? " or zero" : ""));
      checks_insert++;
@@ -116,7 +118,7 @@ index 640a455..0e03d78 100644
      if (!relaxed && kind == EXACT && entry[12:8] < 16 && mic_label >= 0 && label - 4 - mic_label >= 0) begin
        checks_mic++;
        if (label == burst_label)
-@@ -1297,7 +1346,7 @@ module kenora_tb;
+@@ -1297,7 +1347,7 @@ module kenora_tb;
          else
            crc = {crc[2:0], plain_bit};
        end
@@ -125,7 +127,7 @@ index 640a455..0e03d78 100644
      end
    endfunction
  
-@@ -1369,7 +1418,7 @@ module kenora_tb;
+@@ -1369,7 +1419,7 @@ module kenora_tb;
          else
            crc = {crc[2:0], plain_bit};
        end
@@ -134,7 +136,7 @@ index 640a455..0e03d78 100644
      end
    endfunction
  
-@@ -1464,6 +1513,16 @@ module kenora_tb;
+@@ -1464,6 +1514,16 @@ module kenora_tb;
        return;
      end
      checks_misc++;
@@ -151,7 +153,7 @@ index 640a455..0e03d78 100644
      if (f <= bist_until_n + 2)
        return;
      known = extract_row(f - 2, expected, open);
-@@ -1495,6 +1554,12 @@ module kenora_tb;
+@@ -1495,6 +1555,12 @@ module kenora_tb;
          checks_extract_nonzero++;
      end
      checks_tdm_out++;
@@ -164,7 +166,7 @@ index 640a455..0e03d78 100644
      if (same || (kind == EXACT_OR_ZERO && zero))
        return;
      same_late = extract_row(f - 3, late, late_open);
-@@ -1545,6 +1610,16 @@ module kenora_tb;
+@@ -1545,6 +1611,16 @@ module kenora_tb;
        lock_drop(0, e);
        lock_drop(1, e);
      end
@@ -181,7 +183,50 @@ index 640a455..0e03d78 100644
      a_in[x] = a_rx;
      a_virt[x] = a_drive_virt;
      b_in[x] = b_rx;
-@@ -2651,8 +2726,8 @@ module kenora_tb;
+@@ -1648,6 +1724,10 @@ module kenora_tb;
+         observe_a();
+       a_clk = 1'b0;
+       #(LINE_PERIOD / 2.0);
++      if (line_stretch > 0.0) begin
++        #(line_stretch);
++        line_stretch = 0.0;
++      end
+     end
+   end
+ 
+@@ -2574,10 +2654,11 @@ module kenora_tb;
+     edges = 0;
+   endtask
+ 
+-  // Stops a_clk for 40 line periods, past the line reset threshold. The upstream insert slots of test=bist end at
+-  // A bit 828, and a slot cut by the reset would go out with a bad CRC, so the clock stops at A bit 900.
+-  task automatic line_reset_after_bist();
+-    while ((a_drive_virt & 1023) != 900)
++  // Stops a_clk for 40 line periods at an A bit, past the line reset threshold. The node below counts a_clk edges,
++  // so each stop moves its superframe 40 A bits later. The upstream insert slots of test=bist end at A bit 828,
++  // then 868 and 908 after the first two stops, and a slot cut by the reset would go out with a bad CRC.
++  task automatic line_reset_after_bist(input int position);
++    while ((a_drive_virt & 1023) != position)
+       @(posedge a_clk);
+     fork
+       stop_line_clock(40);
+@@ -2594,8 +2675,13 @@ module kenora_tb;
+   endtask
+ 
+   task automatic test_bist();
+-    int edges;
+-    int returned;
++    int  edges;
++    int  returned;
++    int  width;
++    int  last_bit;
++    int  target_n;
++    int  sample_edge;
++    real h0_time;
+ 
+     // ABORT AND RESTART
+     // The core side is done about 950 a_clk edges after rst_n rises, so 1,500 edges after it the line side is
+@@ -2651,8 +2737,8 @@ module kenora_tb;
        fail("bist_done and bist_fail must hold until reset");
  
      // AFTER BIST
@@ -192,7 +237,7 @@ index 640a455..0e03d78 100644
      disturb_from_n = drive_n;
      disturb_until_n = 1 << 30;
      write_register(REG_DN_FORMAT, 32'h0000_0408);
-@@ -2663,25 +2738,19 @@ module kenora_tb;
+@@ -2663,25 +2749,19 @@ module kenora_tb;
      command(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
      hold_bist_pins(1200, 1'b1, 1'b0, "core reset with bist_en high");
  
@@ -213,10 +258,11 @@ index 640a455..0e03d78 100644
  
 -    // Line reset with bist_en high: the core side's flag returns, and the line side runs again once the line reset
 -    // and the core side's done have passed their synchronizers, so bist_done rises on the 2,573rd a_clk edge.
+-    line_reset_after_bist();
+-    await_bist_pin(1'b1, 1'b1, 1'b0, 16, "line reset with bist_en high", edges);
 +    // Line reset with bist_en high: the line side runs again once the line reset and the core side's done have
 +    // passed their synchronizers, so bist_done rises on the 2,573rd a_clk edge. The core side's flag is low.
-     line_reset_after_bist();
--    await_bist_pin(1'b1, 1'b1, 1'b0, 16, "line reset with bist_en high", edges);
++    line_reset_after_bist(900);
 +    await_bist_pin(1'b0, 1'b1, 1'b0, 3000, "line reset with bist_en high", edges);
      returned = 1 + edges;
 -    await_bist_pin(1'b0, 1'b1, 1'b1, 3000, "line reset with bist_en high", edges);
@@ -224,7 +270,7 @@ index 640a455..0e03d78 100644
      bist_expected = 1'b1;
      bist_done_change_edge = edge_count;
      $display("bist_done rose again %0d a_clk edges after a_clk returned", returned);
-@@ -2689,18 +2758,48 @@ module kenora_tb;
+@@ -2689,18 +2769,114 @@ module kenora_tb;
        fail($sformatf("bist_done rose %0d a_clk edges after a_clk returned, expected 2,573", returned));
      read_first_locked(REG_NODE, 32'h0000_0101);
  
@@ -238,7 +284,8 @@ index 640a455..0e03d78 100644
      hold_bist_pins(1200, 1'b1, 1'b0, "core reset after BIST with bist_en low");
  
      // line reset with bist_en low: bist_done stays low for longer than the line side's run
-     line_reset_after_bist();
+-    line_reset_after_bist();
++    line_reset_after_bist(900);
      hold_bist_pins(3000, 1'b0, 1'b0, "line reset after BIST with bist_en low");
      read_first_locked(REG_NODE, 32'h0000_0101);
 +
@@ -274,10 +321,76 @@ index 640a455..0e03d78 100644
 +    insert_resumed_n = drive_n + 4;
 +    wait_superframes(5);
 +    hold_bist_pins(1, 1'b1, 1'b0, "after BIST with slots in use");
++
++    // BIST_EN FALLING IN THE LINE SIDE'S RUN
++    // From here the bench checks only the BIST pins and the zero inserted while bist_en is high. bist_en is raised
++    // before the line reset so that the upstream slot cut by the reset carries zero. The reset clears the line
++    // side's result, and the line side alone runs again once a_clk returns in superframe p. bist_en falls just
++    // before the A index steps in superframe p + 3. The core's frame step then reads the extract row on port B
++    // while the line controller runs on up to the third a_clk edge after the fall, an overlap that the
++    // specification allows. bist_done must stay low, and bist_fail too, since a port B read does not disturb the
++    // March on port A.
++    while ((a_drive_virt & 1023) != 700)
++      @(posedge a_clk);
++    disturb_from_n = drive_n;
++    disturb_until_n = 1 << 30;
++    bist_en = 1'b1;
++    target_n = drive_n + 3;
++    line_reset_after_bist(960);
++    if (entry_action(reg_dn_slot[0][12:0]) != EXTRACT)
++      fail("bench: downstream slot 0 is not an extract slot when bist_en falls in the line side's run");
++    while (a_drive_virt != target_n * 1024 + 1)
++      @(posedge a_clk);
++    if (lock_state[0] != LOCKED)
++      fail("bench: the A side is not locked when bist_en falls in the line side's run");
++    #2.0;
++    bist_en = 1'b0;
++    hold_bist_pins(300, 1'b0, 1'b0, "bist_en fell in the line side's run with an extract slot");
++
++    // WRITE IN FLIGHT AT THE HOLD
++    // The core reset clears the core side's done, so both sides run. The line side's fail flag keeps what it saw
++    // in the step above, so this run's bist_fail covers that step as well.
++    // The line port registers the write of extract slot 0 three edges after the edge that samples the slot's last
++    // CRC bit. bist_en is raised so that this edge is H0, and the a_clk period after H0 is 55 ns, under the gap
++    // detector's eight core cycles. The write reaches port A on H1, 55 ns after H0, when the core side's first
++    // March element has written only address 0, so the write must go to row 0. The A index counts superframe
++    // starts from rst_n, and a line reset's release stands in for the start that it cut, so superframe s uses
++    // row s mod 8. The lock model keeps lock over the long period, so line_lock must stay high.
++    command(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
++    target_n = (drive_n + 8) & ~7;
++    width = slot_width(int'(reg_dn_format[10:8]));
++    last_bit = slot_begin(0, width) + width + 3;
++    while (a_drive_virt != target_n * 1024 + last_bit + 1)
++      @(posedge a_clk);
++    if (lock_state[0] != LOCKED || entry_action(dn_entry[target_n & (RING - 1)][0]) != EXTRACT)
++      fail("bench: no locked extract slot 0 for the write in flight at the hold");
++    if (get_bits(dn_plain[target_n & (RING - 1)], slot_begin(0, width), width) == 64'h0)
++      fail("bench: the word of the write in flight at the hold is zero, as the March background");
++    sample_edge = edge_count - 1;
++    @(negedge a_clk);
++    bist_en = 1'b1;
++    @(posedge a_clk);
++    @(posedge a_clk);
++    h0_time = $realtime;
++    line_stretch = 55.0 - LINE_PERIOD;
++    if (hold_rise_edge[holds - 1] != sample_edge + 2)
++      fail($sformatf("bench: bist_en first sampled high on edge %0d, the write is registered on edge %0d",
++                     hold_rise_edge[holds - 1], sample_edge + 3));
++    @(posedge a_clk);
++    $display("write in flight at the hold: superframe %0d, H0 at %0.1f ns, H1 %0.2f ns later", target_n, h0_time,
++             $realtime - h0_time);
++    if ($realtime - h0_time < 54.9 || $realtime - h0_time > 55.1)
++      fail($sformatf("bench: a_clk period after H0 is %0.2f ns, expected 55", $realtime - h0_time));
++    await_bist_pin(1'b0, 1'b1, 1'b0, 4000, "write in flight at the hold", edges);
++    if (edges > 0) begin
++      bist_expected = 1'b1;
++      bist_done_change_edge = edge_count;
++      $display("bist_done rose %0d a_clk edges after H0 with a write in flight", edges + 1);
++    end
    endtask
  
    task automatic test_slot_limits();
-@@ -2790,6 +2889,10 @@ module kenora_tb;
+@@ -2790,6 +2966,10 @@ module kenora_tb;
        "bist": begin
          require("microphone samples", checks_mic, 16 * 15);
          require("non-zero microphone samples", checks_mic_nonzero, 16 * 12);
@@ -288,7 +401,7 @@ index 640a455..0e03d78 100644
        end
        "slot_limits": begin
          require("inserted slots", checks_insert, 300);
-@@ -2810,6 +2913,9 @@ module kenora_tb;
+@@ -2810,6 +2990,9 @@ module kenora_tb;
               checks_pass, checks_insert, unknown_inserts, checks_mic, checks_mic_nonzero, checks_tdm_in, checks_tdm_out,
               unknown_tdm_frames, open_tdm_words, checks_extract_nonzero, checks_response, checks_register, checks_tdm_quiet,
               checks_misc);
