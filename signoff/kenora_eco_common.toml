@@ -16,3 +16,11 @@ gds = "$results/6_final_fill.gds"
 start = "build/kenora/results/ihp-sg13g2/kenora/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 changes the logic behind the slot buffers' port A and the core BIST start, on release 1.0's placed and routed chip"
+
+# CROSSINGS
+# The release 1.1 hold: the line side's flag that port A is idle, into a two-flop synchronizer on core_clk.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.port_a_idle"]
+reason = "a slow level set one line edge after bist_en_line rises and cleared one edge after it falls; the core BIST start waits for its synchronized copy"
