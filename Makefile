@@ -227,7 +227,7 @@ ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(RTL_FILES) design.json tb/kenora_tb.sv \
   $(sort $(wildcard tests/*.sv tests/*.sh tests/cases/*))
 ECO_LAYOUT_INPUTS = flow/eco_config.mk flow/functional_eco.mk flow/eco_patch.py flow/eco_place.tcl \
-  flow/eco_route.py flow/eco_finish.tcl flow/check_supplies.tcl
+  flow/eco_route.py flow/eco_finish.tcl flow/check_supplies.tcl flow/eco_frozen.py signoff/kenora_eco_frozen.toml
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/eco_config.mk \
@@ -277,6 +277,8 @@ $(ECO_STAMP)/layout.done: $(ECO_STAMP)/layout.sha $(ECO_STAMP)/synth.done $(STAM
 	$(ECO_ORFS) kenora-eco-place
 	$(ECO_ORFS) kenora-eco-route
 	$(ECO_ORFS) kenora-eco-finish
+	python3 flow/eco_frozen.py --check $(ECO_RESULTS)/eco_1_patch.json $(ECO_RESULTS)/eco_2_place.txt \
+	  $(ECO_BUILD)/reports/ihp-sg13g2/kenora/base/eco_3_route.txt signoff/kenora_eco_frozen.toml
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 	$(ECO_ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(ECO_BUILD))/routed.png

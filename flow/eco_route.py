@@ -2,7 +2,10 @@
 """Routes the nets that the functional patch edited and keeps every other wire of the database.
 
 Run inside the flow's make (flow/functional_eco.mk), which sets the flow's variables:
-openroad -python flow/eco_route.py <placed odb> <routed odb> <report>
+openroad -python flow/eco_route.py <placed odb> <routed odb> <report> <round>
+
+Each round is a session of its own. A round that ends with markers on held nets adds them to <report>.release
+and exits with status 3, and the next round routes them too.
 """
 import hashlib
 import os
@@ -35,13 +38,20 @@ def digest(shapes):
     return hashlib.sha1(text.encode()).hexdigest()
 
 
-RELEASE_ROUNDS = 3
+RELEASE_ROUNDS = 2
 FIRST_ITERATIONS = 6
+ANTENNA_ROUNDS = 3
 PIN_ACCESS_PATTERNS = 4
 
 
 class RouteError(Exception):
     pass
+
+
+# The Python session of openroad turns SystemExit into status 1, so the round's status is passed this way.
+def leave(status):
+    sys.stdout.flush()
+    os._exit(status)
 
 
 # Each marker of the detailed router's report lists its sources; nets appear as net:NAME.
@@ -56,6 +66,14 @@ def read_markers(path):
 
 def main():
     placed_path, routed_path, report_path = sys.argv[1:4]
+    round_number = int(sys.argv[4])
+    release_path = report_path + ".release"
+    if round_number == 0 and os.path.exists(release_path):
+        os.remove(release_path)
+    released = []
+    if os.path.exists(release_path):
+        with open(release_path) as stream:
+            released = stream.read().split()
     tech = openroad.Tech()
     design = openroad.Design(tech)
     # The -threads option does not reach the routers in a Python session.
@@ -67,6 +85,8 @@ def main():
     # Each routed net is made special for the routers, its wires copied as special shapes, so that the
     # routers neither move nor take them up.
     held = {}
+    for name in released:
+        odb.dbWire_destroy(block.findNet(name).getWire())
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
             continue
@@ -94,21 +114,61 @@ def main():
                         mpin.clearPinAccess(index)
     vias_before = len(list(block.getVias()))
     unrouted = [n.getName() for n in block.getNets() if not n.isSpecial() and n.getITerms()]
-    edited = list(unrouted)
+    edited = [name for name in unrouted if name not in released]
     print(f"eco_route: {len(held)} nets held, {len(unrouted)} to route")
 
     # ROUTING
-    # A new wire that cannot get clear of a held one leaves a marker after the first rounds. The held nets in
-    # those markers are then released, their wires taken out, and routed again with the edited nets, for up
-    # to RELEASE_ROUNDS rounds.
+    # A new wire that cannot get clear of a held one leaves a marker after the first iterations. The held nets
+    # in those markers are then released: the next round, a session of its own, routes them again with the
+    # edited nets. The last round runs the router to its end.
     design.evalTclString(f"source {os.environ['SCRIPTS_DIR']}/util.tcl")
     design.evalTclString(f"source {os.environ['FASTROUTE_TCL']}")
-    released = []
-    for round_number in range(RELEASE_ROUNDS + 1):
-        last = round_number == RELEASE_ROUNDS
-        report = f"{os.environ['REPORTS_DIR']}/eco_3_route_drc_{round_number}.rpt"
-        design.evalTclString("global_route -congestion_report_file "
-                             f"{os.environ['REPORTS_DIR']}/eco_3_congestion.rpt -verbose")
+    last = round_number == RELEASE_ROUNDS
+    report = f"{os.environ['REPORTS_DIR']}/eco_3_route_drc_{round_number}.rpt"
+    design.evalTclString("global_route -congestion_report_file "
+                         f"{os.environ['REPORTS_DIR']}/eco_3_congestion_{round_number}.rpt -verbose")
+    design.evalTclString(f"""
+      set route_args {{}}
+      append_env_var route_args dbProcessNode -db_process_node 1
+      append_env_var route_args OR_SEED -or_seed 1
+      append_env_var route_args OR_K -or_k 1
+      append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+      append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+      append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+      lappend route_args -verbose 1 -output_drc {report}
+      {"" if last else f"lappend route_args -droute_end_iter {FIRST_ITERATIONS}"}
+      detailed_route {{*}}$route_args
+    """)
+    markers = read_markers(report)
+    print(f"eco_route: round {round_number}, {len(markers)} markers")
+    if markers:
+        if last:
+            raise RouteError(f"{len(markers)} markers remain after round {round_number} ({report})")
+        names = sorted({n for marker in markers for n in marker if n in held})
+        if not names:
+            print("eco_route: no held net in the markers; the last round runs the router to its end")
+            leave(4)
+        with open(release_path, "w") as stream:
+            stream.write("\n".join(released + names) + "\n")
+        print(f"eco_route: {len(names)} held nets released for round {round_number + 1}: {' '.join(names)}")
+        leave(3)
+
+    # ANTENNAS
+    # Long new wires can break the antenna rule. Diodes go in this session, where fill is taken out so that
+    # they find room beside their pins and every other cell is locked, and are copied with the wires below.
+    # Each round of repair routes again to the router's end.
+    names_before = {inst.getName() for inst in block.getInsts()}
+    repair_round = 0
+    while int(design.evalTclString("check_antennas") or 0):
+        if repair_round == ANTENNA_ROUNDS:
+            raise RouteError(f"antenna violations remain after {ANTENNA_ROUNDS} rounds of repair")
+        if repair_round == 0:
+            design.evalTclString("remove_fillers")
+            for inst in block.getInsts():
+                if inst.getPlacementStatus() == "PLACED":
+                    inst.setPlacementStatus("LOCKED")
+        design.evalTclString("repair_antennas -ratio_margin 10")
+        report = f"{os.environ['REPORTS_DIR']}/eco_3_antenna_drc_{repair_round}.rpt"
         design.evalTclString(f"""
           set route_args {{}}
           append_env_var route_args dbProcessNode -db_process_node 1
@@ -118,26 +178,15 @@ def main():
           append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
           append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
           lappend route_args -verbose 1 -output_drc {report}
-          {"" if last else f"lappend route_args -droute_end_iter {FIRST_ITERATIONS}"}
           detailed_route {{*}}$route_args
         """)
         markers = read_markers(report)
-        print(f"eco_route: round {round_number}, {len(markers)} markers")
-        if not markers:
-            break
-        if last:
-            raise RouteError(f"{len(markers)} markers remain after {RELEASE_ROUNDS} rounds ({report})")
-        names = sorted({n for marker in markers for n in marker if n in held})
-        if not names:
-            continue
-        for name in names:
-            net = block.findNet(name)
-            for swire in list(net.getSWires()):
-                odb.dbSWire_destroy(swire)
-            net.clearSpecial()
-            del held[name]
-            released.append(name)
-        print(f"eco_route: {len(names)} held nets released: {' '.join(names)}")
+        if markers:
+            raise RouteError(f"{len(markers)} markers after antenna repair round {repair_round} ({report})")
+        repair_round += 1
+    diodes = [inst for inst in block.getInsts()
+              if inst.getName() not in names_before and inst.getMaster().getName() == "sg13g2_antennanp"]
+    print(f"eco_route: {repair_round} rounds of antenna repair, {len(diodes)} diodes")
 
     # WIRES INTO THE PLACED DATABASE
     # The router takes the held nets' own wires out of this session, so the result is built on a fresh copy
@@ -149,6 +198,28 @@ def main():
     placed = openroad.Design_createDetachedDb()
     odb.read_db(placed, placed_path)
     target = placed.getChip().getBlock()
+    fill_masters = set(os.environ["FILL_CELLS"].split())
+    fill_removed = []
+    for diode in diodes:
+        box = diode.getBBox()
+        for inst in list(target.getInsts()):
+            other = inst.getBBox()
+            if (inst.getMaster().getName() in fill_masters and other.xMax() > box.xMin()
+                    and other.xMin() < box.xMax() and other.yMax() > box.yMin() and other.yMin() < box.yMax()):
+                fill_removed.append(inst.getName())
+                odb.dbInst_destroy(inst)
+        copy = odb.dbInst_create(target, placed.findMaster(diode.getMaster().getName()), diode.getName())
+        copy.setOrient(diode.getOrient())
+        copy.setLocation(*diode.getLocation())
+        copy.setPlacementStatus("PLACED")
+        for iterm in diode.getITerms():
+            if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+                copy.findITerm(iterm.getMTerm().getName()).connect(target.findNet(iterm.getNet().getName()))
+    for inst in target.getInsts():
+        other = block.findInst(inst.getName())
+        if (other is not None and inst.getMaster().getName() not in fill_masters
+                and list(other.getLocation()) != list(inst.getLocation())):
+            raise RouteError(f"{inst.getName()} moved in the routing session")
     changed = []
     open_nets = []
     for name in edited + released:
@@ -173,6 +244,10 @@ def main():
                      f"wrong_copy_or_held_changed {len(changed)}\nunrouted {len(open_nets)}\n")
         for name in released:
             stream.write(f"released {name}\n")
+        for diode in diodes:
+            stream.write(f"diode {diode.getName()}\n")
+        for name in fill_removed:
+            stream.write(f"fill_removed {name}\n")
         for name in changed:
             stream.write(f"wrong_copy_or_held_changed {name}\n")
         for name in open_nets:

@@ -11,12 +11,6 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final_fill.gds"
 
-# FROZEN
-[frozen]
-start = "build/kenora/results/ihp-sg13g2/kenora/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the logic behind the slot buffers' port A and the core BIST start, on release 1.0's placed and routed chip"
-
 # CROSSINGS
 # The release 1.1 hold: the line side's flag that port A is idle, into a two-flop synchronizer on core_clk.
 
