@@ -227,7 +227,10 @@ ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(RTL_FILES) design.json tb/kenora_tb.sv \
   $(sort $(wildcard tests/*.sv tests/*.sh tests/cases/*))
 ECO_LAYOUT_INPUTS = flow/eco_config.mk flow/functional_eco.mk flow/eco_patch.py flow/eco_place.tcl \
-  flow/eco_route.py flow/eco_finish.tcl flow/check_supplies.tcl flow/eco_frozen.py signoff/kenora_eco_frozen.toml
+  flow/eco_route.py flow/eco_finish.tcl flow/check_supplies.tcl
+# The frozen table is generated from the layout stage's lists, so its check is a stage of its own after layout:
+# a new table reruns the check alone.
+ECO_FROZEN_INPUTS = flow/eco_frozen.py signoff/kenora_eco_frozen.toml
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/eco_config.mk \
@@ -250,6 +253,7 @@ endef
 $(eval $(call eco_stage_hash,source,,$(ECO_SOURCE_INPUTS),true))
 $(eval $(call eco_stage_hash,synth,source,$(SDC) $(dir $(SDC))kenora_functional.sdc,$(call SETTINGS_UNTIL,FLOORPLAN)))
 $(eval $(call eco_stage_hash,layout,synth,$(ECO_LAYOUT_INPUTS),cat $(STAMP)/gds.sha flow/config.mk))
+$(eval $(call eco_stage_hash,frozen,layout,$(ECO_FROZEN_INPUTS),true))
 $(eval $(call eco_stage_hash,gds,layout,$(GDS_INPUTS),true))
 $(eval $(call eco_stage_hash,handoff,gds,$(HANDOFF_INPUTS),true))
 
@@ -277,14 +281,18 @@ $(ECO_STAMP)/layout.done: $(ECO_STAMP)/layout.sha $(ECO_STAMP)/synth.done $(STAM
 	$(ECO_ORFS) kenora-eco-place
 	$(ECO_ORFS) kenora-eco-route
 	$(ECO_ORFS) kenora-eco-finish
-	python3 flow/eco_frozen.py --check $(ECO_RESULTS)/eco_1_patch.json $(ECO_RESULTS)/eco_2_place.txt \
-	  $(ECO_BUILD)/reports/ihp-sg13g2/kenora/base/eco_3_route.txt signoff/kenora_eco_frozen.toml
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 	$(ECO_ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(ECO_BUILD))/routed.png
 	touch $@
 
-$(ECO_STAMP)/gds.done: $(ECO_STAMP)/gds.sha $(ECO_STAMP)/layout.done
+# The committed frozen table must be the one that flow/eco_frozen.py writes from this layout's lists.
+$(ECO_STAMP)/frozen.done: $(ECO_STAMP)/frozen.sha $(ECO_STAMP)/layout.done
+	python3 flow/eco_frozen.py --check $(ECO_RESULTS)/eco_1_patch.json $(ECO_RESULTS)/eco_2_place.txt \
+	  $(ECO_BUILD)/reports/ihp-sg13g2/kenora/base/eco_3_route.txt signoff/kenora_eco_frozen.toml
+	touch $@
+
+$(ECO_STAMP)/gds.done: $(ECO_STAMP)/gds.sha $(ECO_STAMP)/layout.done $(ECO_STAMP)/frozen.done
 	$(ECO_ORFS) kenora-seal-fill
 	touch $@
 
