@@ -1,5 +1,5 @@
 diff --git a/tb/kenora_tb.sv b/tb/kenora_tb.sv
-index 640a455..1f120db 100644
+index 640a455..c9542ca 100644
 --- a/tb/kenora_tb.sv
 +++ b/tb/kenora_tb.sv
 @@ -120,6 +120,10 @@ module kenora_tb;
@@ -270,7 +270,7 @@ index 640a455..1f120db 100644
      bist_expected = 1'b1;
      bist_done_change_edge = edge_count;
      $display("bist_done rose again %0d a_clk edges after a_clk returned", returned);
-@@ -2689,18 +2769,114 @@ module kenora_tb;
+@@ -2689,18 +2769,144 @@ module kenora_tb;
        fail($sformatf("bist_done rose %0d a_clk edges after a_clk returned, expected 2,573", returned));
      read_first_locked(REG_NODE, 32'h0000_0101);
  
@@ -387,10 +387,40 @@ index 640a455..1f120db 100644
 +      bist_done_change_edge = edge_count;
 +      $display("bist_done rose %0d a_clk edges after H0 with a write in flight", edges + 1);
 +    end
++
++    // RST_N WITH A_CLK STOPPED
++    // rst_n resets port_a_idle, so after a chip reset while a_clk is stopped the core side waits for a_clk before
++    // it starts (specification, Resets and a stopped a_clk during BIST). a_clk stops for 1,500 line periods
++    // (30.5 us), and rst_n is low for 1 us from 90 core cycles into the stop; a core side that started at once
++    // would be done 19.3 us after rst_n rises, before a_clk returns. When a_clk returns both sides run, the core
++    // side first, so bist_done rises about 3,523 a_clk edges after a_clk returns, as after power-on, where the
++    // line side alone would take 2,573. The bound allows four edges either way for the phase of the two clocks.
++    fork
++      stop_line_clock(1500);
++      begin
++        #(90.0 * core_period);
++        chip_reset(a_drive_virt & 1023);
++        bist_expected = 1'b0;
++        bist_fail_expected = 1'b0;
++        bist_done_change_edge = edge_count;
++        bist_fail_change_edge = edge_count;
++        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
++          fail($sformatf("rst_n with a_clk stopped: bist_done %b and bist_fail %b, both must be low", bist_done,
++                         bist_fail));
++      end
++    join
++    await_bist_pin(1'b0, 1'b1, 1'b0, 4000, "rst_n with a_clk stopped", edges);
++    returned = 1 + edges;
++    bist_expected = 1'b1;
++    bist_done_change_edge = edge_count;
++    $display("bist_done rose %0d a_clk edges after a_clk returned from the reset", returned);
++    if (returned < 3519 || returned > 3527)
++      fail($sformatf("bist_done rose %0d a_clk edges after a_clk returned from the reset, expected 3,519 to 3,527",
++                     returned));
    endtask
  
    task automatic test_slot_limits();
-@@ -2790,6 +2966,10 @@ module kenora_tb;
+@@ -2790,6 +2996,10 @@ module kenora_tb;
        "bist": begin
          require("microphone samples", checks_mic, 16 * 15);
          require("non-zero microphone samples", checks_mic_nonzero, 16 * 12);
@@ -401,7 +431,7 @@ index 640a455..1f120db 100644
        end
        "slot_limits": begin
          require("inserted slots", checks_insert, 300);
-@@ -2810,6 +2990,9 @@ module kenora_tb;
+@@ -2810,6 +3020,9 @@ module kenora_tb;
               checks_pass, checks_insert, unknown_inserts, checks_mic, checks_mic_nonzero, checks_tdm_in, checks_tdm_out,
               unknown_tdm_frames, open_tdm_words, checks_extract_nonzero, checks_response, checks_register, checks_tdm_quiet,
               checks_misc);
