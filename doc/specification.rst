@@ -674,6 +674,11 @@ as they are. Only ``shift`` times every link in full. Chain ``i`` enters on ``pd
 high. In test mode every clock tree is fed from ``core_clk`` through ``clock_mux`` cells, including the divided
 and inverted clocks. Clock gates have their test enable on ``scan_en``.
 
+Release 1.1 adds three flops that are on no chain: ``port_a_idle`` and the two stages of ``u_bist_hold_sync``.
+The ECO keeps release 1.0's chains and their order, so these flops are plain reset flops that scan can neither
+load nor read. Faults that only they would observe, and their own stuck-at faults, are left to the functional
+tests of BIST (``test=bist``, the BIST fault simulation).
+
 Size and floorplan
 ------------------
 
