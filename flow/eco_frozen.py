@@ -25,11 +25,17 @@ def table(patch_path, place_path, route_path):
     registers = sorted(name for name, master in patch["cells_added"] if "dfrbp" in master or "dll" in master)
     fill = []
     for path in (place_path, route_path):
+        names = []
+        counts = []
         with open(path) as stream:
             for line in stream:
                 fields = line.split()
                 if len(fields) == 2 and fields[0] == "fill_removed":
-                    fill.append(fields[1])
+                    # the placement list gives the count first, then the names
+                    (counts if fields[1].isdigit() else names).append(fields[1])
+        if len(counts) > 1 or (counts and int(counts[0]) != len(names)):
+            raise SystemExit(f"eco_frozen: {path} gives {counts} fill cells removed and names {len(names)}")
+        fill += names
     if not removed and not fill:
         raise SystemExit("eco_frozen: the ECO's lists name no removed cell; wrong input?")
     names = removed + sorted(fill) + registers

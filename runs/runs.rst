@@ -401,3 +401,15 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``r20_compare_place.rst``
+   * - 22
+     - ``6299dd9``, ``make signoff`` from an empty build folder in a clean clone with no lock folder
+     - release 1.0 rebuilt as a new user would; sign-off OPEN on the ``routing:top_layer`` tool row alone, the
+       lock check not applicable; every own check and hand-off view passes; ``4_cts.odb``, ``5_route.odb``,
+       ``6_1_fill.odb`` and ``6_final.odb`` byte for byte run 21's
+     - +0.222 (met)
+     - 0
+     - +0.079 ns
+     - 0
+     - 0
+     - 1,177,322
+     - this table; ``runs/signoff.csv`` unchanged by its ``--record``
