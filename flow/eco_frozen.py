@@ -14,8 +14,8 @@ HEADER = """\
 """
 REASON = ("release 1.1 changes the logic behind the slot buffers' port A and the core BIST start on release "
           "1.0's placed and routed chip. Excepted by name: the logic cells that the patch leaves without a load "
-          "and removes, the fill cells that give way to the new cells and antenna diodes, and the new "
-          "registers, which join the clock tree as sinks")
+          "and removes, and the new registers, which join the clock tree as sinks. The fill cells that give way "
+          "to the new cells and antenna diodes are not listed, since the placement comparison leaves fill out")
 
 
 def table(patch_path, place_path, route_path):
@@ -38,7 +38,9 @@ def table(patch_path, place_path, route_path):
         fill += names
     if not removed and not fill:
         raise SystemExit("eco_frozen: the ECO's lists name no removed cell; wrong input?")
-    names = removed + sorted(fill) + registers
+    # The fill lists are read and checked above, but the comparison of placements does not count fill cells,
+    # and a name that matches no change fails it.
+    names = removed + registers
     lines = [HEADER, "[frozen]", 'start = "build/kenora/results/ihp-sg13g2/kenora/base/6_final.odb"',
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]', "except = ["]
     lines += [f"  {json.dumps(name)}," for name in names]

@@ -18,3 +18,29 @@ gds = "$results/6_final_fill.gds"
 scheme = "synchroniser"
 from = ["u_core.port_a_idle"]
 reason = "a slow level set one line edge after bist_en_line rises and cleared one edge after it falls; the core BIST start waits for its synchronized copy"
+
+# GOALS
+# Ceilings on the ECO's reach, derived from the patch (run record of release 1.1, Goals). The patch of
+# flow/eco_patch.py adds 110 logic cells, removes 84 and edits 225 nets. Fill cells and antenna diodes are not
+# counted as cells by the frozen comparison.
+# - No cell of release 1.0 moves: the placement step locks every start cell.
+# - Cells added: the patch's 110, and up to one repair buffer for every ten edited nets (23): 133.
+# - Cells removed: the patch's 84 alone.
+# - Nets rerouted (changed, new or removed wires): the 225 edited nets, the 84 nets of the removed cells, one
+#   net for each repair buffer allowed (23), and held nets released by the routing rounds, up to a quarter of
+#   the edited nets (56): 388.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 133
+
+[[goal]]
+figure = "cells_removed"
+max = 84
+
+[[goal]]
+figure = "nets_rerouted"
+max = 388
