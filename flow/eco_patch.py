@@ -2,6 +2,10 @@
 """Functional patch of a routed database from the resynthesised netlist.
 
 openroad -no_splash -exit -threads 1 -python flow/eco_patch.py <start odb> <netlist odb> <patched odb> <report json>
+openroad -no_splash -exit -threads 1 -python flow/eco_patch.py --check-loops <patched odb> <report json>
+
+The second form reads a patched database back and fails if a path through logic cells alone leads from a new
+cell back to itself; the patch itself makes the same check before it writes the database.
 
 Environment: ECO_LIBERTY (standard cell Liberty files), ECO_PREFIX (name prefix of new cells and nets),
 ECO_HOLD_LOW (input ports held low in the comparison).
@@ -182,7 +186,54 @@ def distance(net, point):
     return best
 
 
+# COMBINATIONAL LOOPS
+# No path through logic cells alone may lead from a new cell back to itself.
+def check_loops(netlist, insts):
+    def fanout_logic(inst):
+        for iterm in netlist.signal_iterms(inst):
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                for load in iterm.getNet().getITerms():
+                    if load.isInputSignal() and netlist.kind(load.getInst()) == "logic":
+                        yield load.getInst()
+
+    state = {}
+    for first in insts:
+        if netlist.kind(first) != "logic" or first.getName() in state:
+            continue
+        state[first.getName()] = 1
+        stack = [(first, fanout_logic(first))]
+        while stack:
+            inst, successors = stack[-1]
+            following = next(successors, None)
+            if following is None:
+                state[inst.getName()] = 2
+                stack.pop()
+            elif state.get(following.getName()) == 1:
+                raise PatchError(f"combinational loop through {following.getName()} and {inst.getName()}")
+            elif following.getName() not in state:
+                state[following.getName()] = 1
+                stack.append((following, fanout_logic(following)))
+    return len(state)
+
+
+# A patched database read back: openroad -python eco_patch.py --check-loops <patched odb> <report json>
+def check_loops_alone(patched_path, report_path):
+    liberty = read_liberty(os.environ["ECO_LIBERTY"].split())
+    database = load_database(patched_path)
+    block = database.getChip().getBlock()
+    with open(report_path) as stream:
+        names = [name for name, master in json.load(stream)["cells_added"]]
+    insts = [block.findInst(name) for name in names]
+    if None in insts or not insts:
+        raise PatchError(f"{report_path} names cells that {patched_path} does not hold")
+    cells = check_loops(Netlist(block, liberty, []), insts)
+    print(f"eco_patch: no combinational loop through the {len(insts)} new cells ({cells} logic cells traced)")
+
+
 def main():
+    if sys.argv[1:2] == ["--check-loops"] and len(sys.argv) == 4:
+        check_loops_alone(*sys.argv[2:])
+        return
     if len(sys.argv) != 5:
         raise PatchError("usage: eco_patch.py <start odb> <netlist odb> <patched odb> <report json>")
     start_path, netlist_path, patched_path, report_path = sys.argv[1:]
@@ -273,9 +324,18 @@ def main():
         copy, outputs = create(source, near)
         return outputs[driver.getMTerm().getName()]
 
+    # A register's outputs are known before its inputs are realized, so that a cone may loop back through it. A
+    # logic cell's inputs are realized first: a buffer's input has its output's value, and with the output
+    # known first the input would take the buffer's own output net.
     def create(source, near):
         master = database.findMaster(source.getMaster().getName())
-        name = source.getName() if patched.kind(source) == "source" else unique("cell")
+        register = patched.kind(source) == "source"
+        name = source.getName() if register else unique("cell")
+        inputs = []
+        if not register:
+            inputs = [(iterm.getMTerm().getName(), realize(iterm.getNet(), near))
+                      for iterm in patched.signal_iterms(source)
+                      if iterm.isInputSignal() and iterm.getNet() is not None]
         inst = odb.dbInst_create(block, master, name)
         inst.setLocation(*near)
         inst.setPlacementStatus("PLACED")
@@ -288,11 +348,13 @@ def main():
                 outputs[iterm.getMTerm().getName()] = net
                 new_nets.append(net)
                 created[patched.net_value(iterm.getNet())] = net
-        for iterm in patched.signal_iterms(source):
-            if iterm.isInputSignal() and iterm.getNet() is not None:
-                target = realize(iterm.getNet(), near)
-                inst.findITerm(iterm.getMTerm().getName()).connect(target)
-                touched.add(target.getName())
+        if register:
+            inputs = [(iterm.getMTerm().getName(), realize(iterm.getNet(), near))
+                      for iterm in patched.signal_iterms(source)
+                      if iterm.isInputSignal() and iterm.getNet() is not None]
+        for pin, target in inputs:
+            inst.findITerm(pin).connect(target)
+            touched.add(target.getName())
         return inst, outputs
 
     for inst_name, pin in changed:
@@ -308,6 +370,8 @@ def main():
     for name in new_names:
         if block.findInst(name) is None:
             raise PatchError(f"new register {name} reaches no changed endpoint")
+
+    check_loops(start, new_insts)
 
     # DEAD LOGIC
     # Logic cells whose outputs drive nothing (antenna diodes aside) are removed, back through their cones.

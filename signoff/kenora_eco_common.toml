@@ -20,27 +20,27 @@ from = ["u_core.port_a_idle"]
 reason = "a slow level set one line edge after bist_en_line rises and cleared one edge after it falls; the core BIST start waits for its synchronized copy"
 
 # GOALS
-# Ceilings on the ECO's reach, derived from the patch (run record of release 1.1, Goals). The patch of
-# flow/eco_patch.py adds 110 logic cells, removes 84 and edits 225 nets. Fill cells and antenna diodes are not
-# counted as cells by the frozen comparison.
+# Ceilings on the ECO's reach, derived from the patch (run record of release 1.1, Frozen check and goals). The
+# patch of flow/eco_patch.py adds 115 logic cells, removes 83 and edits 234 nets. Fill cells and antenna diodes
+# are not counted as cells by the frozen comparison.
 # - No cell of release 1.0 moves: the placement step locks every start cell.
-# - Cells added: the patch's 110, and up to one repair buffer for every ten edited nets (23): 133.
-# - Cells removed: the patch's 84 alone.
-# - Nets rerouted (changed, new or removed wires): the 225 edited nets, the 84 nets of the removed cells, one
-#   net for each repair buffer allowed (23), and held nets released by the routing rounds, up to a quarter of
-#   the edited nets (56): 388.
+# - Cells added: the patch's 115, and up to one repair buffer for every ten edited nets (24): 139.
+# - Cells removed: the patch's 83 alone.
+# - Nets rerouted (changed, new or removed wires): the 234 edited nets, the 83 nets of the removed cells, one
+#   net for each repair buffer allowed (24), and held nets released by the routing rounds, up to a quarter of
+#   the edited nets (59): 400.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 133
+max = 139
 
 [[goal]]
 figure = "cells_removed"
-max = 84
+max = 83
 
 [[goal]]
 figure = "nets_rerouted"
-max = 388
+max = 400
