@@ -38,8 +38,9 @@ def digest(shapes):
     return hashlib.sha1(text.encode()).hexdigest()
 
 
-RELEASE_ROUNDS = 2
+RELEASE_ROUNDS = 3
 FIRST_ITERATIONS = 6
+LAST_ANTENNA_ITERATIONS = 16
 ANTENNA_ROUNDS = 3
 PIN_ACCESS_PATTERNS = 4
 
@@ -156,7 +157,9 @@ def main():
     # ANTENNAS
     # Long new wires can break the antenna rule. Diodes go in this session, where fill is taken out so that
     # they find room beside their pins and every other cell is locked, and are copied with the wires below.
-    # Each round of repair routes again to the router's end.
+    # Each round of repair routes again, for six iterations, or sixteen in the last round: in run 25's first
+    # try the router's rerun after the diodes kept 4 markers from its 4th iteration to its 60th, three minutes
+    # an iteration, and was stopped.
     names_before = {inst.getName() for inst in block.getInsts()}
     repair_round = 0
     while int(design.evalTclString("check_antennas") or 0):
@@ -178,11 +181,21 @@ def main():
           append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
           append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
           lappend route_args -verbose 1 -output_drc {report}
+          lappend route_args -droute_end_iter {LAST_ANTENNA_ITERATIONS if last else FIRST_ITERATIONS}
           detailed_route {{*}}$route_args
         """)
         markers = read_markers(report)
         if markers:
-            raise RouteError(f"{len(markers)} markers after antenna repair round {repair_round} ({report})")
+            # A diode's new wire that cannot get clear of a held net: that net is released, and the next round
+            # routes it with the edited nets and repairs the antennas again.
+            names = sorted({n for marker in markers for n in marker if n in held})
+            if last or not names:
+                raise RouteError(f"{len(markers)} markers after antenna repair round {repair_round} ({report})")
+            with open(release_path, "w") as stream:
+                stream.write("\n".join(released + names) + "\n")
+            print(f"eco_route: {len(markers)} markers after antenna repair; {len(names)} held nets released for "
+                  f"round {round_number + 1}: {' '.join(names)}")
+            leave(3)
         repair_round += 1
     diodes = [inst for inst in block.getInsts()
               if inst.getName() not in names_before and inst.getMaster().getName() == "sg13g2_antennanp"]

@@ -15,7 +15,7 @@ kenora-eco-patch:
 kenora-eco-place:
 	set -o pipefail; $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco_place.tcl 2>&1 | tee $(LOG_DIR)/eco_2_place.log
 
-# Up to three rounds, each a session of its own (flow/eco_route.py): status 3 asks for the next round with more
+# Up to four rounds, each a session of its own (flow/eco_route.py): status 3 asks for the next round with more
 # nets released, status 4 for the last round at once. ECO_ROUTE_ROUND restarts at a later round with the nets
 # already released.
 ECO_ROUTE_ROUND ?= 0
@@ -25,8 +25,8 @@ kenora-eco-route:
 	set -o pipefail; round=$(ECO_ROUTE_ROUND); while true; do \
 	  $(ECO_PYTHON) $(FLOW_DIR)/eco_route.py $(RESULTS_DIR)/eco_2_place.odb $(RESULTS_DIR)/eco_3_route.odb \
 	    $(REPORTS_DIR)/eco_3_route.txt $$round 2>&1 | tee $(LOG_DIR)/eco_3_route_$$round.log; status=$$?; \
-	  case $$status in 0) break ;; 3) round=$$((round + 1)) ;; 4) round=2 ;; *) exit 1 ;; esac; \
-	  [ $$round -le 2 ] || exit 1; \
+	  case $$status in 0) break ;; 3) round=$$((round + 1)) ;; 4) round=3 ;; *) exit 1 ;; esac; \
+	  [ $$round -le 3 ] || exit 1; \
 	done
 
 kenora-eco-finish:
