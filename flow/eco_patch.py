@@ -21,7 +21,13 @@ import sys
 import odb
 import openroad
 
-WIDTH = 256
+# Each source gets 4,096 random bits in eight blocks of 512, set with the probabilities in BIAS (AND or OR of
+# several uniform words), so that a condition that needs many inputs at one value, such as a state decode, is
+# met in some patterns. With 256 uniform bits, such functions matched constant or unrelated nets, and run 25's
+# first netlist failed equivalence on 16 registers.
+WIDTH = 4096
+BLOCK = 512
+BIAS = [("and", 1), ("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 4), ("or", 4), ("and", 5)]
 MASK = (1 << WIDTH) - 1
 MAX_FANOUT = 8
 PLACE_ROUNDS = 8
@@ -74,7 +80,17 @@ def expression(function):
 
 
 def source_value(key):
-    return int.from_bytes(hashlib.blake2b(key.encode(), digest_size=WIDTH // 8).digest(), "little")
+    words = hashlib.shake_256(key.encode()).digest(BLOCK // 8 * sum(n for _, n in BIAS))
+    value = 0
+    offset = 0
+    for index, (kind, count) in enumerate(BIAS):
+        block = None
+        for _ in range(count):
+            word = int.from_bytes(words[offset:offset + BLOCK // 8], "little")
+            offset += BLOCK // 8
+            block = word if block is None else (block & word if kind == "and" else block | word)
+        value |= block << (index * BLOCK)
+    return value
 
 
 # NETLIST MODEL

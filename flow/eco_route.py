@@ -15,6 +15,10 @@ import odb
 import openroad
 
 
+WIRE_OPCODE_MASK = 0x1F
+WIRE_RECT = 14
+
+
 def wire_shapes(wire):
     shapes = []
     paths = odb.dbWirePathItr()
@@ -29,6 +33,32 @@ def wire_shapes(wire):
                 shapes.append(("via", via, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
             else:
                 shapes.append(("rect", box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    # The path iterator gives no shape for a patch (RECT), which the router adds for minimum area; run 25's
+    # first sign-off found new wires shorted and too close to held nets' patches that the routing session had
+    # not seen. A patch is four offsets from the path's last point, on the path's layer; the decoder gives the
+    # point and the layer, and the wire's own entries the offsets.
+    entries = [i for i in range(wire.length()) if wire.getOpcode(i) & WIRE_OPCODE_MASK == WIRE_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    found = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if point is None or found >= len(entries):
+                raise RouteError(f"a patch of {wire.getNet().getName()} without a point")
+            index = entries[found]
+            x0, y0, x1, y1 = (wire.getData(index + k) for k in range(4))
+            shapes.append(("rect", decoder.getLayer(), point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+            found += 1
+    if found != len(entries):
+        raise RouteError(f"{wire.getNet().getName()}: {len(entries)} patches in the wire, {found} decoded")
     return shapes
 
 
