@@ -243,7 +243,7 @@ Interface against the RTL
 
 When the interface description was made complete for verification, each of its statements was read against
 the RTL and the specification. Three cases differed from the specification's wording. Release 1.0 leaves all
-three in the RTL, and the interface says what the chip does. Release 1.1, a functional ECO on run 21's routed
+three in the RTL, and the interface says what the chip does. Release 1.1, a functional ECO on release 1.0's routed
 database, changes the RTL for D1, and one finding on the slots after BIST stays open in that row. D2 and D3
 are not changed in the RTL. The steps of ``test=bist`` that cover them have run on RTL only so far, not yet in a gate
 simulation.

@@ -139,6 +139,17 @@ The results are from run 21's final database (``make signoff`` from an empty bui
      - read by OpenSTA on the netlist without a warning; ``check_setup`` clean but for the items confirmed below
      - no unmatched name in any mode
 
+Release 1.1 views: ``make eco`` writes the same views of the ECO's final database into ``build/eco/handoff``
+with the same make targets, each read back by the same check. Release 1.1 is not built yet: its last build,
+run 25, failed sign-off (run record of release 1.1), so its views are not for use. Their checks passed in run
+25 (inside ``make signoff-eco``), with results that differ from run 21's only in their counts: the abstract has 38 of 38 terminals and 64 of 64 bond pads;
+the three timing models compare 48 arcs each, worst difference under 0.1 ps, 16 ports without arc; the
+netlists hold 54,594 instances of 66 cells, with 109,324 supply pins on their nets; the parasitics annotate
+53,695 nets at 1.12, 1.0 and 0.88 pF, unannotated only the 34 port nets and 1,008 unconnected outputs; the
+constraints of each mode have no unmatched name, and ``check_setup`` gives the same three kinds of item, with
+6,192 register pins that one clock times (run 21: 6,191). The ports, pins and pin order of release 1.1 are release 1.0's (frozen check), so its abstract and pad list
+are the same.
+
 How the views are made:
 
 - The netlists leave out fill, I/O filler, corner and bond pad cells, as the flow's own final netlist does. The

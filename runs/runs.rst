@@ -413,3 +413,37 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0
      - 1,177,322
      - this table; ``runs/signoff.csv`` unchanged by its ``--record``
+   * - 23
+     - ``1622bdb``, ``make signoff`` from an empty build folder
+     - release 1.0 rebuilt, with the lock check run; sign-off OPEN on the ``routing:top_layer`` tool row alone;
+       every own check and hand-off view passes
+     - +0.222 (met)
+     - 0
+     - +0.079 ns
+     - 0
+     - 0
+     - 1,177,322
+     - ``r25_release_1_1_eco.rst``
+   * - 24
+     - ``451a79d`` to ``fbb36b8``, ``make eco`` from an empty ECO build folder beside run 23's
+     - release 1.1's first ECO build, through its hand-off views, whose constraints check found combinational
+       loops through three new buffers (a fault of the patch, fixed in ``9fdafea``); not signed off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r25_release_1_1_eco.rst``
+   * - 25
+     - ``a536076`` (layout), ``0fff583`` (frozen table, GDS, views, sign-off), from an empty ECO build folder
+     - release 1.1's ECO through sign-off: FAIL on gatesim, equiv, rtl, routing, drc, lvs, clocks and
+       electrical (wrong logic in two patched cones, held wires' patches unseen by the router, one capacitance
+       and one clock slew miss); frozen and goals pass
+     - +0.222
+     - 0
+     - +0.043 ns
+     - -
+     - 2 shorts, 25 spacing markers
+     - 1,177,840
+     - ``r25_release_1_1_eco.rst``

@@ -8,24 +8,41 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 
 ![Routed chip, run 21: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 21's database)](runs/kenora_routed.png)
 
-The chip is **not signed off**: the sign-off command ends in SIGNOFF OPEN, with one open item that is the
-command's own ('tool:' row below). Release 1.0 is not signed off either: `signoff run --release` on run 21's
-build printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen,
-rebuilt, levels, faults`, where the same tool row fails, since a release leaves nothing open. It is built from
-synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x 2,541 um die (6,456,681 um2,
-the locked outline goal). Run 21 is the closing `make signoff`, from an empty build folder at commit `67a2270`,
-with its sign-off step at `4e1d349`, which changes only `signoff/pending` and documents (record
-`runs/r21_closing_run.rst`). The sign-off command printed:
+## Releases
 
-    SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+Neither release is **signed off**. Release 1.0's sign-off run ends in SIGNOFF OPEN on one open item that is
+the command's own ('tool:' row below), and its release run fails on that item alone, since a release leaves
+nothing open. Release 1.1 is not built yet: its last ECO build (run 25) failed sign-off.
 
-Every check but one passed: setup is met by 0.222 ns, hold by 0.079 ns, clock pin slew reads 111.0 ps, and
-routing, DRC, LVS, antenna, IR and power pass. The open item is `routing:top_layer`, which counts the 34 signal
-ports on the bond pads' TopMetal2; the floorplan check holds every signal wire of the core to Metal5 instead,
-and passed. The project's own checks all pass on run 21 (scan shift 8 chains, four-state, BIST faults 779
-runs, clock trunks 0 of 567 short, floorplan, current density 0.952), and every hand-off view passed its
-check. `runs/signoff.csv` holds run 21's recorded figures. Every figure below is run 21's unless its row says
-otherwise.
+| release | what it is | commit | run | verdict |
+|---|---|---|---|---|
+| 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` |
+| 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | not built yet; last try run 25 at `a536076` (layout) and `0fff583` (sign-off) | run 25, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF FAIL kenora-eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, routing, drc, lvs, clocks, electrical; not applicable: rebuilt, levels, faults, record`; no release run |
+
+Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
+2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
+folder at commit `67a2270`, with its sign-off step at `4e1d349`, which changes only `signoff/pending` and
+documents (record `runs/r21_closing_run.rst`). Every check but one passed: setup is met by 0.222 ns, hold by
+0.079 ns, clock pin slew reads 111.0 ps, and routing, DRC, LVS, antenna, IR and power pass. The open item is
+`routing:top_layer`, which counts the 34 signal ports on the bond pads' TopMetal2; the floorplan check holds
+every signal wire of the core to Metal5 instead, and passed. The project's own checks all pass (scan shift 8
+chains, four-state, BIST faults 779 runs, clock trunks 0 of 567 short, floorplan, current density 0.952), and
+every hand-off view passed its check. Run 22 (a clean clone at `6299dd9`, no lock folder) rebuilt the same
+databases byte for byte, and run 23 (at `1622bdb`, the lock check run) the same figures and verdict.
+`runs/signoff.csv` holds run 21's recorded figures under `kenora`.
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on run 23's final database (record
+`runs/r25_release_1_1_eco.rst`): the patches in `eco/` change the RTL and the bench, the resynthesised logic is
+copied into the routed chip, only the new cells are placed, with every other cell locked, and only the edited
+nets are routed, with every other wire held. The RTL and bench patches are done and pass on RTL (the patched
+bench 16 of 16 in CI, coverage, mutants with 13 and 27 surviving, four-state, BIST faults 918 runs), and the ECO
+flow is one make target, `make signoff-eco`. Its run 25 failed sign-off on three causes (record, Run 25's
+sign-off): the patch copied wrong logic into two cones, the routing session did not see the held wires'
+patches, and the placement step's repair left one capacitance and one clock slew miss. The first two are
+fixed in the scripts after run 25, the first only in part (sign-off's equivalence check of the new patch alone
+still finds 2 of 9,949 registers differing), and no ECO has run with them.
+
+Every figure below is run 21's, of release 1.0, unless its row says otherwise.
 
 ## Targets
 
@@ -97,6 +114,25 @@ Closed:
 - The specification's current budget, derived from run 21's peak window in place of the first estimate: the
   busiest pad (`u_pad_vss_e0`) takes 17.9 mA at 1.25 times, and the narrowest joint drawn (9.00 um, 20 cuts)
   carries 2.8 times that in TopMetal2 and 3.9 times in TopVia2. The current density check passes.
+- Release 1.0 rebuilt by run 23 (`make signoff` from an empty build folder at `1622bdb`, on this machine, with
+  the lock check run): the same figures and verdict as run 21. CI on a clean clone with an empty home and no
+  lock folder passed in 8.4 minutes at `fbb36b8`, with the patched bench of release 1.1.
+- Release 1.1's RTL and bench patches (`eco/rtl.patch`, `eco/tb.patch`; specification, Memory BIST, Port A
+  hold; interface, Memory BIST; design review, D1), reviewed by a reader who had no part in them (design
+  review, E1 to E4; E1 fixed in the RTL, E2 to E4 in the documents, each with a bench step). With the patched
+  RTL, `test=bist` keeps `bist_fail` low with four extract slots written during BIST, and the BIST fault
+  simulation catches every stuck read bit (918 runs, 139 of them with slot traffic). Mutant 24
+  (`port_a_idle` never reset) had survived the patched bench; a step with a chip reset while `a_clk` is stopped
+  during BIST now catches it (`6fee3ea`).
+- Release 1.1's ECO flow, one make target from a clean checkout beside release 1.0's build (`make
+  signoff-eco`): patch (`flow/eco_patch.py`), placement with every start cell locked (`flow/eco_place.tcl`),
+  routing of the edited nets with every other wire held, in rounds, with antenna repair
+  (`flow/eco_route.py`), fill and checks (`flow/eco_finish.tcl`), the frozen table generated from the ECO's
+  lists and checked against them (`flow/eco_frozen.py`, shown failing on a table of another layout), GDS with
+  seal ring and fill, hand-off views, and its own sign-off configuration (`signoff/kenora_eco.toml`) with the
+  locked limits, a `[frozen]` table starting from release 1.0's final database, and goals on cells moved,
+  added and removed and nets rerouted. Run 25 passed its frozen check and goals (0 cells moved, 120 added, 83
+  removed, 366 nets rerouted).
 
 Open (`signoff/pending`, and below):
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
@@ -132,6 +168,22 @@ Open (`signoff/pending`, and below):
   power-up state, and `tdm_dout` shows it at 1,061 ns. With the option, seeds 2, 5 and 7 pass all twelve
   runs. The four-state simulation and sign-off's gate-level runs from random starts clear these flops at
   time zero.
+- **Release 1.1 is not built** (record `runs/r25_release_1_1_eco.rst`, Run 25's sign-off and Next). Its run 25
+  failed sign-off on equivalence, RTL comparison and the gate-level `test=bist` (the patch's signatures matched
+  nets that differ; the patch after `6ed7b25` still leaves `dn_row_valid` and `up_row_valid` differing), on
+  routing, DRC and LVS (2 shorts and 25 spacing markers against held wires' patches, which the routing
+  session did not see before `6ed7b25`), on capacitance (`u_core/fanout16188/X`, 362.9 fF against 300) and on
+  clock pin slew (160.33 ps against 150 at the new synchronizer's clock pin). The goals must be derived again
+  from the new patch. Its release run and the kit's extra DRC rules on its GDS have not run; correction 3 of
+  the 1.0 hand-off (the extra rules on the released layout) is open with it.
+- Release 1.1's three new flops (`port_a_idle`, both stages of `u_bist_hold_sync`) are on no scan chain, and the
+  scan shift check fails on them (`SCAN FAIL: 3 flops without scan`, run 25). Scan-replacing and stitching
+  them, or a pending row with its reason, is not decided.
+- Release 1.1, by design and stated in the specification and the interface: when `bist_en` falls during the
+  line side's run, up to three core reads of port B can come before the line side's March ends (design review,
+  E2); inserted slots fed from TDM in the three superframes after BIST may carry the last word taken before it
+  (D1). Slot traffic during BIST is checked on RTL only, and the hold's margins are worked from the register
+  stages, not measured.
 - Release 1.0 is not signed off. `signoff run signoff/kenora.toml --release` on run 21's build (at `4e1d349`)
   passed every check but `routing` (the same tool row) and compared all 21 recorded figures with
   `runs/signoff.csv`; it printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not
@@ -143,7 +195,8 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off tool
 `signoff`, which judges the design and which no project file wraps or replaces.
 
-- Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check,
+- Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check, the patched bench of
+  release 1.1 (`make ci-eco-function`),
   `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and
   the BIST fault simulation (every read data bit of every macro port stuck in turn, and good macros with BIST
   stopped and restarted at each March element boundary on both controllers), and beside them the flow
@@ -156,6 +209,13 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
   `kenora-eco`), the final report and the GDS; `make gds` adds the seal ring and fill.
+- Release 1.1: `make eco` builds the ECO in `build/eco` from release 1.0's build in `build/kenora`, and `make
+  signoff-eco` then runs its sign-off command (`signoff/kenora_eco.toml`) and the project's own checks on it;
+  `make eco-extra-rules` runs the kit's extra DRC rules on its GDS (`signoff/kenora_eco_extra.toml`), in a run
+  of their own. `make ci-eco-function` runs the patched bench, coverage, mutants, four-state and BIST fault
+  simulations (part of `make ci`). `python3 flow/eco_frozen.py` writes the frozen table from a built ECO's
+  lists, and `openroad -python flow/eco_patch.py --check-loops` reads a patched database back for
+  combinational loops.
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
 - `make ir-record RUN="run N"` writes the record of static drop, supply pad currents and current density
   of the last `make signoff` (`tests/ir_em_record.py`, with its two voltage maps) to `build/kenora/ir_record`.
