@@ -171,6 +171,41 @@ class Netlist:
             stack.pop()
         return self.value[key]
 
+    # The sources (register, macro and pad pins, input ports) that a net's value is computed from, cached per
+    # net; held inputs count as constants.
+    def support(self, net):
+        if net is None:
+            return frozenset()
+        cache = self.__dict__.setdefault("supports", {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = current.getName()
+            if name in cache:
+                stack.pop()
+                continue
+            driver = self.driver(current)
+            if driver is None:
+                bterms = [b for b in current.getBTerms() if b.getIoType() in ("INPUT", "INOUT")]
+                key = "port:" + bterms[0].getName() if bterms else None
+                cache[name] = frozenset([key]) if key and key not in self.held else frozenset()
+                stack.pop()
+                continue
+            inst = driver.getInst()
+            if self.kind(inst) != "logic":
+                key = inst.getName() + "/" + driver.getMTerm().getName()
+                cache[name] = frozenset() if key in self.held else frozenset([key])
+                stack.pop()
+                continue
+            upstream = [i.getNet() for i in self.signal_iterms(inst) if i.isInputSignal() and i.getNet() is not None]
+            pending = [u for u in upstream if u.getName() not in cache]
+            if pending:
+                stack.extend(pending)
+                continue
+            cache[name] = frozenset().union(*(cache[u.getName()] for u in upstream))
+            stack.pop()
+        return cache[net.getName()]
+
     @staticmethod
     def driver(net):
         for iterm in net.getITerms():
@@ -324,7 +359,10 @@ def main():
         value = patched.net_value(net)
         if value in created:
             return created[value]
-        candidates = by_value.get(value, [])
+        # A net of the start database is reused only if it reads no source that the netlist's net does not
+        # read: with biased signatures alone, a net of 105 sources stood in for one of 16 (dn_row_valid).
+        allowed = patched.support(net)
+        candidates = [c for c in by_value.get(value, []) if start.support(c) <= allowed]
         if candidates:
             free = [c for c in candidates if len(loads(c)) < MAX_FANOUT] or candidates
             return min(free, key=lambda c: distance(c, near))
