@@ -34,7 +34,9 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design -verbose
+# Placement estimates read short: run 25's routed net of u_core/fanout16188 drove 362.9 fF against the 300 fF
+# limit after this repair. The margins leave room for the routed wire.
+repair_design -verbose -cap_margin 30 -slew_margin 30
 foreach net $held {
   $net setDoNotTouch 0
 }
