@@ -6,11 +6,12 @@ its sign-off command printed::
 
   SIGNOFF FAIL kenora-eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, routing, drc, lvs, clocks, electrical; not applicable: rebuilt, levels, faults, record
 
-The failures have three causes, found below (Run 25's sign-off): the patch copied wrong logic into two
-cones of the line port and the core BIST controller; the routing session did not see the held nets' patches; and
-the placement step's repair left one net over its capacitance limit and put the new synchronizer's clock pin
-over the clock slew limit. The first two are fixed in the scripts after run 25 and the fix of the first is
-only partial; no ECO has run with them. The release run and the kit's extra DRC rules on release 1.1's GDS have
+The failures have four causes, found below (Run 25's sign-off): the patch copied wrong logic into cones of
+the line port and the core BIST controller; the routing session did not see the held nets' patches; the
+placement step's repair left one net over its capacitance limit; and the new synchronizer's clock pin is over
+the clock slew limit. The first two are fixed in the scripts after run 25, the first
+checked on the patched database alone (equivalence passes); ``0d63ce8`` adds margins to the placement step's
+repair for the third. No ECO has run through sign-off with them. The release run and the kit's extra DRC rules on release 1.1's GDS have
 not run, since no GDS of release 1.1 is fit to release.
 
 Release 1.1 holds off the line side's functional accesses to port A of the slot buffers while memory BIST
@@ -209,8 +210,8 @@ limits):
      - -
      - -
 
-The goals were derived from run 25's patch. The patch after run 25 (below) adds 162 cells and removes 130, so
-the ceilings must be derived again from it before the next run.
+These goals were derived from run 25's patch. The patch after run 25 (below) adds 162 cells, removes 130 and
+edits 274 nets, and ``bc69339`` derives the ceilings again from it in the same way: 190, 130 and 501.
 
 
 Slack before and after
@@ -303,9 +304,11 @@ Read from the sign-off command's log of run 25 and the own checks' log:
   eight blocks with biased probabilities. Its patch finds 42 changed endpoints (36 before) and adds 162 cells;
   sign-off's equivalence check of that patched database alone (``signoff run signoff/kenora_eco.toml --only
   equiv`` with ``results`` set to a folder holding it and run 25's synthesis) still finds ``dn_row_valid`` and
-  ``up_row_valid`` differing (2 of 9,949). Their cause is not found yet. Simulated signatures cannot prove a
-  match; the patch needs a formal check of each net it reuses, or must copy whole cones of the changed
-  endpoints.
+  ``up_row_valid`` differing (2 of 9,949): the net that the patch reused in ``dn_row_valid``'s cone reads 105
+  sources, among them the A framer's slot counters, where the netlist's net reads 16. ``bc69339`` reuses a net
+  of the start database only if it reads no source that the netlist's net does not read, and sign-off's
+  equivalence check of that patched database alone then passes (6 of 6 items). Simulated signatures and the
+  source guard still prove nothing by themselves; sign-off's equivalence check on the built ECO is the proof.
 - **routing**, **drc** and **lvs**: 22 Metal2 and 1 Metal4 spacing markers in the router's check, 23 M2.b and 2
   M4.b markers in the kit's DRC, and 2 shorts in LVS (``u_core/bist_en_line`` with ``u_core/net9385``,
   ``eco11_net_79`` with ``u_core/u_framer_a/_0441_``, both on Metal3 at y = 1,948 um), each between a new or
@@ -332,9 +335,9 @@ Read from the sign-off command's log of run 25 and the own checks' log:
 Next
 ----
 
-In this order: the patch's two remaining cones (a formal check of each reused net, or whole-cone copies), goals
-derived again from the new patch, a capacitance margin in the placement step's repair, the new registers'
-clock leaf, a decision on the three unscanned flops (a scan twin stitched at a chain's end, or an item in
+Done after run 25: the patch's source guard (``bc69339``, equivalence of the patched database passes), goals
+derived again from its patch (162 cells added, 130 removed, 274 nets edited: ceilings 190, 130 and 501), and
+margins in the placement step's repair (``0d63ce8``). Still to do: the new registers' clock leaf, a decision on the three unscanned flops (a scan twin stitched at a chain's end, or an item in
 ``signoff/pending`` with its reason); then a new run from an empty ECO build folder, its release run, and the
 kit's extra DRC rules on its GDS (``make eco-extra-rules``). The extra rules were started on run 25's GDS
 at 09:17 and stopped at about 09:40, since that layout is not released; they have no result.

@@ -39,8 +39,8 @@ bench 16 of 16 in CI, coverage, mutants with 13 and 27 surviving, four-state, BI
 flow is one make target, `make signoff-eco`. Its run 25 failed sign-off on three causes (record, Run 25's
 sign-off): the patch copied wrong logic into two cones, the routing session did not see the held wires'
 patches, and the placement step's repair left one capacitance and one clock slew miss. The first two are
-fixed in the scripts after run 25, the first only in part (sign-off's equivalence check of the new patch alone
-still finds 2 of 9,949 registers differing), and no ECO has run with them.
+fixed in the scripts after run 25 (sign-off's equivalence check of the new patch alone passes), the
+capacitance has a repair margin, and no ECO has run through sign-off with them.
 
 Every figure below is run 21's, of release 1.0, unless its row says otherwise.
 
@@ -170,11 +170,11 @@ Open (`signoff/pending`, and below):
   time zero.
 - **Release 1.1 is not built** (record `runs/r25_release_1_1_eco.rst`, Run 25's sign-off and Next). Its run 25
   failed sign-off on equivalence, RTL comparison and the gate-level `test=bist` (the patch's signatures matched
-  nets that differ; the patch after `6ed7b25` still leaves `dn_row_valid` and `up_row_valid` differing), on
+  nets that differ; since `bc69339` the equivalence check of the patched database alone passes), on
   routing, DRC and LVS (2 shorts and 25 spacing markers against held wires' patches, which the routing
   session did not see before `6ed7b25`), on capacitance (`u_core/fanout16188/X`, 362.9 fF against 300) and on
-  clock pin slew (160.33 ps against 150 at the new synchronizer's clock pin). The goals must be derived again
-  from the new patch. Its release run and the kit's extra DRC rules on its GDS have not run; correction 3 of
+  clock pin slew (160.33 ps against 150 at the new synchronizer's clock pin, not fixed); the placement step's
+  repair has capacitance and slew margins since `0d63ce8`. The goals are derived again from the new patch. Its release run and the kit's extra DRC rules on its GDS have not run; correction 3 of
   the 1.0 hand-off (the extra rules on the released layout) is open with it.
 - Release 1.1's three new flops (`port_a_idle`, both stages of `u_bist_hold_sync`) are on no scan chain, and the
   scan shift check fails on them (`SCAN FAIL: 3 flops without scan`, run 25). Scan-replacing and stitching
