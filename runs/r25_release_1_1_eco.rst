@@ -351,3 +351,16 @@ fault in ``dbITerm::setAccessPoint`` until the pin access stored by release 1.0'
 session (``25d3fa5``). On the last trial patch the rounds gave 118, 1 and 0 markers, releasing 43 and 1 held
 nets, and the finish step then stopped on 4 nets with 5 pins over the antenna rule; the antenna repair in the
 routing session (``1622bdb``) is the fix, first run in run 24 (18 diodes).
+
+Run 26
+------
+
+``make eco`` from an empty ECO build folder at ``0d63ce8`` (10:24 to about 10:45), with the patch's source
+guard, the held wires' patches and the repair margins: the patch found 42 changed endpoints and added 162 cells,
+removed 130 and edited 274 nets; placement placed 169 new cells (7 repair buffers) with 0 start cells moved;
+routing gave 122, 2 and 0 markers in rounds 0 to 2 (49 and 2 held nets released), two rounds of antenna repair
+added 15 diodes, every held wire was unchanged shape for shape, including its patches, and the finish step
+placed 461 fill cells. The layout stage then stopped at the frozen table's check, since the committed table is
+run 25's. The session ended there: the table was not regenerated, and run 26 has no GDS, hand-off views or
+sign-off result. The next run starts from an empty ECO build folder, regenerates the table from its lists and
+goes on through ``make signoff-eco``.

@@ -447,3 +447,15 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 2 shorts, 25 spacing markers
      - 1,177,840
      - ``r25_release_1_1_eco.rst``
+   * - 26
+     - ``0d63ce8``, ``make eco`` from an empty ECO build folder
+     - release 1.1's ECO with the patch's source guard, the held wires' patches and repair margins, through its
+       layout stage (42 endpoints, 162 cells added, 15 diodes); stopped at the frozen table's check, which holds
+       run 25's table; no sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r25_release_1_1_eco.rst``

@@ -40,7 +40,9 @@ flow is one make target, `make signoff-eco`. Its run 25 failed sign-off on three
 sign-off): the patch copied wrong logic into two cones, the routing session did not see the held wires'
 patches, and the placement step's repair left one capacitance and one clock slew miss. The first two are
 fixed in the scripts after run 25 (sign-off's equivalence check of the new patch alone passes), the
-capacitance has a repair margin, and no ECO has run through sign-off with them.
+capacitance has a repair margin, and no ECO has run through sign-off with them: run 26 built the layout with
+them (0 start cells moved, every held wire unchanged) and stopped at the frozen table's check, which still
+holds run 25's table.
 
 Every figure below is run 21's, of release 1.0, unless its row says otherwise.
 
@@ -116,7 +118,8 @@ Closed:
   carries 2.8 times that in TopMetal2 and 3.9 times in TopVia2. The current density check passes.
 - Release 1.0 rebuilt by run 23 (`make signoff` from an empty build folder at `1622bdb`, on this machine, with
   the lock check run): the same figures and verdict as run 21. CI on a clean clone with an empty home and no
-  lock folder passed in 8.4 minutes at `fbb36b8`, with the patched bench of release 1.1.
+  lock folder passed in 8.4 minutes at `fbb36b8` and in 8.0 minutes at `903bfe3`, with the patched bench of
+  release 1.1.
 - Release 1.1's RTL and bench patches (`eco/rtl.patch`, `eco/tb.patch`; specification, Memory BIST, Port A
   hold; interface, Memory BIST; design review, D1), reviewed by a reader who had no part in them (design
   review, E1 to E4; E1 fixed in the RTL, E2 to E4 in the documents, each with a bench step). With the patched
