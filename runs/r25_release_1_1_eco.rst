@@ -355,7 +355,7 @@ routing session (``1622bdb``) is the fix, first run in run 24 (18 diodes).
 Run 26
 ------
 
-``make eco`` from an empty ECO build folder at ``0d63ce8`` (10:24 to about 10:45), with the patch's source
+``make eco`` from an empty ECO build folder at ``0d63ce8`` (10:24 to 10:42), with the patch's source
 guard, the held wires' patches and the repair margins: the patch found 42 changed endpoints and added 162 cells,
 removed 130 and edited 274 nets; placement placed 169 new cells (7 repair buffers) with 0 start cells moved;
 routing gave 122, 2 and 0 markers in rounds 0 to 2 (49 and 2 held nets released), two rounds of antenna repair
