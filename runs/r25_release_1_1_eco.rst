@@ -352,6 +352,14 @@ session (``25d3fa5``). On the last trial patch the rounds gave 118, 1 and 0 mark
 nets, and the finish step then stopped on 4 nets with 5 pins over the antenna rule; the antenna repair in the
 routing session (``1622bdb``) is the fix, first run in run 24 (18 diodes).
 
+Layout picture
+--------------
+
+``runs/r25_eco_routed.png`` is run 25's final database as the flow target ``kenora-image`` drew it
+(``build/eco/routed.png``, written by ``make eco``), scaled to 800 pixels wide with ImageMagick's ``convert
+-resize 800x``. At this scale it cannot be told from release 1.0's picture: the ECO's 120 cells and 284 routed
+nets are spread over the core, and run 25 is a failed build, kept for the record only.
+
 Run 26
 ------
 
