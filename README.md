@@ -135,7 +135,9 @@ Closed:
   seal ring and fill, hand-off views, and its own sign-off configuration (`signoff/kenora_eco.toml`) with the
   locked limits, a `[frozen]` table starting from release 1.0's final database, and goals on cells moved,
   added and removed and nets rerouted. Run 25 passed its frozen check and goals (0 cells moved, 120 added, 83
-  removed, 366 nets rerouted).
+  removed, 366 nets rerouted). At this commit the committed frozen table is still run 25's, so `make eco` from
+  a clean checkout stops at the table's check (as run 26 did) until the table is written again from the new
+  patch's lists; that step is open with release 1.1.
 
 Open (`signoff/pending`, and below):
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
