@@ -301,10 +301,10 @@ $(ECO_STAMP)/handoff.done: $(ECO_STAMP)/handoff.sha $(ECO_STAMP)/gds.done
 	$(ECO_ORFS) kenora-handoff-check
 	touch $@
 
-# The own checks of release 1.0, on the patched sources and the ECO's database; the scan chains are those of
-# release 1.0, which the ECO keeps.
+# The own checks of release 1.0, on the patched sources and the ECO's database; the scan chains are release
+# 1.0's with the ECO's new registers stitched in (flow/eco_patch.py).
 ECO_OWN_CHECKS = status=0; \
-  bash tests/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(ECO_BUILD)/scan_shift_final || status=1; \
+  bash tests/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt $(ECO_BUILD)/scan_shift_final || status=1; \
   bash $(ECO_SOURCE)/tests/fourstate.sh || status=1; \
   bash $(ECO_SOURCE)/tests/bist_fault.sh || status=1; \
   CHECK_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \

@@ -8,7 +8,9 @@ The second form reads a patched database back and fails if a path through logic 
 cell back to itself; the patch itself makes the same check before it writes the database.
 
 Environment: ECO_LIBERTY (standard cell Liberty files), ECO_PREFIX (name prefix of new cells and nets),
-ECO_HOLD_LOW (input ports held low in the comparison).
+ECO_HOLD_LOW (input ports held low in the comparison), ECO_SCAN_CHAINS (the start's chain list, by default
+scan_chains.txt beside the start database). The patched chain list is written as scan_chains.txt beside the
+patched database.
 """
 import collections
 import hashlib
@@ -34,6 +36,8 @@ PLACE_ROUNDS = 8
 # Lockup latches come with scan, and bond pads with the pad ring; neither is in the synthesised netlist.
 BOUNDARY_ONLY = re.compile(r"scan_lockup_|IO_BOND_")
 SKIP_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
+# Plain flops and their scan twins, which have the same pins and SCD, SCE besides.
+SCAN_TWIN = re.compile(r"^sg13g2_dfrbp(q?_\d+)$")
 
 
 class PatchError(Exception):
@@ -52,12 +56,15 @@ def read_liberty(paths):
             name = chunk.split(")", 1)[0].strip().strip('"')
             sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", chunk))
             outputs = {}
+            clocks = set()
             for match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", chunk):
                 body = group_body(chunk, match.end())
+                if re.search(r"\bclock\s*:\s*\"?true", body):
+                    clocks.add(match.group(1))
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", body)
                 if re.search(r"\bdirection\s*:\s*\"?output", body) and function:
                     outputs[match.group(1)] = expression(function.group(1))
-            cells[name] = {"sequential": sequential, "outputs": outputs}
+            cells[name] = {"sequential": sequential, "outputs": outputs, "clocks": clocks}
     return cells
 
 
@@ -214,6 +221,22 @@ class Netlist:
         return None
 
 
+# Scan chain list of flow/scan_stitch.tcl: "chain rise|fall|lockup instance" a line, in shift order.
+def read_chains(path):
+    rows = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3 or not fields[0].isdigit() or fields[1] not in ("rise", "fall", "lockup"):
+                raise PatchError(f"{path}:{number}: unparsed chain line")
+            rows.append(fields)
+    if not rows:
+        raise PatchError(f"{path} lists no chain")
+    return rows
+
+
 def load_database(path):
     database = openroad.Design_createDetachedDb()
     odb.read_db(database, path)
@@ -350,6 +373,7 @@ def main():
     new_nets = []
     touched = set()
     count = [0]
+    deferred_clocks = []
 
     def unique(kind):
         count[0] += 1
@@ -382,8 +406,18 @@ def main():
     # logic cell's inputs are realized first: a buffer's input has its output's value, and with the output
     # known first the input would take the buffer's own output net.
     def create(source, near):
-        master = database.findMaster(source.getMaster().getName())
         register = patched.kind(source) == "source"
+        master_name = source.getMaster().getName()
+        clock_pins = liberty.get(master_name, {}).get("clocks", set())
+        if register and clock_pins:
+            # A new register takes its scan twin, stitched into a chain below.
+            twin = SCAN_TWIN.sub(r"sg13g2_sdfrbp\1", master_name)
+            if twin == master_name:
+                raise PatchError(f"new register {source.getName()} ({master_name}) has no scan twin")
+            master_name = twin
+        master = database.findMaster(master_name)
+        if master is None:
+            raise PatchError(f"no master {master_name} for {source.getName()}")
         name = source.getName() if register else unique("cell")
         inputs = []
         if not register:
@@ -403,9 +437,14 @@ def main():
                 new_nets.append(net)
                 created[patched.net_value(iterm.getNet())] = net
         if register:
+            # Clock pins are joined to a leaf of the tree once the cell has its place (CLOCK LEAVES below).
+            for iterm in patched.signal_iterms(source):
+                if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getMTerm().getName() in clock_pins:
+                    deferred_clocks.append((inst, iterm.getMTerm().getName(), iterm.getNet()))
             inputs = [(iterm.getMTerm().getName(), realize(iterm.getNet(), near))
                       for iterm in patched.signal_iterms(source)
-                      if iterm.isInputSignal() and iterm.getNet() is not None]
+                      if iterm.isInputSignal() and iterm.getNet() is not None
+                      and iterm.getMTerm().getName() not in clock_pins]
         for pin, target in inputs:
             inst.findITerm(pin).connect(target)
             touched.add(target.getName())
@@ -469,21 +508,113 @@ def main():
     # PLACES OF THE NEW CELLS
     # Each new cell goes to the mean of the cells it connects to, repeated so that chains spread out; the
     # detailed placer then legalizes them with every other cell locked.
-    for _ in range(PLACE_ROUNDS):
-        for inst in new_insts:
-            points = []
-            for iterm in start.signal_iterms(inst):
-                net = iterm.getNet()
-                if net is None:
-                    continue
-                for other in net.getITerms():
-                    if other.getInst() != inst and other.getInst().getMaster().getName() != "sg13g2_antennanp":
-                        points.append(location(other.getInst()))
-            if points:
-                x = sum(p[0] for p in points) // len(points)
-                y = sum(p[1] for p in points) // len(points)
-                width = inst.getMaster().getWidth()
-                inst.setLocation(x - width // 2, y - inst.getMaster().getHeight() // 2)
+    def spread():
+        for _ in range(PLACE_ROUNDS):
+            for inst in new_insts:
+                points = []
+                for iterm in start.signal_iterms(inst):
+                    net = iterm.getNet()
+                    if net is None:
+                        continue
+                    for other in net.getITerms():
+                        if other.getInst() != inst and other.getInst().getMaster().getName() != "sg13g2_antennanp":
+                            points.append(location(other.getInst()))
+                if points:
+                    x = sum(p[0] for p in points) // len(points)
+                    y = sum(p[1] for p in points) // len(points)
+                    width = inst.getMaster().getWidth()
+                    inst.setLocation(x - width // 2, y - inst.getMaster().getHeight() // 2)
+
+    spread()
+
+    # CLOCK LEAVES AND SCAN CHAINS OF THE NEW REGISTERS
+    # A new register joins a leaf net of its clock tree that already clocks registers and has room under the
+    # fanout limit, and goes into a scan chain between two rising-edge flops of that same leaf, so that the
+    # shift path has no skew to speak of and the chain keeps one tree per run (no new lockup latch, and a
+    # synchronizer's first stage is never a run's last flop). Only links without hold buffers are split, so
+    # that both new shift paths are as short as the one they replace. In run 25 the nearest net of equal value was a
+    # branch of the tree above the leaves, and its slew at the new cells broke the clock slew limit.
+    chains_in = os.environ.get("ECO_SCAN_CHAINS") or os.path.join(os.path.dirname(start_path), "scan_chains.txt")
+    chains_out = os.path.join(os.path.dirname(patched_path), "scan_chains.txt")
+    rows = read_chains(chains_in)
+    chain_flops = {row[2] for row in rows if row[1] != "lockup"}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("sg13g2_sdf") and inst not in new_insts:
+            if inst.getName() not in chain_flops:
+                raise PatchError(f"scan flop {inst.getName()} is in no chain of {chains_in}")
+    clock_leaves = {}
+    scan_links = []
+    enable_nets = {}
+    for name in sorted(chain_flops):
+        flop = block.findInst(name)
+        if flop is not None and flop.findITerm("SCE") is not None and flop.findITerm("SCE").getNet() is not None:
+            net = flop.findITerm("SCE").getNet()
+            enable_nets[net.getName()] = net
+
+    def gap(first, second):
+        a, b = location(first), location(second)
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    for inst, pin, netlist_net in sorted(deferred_clocks, key=lambda d: d[0].getName()):
+        value = patched.net_value(netlist_net)
+        allowed = patched.support(netlist_net)
+        point = location(inst)
+        best = None
+        for k in range(len(rows) - 1):
+            first, second = rows[k], rows[k + 1]
+            if first[0] != second[0] or first[1] != "rise" or second[1] != "rise":
+                continue
+            before, after = block.findInst(first[2]), block.findInst(second[2])
+            if before is None or after is None:
+                raise PatchError(f"chain flop {first[2] if before is None else second[2]} is not in the database")
+            leaf = before.findITerm("CLK").getNet()
+            if leaf is None or leaf != after.findITerm("CLK").getNet() or len(loads(leaf)) >= MAX_FANOUT:
+                continue
+            if start.net_value(leaf) != value or not start.support(leaf) <= allowed:
+                continue
+            # Links with hold buffers between the two flops are left alone.
+            if before.findITerm("Q").getNet() != after.findITerm("SCD").getNet():
+                continue
+            cost = distance(leaf, point) + (gap(before, inst) + gap(inst, after) - gap(before, after)) / 2
+            if best is None or cost < best[0]:
+                best = (cost, k, before, after, leaf)
+        if best is None:
+            raise PatchError(f"no pair of chained flops on a leaf of {inst.getName()}'s clock has room for it")
+        cost, k, before, after, leaf = best
+        inst.findITerm(pin).connect(leaf)
+        clock_leaves[inst.getName()] = leaf.getName()
+        q_net = inst.findITerm("Q").getNet()
+        if q_net is None:
+            q_net = odb.dbNet_create(block, unique("net"))
+            inst.findITerm("Q").connect(q_net)
+            new_nets.append(q_net)
+        previous_net = before.findITerm("Q").getNet()
+        next_scan_in = after.findITerm("SCD")
+        old_scan_net = next_scan_in.getNet()
+        if previous_net is None or old_scan_net != previous_net:
+            raise PatchError(f"{after.getName()}/SCD is not driven by {before.getName()}/Q")
+        inst.findITerm("SCD").connect(previous_net)
+        next_scan_in.disconnect()
+        next_scan_in.connect(q_net)
+        # The scan enable comes from the nearest net of the enable's tree with room under the fanout limit.
+        enables = [n for n in enable_nets.values() if len(loads(n)) < MAX_FANOUT]
+        enable = min(enables, key=lambda n: distance(n, location(inst)), default=None)
+        if enable is None:
+            raise PatchError(f"no scan enable net has room for {inst.getName()}")
+        inst.findITerm("SCE").connect(enable)
+        touched.update({leaf.getName(), q_net.getName(), previous_net.getName(), enable.getName()})
+        rows.insert(k + 1, [rows[k][0], "rise", inst.getName()])
+        scan_links.append([rows[k][0], rows[k][2], inst.getName(), rows[k + 2][2]])
+        print(f"eco_patch: {inst.getName()} clocked by {leaf.getName()}, chain {rows[k][0]} between {rows[k][2]} "
+              f"and {rows[k + 2][2]}")
+    for inst in new_insts:
+        for iterm in start.signal_iterms(inst):
+            if iterm.isInputSignal() and iterm.getNet() is None:
+                raise PatchError(f"{inst.getName()}/{iterm.getMTerm().getName()} is left open")
+    with open(chains_out, "w") as stream:
+        stream.write("".join(" ".join(row) + "\n" for row in rows))
+
+    spread()
 
     # Wires of every net whose pins changed are taken out; every other wire is kept.
     edited = sorted(n for n in touched | {n.getName() for n in new_nets} if block.findNet(n) is not None)
@@ -498,6 +629,8 @@ def main():
         "cells_added": [[i.getName(), i.getMaster().getName()] for i in new_insts],
         "cells_removed": removed,
         "nets_edited": edited,
+        "clock_leaves": clock_leaves,
+        "scan_links": scan_links,
     }
     with open(report_path, "w") as stream:
         json.dump(report, stream, indent=1)

@@ -21,14 +21,15 @@ reason = "a slow level set one line edge after bist_en_line rises and cleared on
 
 # GOALS
 # Ceilings on the ECO's reach, derived from the patch (run record of release 1.1, Frozen check and goals). The
-# patch of flow/eco_patch.py at 6ed7b25 and after adds 162 logic cells, removes 130 and edits 274 nets. Fill
-# cells and antenna diodes are not counted as cells by the frozen comparison.
+# patch of flow/eco_patch.py, with the new registers on clock leaves and in the scan chains, adds 162 cells,
+# removes 130 and edits 279 nets. Fill cells and antenna diodes are not counted as cells by the frozen
+# comparison.
 # - No cell of release 1.0 moves: the placement step locks every start cell.
 # - Cells added: the patch's 162, and up to one repair buffer for every ten edited nets (28): 190.
 # - Cells removed: the patch's 130 alone.
-# - Nets rerouted (changed, new or removed wires): the 274 edited nets, the 130 nets of the removed cells, one
+# - Nets rerouted (changed, new or removed wires): the 279 edited nets, the 130 nets of the removed cells, one
 #   net for each repair buffer allowed (28), and held nets released by the routing rounds, up to a quarter of
-#   the edited nets (69): 501.
+#   the edited nets (70): 507.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -43,4 +44,4 @@ max = 130
 
 [[goal]]
 figure = "nets_rerouted"
-max = 501
+max = 507
