@@ -36,7 +36,22 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 # Placement estimates read short: run 25's routed net of u_core/fanout16188 drove 362.9 fF against the 300 fF
 # limit after this repair. The margins leave room for the routed wire.
+#
+# Run 27's repair split the core BIST start, which reaches the twelve BIST stages across the die, behind an
+# sg13g2_buf_2 and a buf_1. Routed, they drove 380.6 and 204.5 fF at slews of 1.20 and 1.29 ns, where the
+# placement estimate read 180 and 110 fF, and sign-off read +0.024 ns on u_mbist_core/address[5] (release 1.0:
+# +0.222 ns on another path) against the estimate's +1.70 ns at the slow corner. The repair's buffers drive such
+# spans, so the two smallest buffers are not used here, nor the delay cells, which the repair took in their
+# place (sg13g2_dlygate4sd3_1 with 1.37 ns of delay, in a trial of this step on run 27's patch).
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $weak_buffers
 repair_design -verbose -cap_margin 30 -slew_margin 30
+unset_dont_use $weak_buffers
+set bist_start_end [get_pins -quiet {u_core/u_mbist_core/address[5]$_DFFE_PN0P_/D}]
+if { $bist_start_end != "" } {
+  report_checks -path_delay max -to $bist_start_end -fields {cap slew fanout}
+}
+
 foreach net $held {
   $net setDoNotTouch 0
 }
