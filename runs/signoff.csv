@@ -18,3 +18,22 @@ kenora,setup_slack_ns,0.222369
 kenora,synth_cells,39187
 kenora,timed_endpoints,92328
 kenora,wire_length_um,3.05868e+06
+kenora-eco,bench_burst_end_ns,1.7047e+06
+kenora-eco,bench_burst_start_ns,1.69877e+06
+kenora-eco,bench_mac_cycles,1056
+kenora-eco,bench_pass_latency_cycles,4
+kenora-eco,bench_peak_end_ns,1.78134e+06
+kenora-eco,bench_peak_start_ns,1.698e+06
+kenora-eco,cell_area_um2,1.17792e+06
+kenora-eco,core_area_um2,3.16206e+06
+kenora-eco,die_area_um2,6.45668e+06
+kenora-eco,excepted_endpoints,6640
+kenora-eco,exceptions,28
+kenora-eco,hold_slack_ns,0.079115
+kenora-eco,max_delays_ns,190.606
+kenora-eco,period_ns,7.5188
+kenora-eco,power_mw,93.7709
+kenora-eco,setup_slack_ns,0.221214
+kenora-eco,synth_cells,39203
+kenora-eco,timed_endpoints,92358
+kenora-eco,wire_length_um,3.07476e+06
