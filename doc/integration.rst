@@ -49,7 +49,9 @@ Test and BIST
 - Scan: hold ``test_mode`` high, shift with ``scan_en`` high at up to 20 MHz on ``core_clk``. Chain ``i``
   enters on ``pdm_data[i]`` and leaves on ``a_tx``, ``a_tx_en``, ``b_tx``, ``b_tx_en``, ``tdm_dout[0]``,
   ``tdm_dout[1]``, ``tdm_fsync`` and ``line_lock`` for chains 0 to 7. Each chain holds 1,243 or 1,244 flops,
-  and chain 0 starts with 16 falling-edge flops. The stitching step writes the exact order to
+  and chain 0 starts with 16 falling-edge flops. In release 1.1 the ECO's three new registers are stitched in:
+  ``port_a_idle`` into chain 2 and both stages of ``u_bist_hold_sync`` into chain 6, which then hold 1,244 and
+  1,245 flops; the ECO writes its chain list beside its patched database. The stitching step writes the exact order to
   ``scan_chains.txt`` beside the placed database, and the scan shift simulation flushes every chain on the
   final netlist.
 - Test mode is left through a reset.
@@ -140,15 +142,18 @@ The results are from run 21's final database (``make signoff`` from an empty bui
      - no unmatched name in any mode
 
 Release 1.1 views: ``make eco`` writes the same views of the ECO's final database into ``build/eco/handoff``
-with the same make targets, each read back by the same check. Release 1.1 is not built yet: its last build,
-run 25, failed sign-off (run record of release 1.1), so its views are not for use. Their checks passed in run
-25 (inside ``make signoff-eco``), with results that differ from run 21's only in their counts: the abstract has 38 of 38 terminals and 64 of 64 bond pads;
-the three timing models compare 48 arcs each, worst difference under 0.1 ps, 16 ports without arc; the
-netlists hold 54,594 instances of 66 cells, with 109,324 supply pins on their nets; the parasitics annotate
-53,695 nets at 1.12, 1.0 and 0.88 pF, unannotated only the 34 port nets and 1,008 unconnected outputs; the
-constraints of each mode have no unmatched name, and ``check_setup`` gives the same three kinds of item, with
-6,192 register pins that one clock times (run 21: 6,191). The ports, pins and pin order of release 1.1 are release 1.0's (frozen check), so its abstract and pad list
-are the same.
+with the same make targets, each read back by the same check. They are release 1.1's views from run 28 (run
+record of release 1.1, Run 28), and their checks passed inside its ``make signoff-eco``: the abstract has 38 of 38
+terminals and 64 of 64 bond pads; the three timing models (``kenora_chip_slow.lib``, ``kenora_chip_typ.lib``,
+``kenora_chip_fast.lib``, each written in a session of its own corner) compare 48 arcs each, worst difference
+under 0.1 ps, 16 ports without arc; the netlists (``kenora_chip.v``, ``kenora_chip_pwr.v``) hold 54,593
+instances of 65 cells, with 109,322 supply pins on their nets; the parasitics (``kenora_chip_slow.spef``,
+``kenora_chip_typ.spef``, ``kenora_chip_fast.spef``) annotate 53,695 nets at 1.12, 1.0 and 0.88 pF, unannotated
+only the 34 port nets and 1,008 unconnected outputs; the constraints of each mode (``kenora_chip_func.sdc``,
+``kenora_chip_shift.sdc``, ``kenora_chip_bist.sdc``) have no unmatched name, and ``check_setup`` gives the same
+three kinds of item, with 6,192 register pins that one clock times (run 21: 6,191). The ports, pins and pin
+order of release 1.1 are release 1.0's (frozen check), so its abstract and pad list are the same. The scan
+chain list of release 1.1 is ``scan_chains.txt`` beside the ECO's databases.
 
 How the views are made:
 
@@ -203,8 +208,8 @@ What was not checked
 - Output pads are held to the range of their delay tables at the 5 pF board load, which lies beyond the pads'
   own capacitance limit.
 - The flow's own LVS target does not run as installed. Sign-off's LVS on the filled GDS is the check.
-- Slot traffic during BIST in release 1.1 is checked on RTL only (``test=bist`` and the BIST fault
-  simulation), not in a gate simulation, and the margins of the port A hold are worked from the register
-  stages, not measured. When ``bist_en`` falls during the line side's run, a few core reads of a slot buffer
+- Slot traffic during BIST in release 1.1 is checked by ``test=bist`` on RTL and, in sign-off's gate-level
+  runs, on the ECO's final netlist (run 28); the BIST fault simulation with slot traffic runs on RTL only, and
+  the margins of the port A hold are worked from the register stages, not measured. When ``bist_en`` falls during the line side's run, a few core reads of a slot buffer
   can come before the line side's March ends (interface, Memory BIST), and the macro's behaviour when such a
   read meets a March write of the same word was not checked against its datasheet.

@@ -459,3 +459,26 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - -
      - -
      - ``r25_release_1_1_eco.rst``
+   * - 27
+     - ``ada9468`` (layout), ``b3927e6`` (frozen table, GDS, views, sign-off), from an empty ECO build folder
+     - release 1.1's ECO with the new registers on clock leaves and in the scan chains, through sign-off: OPEN
+       on the tool row alone; setup cut to +0.024 ns on the core BIST start by two weak repair buffers, barred
+       after it; not the release
+     - +0.024
+     - 0
+     - +0.079 ns
+     - -
+     - none
+     - 1,177,898
+     - ``r25_release_1_1_eco.rst``
+   * - 28
+     - ``984f302``, ``make signoff-eco`` from an empty ECO build folder; release run at ``8bbc413``
+     - release 1.1: sign-off OPEN on the tool row alone, release run FAIL on it alone; frozen and goals pass (0
+       moved, 167 added, 130 removed, 464 nets rerouted)
+     - +0.221
+     - 0
+     - +0.079 ns
+     - -
+     - none
+     - 1,177,918
+     - ``r25_release_1_1_eco.rst``
