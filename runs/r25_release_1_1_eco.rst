@@ -1,18 +1,21 @@
-Runs 23 to 25: release 1.1, the functional ECO on release 1.0's routed database
+Runs 23 to 28: release 1.1, the functional ECO on release 1.0's routed database
 ===============================================================================
 
-**Release 1.1 is not built yet.** Run 25 built the ECO from an empty ECO build folder to its hand-off views, and
-its sign-off command printed::
+**Release 1.1 is run 28**: ``make signoff-eco`` from an empty ECO build folder at ``984f302``, beside run 23's
+build of release 1.0, on ten threads from 13:47 to 14:38. Its sign-off command printed::
 
-  SIGNOFF FAIL kenora-eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, routing, drc, lvs, clocks, electrical; not applicable: rebuilt, levels, faults, record
+  SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
-The failures have four causes, found below (Run 25's sign-off): the patch copied wrong logic into cones of
-the line port and the core BIST controller; the routing session did not see the held nets' patches; the
-placement step's repair left one net over its capacitance limit; and the new synchronizer's clock pin is over
-the clock slew limit. The first two are fixed in the scripts after run 25, the first
-checked on the patched database alone (equivalence passes); ``0d63ce8`` adds margins to the placement step's
-repair for the third. No ECO has run through sign-off with them. The release run and the kit's extra DRC rules on release 1.1's GDS have
-not run, since no GDS of release 1.1 is fit to release.
+and its release run (``signoff run signoff/kenora_eco.toml --release`` on the same build at ``8bbc413``, which
+adds run 28's recorded figures to ``runs/signoff.csv``; 14:38 to 14:57 on nine threads)::
+
+  SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+The one item open, and in the release run the one failed, is the command's own ``routing:top_layer`` (tool row
+``kenora-eco:routing:top_layer``), as in release 1.0; the release run compared all 21 recorded figures (record,
+21 of 21). Runs 24 and 25 failed (below, Run 25's sign-off); run 26 stopped at the frozen table's check; run 27
+passed sign-off but for the tool row, with setup cut to +0.024 ns by two weak repair buffers, which
+``984f302`` bars (Run 27).
 
 Release 1.1 holds off the line side's functional accesses to port A of the slot buffers while memory BIST
 runs, so that slots may be assigned at any time during BIST and ``bist_fail`` stays low on good macros
@@ -22,6 +25,218 @@ resynthesises them with the flow's settings, copies the logic that differs into 
 places only the new cells with every other cell locked, routes only the nets that it edits with every other wire
 held, and then fills, reports, streams the chip with its seal ring and fill, writes the hand-off views and runs
 the sign-off command and the project's own checks.
+
+Run 28: release 1.1
+-------------------
+
+``make signoff-eco`` at ``984f302`` from an empty ``build/eco``: synthesis of the patched sources 13:47 to
+13:48, patch 7 s, placement 2.6 min, routing 13.9 min (rounds of 3.0, 2.4, 4.1 and 4.4 min), finish 12 s, final
+report and GDS 2.2 min, the frozen table's check, seal ring and fill 10.8 min, hand-off views 3.9 min, and the
+sign-off command with the own checks beside it 17 min (14:21 to 14:38). The frozen table is the one committed
+at ``b3927e6`` from run 27's lists; the patch, and so the table, are the same, and the check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 28
+   * - changed endpoints
+     - 42: those of run 25 and the cones that the source guard now copies in full
+   * - cells added by the patch
+     - 162, of them 3 registers as scan flops (``sg13g2_sdfrbpq_1``: ``port_a_idle`` and both stages of
+       ``u_bist_hold_sync``)
+   * - clock leaves and scan links of the new registers
+     - ``port_a_idle`` on ``clknet_leaf_229_b_clk_core_regs``, in chain 2 between
+       ``u_framer_b/insert_shift[25]`` and ``u_scheduler/up_slot_count[0]``; ``u_bist_hold_sync`` ``stage1`` and
+       ``q`` on ``clknet_leaf_312_core_clk_core_regs``, in chain 6 between ``u_core_por_sync/stage1`` and
+       ``stage2``, in that order
+   * - cells removed
+     - 130 (logic left without a load)
+   * - nets edited
+     - 279
+   * - repair buffers
+     - 5 in 4 nets (1 slew and 4 fanout violations), none of ``sg13g2_buf_1``, ``buf_2`` or the delay cells
+   * - routing
+     - 284 edited nets; rounds 0 to 3 with 126, 1, 0 and 0 markers, releasing 48, 1 and 1 held nets (50 in
+       all, 10 of them clock tree nets); after round 2 the antenna repair (7 nets, 10 pins over the rule) left
+       3 markers against ``clknet_1_1_0_b_clk_core_regs``, which round 3 released; 22 diodes; 53,361 held nets
+       unchanged, shape for shape
+   * - fill
+     - 287 fill cells gave way to new cells, and the finish step placed 441
+
+Tool lines::
+
+  eco_patch: u_core/port_a_idle$_DFF_PN0_ clocked by clknet_leaf_229_b_clk_core_regs, chain 2 between u_core/u_framer_b/insert_shift\[25\]$_DFFE_PN0P_ and u_core/u_scheduler/up_slot_count\[0\]$_DFFE_PN0P_
+  eco_patch: u_core/u_bist_hold_sync/q$_DFF_PN0_ clocked by clknet_leaf_312_core_clk_core_regs, chain 6 between u_core/u_clock_reset/u_core_por_sync/stage1$_DFF_PN0_ and u_core/u_clock_reset/u_core_por_sync/stage2$_DFF_PN0_
+  eco_patch: u_core/u_bist_hold_sync/stage1$_DFF_PN0_ clocked by clknet_leaf_312_core_clk_core_regs, chain 6 between u_core/u_clock_reset/u_core_por_sync/stage1$_DFF_PN0_ and u_core/u_bist_hold_sync/q$_DFF_PN0_
+  eco_patch: 42 changed endpoints, 162 cells added, 130 removed, 279 nets edited
+  [INFO RSZ-0034] Found 1 slew violations.
+  [INFO RSZ-0035] Found 4 fanout violations.
+  [INFO RSZ-0038] Inserted 5 buffers in 4 nets.
+  eco_place: 167 new or resized cells placed, 287 fill cells removed, 0 start cells moved
+  eco_route: 53411 nets held, 284 to route
+  eco_route: round 0, 126 markers
+  eco_route: 53363 nets held, 332 to route
+  eco_route: round 1, 1 markers
+  eco_route: 53362 nets held, 333 to route
+  eco_route: round 2, 0 markers
+  [INFO ANT-0002] Found 7 net violations.
+  [INFO ANT-0001] Found 10 pin violations.
+  eco_route: 3 markers after antenna repair; 1 held nets released for round 3: clknet_1_1_0_b_clk_core_regs
+  eco_route: 53361 nets held, 334 to route
+  eco_route: round 3, 0 markers
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+  eco_route: 1 rounds of antenna repair, 22 diodes
+  eco_route: 284 edited and 50 released nets routed, 53361 held nets unchanged
+  eco_finish: 441 fill cells placed
+  supplies: every supply pin is on a net
+  supplies: every core supply pad has its own joint onto its ring
+  eco_frozen: signoff/kenora_eco_frozen.toml matches the ECO's lists
+
+Frozen check and goals: the frozen check passed 7 of 7 items (ports, pins, pin order, outline, placement and
+clock tree: 0 changes outside the 130 removed cells and 3 new registers of ``except``, and no listed name that
+matches no change). The goals (``signoff/kenora_eco_common.toml``, derived from the patch in its comments and
+in Goals of run 28 below) passed 7 of 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 28
+     - goal
+     - derivation
+   * - cells_moved
+     - 0
+     - at most 0
+     - every start cell is locked through placement
+   * - cells_added
+     - 167
+     - at most 190
+     - the patch's 162 cells, and up to one repair buffer for every ten edited nets (28); fill and antenna
+       diodes are not counted as cells by the comparison
+   * - cells_removed
+     - 130
+     - at most 130
+     - the patch's 130 removed cells alone
+   * - nets_rerouted
+     - 464
+     - at most 507
+     - changed, new and removed wires: the 279 edited nets, the 130 nets of the removed cells, one net for each
+       repair buffer allowed (28), and held nets released by the routing rounds, up to a quarter of the edited
+       nets (70)
+   * - cells_resized
+     - 0
+     - -
+     - -
+
+Slack per mode and corner, sign-off's extraction of each database (release 1.0 from run 23's report, release
+1.1 from run 28's; table written by ``flow/eco_slack_table.py`` from the two reports):
+
+.. list-table:: Worst slack in ns, sign-off's extraction, release 1.0 (run 23) and release 1.1 (run 28)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, 1.0
+     - setup, 1.1
+     - hold, 1.0
+     - hold, 1.1
+   * - func
+     - slow_1p08V_125C
+     - +0.222
+     - +0.221
+     - +0.273
+     - +0.277
+   * - func
+     - typ_1p20V_25C
+     - +3.053
+     - +3.049
+     - +0.161
+     - +0.161
+   * - func
+     - fast_1p32V_m40C
+     - +4.631
+     - +4.630
+     - +0.079
+     - +0.079
+   * - bist
+     - slow_1p08V_125C
+     - +0.222
+     - +0.221
+     - +0.273
+     - +0.277
+   * - bist
+     - typ_1p20V_25C
+     - +3.053
+     - +3.049
+     - +0.161
+     - +0.161
+   * - bist
+     - fast_1p32V_m40C
+     - +4.631
+     - +4.630
+     - +0.079
+     - +0.079
+   * - shift
+     - slow_1p08V_125C
+     - +1.586
+     - +1.574
+     - +0.258
+     - +0.248
+   * - shift
+     - typ_1p20V_25C
+     - +5.398
+     - +5.391
+     - +0.156
+     - +0.150
+   * - shift
+     - fast_1p32V_m40C
+     - +7.437
+     - +7.432
+     - +0.079
+     - +0.079
+
+The worst setup path of release 1.1 is release 1.0's (``u_slot_dn`` ``B_DOUT[28]`` to
+``u_core_engine/tdm_tx_data[28]``, +0.221 ns against +0.222); the new logic's worst, the core BIST start into
+``u_mbist_core``, is not among the five worst paths of ``core_clk`` in the report (the fifth reads +0.288 ns). Clock pin slew 111.29 ps at the
+typical corner (0 of 9,953 pins over), 93.77 mW in the peak window (run 23: 93.73), static drop 0.42% on VDD
+and 0.37% on VSS, current density 0.952 at 1.25 times (no segment over the limit).
+
+Read from the sign-off command's log: every check but ``routing`` passed, among them equivalence (6 of 6,
+``scan_en`` and ``test_mode`` at 0), the RTL comparison, the gate-level bench (24 of 24, ``test=bist`` with four
+extract slots written during BIST among them), bench (16 of 16), coverage, mutants (13 and 27 survive), clocks
+(27 of 27), electrical (28 of 28), crossings (19 of 19), slack (63 of 63), antenna, DRC (3 of 3) and LVS (26 of
+26). ``routing:top_layer`` counts the same 34 ports on the bond pads' TopMetal2 as release 1.0. The own checks
+passed: scan shift (``SCAN PASS: 8 chains, 2554 shift cycles``; chains 2 and 6 hold 1,244 and 1,245 flops),
+four-state, BIST faults (``BIST_FAULT PASS: 918 runs``), clock trunks (0 of 567 short), floorplan (51.5% of the
+free area) and current density (``PASS: em_ratio 0.952``). Every hand-off view passed its check. The
+``--record`` rows of run 28 are the ``kenora-eco`` rows of ``runs/signoff.csv``.
+
+Release run and the kit's extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run (top of this record) passed every check but ``routing`` and compared all 21 recorded figures
+with ``runs/signoff.csv`` (record, 21 of 21); its DRC ran the main rules and density alone, as a release of
+over 10,000 cells does (591 KLayout rules and density).
+
+The kit's extra rules then ran once on release 1.1's GDS, through the sign-off command with ``extra_rules`` on
+for that run alone (``signoff/kenora_eco_extra.toml``, which ``make eco-extra-rules`` runs; here ``signoff run
+signoff/kenora_eco_extra.toml --only drc -j 5 --out build/signoff/kenora-eco-extra`` on run 28's build at
+``8bbc413``, beside the release run, from 14:39 to 15:21). The DRC check passed, 3 of 3 items: 0 shapes of the
+database missing from the GDS, 0 cells differing, and ``ran 863 KLayout rules, density`` with no marker
+outside the kit's black boxes (the 935 markers where a bond pad meets its I/O cell are not counted, as in every
+DRC run of the project). The check took 2,541 s (42 minutes) on five threads. ``make signoff`` and ``make
+signoff-eco`` keep ``extra_rules`` off. Before this run the extra rules had run only on run 05's layout.
+
+Goals of run 28
+~~~~~~~~~~~~~~~
+
+The ceilings are derived from the patch alone, before placement: 162 cells added, 130 removed and 279 nets
+edited (``eco_1_patch.json``), as written in the goals' comments. Placement may add repair buffers, at most
+one for every ten edited nets; each adds a net. The routing rounds may release held nets that meet the new
+wires in the router's markers, up to a quarter of the edited nets. Run 28 used 5 of the 28 buffers and 50 of
+the 70 released nets.
 
 What ran
 --------
@@ -332,15 +547,14 @@ Read from the sign-off command's log of run 25 and the own checks' log:
   check. ``routing:top_layer`` counts the same 34 ports (tool row ``kenora-eco:routing:top_layer``).
   ``runs/signoff.csv`` is not updated from run 25: its ``--record`` rows are of a failed run.
 
-Next
-----
+After run 25
+------------
 
 Done after run 25: the patch's source guard (``bc69339``, equivalence of the patched database passes), goals
-derived again from its patch (162 cells added, 130 removed, 274 nets edited: ceilings 190, 130 and 501), and
-margins in the placement step's repair (``0d63ce8``). Still to do: the new registers' clock leaf, a decision on the three unscanned flops (a scan twin stitched at a chain's end, or an item in
-``signoff/pending`` with its reason); then a new run from an empty ECO build folder, its release run, and the
-kit's extra DRC rules on its GDS (``make eco-extra-rules``). The extra rules were started on run 25's GDS
-at 09:17 and stopped at about 09:40, since that layout is not released; they have no result.
+derived again from its patch, and margins in the placement step's repair (``0d63ce8``); then, before run 27,
+the new registers' clock leaves and scan stitching (``ada9468``), which closed the clock slew miss and the scan
+shift check's three unscanned flops. The extra rules were started on run 25's GDS at 09:17 and stopped at about
+09:40, since that layout is not released; they have no result.
 
 Trials
 ------
@@ -355,10 +569,10 @@ routing session (``1622bdb``) is the fix, first run in run 24 (18 diodes).
 Layout picture
 --------------
 
-``runs/r25_eco_routed.png`` is run 25's final database as the flow target ``kenora-image`` drew it
-(``build/eco/routed.png``, written by ``make eco``), scaled to 800 pixels wide with ImageMagick's ``convert
--resize 800x``. At this scale it cannot be told from release 1.0's picture: the ECO's 120 cells and 284 routed
-nets are spread over the core, and run 25 is a failed build, kept for the record only.
+``runs/r28_eco_routed.png`` is run 28's final database, release 1.1, as the flow target ``kenora-image`` drew
+it (``build/eco/routed.png``, written by ``make eco``), scaled to 800 pixels wide with ImageMagick's ``convert
+-resize 800x``. At this scale it cannot be told from release 1.0's picture (``runs/kenora_routed.png``): the
+ECO's 167 cells and 334 routed nets are spread over the core.
 
 Run 26
 ------
@@ -372,3 +586,48 @@ placed 461 fill cells. The layout stage then stopped at the frozen table's check
 run 25's. The session ended there: the table was not regenerated, and run 26 has no GDS, hand-off views or
 sign-off result. The next run starts from an empty ECO build folder, regenerates the table from its lists and
 goes on through ``make signoff-eco``.
+
+Run 27
+------
+
+``make eco`` from an empty ECO build folder at ``ada9468`` (12:17 to 12:35), then ``make signoff-eco`` at
+``b3927e6`` (12:35 to 13:11), which commits the frozen table that ``flow/eco_frozen.py`` wrote from run 27's
+lists; no layout input differs between the two commits. ``ada9468`` gives the new registers their scan twins
+and their clock and chain from the patch (``flow/eco_patch.py``, Clock leaves and scan chains): each joins a
+leaf net of its clock tree that already clocks registers and has room under the fanout limit of 8, and splits
+a link of a scan chain between two rising-edge flops on that leaf whose scan input is the first flop's output
+(no hold buffer between them), so that the chain keeps one tree per run and the synchronizer's first stage ends
+no run. The patched chain list (``scan_chains.txt`` beside the patched database) feeds the ECO's scan check.
+
+::
+
+  eco_patch: u_core/port_a_idle$_DFF_PN0_ clocked by clknet_leaf_229_b_clk_core_regs, chain 2 between u_core/u_framer_b/insert_shift\[25\]$_DFFE_PN0P_ and u_core/u_scheduler/up_slot_count\[0\]$_DFFE_PN0P_
+  eco_patch: u_core/u_bist_hold_sync/q$_DFF_PN0_ clocked by clknet_leaf_312_core_clk_core_regs, chain 6 between u_core/u_clock_reset/u_core_por_sync/stage1$_DFF_PN0_ and u_core/u_clock_reset/u_core_por_sync/stage2$_DFF_PN0_
+  eco_patch: u_core/u_bist_hold_sync/stage1$_DFF_PN0_ clocked by clknet_leaf_312_core_clk_core_regs, chain 6 between u_core/u_clock_reset/u_core_por_sync/stage1$_DFF_PN0_ and u_core/u_bist_hold_sync/q$_DFF_PN0_
+  eco_patch: 42 changed endpoints, 162 cells added, 130 removed, 279 nets edited
+  [INFO RSZ-0038] Inserted 7 buffers in 4 nets.
+  eco_place: 169 new or resized cells placed, 289 fill cells removed, 0 start cells moved
+  eco_route: round 0, 126 markers
+  eco_route: round 1, 1 markers
+  eco_route: round 2, 0 markers
+  eco_route: 2 rounds of antenna repair, 16 diodes
+  eco_route: 286 edited and 50 released nets routed, 53361 held nets unchanged
+  eco_finish: 443 fill cells placed
+
+Its sign-off command printed::
+
+  SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+Every check but the tool row passed: equivalence (6 of 6), RTL comparison, the gate-level bench (24 of 24),
+clock pin slew 111.29 ps (0 of 9,953 pins over), electrical (28 of 28), frozen (0 changes outside the list),
+goals (169 cells added, 130 removed, 466 nets rerouted, 0 moved), DRC and LVS. The own checks passed, the scan
+shift check with 8 chains and 2,554 shift cycles (chain 2 of 1,244 flops, chain 6 of 1,245). But setup fell to
++0.024 ns at the slow corner in ``func`` and ``bist``, on the new logic from ``u_bist_en_core_sync/q`` to
+``u_mbist_core/address[5]``: the placement step's repair had split the core BIST start, which reaches the
+twelve BIST stages across the die, behind ``fanout16189`` (``sg13g2_buf_2``, 380.6 fF, slew 1.20 ns) and
+``fanout16187`` (``sg13g2_buf_1``, 204.5 fF, slew 1.29 ns), where the placement estimate read 180 and 110 fF
+and a slack of +1.70 ns. ``984f302`` bars the two smallest buffers and the delay cells from that repair; a trial
+of the step on run 27's patch then gave two ``sg13g2_buf_4`` there (estimate +1.94 ns) and 5 buffers in place
+of 7, and a sizing repair for setup at a 1 ns margin found nothing to size, since the estimate read the path
+well above it. Run 27 is not the release, and its ``--record`` rows were not committed; run 28, from an empty
+ECO build folder at ``984f302``, is.

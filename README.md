@@ -10,14 +10,14 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 
 ## Releases
 
-Neither release is **signed off**. Release 1.0's sign-off run ends in SIGNOFF OPEN on one open item that is
-the command's own ('tool:' row below), and its release run fails on that item alone, since a release leaves
-nothing open. Release 1.1 is not built yet: its last ECO build (run 25) failed sign-off.
+Neither release is **signed off**. Each release's sign-off run ends in SIGNOFF OPEN on one open item that is
+the command's own (the `routing:top_layer` 'tool:' rows below), and each release run fails on that item alone,
+since a release leaves nothing open.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` |
-| 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | not built yet; last try run 25 at `a536076` (layout) and `0fff583` (sign-off) | run 25, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF FAIL kenora-eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, routing, drc, lvs, clocks, electrical; not applicable: rebuilt, levels, faults, record`; no release run |
+| 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -33,16 +33,19 @@ databases byte for byte, and run 23 (at `1622bdb`, the lock check run) the same 
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on run 23's final database (record
 `runs/r25_release_1_1_eco.rst`): the patches in `eco/` change the RTL and the bench, the resynthesised logic is
-copied into the routed chip, only the new cells are placed, with every other cell locked, and only the edited
-nets are routed, with every other wire held. The RTL and bench patches are done and pass on RTL (the patched
-bench 16 of 16 in CI, coverage, mutants with 13 and 27 surviving, four-state, BIST faults 918 runs), and the ECO
-flow is one make target, `make signoff-eco`. Its run 25 failed sign-off on three causes (record, Run 25's
-sign-off): the patch copied wrong logic into two cones, the routing session did not see the held wires'
-patches, and the placement step's repair left one capacitance and one clock slew miss. The first two are
-fixed in the scripts after run 25 (sign-off's equivalence check of the new patch alone passes), the
-capacitance has a repair margin, and no ECO has run through sign-off with them: run 26 built the layout with
-them (0 start cells moved, every held wire unchanged) and stopped at the frozen table's check, which still
-holds run 25's table.
+copied into the routed chip, the new registers take their scan twins and join a clock leaf and a scan chain,
+only the new cells are placed, with every other cell locked, and only the edited nets are routed, with every
+other wire held. Run 28 built it with `make signoff-eco` from an empty ECO build folder at `984f302`: 42 changed
+endpoints, 167 cells added (162 from the patch, 5 repair buffers), 130 removed, 0 start cells moved, 284 edited
+and 50 released nets routed with 53,361 held nets unchanged, 464 nets rerouted. Every check but the tool row
+passed: equivalence with the resynthesised patched RTL, the bench on the ECO's netlist (24 of 24), frozen (0
+changes outside its list) and goals, setup +0.221 ns, hold +0.079 ns, clock pin slew 111.29 ps, DRC, LVS, IR
+0.42%, 93.77 mW; the own checks all pass (scan shift 8 chains and 2,554 shift cycles, four-state, BIST faults
+918 runs, clock trunks, floorplan, current density 0.952) and every hand-off view passed its check.
+`runs/signoff.csv` holds its recorded figures under `kenora-eco`. The kit's extra DRC rules ran once on its GDS,
+through the sign-off command with `extra_rules` on for that run alone (`make eco-extra-rules`,
+`signoff/kenora_eco_extra.toml`): 863 rules and density, no marker, 2,541 s on five threads (run 28's build, at
+`8bbc413`).
 
 Every figure below is run 21's, of release 1.0, unless its row says otherwise.
 
@@ -75,6 +78,22 @@ Every figure below is run 21's, of release 1.0, unless its row says otherwise.
 | DRC (main rules and density) and LVS | no markers | DRC: no marker; LVS pass (26 of 26) | run 21 |
 | scan | eight chains flush | 8 chains, 2,552 shift cycles | run 21, `tests/scan_shift.sh` |
 | hand-off views | each checked | all pass (abstract, three timing models, netlists, parasitics, constraints); 16 ports without a timing arc | run 21, `make handoff` in `make signoff` |
+
+Release 1.1 (run 28) against the same targets, where it differs from release 1.0 or is its own:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.221 ns in `func` and `bist` (the same path as release 1.0); `shift` +1.573 ns | run 28 (run 27: +0.024 ns) |
+| hold, every mode and corner | >= 0 | +0.079 ns at the fast corner | run 28 |
+| clock pin slew at typical | <= 150 ps | 111.29 ps | run 28 (run 25: 160.33 ps) |
+| equivalence with the resynthesised patched RTL, RTL comparison | pass | pass (6 of 6; 7 of 7) | run 28 |
+| bench on the ECO's netlist | pass | 24 of 24 | run 28, gatesim |
+| frozen start (ports, pins, pin order, outline, placement, clock tree) | unchanged but for the listed cells | 0 changes outside 130 removed cells and 3 new registers | run 28 |
+| ECO goals: cells moved, added, removed, nets rerouted | 0, <= 190, <= 130, <= 507 | 0, 167, 130, 464 | run 28 |
+| power in the peak window, static IR drop, current density | -, <= 1.6%, < 0.35 x LEF | 93.77 mW, 0.42% VDD and 0.37% VSS, 0.952 | run 28 |
+| DRC (main rules and density) and LVS | no markers | DRC: no marker; LVS pass (26 of 26) | run 28 |
+| scan | eight chains flush | 8 chains, 2,554 shift cycles | run 28, `tests/scan_shift.sh` |
+| hand-off views | each checked | all pass | run 28 |
 
 ## Closed and open
 
@@ -116,6 +135,9 @@ Closed:
 - The specification's current budget, derived from run 21's peak window in place of the first estimate: the
   busiest pad (`u_pad_vss_e0`) takes 17.9 mA at 1.25 times, and the narrowest joint drawn (9.00 um, 20 cuts)
   carries 2.8 times that in TopMetal2 and 3.9 times in TopVia2. The current density check passes.
+- The kit's extra DRC rules on the released layout: run once on release 1.1's GDS (run 28's build) through the
+  sign-off command with `extra_rules` on for that run alone; 863 rules and density, no marker, 2,541 s on five
+  threads (record `runs/r25_release_1_1_eco.rst`, Release run and the kit's extra rules).
 - Release 1.0 rebuilt by run 23 (`make signoff` from an empty build folder at `1622bdb`, on this machine, with
   the lock check run): the same figures and verdict as run 21. CI on a clean clone with an empty home and no
   lock folder passed in 8.4 minutes at `fbb36b8` and in 8.0 minutes at `903bfe3`, with the patched bench of
@@ -134,25 +156,31 @@ Closed:
   lists and checked against them (`flow/eco_frozen.py`, shown failing on a table of another layout), GDS with
   seal ring and fill, hand-off views, and its own sign-off configuration (`signoff/kenora_eco.toml`) with the
   locked limits, a `[frozen]` table starting from release 1.0's final database, and goals on cells moved,
-  added and removed and nets rerouted. Run 25 passed its frozen check and goals (0 cells moved, 120 added, 83
-  removed, 366 nets rerouted). At this commit the committed frozen table is still run 25's, so `make eco` from
-  a clean checkout stops at the table's check (as run 26 did) until the table is written again from the new
-  patch's lists; that step is open with release 1.1.
+  added and removed and nets rerouted. The new registers take their scan twins, join a leaf net of their
+  clock tree and split a scan link on that leaf (`ada9468`), and the placement step's repair uses no
+  `sg13g2_buf_1`, `buf_2` or delay cell (`984f302`). The committed frozen table is written from run 27's lists,
+  which run 28's patch repeats, so `make signoff-eco` runs from a clean checkout to its verdict.
+- Release 1.1 (run 28, `984f302`): sign-off OPEN on the tool row alone and the release run FAIL on it alone
+  (Releases above); frozen check and goals passed (0 cells moved, 167 added, 130 removed, 464 nets rerouted);
+  run 25's clock slew miss (160.33 ps, a synchronizer stage on a branch net above the leaves) and its three
+  unscanned flops are closed by the clock leaf and scan stitching of `ada9468`, and run 27's setup cut to
+  +0.024 ns by the weak repair buffers of `984f302`.
 
 Open (`signoff/pending`, and below):
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
-  instead, and passed on run 21. Tried again in runs 16, 17, 18, 20 and 21 (sign-off version 1.6d): the same
-  34 ports.
-- The kit's extra DRC rules are left out of sign-off, as a release run does above 10,000 cells; they found
-  nothing on run 05's layout. The stricter antenna deck was not run.
+  instead, and passed on runs 21 and 28. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27 and 28 (sign-off
+  version 1.6d): the same 34 ports. Release 1.1 has its own row, `kenora-eco:routing:top_layer`.
+- The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
+  10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
+on run 05's layout, and not on release 1.0's final GDS. The stricter antenna deck was not run.
 - Metal1 inside cells' pins, which the current density check leaves out, reads up to 1.371 of the derated
   limit in the peak window (run 21; run 17: 1.325). It stays a listed weakness.
 - The worst setup path, +0.222 ns in run 21, is the slot buffer's read into the TDM word register: after
   5.62 ns of macro read, a `sg13g2_mux2_2` drives 185 fF of wire to `u_core_engine/tdm_tx_data`. The ECO
   reached +0.198 ns there in its own view, short of its 0.3 ns margin, so a change of the routes can move it
   most. Placing those registers beside their read data, as the compare registers are, is not done.
-- The ECO routes every signal net again (run 11 kept the unedited wires and had open nets), so its new routes
+- Release 1.0's ECO stage (`flow/eco.tcl`) routes every signal net again (run 11 kept the unedited wires and had open nets), so its new routes
   change paths that it did not edit; its 0.3 ns setup margin covers the 0.245 ns that run 20 lost that way.
 - The scan chains are stitched at placement, before the compare registers move onto their gates; shift timing
   is judged by sign-off in `shift` mode (met, +1.586 ns) and by the scan shift simulation on the final netlist.
@@ -161,8 +189,8 @@ Open (`signoff/pending`, and below):
 - Mutants 13, 17 and 27 survive: no test at the chip's pins can tell them from the design (the scan input of a
   test mux, a hold branch after the last sampled bit, one address bit inverted at every access). The scan
   shift simulation covers the first on the netlist.
-- Three cases where the RTL's BIST differs from the specification's wording (design review, D1 to D3): the
-  line side's slot buffer port is not held off during BIST, a domain reset after BIST clears that domain's
+- Three cases where release 1.0's BIST differs from the specification's wording (design review, D1 to D3): the
+  line side's slot buffer port is not held off during BIST (release 1.1 holds it off), a domain reset after BIST clears that domain's
   part of the result, and only the unfinished side runs again. The RTL is kept as it is, and `test=bist`
   asserts each at the pins: extract slots during the core side's run make good macros fail, each domain's
   reset clears its part of the result, and a restart during the line side takes the line side's 2,569 edges
@@ -173,23 +201,20 @@ Open (`signoff/pending`, and below):
   power-up state, and `tdm_dout` shows it at 1,061 ns. With the option, seeds 2, 5 and 7 pass all twelve
   runs. The four-state simulation and sign-off's gate-level runs from random starts clear these flops at
   time zero.
-- **Release 1.1 is not built** (record `runs/r25_release_1_1_eco.rst`, Run 25's sign-off and Next). Its run 25
-  failed sign-off on equivalence, RTL comparison and the gate-level `test=bist` (the patch's signatures matched
-  nets that differ; since `bc69339` the equivalence check of the patched database alone passes), on
-  routing, DRC and LVS (2 shorts and 25 spacing markers against held wires' patches, which the routing
-  session did not see before `6ed7b25`), on capacitance (`u_core/fanout16188/X`, 362.9 fF against 300) and on
-  clock pin slew (160.33 ps against 150 at the new synchronizer's clock pin, not fixed); the placement step's
-  repair has capacitance and slew margins since `0d63ce8`. The goals are derived again from the new patch. Its release run and the kit's extra DRC rules on its GDS have not run; correction 3 of
-  the 1.0 hand-off (the extra rules on the released layout) is open with it.
-- Release 1.1's three new flops (`port_a_idle`, both stages of `u_bist_hold_sync`) are on no scan chain, and the
-  scan shift check fails on them (`SCAN FAIL: 3 flops without scan`, run 25). Scan-replacing and stitching
-  them, or a pending row with its reason, is not decided.
 - Release 1.1, by design and stated in the specification and the interface: when `bist_en` falls during the
   line side's run, up to three core reads of port B can come before the line side's March ends (design review,
   E2); inserted slots fed from TDM in the three superframes after BIST may carry the last word taken before it
-  (D1). Slot traffic during BIST is checked on RTL only, and the hold's margins are worked from the register
+  (D1). Slot traffic during BIST is checked by `test=bist` on RTL and on the ECO's netlist (sign-off's
+  gate-level runs), and by the BIST fault simulation on RTL only; the hold's margins are worked from the register
   stages, not measured.
-- Release 1.0 is not signed off. `signoff run signoff/kenora.toml --release` on run 21's build (at `4e1d349`)
+- Release 1.1's placement step estimates the new nets from placement: in run 27 it read the core BIST start's
+  two repair buffers at 180 and 110 fF where the routed nets drove 380.6 and 204.5 fF, and its slack 1.7 ns
+  better than sign-off. Barring the weak buffers closed that path (run 28), but the step has no timing repair
+  on routed parasitics.
+- Neither release is signed off. `signoff run signoff/kenora_eco.toml --release` on run 28's build (at
+  `8bbc413`) passed every check but `routing` and compared all 21 recorded figures; it printed `SIGNOFF FAIL
+  kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults`.
+  `signoff run signoff/kenora.toml --release` on run 21's build (at `4e1d349`)
   passed every check but `routing` (the same tool row) and compared all 21 recorded figures with
   `runs/signoff.csv`; it printed `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not
   applicable: frozen, rebuilt, levels, faults`.
