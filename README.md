@@ -140,8 +140,8 @@ Closed:
   threads (record `runs/r25_release_1_1_eco.rst`, Release run and the kit's extra rules).
 - Release 1.0 rebuilt by run 23 (`make signoff` from an empty build folder at `1622bdb`, on this machine, with
   the lock check run): the same figures and verdict as run 21. CI on a clean clone with an empty home and no
-  lock folder passed in 8.4 minutes at `fbb36b8` and in 8.0 minutes at `903bfe3`, with the patched bench of
-  release 1.1.
+  lock folder passed in 8.4 minutes at `fbb36b8`, in 8.0 minutes at `903bfe3` and in 9.4 minutes at `a832fb1`
+  (the scripts of release 1.1's run 28), with the patched bench of release 1.1.
 - Release 1.1's RTL and bench patches (`eco/rtl.patch`, `eco/tb.patch`; specification, Memory BIST, Port A
   hold; interface, Memory BIST; design review, D1), reviewed by a reader who had no part in them (design
   review, E1 to E4; E1 fixed in the RTL, E2 to E4 in the documents, each with a bench step). With the patched
