@@ -197,6 +197,21 @@ Slack per mode and corner, sign-off's extraction of each database (release 1.0 f
      - +0.079
      - +0.079
 
+Worst setup path of run 28, ``func`` at the slow corner (excerpt of the sign-off command's
+``timing/func/slow_1p08V_125C/setup.rpt``, clock tree buffers left out)::
+
+  Startpoint: u_core/u_slot_dn/u_macro
+  Endpoint: u_core/u_core_engine/tdm_tx_data[28]$_DFF_PN0_
+  Fanout       Cap      Slew     Delay      Time   Description
+                      0.0425    0.0003    2.1579 ^ u_core/u_slot_dn/u_macro/B_CLK (RM_IHPSG13_2P_256x32_c2_bm_bist)
+       3   35.0483    0.1152    5.6237    7.7816 ^ u_core/u_slot_dn/u_macro/B_DOUT[28] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+       1  185.3008    0.5976    0.5913    8.3729 ^ u_core/u_core_engine/_3563_/X (sg13g2_mux2_2)
+       1   13.0782    0.1128    0.4067    8.7797 ^ u_core/u_core_engine/_3564_/X (sg13g2_and2_1)
+                      0.1128    0.0012    8.7809 ^ u_core/u_core_engine/tdm_tx_data[28]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                          8.7809   data arrival time
+                                          9.0021   data required time
+                                          0.2212   slack (MET)
+
 The worst setup path of release 1.1 is release 1.0's (``u_slot_dn`` ``B_DOUT[28]`` to
 ``u_core_engine/tdm_tx_data[28]``, +0.221 ns against +0.222); the new logic's worst, the core BIST start into
 ``u_mbist_core``, is not among the five worst paths of ``core_clk`` in the report (the fifth reads +0.288 ns). Clock pin slew 111.29 ps at the

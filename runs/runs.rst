@@ -474,7 +474,8 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
    * - 28
      - ``984f302``, ``make signoff-eco`` from an empty ECO build folder; release run at ``8bbc413``
      - release 1.1: sign-off OPEN on the tool row alone, release run FAIL on it alone; frozen and goals pass (0
-       moved, 167 added, 130 removed, 464 nets rerouted)
+       moved, 167 added, 130 removed, 464 nets rerouted); the kit's extra DRC rules once on its GDS (863 rules,
+       no marker, 2,541 s)
      - +0.221
      - 0
      - +0.079 ns

@@ -47,7 +47,7 @@ through the sign-off command with `extra_rules` on for that run alone (`make eco
 `signoff/kenora_eco_extra.toml`): 863 rules and density, no marker, 2,541 s on five threads (run 28's build, at
 `8bbc413`).
 
-Every figure below is run 21's, of release 1.0, unless its row says otherwise.
+Every figure of the first table below is run 21's (commit `67a2270`), of release 1.0, unless its row says otherwise.
 
 ## Targets
 
@@ -79,7 +79,7 @@ Every figure below is run 21's, of release 1.0, unless its row says otherwise.
 | scan | eight chains flush | 8 chains, 2,552 shift cycles | run 21, `tests/scan_shift.sh` |
 | hand-off views | each checked | all pass (abstract, three timing models, netlists, parasitics, constraints); 16 ports without a timing arc | run 21, `make handoff` in `make signoff` |
 
-Release 1.1 (run 28) against the same targets, where it differs from release 1.0 or is its own:
+Release 1.1 (run 28 at `984f302`) against the same targets, where it differs from release 1.0 or is its own:
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -141,7 +141,9 @@ Closed:
 - Release 1.0 rebuilt by run 23 (`make signoff` from an empty build folder at `1622bdb`, on this machine, with
   the lock check run): the same figures and verdict as run 21. CI on a clean clone with an empty home and no
   lock folder passed in 8.4 minutes at `fbb36b8`, in 8.0 minutes at `903bfe3` and in 9.4 minutes at `a832fb1`
-  (the scripts of release 1.1's run 28), with the patched bench of release 1.1.
+  (the scripts of release 1.1's run 28), with the patched bench of release 1.1. A first dry run at `a832fb1`
+  failed on the sign-off command's bench folder (`FileNotFoundError` on `compile.log`), since a CI run stopped
+  before it had left its `make ci` running in the same clone folder; the second ran alone and passed.
 - Release 1.1's RTL and bench patches (`eco/rtl.patch`, `eco/tb.patch`; specification, Memory BIST, Port A
   hold; interface, Memory BIST; design review, D1), reviewed by a reader who had no part in them (design
   review, E1 to E4; E1 fixed in the RTL, E2 to E4 in the documents, each with a bench step). With the patched
