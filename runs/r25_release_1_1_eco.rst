@@ -643,6 +643,8 @@ twelve BIST stages across the die, behind ``fanout16189`` (``sg13g2_buf_2``, 380
 ``fanout16187`` (``sg13g2_buf_1``, 204.5 fF, slew 1.29 ns), where the placement estimate read 180 and 110 fF
 and a slack of +1.70 ns. ``984f302`` bars the two smallest buffers and the delay cells from that repair; a trial
 of the step on run 27's patch then gave two ``sg13g2_buf_4`` there (estimate +1.94 ns) and 5 buffers in place
-of 7, and a sizing repair for setup at a 1 ns margin found nothing to size, since the estimate read the path
-well above it. Run 27 is not the release, and its ``--record`` rows were not committed; run 28, from an empty
+of 7. Two earlier trials of the step sized only the new cells for setup, every start cell dont_touch and no
+buffer added: at a 0.3 ns margin ``repair_timing`` found no violation (RSZ-0098), and at 1 ns it worked on 435
+endpoints, none of them this path, which the estimate read at +1.70 ns, and stopped with RSZ-0062. Neither
+trial went into the flow. Run 27 is not the release, and its ``--record`` rows were not committed; run 28, from an empty
 ECO build folder at ``984f302``, is.
