@@ -213,17 +213,19 @@ ir-record-case:
 	@grep "^FAIL: ir_em_record the VSS joints carry" $(IR_CASE)/record.log || \
 	  { cat $(IR_CASE)/record.log; echo "bad input passed or went unchecked: $(IR_CASE)/record.log"; exit 1; }
 
-# RELEASE 1.1
-# The functional ECO on release 1.0's final database. The patches in eco/ are applied to a copy of the sources,
-# which is synthesised with the flow's settings; flow/eco_patch.py copies the logic that differs into the
-# database, and the later steps place the new cells with every other cell locked, route the edited nets with
-# every other wire held, fill, report and stream the chip, add the seal ring and fill, and write the hand-off
-# views. The sign-off configuration is signoff/kenora_eco.toml.
+# FUNCTIONAL ECO
+# A functional change on this release's final database, as release 1.1 was made on release 1.0's. The change's
+# patches go in eco/ and are applied to a copy of the sources, which is synthesised with the flow's settings;
+# flow/eco_patch.py copies the logic that differs into the database, and the later steps place the new cells
+# with every other cell locked, route the edited nets with every other wire held, fill, report and stream the
+# chip, add the seal ring and fill, and write the hand-off views. The change brings its own sign-off
+# configuration, signoff/kenora_eco.toml, with its crossings, goals and frozen table (release 1.1's, at its
+# release commit, is the example). eco/ is empty between changes, and the ECO targets then stop at once.
 ECO_BUILD = build/eco
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_STAMP = $(ECO_BUILD)/stamp
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/kenora/base
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(RTL_FILES) design.json tb/kenora_tb.sv \
   $(sort $(wildcard tests/*.sv tests/*.sh tests/cases/*))
 ECO_LAYOUT_INPUTS = flow/eco_config.mk flow/functional_eco.mk flow/eco_patch.py flow/eco_place.tcl \
@@ -240,7 +242,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   SDC_FILE=$(abspath $(SDC)) \
   ECO_START=$(abspath $(RESULTS))/6_final.odb
 
-.PHONY: eco eco-source signoff-eco eco-extra-rules ci-eco-function
+.PHONY: eco eco-source signoff-eco
 
 define eco_stage_hash
 $(ECO_STAMP)/$(1).sha: $(if $(2),$(ECO_STAMP)/$(2).sha) FORCE
@@ -249,7 +251,7 @@ $(ECO_STAMP)/$(1).sha: $(if $(2),$(ECO_STAMP)/$(2).sha) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
 endef
 
-# The layout steps start from release 1.0's GDS stage, so any change there reruns them.
+# The layout steps start from the release's GDS stage, so any change there reruns them.
 $(eval $(call eco_stage_hash,source,,$(ECO_SOURCE_INPUTS),true))
 $(eval $(call eco_stage_hash,synth,source,$(SDC) $(dir $(SDC))kenora_functional.sdc,$(call SETTINGS_UNTIL,FLOORPLAN)))
 $(eval $(call eco_stage_hash,layout,synth,$(ECO_LAYOUT_INPUTS),cat $(STAMP)/gds.sha flow/config.mk))
@@ -261,6 +263,7 @@ eco-source: $(ECO_STAMP)/source.done
 eco: $(ECO_STAMP)/handoff.done
 
 $(ECO_STAMP)/source.done: $(ECO_STAMP)/source.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch: there is no functional change to build"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb tests constraints $(ECO_SOURCE)/
@@ -301,8 +304,8 @@ $(ECO_STAMP)/handoff.done: $(ECO_STAMP)/handoff.sha $(ECO_STAMP)/gds.done
 	$(ECO_ORFS) kenora-handoff-check
 	touch $@
 
-# The own checks of release 1.0, on the patched sources and the ECO's database; the scan chains are release
-# 1.0's with the ECO's new registers stitched in (flow/eco_patch.py).
+# The release's own checks, on the patched sources and the ECO's database; the scan chains are the release's
+# with the ECO's new registers stitched in (flow/eco_patch.py).
 ECO_OWN_CHECKS = status=0; \
   bash tests/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt $(ECO_BUILD)/scan_shift_final || status=1; \
   bash $(ECO_SOURCE)/tests/fourstate.sh || status=1; \
@@ -322,17 +325,13 @@ signoff-eco:
 	  $(SIGNOFF_OUT)/kenora-eco/ir || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules on release 1.1's GDS, once; they take over an hour on this die.
-eco-extra-rules: $(ECO_STAMP)/gds.done
-	signoff run signoff/kenora_eco_extra.toml --only drc -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kenora-eco-extra
-
 # CONTINUOUS INTEGRATION
 # The README's test command. The function checks, the placed design's checks and the flow through the clock
 # tree run side by side: sign-off's early checks and the scan shift read the placement while the tree is built.
 CI_CORES = 6
 
 ci:
-	$(MAKE) --no-print-directory -j4 ci-function ci-eco-function ci-early ci-flow NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -j4 ci-function ci-early ci-flow NUM_CORES=$(CI_CORES)
 
 ci-function:
 	python3 tests/test_model.py
@@ -344,12 +343,6 @@ ci-function:
 ci-early: $(STAMP)/place.done
 	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early
 	bash tests/scan_shift.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift
-
-# The patched bench of release 1.1, its coverage and mutants, and its four-state and BIST fault simulations.
-ci-eco-function: $(ECO_STAMP)/source.done
-	signoff run signoff/kenora_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-eco-function
-	bash $(ECO_SOURCE)/tests/fourstate.sh
-	bash $(ECO_SOURCE)/tests/bist_fault.sh
 
 # The floorplan check reads the chip after the clock trees and their repair, whose cell area is the one that
 # the outline was derived from; sign-off's early checks read the placement before them.

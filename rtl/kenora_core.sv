@@ -308,6 +308,7 @@ module kenora_core #(
   logic [7:0]  up_a_address;
   logic [31:0] up_a_data_in;
   logic [31:0] up_a_data_out;
+  logic        port_a_hold;  // from the memory BIST section
 
   slot_line_port u_line_port (
     .clk              (line_clk),
@@ -332,6 +333,7 @@ module kenora_core #(
     .a_index_gray     (a_index_gray),
     .write_index_gray (write_index_gray),
     .core_in_reset    (core_in_reset_line),
+    .bist_hold        (port_a_hold),
     .dn_enable        (dn_a_enable),
     .dn_write         (dn_a_write),
     .dn_read          (dn_a_read),
@@ -423,8 +425,31 @@ module kenora_core #(
   logic                       line_bist_value;
   logic [1:0]                 line_bist_mismatch;
   logic                       bist_done_core_line;
+  logic                       port_a_idle;
+  logic                       port_a_idle_core;
 
-  assign core_bist_start = bist_en_core;
+  // The line port's last functional access is performed on the edge after bist_en_line rises, however late
+  // that edge comes, so the core side starts only once this flag, set on that edge, has crossed to core_clk.
+  // The flag also stretches the hold by one edge. The core sees a low pulse of bist_en_line a line edge later
+  // through it, and without the stretch the line port would release port A while the core run still stops.
+  always_ff @(posedge line_clk or negedge line_por_n) begin
+    if (!line_por_n) begin
+      port_a_idle <= 1'b0;
+    end else begin
+      port_a_idle <= bist_en_line;
+    end
+  end
+
+  assign port_a_hold = bist_en_line | port_a_idle;
+
+  synchronizer u_bist_hold_sync (
+    .clk   (core_clk),
+    .rst_n (core_por_n),
+    .d     (port_a_idle),
+    .q     (port_a_idle_core)
+  );
+
+  assign core_bist_start = bist_en_core & port_a_idle_core;
 
   mbist_controller #(
     .PORTS (CORE_BIST_PORTS)

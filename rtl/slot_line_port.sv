@@ -22,6 +22,7 @@ module slot_line_port (
   output logic [2:0]  a_index_gray,
   input  logic [2:0]  write_index_gray,
   input  logic        core_in_reset,
+  input  logic        bist_hold,       // bist_en on the line clock, one edge longer
   output logic        dn_enable,
   output logic        dn_write,
   output logic        dn_read,
@@ -83,7 +84,8 @@ module slot_line_port (
   assign write_index[0] = write_gray_sync[2] ^ write_gray_sync[1] ^ write_gray_sync[0];
 
   // VALID FLAGS
-  // Flag s is set when the write index steps from s to s + 1, and all flags clear while the core is in reset.
+  // Flag s is set when the write index steps from s to s + 1. All flags clear while the core is in reset, and
+  // during BIST, which leaves its own pattern in every row.
   logic [7:0] row_valid;
 
   always_ff @(posedge clk or negedge por_n) begin
@@ -92,7 +94,7 @@ module slot_line_port (
       row_valid <= '0;
     end else begin
       write_index_seen <= write_index;
-      if (core_in_reset) begin
+      if (core_in_reset || bist_hold) begin
         row_valid <= '0;
       end else if (write_index == write_index_seen + 3'd1) begin
         row_valid[write_index_seen] <= 1'b1;
@@ -101,7 +103,8 @@ module slot_line_port (
   end
 
   // DOWNSTREAM PIN REGISTERS
-  // The framers never write and read one direction in the same cycle.
+  // The framers never write and read one direction in the same cycle. During BIST only the enable is held low,
+  // so the macro does nothing, and a held read still runs through the valid pipeline and returns zero.
   logic        dn_row_valid;
   logic        dn_word_valid;
 
@@ -116,7 +119,7 @@ module slot_line_port (
       dn_word_valid <= 1'b0;
       dn_ins_word <= '0;
     end else begin
-      dn_enable <= dn_ext_write || dn_ins_read;
+      dn_enable <= (dn_ext_write || dn_ins_read) && !bist_hold;
       dn_write <= dn_ext_write;
       dn_read <= dn_ins_read;
       if (dn_ext_write) begin
@@ -124,7 +127,7 @@ module slot_line_port (
         dn_data_in <= dn_ext_word;
       end else if (dn_ins_read) begin
         dn_address <= dn_ins_address;
-        dn_row_valid <= row_valid[dn_ins_address[7:5]];
+        dn_row_valid <= row_valid[dn_ins_address[7:5]] && !bist_hold;
       end
       if (dn_read) begin
         dn_word_valid <= dn_row_valid;
@@ -148,7 +151,7 @@ module slot_line_port (
       up_word_valid <= 1'b0;
       up_ins_word <= '0;
     end else begin
-      up_enable <= up_ext_write || up_ins_read;
+      up_enable <= (up_ext_write || up_ins_read) && !bist_hold;
       up_write <= up_ext_write;
       up_read <= up_ins_read;
       if (up_ext_write) begin
@@ -156,7 +159,7 @@ module slot_line_port (
         up_data_in <= up_ext_word;
       end else if (up_ins_read) begin
         up_address <= up_ins_address;
-        up_row_valid <= row_valid[up_ins_address[7:5]];
+        up_row_valid <= row_valid[up_ins_address[7:5]] && !bist_hold;
       end
       if (up_read) begin
         up_word_valid <= up_row_valid;

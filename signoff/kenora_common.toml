@@ -127,6 +127,11 @@ reason = "asynchronous FIFO pointers cross in Gray code into a two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.port_a_idle"]
+reason = "the line side's flag that port A is idle, a slow level set one line edge after bist_en_line rises and cleared one edge after it falls; the core BIST start waits for its synchronized copy"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_clock_reset.heartbeat"]
 reason = "the line clock heartbeat toggles every line cycle and is sampled by the core clock monitor through a synchronizer; only its movement is used"
 

@@ -35,7 +35,8 @@ fi
 # RUNS
 # Good macros, once straight through and once for each March element with reads on each controller, with
 # bist_en dropped as the element's first read is issued and raised again. Then one run for every read data
-# bit of every macro port, stuck at 0 and at 1.
+# bit of every macro port, stuck at 0 and at 1. The good run, the aborts and the downstream slot buffer's
+# stuck bits are repeated with downstream extract and insert slots in use on the line side during BIST.
 runs=0
 failed=0
 
@@ -55,15 +56,19 @@ run() {
 }
 
 run none
+run none_traffic +traffic
 
-for side in core line; do
-  passed=0
-  element=1
-  while [ $element -le 5 ]; do
-    run "abort_${side}_${element}" "+abort=$side" "+element=$element" && passed=$((passed + 1))
-    element=$((element + 1))
+for traffic in "" "+traffic"; do
+  for side in core line; do
+    passed=0
+    element=1
+    while [ $element -le 5 ]; do
+      run "abort_${side}_${element}${traffic:+_traffic}" "+abort=$side" "+element=$element" $traffic &&
+        passed=$((passed + 1))
+      element=$((element + 1))
+    done
+    echo "$side controller${traffic:+ with traffic}: $passed of 5 aborted and restarted runs pass"
   done
-  echo "$side controller: $passed of 5 aborted and restarted runs pass"
 done
 
 for port in slot_dn_a:32 slot_dn_b:32 slot_up_a:32 slot_up_b:32 \
@@ -82,10 +87,24 @@ for port in slot_dn_a:32 slot_dn_b:32 slot_up_a:32 slot_up_b:32 \
   echo "$name: $caught of $((2 * width)) stuck read data bits caught"
 done
 
-# The good run, five aborts on each controller, and every port with a stuck bit, both values:
-# 1 + 2 x 5 + 2 x (6 x 32 + 4 x 48).
-if [ $runs -ne 779 ]; then
-  echo "BIST_FAULT FAIL: $runs runs, 779 expected"
+for name in slot_dn_a slot_dn_b; do
+  caught=0
+  k=0
+  while [ $k -lt 32 ]; do
+    for value in 0 1; do
+      run "${name}_${k}_${value}_traffic" "+port=$name" "+bit=$k" "+value=$value" +traffic &&
+        caught=$((caught + 1))
+    done
+    k=$((k + 1))
+  done
+  echo "$name with traffic: $caught of 64 stuck read data bits caught"
+done
+
+# The good run, five aborts on each controller, and every port with a stuck bit, both values, then the good
+# run, the aborts and both downstream slot buffer ports with traffic:
+# 1 + 2 x 5 + 2 x (6 x 32 + 4 x 48) + 1 + 2 x 5 + 2 x 2 x 32.
+if [ $runs -ne 918 ]; then
+  echo "BIST_FAULT FAIL: $runs runs, 918 expected"
   exit 1
 fi
 if [ $failed -ne 0 ]; then
