@@ -141,7 +141,7 @@ The results are from run 21's final database (``make signoff`` from an empty bui
      - read by OpenSTA on the netlist without a warning; ``check_setup`` clean but for the items confirmed below
      - no unmatched name in any mode
 
-Release 1.1 views: ``make eco`` writes the same views of the ECO's final database into ``build/eco/handoff``
+Release 1.1 views: ``make eco`` at its release commit writes the same views of the ECO's final database into ``build/eco/handoff``
 with the same make targets, each read back by the same check. They are release 1.1's views from run 28 (run
 record of release 1.1, Run 28), and their checks passed inside its ``make signoff-eco``: the abstract has 38 of 38
 terminals and 64 of 64 bond pads; the three timing models (``kenora_chip_slow.lib``, ``kenora_chip_typ.lib``,

@@ -10,14 +10,21 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 
 ## Releases
 
-Neither release is **signed off**. Each release's sign-off run ends in SIGNOFF OPEN on one open item that is
-the command's own (the `routing:top_layer` 'tool:' rows below), and each release run fails on that item alone,
+No release is **signed off**. Each release's sign-off run ends in SIGNOFF OPEN on one open item that is
+the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item alone,
 since a release leaves nothing open.
 
-| release | what it is | commit | run | verdict |
-|---|---|---|---|---|
-| 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` |
-| 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` |
+Main builds release 1.2, a new base revision from synthesis with release 1.1's function, whose job is to take
+at most 75.0 mW in the workload's peak window. Its first step is in: release 1.1's RTL and bench patches are
+folded into `rtl/`, `tb/` and `tests/`, and the bench (`tb/kenora_tb.sv` and its data in `tests/cases/`) is
+locked as release 1.1's, so `signoff lock` compares it. Releases 1.0 and 1.1 are rebuilt from their release
+commits with the commands in the table.
+
+| release | what it is | commit | run | verdict | rebuilt by |
+|---|---|---|---|---|---|
+| 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
+| 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
+| 1.2 | a new base revision from synthesis, with release 1.1's function, for power | in progress; base at `afcb6e4` | no run yet | - | `make signoff` at its release commit |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -32,7 +39,8 @@ databases byte for byte, and run 23 (at `1622bdb`, the lock check run) the same 
 `runs/signoff.csv` holds run 21's recorded figures under `kenora`.
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on run 23's final database (record
-`runs/r25_release_1_1_eco.rst`): the patches in `eco/` change the RTL and the bench, the resynthesised logic is
+`runs/r25_release_1_1_eco.rst`): the patches in `eco/` at its release commit (folded into the sources since
+`afcb6e4`) change the RTL and the bench, the resynthesised logic is
 copied into the routed chip, the new registers take their scan twins and join a clock leaf and a scan chain,
 only the new cells are placed, with every other cell locked, and only the edited nets are routed, with every
 other wire held. Run 28 built it with `make signoff-eco` from an empty ECO build folder at `984f302`: 42 changed
@@ -144,7 +152,7 @@ Closed:
   (the scripts of release 1.1's run 28), with the patched bench of release 1.1. A first dry run at `a832fb1`
   failed on the sign-off command's bench folder (`FileNotFoundError` on `compile.log`), since a CI run stopped
   before it had left its `make ci` running in the same clone folder; the second ran alone and passed.
-- Release 1.1's RTL and bench patches (`eco/rtl.patch`, `eco/tb.patch`; specification, Memory BIST, Port A
+- Release 1.1's RTL and bench patches (`eco/rtl.patch`, `eco/tb.patch` at `8bbc413`, folded since `afcb6e4`; specification, Memory BIST, Port A
   hold; interface, Memory BIST; design review, D1), reviewed by a reader who had no part in them (design
   review, E1 to E4; E1 fixed in the RTL, E2 to E4 in the documents, each with a bench step). With the patched
   RTL, `test=bist` keeps `bist_fail` low with four extract slots written during BIST, and the BIST fault
@@ -168,11 +176,20 @@ Closed:
   unscanned flops are closed by the clock leaf and scan stitching of `ada9468`, and run 27's setup cut to
   +0.024 ns by the weak repair buffers of `984f302`.
 
+- Release 1.2's base (`afcb6e4`): release 1.1's patches folded into the sources, the bench locked as release
+  1.1's (`signoff lock`: 7 of 7 locked files unchanged), the port A idle crossing in the common sign-off
+  configuration, and `make ci` without a patched bench. The ECO flow stays for the next change on release
+  1.2's database, with `eco/` empty until then.
+
 Open (`signoff/pending`, and below):
+- Release 1.2's power work: the power analysis of release 1.1's database, the changes that it justifies, their
+  review and verification, and the run of `make signoff` that must show at most 75.0 mW with every other
+  target met. Nothing of it has run yet.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
   instead, and passed on runs 21 and 28. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27 and 28 (sign-off
-  version 1.6d): the same 34 ports. Release 1.1 has its own row, `kenora-eco:routing:top_layer`.
+  version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
+  `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
   10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
 on run 05's layout, and not on release 1.0's final GDS. The stricter antenna deck was not run.
@@ -227,8 +244,7 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sign-off tool
 `signoff`, which judges the design and which no project file wraps or replaces.
 
-- Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check, the patched bench of
-  release 1.1 (`make ci-eco-function`),
+- Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check,
   `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and
   the BIST fault simulation (every read data bit of every macro port stuck in turn, and good macros with BIST
   stopped and restarted at each March element boundary on both controllers), and beside them the flow
@@ -241,13 +257,12 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
   `kenora-eco`), the final report and the GDS; `make gds` adds the seal ring and fill.
-- Release 1.1: `make eco` builds the ECO in `build/eco` from release 1.0's build in `build/kenora`, and `make
-  signoff-eco` then runs its sign-off command (`signoff/kenora_eco.toml`) and the project's own checks on it;
-  `make eco-extra-rules` runs the kit's extra DRC rules on its GDS (`signoff/kenora_eco_extra.toml`), in a run
-  of their own. `make ci-eco-function` runs the patched bench, coverage, mutants, four-state and BIST fault
-  simulations (part of `make ci`). `python3 flow/eco_frozen.py` writes the frozen table from a built ECO's
-  lists, and `openroad -python flow/eco_patch.py --check-loops` reads a patched database back for
-  combinational loops.
+- Functional ECO on the final database: with a change's patches in `eco/` and its sign-off configuration in
+  `signoff/kenora_eco.toml` (release 1.1's, at `8bbc413`, is the example), `make eco` builds the ECO in
+  `build/eco` from the build in `build/kenora`, and `make signoff-eco` runs its sign-off command and the
+  project's own checks on it. With `eco/` empty both stop at once. `python3 flow/eco_frozen.py` writes the
+  frozen table from a built ECO's lists, and `openroad -python flow/eco_patch.py --check-loops` reads a
+  patched database back for combinational loops.
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
 - `make ir-record RUN="run N"` writes the record of static drop, supply pad currents and current density
   of the last `make signoff` (`tests/ir_em_record.py`, with its two voltage maps) to `build/kenora/ir_record`.
