@@ -39,7 +39,7 @@ HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl tests/handoff_common.tcl \
   $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
   $(foreach mode,func shift bist functional,constraints/kenora_$(mode).sdc)
 
-.PHONY: all synth floorplan place cts route final gds handoff signoff check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record ir-record-case FORCE
+.PHONY: all synth floorplan place cts route final gds handoff signoff register-activity check-place check-floorplan check-handoff-cases image pad-list clean ci ci-function ci-early ci-flow ir-record ir-record-case FORCE
 all: place
 
 synth: $(STAMP)/synth.done
@@ -192,6 +192,12 @@ signoff:
 	cat $(BUILD)/own_checks.log; \
 	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/kenora/ir || status=1; \
 	exit $$status
+
+# REGISTER ACTIVITY
+# For each register bank of the RTL, the share of its clock's edges at which it changes over the workload's
+# power window (flow/register_activity.sh), in $(BUILD)/activity/register_activity.tsv.
+register-activity:
+	bash flow/register_activity.sh $(BUILD)/activity
 
 # IR AND CURRENT DENSITY RECORD
 # A run record of the static drop, the supply pads' currents and the current density, from the final database

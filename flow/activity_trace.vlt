@@ -1,0 +1,3 @@
+`verilator_config
+tracing_off -scope "activity_top.bench"
+tracing_on -scope "activity_top.bench.dut.*"
