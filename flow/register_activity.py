@@ -17,23 +17,33 @@ def fail(message):
 # the net on its cells' clock pins and has an enable when opt_dff found one.
 def read_banks(path):
     module = json.load(open(path))["modules"]["kenora_chip"]
-    names = {}
+    aliases = collections.defaultdict(list)
     for name, net in module["netnames"].items():
         if net.get("hide_name"):
             continue
-        for index, bit in enumerate(net["bits"]):
-            if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit][0])):
-                names[bit] = (name, index)
-    banks = collections.defaultdict(lambda: {"bits": 0, "clocks": set(), "enable": set()})
+        source = net["attributes"].get("src", "").split(":")[0]
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                aliases[bit].append((name, source))
+
+    # A register's name is the one declared in the file of its always_ff, else the shortest.
+    def register_name(bit, source):
+        names = aliases.get(bit, [("?", "")])
+        own = [name for name, declared in names if declared == source]
+        return min(own or [name for name, _ in names], key=len)
+
+    banks = collections.defaultdict(lambda: {"bits": 0, "clocks": set(), "enable": set(), "module": set()})
     for cell in module["cells"].values():
         if "dff" not in cell["type"]:
             continue
-        clock = names.get(cell["connections"]["CLK"][0], ("?", 0))[0]
+        source = cell["attributes"].get("src", "").split(":")[0]
+        clock = min((name for name, _ in aliases.get(cell["connections"]["CLK"][0], [("?", "")])), key=len)
         for bit in cell["connections"]["Q"]:
-            signal = names.get(bit, ("?", 0))[0]
+            signal = register_name(bit, source)
             banks[signal]["bits"] += 1
             banks[signal]["clocks"].add(clock)
             banks[signal]["enable"].add("EN" in cell["connections"])
+            banks[signal]["module"].add(source.split("/")[-1].removesuffix(".sv"))
     return banks
 
 
@@ -116,7 +126,6 @@ def main():
     parser.add_argument("vcd", help="waveform of the window")
     parser.add_argument("--to-ns", required=True, type=float, help="end of the window")
     parser.add_argument("--prefix", default="activity_top.bench.dut.")
-    parser.add_argument("--units", default=2, type=int, help="hierarchy levels that name a unit")
     args = parser.parse_args()
 
     banks = read_banks(args.registers)
@@ -151,13 +160,14 @@ def main():
         if not edges:
             missing.append(f"{signal} (clock {clock})")
             continue
-        unit = ".".join(signal.split(".")[: args.units]) if signal.count(".") >= args.units else signal.split(".")[0]
+        # memories mapped to flip-flops carry no source; their instance path stands in
+        unit = ",".join(sorted(bank["module"] - {""})) or signal.rsplit(".", 1)[0]
         enable = "yes" if all(bank["enable"]) else ("some" if any(bank["enable"]) else "no")
         rows.append((unit, signal, bank["bits"], clock, enable, changed, edges))
 
     print(f"# window {first * unit_ps / 1000:.0f} ns to {last * unit_ps / 1000:.0f} ns; clock edges: " +
           ", ".join(f"{c} {e}" for c, e in sorted(clock_edges.items())))
-    print("unit\tsignal\tflops\tclock\tenable\tchanged_edges\tclock_edges\tshare")
+    print("module\tsignal\tflops\tclock\tenable\tchanged_edges\tclock_edges\tshare")
     for unit, signal, bits, clock, enable, changed, edges in rows:
         print(f"{unit}\t{signal}\t{bits}\t{clock}\t{enable}\t{changed}\t{edges}\t{changed / edges:.4f}")
     if missing:
