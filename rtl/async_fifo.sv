@@ -5,6 +5,7 @@ module async_fifo #(
   localparam int ADDRESS_BITS = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : (DEPTH <= 8) ? 3 : (DEPTH <= 16) ? 4 :
                                 (DEPTH <= 32) ? 5 : (DEPTH <= 64) ? 6 : (DEPTH <= 128) ? 7 : 8
 ) (
+  input  logic                  scan_en,
   input  logic                  write_clk,
   input  logic                  write_por_n,
   input  logic                  write_rst_n,
@@ -20,7 +21,7 @@ module async_fifo #(
   output logic [ADDRESS_BITS:0] read_level
 );
 
-  logic [WIDTH-1:0]      storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;  // packed, so synthesis keeps flops and infers no memory
   logic [ADDRESS_BITS:0] write_binary;
   logic [ADDRESS_BITS:0] write_binary_next;
   logic [ADDRESS_BITS:0] write_gray;
@@ -32,6 +33,8 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] read_gray_sync;
   logic                  write_accept;
   logic                  read_accept;
+  logic [DEPTH-1:0]      storage_enable;
+  logic [DEPTH-1:0]      storage_clk;
 
   // WRITE SIDE
   // The pointers sit on the power-on reset only, so a reset of one side never moves a Gray code.
@@ -49,9 +52,20 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+  // STORAGE
+  // One gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_storage
+    assign storage_enable[i] = write_accept && (write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i));
+
+    clock_gate u_storage_gate (
+      .clk       (write_clk),
+      .enable    (storage_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (storage_clk[i])
+    );
+
+    always_ff @(posedge storage_clk[i]) begin
+      storage[i] <= write_data;
     end
   end
 

@@ -1,5 +1,6 @@
 // Asynchronous FIFO that carries CIC samples from the line clock to the core clock.
 module cic_fifo (
+  input  logic        scan_en,
   input  logic        write_clk,
   input  logic        write_por_n,
   input  logic        write_rst_n,
@@ -18,6 +19,7 @@ module cic_fifo (
     .WIDTH (23),
     .DEPTH (16)
   ) u_fifo (
+    .scan_en     (scan_en),
     .write_clk   (write_clk),
     .write_por_n (write_por_n),
     .write_rst_n (write_rst_n),

@@ -590,6 +590,7 @@ module kenora_core #(
   );
 
   cic_fifo u_cic_fifo (
+    .scan_en     (scan_en),
     .write_clk   (line_clk),
     .write_por_n (line_por_n),
     .write_rst_n (line_rst_n),
@@ -679,6 +680,7 @@ module kenora_core #(
   tdm_fifo #(
     .WIDTH (33)
   ) u_tdm_tx_fifo (
+    .scan_en     (scan_en),
     .write_clk   (core_clk),
     .write_por_n (core_por_n),
     .write_rst_n (core_rst_n),
@@ -697,6 +699,7 @@ module kenora_core #(
   tdm_fifo #(
     .WIDTH (36)
   ) u_tdm_rx_fifo (
+    .scan_en     (scan_en),
     .write_clk   (tdm_bclk),
     .write_por_n (line_por_n),
     .write_rst_n (tdm_rst_n),

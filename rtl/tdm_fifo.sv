@@ -2,6 +2,7 @@
 module tdm_fifo #(
   parameter int WIDTH = 32
 ) (
+  input  logic             scan_en,
   input  logic             write_clk,
   input  logic             write_por_n,
   input  logic             write_rst_n,
@@ -21,6 +22,7 @@ module tdm_fifo #(
     .WIDTH (WIDTH),
     .DEPTH (16)
   ) u_fifo (
+    .scan_en     (scan_en),
     .write_clk   (write_clk),
     .write_por_n (write_por_n),
     .write_rst_n (write_rst_n),
