@@ -375,6 +375,7 @@ module kenora_core #(
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .por_n             (core_por_n),
+    .scan_en           (scan_en),
     .bist_active       (bist_en_core),
     .a_index_gray      (a_index_gray),
     .write_index_gray  (write_index_gray),

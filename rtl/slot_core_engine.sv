@@ -3,6 +3,7 @@ module slot_core_engine (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        por_n,
+  input  logic        scan_en,
   input  logic        bist_active,
   input  logic [2:0]  a_index_gray,
   output logic [2:0]  write_index_gray,
@@ -57,9 +58,15 @@ module slot_core_engine (
   logic [5:0]  insert_slot;
   logic        discard;
   logic        table_request_sync;
+  logic        table_write;
+  logic        table_clk;
   logic [1:0]  table_action [64];
   logic [4:0]  table_channel [64];
+  logic [15:0] microphone_sample_enable;
+  logic [15:0] microphone_sample_clk;
   logic [23:0] microphone_sample [16];
+  logic        tdm_word_enable;
+  logic        tdm_word_clk;
   logic [31:0] tdm_word [16];
 
   // Extract pipeline: E1 winner, pins, macro read, push
@@ -134,38 +141,79 @@ module slot_core_engine (
     .q     (table_request_sync)
   );
 
+  assign table_write = table_request_sync && !table_acknowledge;
+
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       table_acknowledge <= 1'b0;
-      for (int i = 0; i < 64; i++) begin
-        table_action[i] <= 2'd0;
-        table_channel[i] <= 5'd0;
-      end
-    end else if (table_request_sync && !table_acknowledge) begin
+    end else if (table_write) begin
       table_acknowledge <= 1'b1;
-      table_action[table_entry[12:7]] <= table_entry[6:5];
-      table_channel[table_entry[12:7]] <= table_entry[4:0];
     end else if (!table_request_sync) begin
       table_acknowledge <= 1'b0;
     end
   end
 
-  // SOURCES
-  assign tdm_rx_read = ~tdm_rx_empty;
+  // An entry is only seven flops, so the whole table shares one gate that opens on each table write, and
+  // the entry select from the held table entry stays a load enable.
+  clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_write),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge por_n) begin
+    if (!por_n) begin
+      for (int i = 0; i < 64; i++) begin
+        table_action[i] <= 2'd0;
+        table_channel[i] <= 5'd0;
+      end
+    end else begin
+      table_action[table_entry[12:7]] <= table_entry[6:5];
+      table_channel[table_entry[12:7]] <= table_entry[4:0];
+    end
+  end
+
+  // SOURCES
+  // One gate a microphone
+  for (genvar i = 0; i < 16; i++) begin : gen_microphone_sample
+    assign microphone_sample_enable[i] = sample_valid && (sample_microphone == 4'(i));
+
+    clock_gate u_microphone_sample_gate (
+      .clk       (clk),
+      .enable    (microphone_sample_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (microphone_sample_clk[i])
+    );
+
+    always_ff @(posedge microphone_sample_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        microphone_sample[i] <= 24'd0;
+      end else begin
+        microphone_sample[i] <= sample_value;
+      end
+    end
+  end
+
+  // The channel number comes straight from the receive FIFO's storage on tdm_bclk, so it is kept off the gate
+  // enable. One gate opens on every read that is not discarded, and the channel select stays a load enable.
+  assign tdm_rx_read = ~tdm_rx_empty;
+  assign tdm_word_enable = !tdm_rx_empty && !discard;
+
+  clock_gate u_tdm_word_gate (
+    .clk       (clk),
+    .enable    (tdm_word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tdm_word_clk)
+  );
+
+  always_ff @(posedge tdm_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
-        microphone_sample[i] <= 24'd0;
         tdm_word[i] <= 32'd0;
       end
     end else begin
-      if (sample_valid) begin
-        microphone_sample[sample_microphone] <= sample_value;
-      end
-      if (!tdm_rx_empty && !discard) begin
-        tdm_word[tdm_rx_data[35:32]] <= tdm_rx_data[31:0];
-      end
+      tdm_word[tdm_rx_data[35:32]] <= tdm_rx_data[31:0];
     end
   end
 
