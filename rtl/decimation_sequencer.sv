@@ -6,6 +6,7 @@ module decimation_sequencer #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                bist_active,
   input  logic                                cic_empty,
   output logic                                cic_read,
@@ -78,6 +79,7 @@ module decimation_sequencer #(
   logic        word_trigger;
   logic        word_write;
   logic        word_discard;
+  logic        word_clk;
 
   assign word_quarter = word[22:21];
   assign word_microphone = word[20:17];
@@ -98,12 +100,25 @@ module decimation_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word <= '0;
     end else if (cic_read) begin
       word_valid <= 1'b1;
-      word <= cic_data;
     end else if (word_write || word_discard) begin
       word_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (cic_read),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= cic_data;
     end
   end
 
@@ -142,11 +157,69 @@ module decimation_sequencer #(
     end
   end
 
+  // STEP COUNTER
+  // Holds in IDLE and through BIST
+  logic       step_enable;
+  logic       step_clk;
+  logic [7:0] step_next;
+
+  assign step_enable = !bist_active
+                       && ((state inside {BIST_WAIT, CLEAR, LOAD, HALF_BAND, GAP, COMPENSATION})
+                           || (word_write && word_trigger));
+
+  always_comb begin
+    step_next = step + 8'd1;
+    case (state)
+      BIST_WAIT: begin
+        step_next = '0;
+      end
+
+      HALF_BAND: begin
+        if (step == 8'(HALF_BAND_TAPS - 1)) begin
+          step_next = '0;
+        end
+      end
+
+      GAP: begin
+        if (step == 8'(PIPELINE_DEPTH - 1)) begin
+          step_next = '0;
+        end
+      end
+
+      COMPENSATION: begin
+        if (step == 8'(COMPENSATION_TAPS - 1)) begin
+          step_next = '0;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (word_write && word_trigger) begin
+      step_next = '0;
+    end
+  end
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_enable),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= step_next;
+    end
+  end
+
   // SCHEDULE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BIST_WAIT;
-      step <= '0;
       microphone <= '0;
       offset <= '0;
       position0 <= '0;
@@ -163,18 +236,15 @@ module decimation_sequencer #(
       case (state)
         BIST_WAIT: begin
           state <= CLEAR;
-          step <= '0;
         end
 
         CLEAR: begin
-          step <= step + 8'd1;
           if (step == 8'd255) begin
             state <= LOAD;
           end
         end
 
         LOAD: begin
-          step <= step + 8'd1;
           if (step == 8'(HALF_BAND_TAPS + COMPENSATION_TAPS - 1)) begin
             state <= IDLE;
             running <= 1'b1;
@@ -185,7 +255,6 @@ module decimation_sequencer #(
 
         HALF_BAND: begin
           if (step == 8'(HALF_BAND_TAPS - 1)) begin
-            step <= '0;
             offset <= '0;
             microphone <= microphone + 3'd1;
             if (microphone == 3'(MICROPHONES - 1) && final_round) begin
@@ -194,7 +263,6 @@ module decimation_sequencer #(
               state <= IDLE;
             end
           end else begin
-            step <= step + 8'd1;
             // non-zero taps sit at even offsets, except the centre tap at 31
             offset <= offset + ((offset == 6'd30 || offset == 6'd31) ? 6'd1 : 6'd2);
           end
@@ -202,23 +270,18 @@ module decimation_sequencer #(
 
         // hist1 stays idle until the last half-band result is written
         GAP: begin
-          step <= step + 8'd1;
           microphone <= '0;
           if (step == 8'(PIPELINE_DEPTH - 1)) begin
             state <= COMPENSATION;
-            step <= '0;
           end
         end
 
         COMPENSATION: begin
           if (step == 8'(COMPENSATION_TAPS - 1)) begin
-            step <= '0;
             microphone <= microphone + 3'd1;
             if (microphone == 3'(MICROPHONES - 1)) begin
               state <= IDLE;
             end
-          end else begin
-            step <= step + 8'd1;
           end
         end
 
@@ -232,7 +295,6 @@ module decimation_sequencer #(
           position0 <= position0 + 6'd1;
           if (word_trigger) begin
             state <= HALF_BAND;
-            step <= '0;
             offset <= '0;
             microphone <= '0;
             half_band_base <= position0;
@@ -371,11 +433,16 @@ module decimation_sequencer #(
   // The results of one compensation pass stay in the column registers for a whole pass, so they are sent
   // one column a cycle.
   logic       emitting;
+  logic       emit_start;
   logic [1:0] emit_column;
   logic [2:0] emit_microphone;
   logic [2:0] emit_line;
+  logic       sample_enable;
+  logic       sample_clk;
 
   assign emit_line = 3'(int'(emit_microphone[2:1]) * MAC_COLUMNS + int'(emit_column));
+  assign emit_start = pending && pending_compensation && (pending_count == 3'd0) && (state != BIST_WAIT);
+  assign sample_enable = emitting && !emit_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,18 +450,14 @@ module decimation_sequencer #(
       emit_column <= '0;
       emit_microphone <= '0;
       sample_valid <= 1'b0;
-      sample_microphone <= '0;
-      sample_value <= '0;
     end else begin
       sample_valid <= 1'b0;
-      if (pending && pending_compensation && pending_count == 3'd0 && state != BIST_WAIT) begin
+      if (emit_start) begin
         emitting <= 1'b1;
         emit_column <= '0;
         emit_microphone <= pending_microphone;
       end else if (emitting) begin
         sample_valid <= column_has(int'(emit_column), emit_microphone);
-        sample_microphone <= {emit_line, emit_microphone[0]};
-        sample_value <= column_result[int'(emit_column)*RESULT_BITS +: 24];
         emit_column <= emit_column + 2'd1;
         if (emit_column == 2'(MAC_COLUMNS - 1)) begin
           emitting <= 1'b0;
@@ -403,15 +466,37 @@ module decimation_sequencer #(
     end
   end
 
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (sample_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_microphone <= '0;
+      sample_value <= '0;
+    end else begin
+      sample_microphone <= {emit_line, emit_microphone[0]};
+      sample_value <= column_result[int'(emit_column)*RESULT_BITS +: 24];
+    end
+  end
+
   // MAC CYCLES
   // A frame runs from one quarter-0 arrival to the next. The busiest column's count is compared with the
   // held maximum one cycle after the frame ends.
-  logic [MAC_COLUMNS-1:0][15:0] busy_count;
+  logic [15:0]                  busy_count [MAC_COLUMNS];
   logic [15:0]                  busiest;
   logic                         frame_end;
   logic                         window_open;
   logic                         peak_ready;
   logic [15:0]                  frame_peak;
+  logic [MAC_COLUMNS-1:0]       busy_count_enable;
+  logic [MAC_COLUMNS-1:0]       busy_count_clk;
+  logic                         frame_peak_clk;
+  logic                         mac_cycles_enable;
+  logic                         mac_cycles_clk;
 
   assign frame_end = word_write && word_start;
 
@@ -424,38 +509,73 @@ module decimation_sequencer #(
     end
   end
 
+  // One counter a column
+  for (genvar c = 0; c < MAC_COLUMNS; c++) begin : gen_busy_count
+    assign busy_count_enable[c] = frame_end || column_busy[c];
+
+    clock_gate u_busy_count_gate (
+      .clk       (clk),
+      .enable    (busy_count_enable[c]),
+      .scan_en   (scan_en),
+      .gated_clk (busy_count_clk[c])
+    );
+
+    always_ff @(posedge busy_count_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        busy_count[c] <= '0;
+      end else if (frame_end) begin
+        busy_count[c] <= 16'(column_busy[c]);
+      end else begin
+        busy_count[c] <= busy_count[c] + 16'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_count <= '0;
       window_open <= 1'b0;
       peak_ready <= 1'b0;
-      frame_peak <= '0;
-      mac_cycles <= '0;
-      mac_cycles_toggle <= 1'b0;
     end else begin
-      for (int c = 0; c < MAC_COLUMNS; c++) begin
-        if (frame_end) begin
-          busy_count[c] <= 16'(column_busy[c]);
-        end else if (column_busy[c]) begin
-          busy_count[c] <= busy_count[c] + 16'd1;
-        end
-      end
-
       peak_ready <= frame_end & window_open;
-      if (frame_end) begin
-        frame_peak <= busiest;
-      end
-
       if (bist_active) begin
         window_open <= 1'b0;
       end else if (frame_end) begin
         window_open <= 1'b1;
       end
+    end
+  end
 
-      if (peak_ready && frame_peak > mac_cycles) begin
-        mac_cycles <= frame_peak;
-        mac_cycles_toggle <= ~mac_cycles_toggle;
-      end
+  clock_gate u_frame_peak_gate (
+    .clk       (clk),
+    .enable    (frame_end),
+    .scan_en   (scan_en),
+    .gated_clk (frame_peak_clk)
+  );
+
+  always_ff @(posedge frame_peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_peak <= '0;
+    end else begin
+      frame_peak <= busiest;
+    end
+  end
+
+  assign mac_cycles_enable = peak_ready && (frame_peak > mac_cycles);
+
+  clock_gate u_mac_cycles_gate (
+    .clk       (clk),
+    .enable    (mac_cycles_enable),
+    .scan_en   (scan_en),
+    .gated_clk (mac_cycles_clk)
+  );
+
+  always_ff @(posedge mac_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_cycles <= '0;
+      mac_cycles_toggle <= 1'b0;
+    end else begin
+      mac_cycles <= frame_peak;
+      mac_cycles_toggle <= ~mac_cycles_toggle;
     end
   end
 

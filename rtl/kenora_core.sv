@@ -623,6 +623,7 @@ module kenora_core #(
   ) u_sequencer (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .bist_active       (bist_en_core),
     .cic_empty         (cic_empty),
     .cic_read          (cic_read),
