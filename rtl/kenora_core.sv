@@ -375,6 +375,7 @@ module kenora_core #(
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .por_n             (core_por_n),
+    .scan_en           (scan_en),
     .bist_active       (bist_en_core),
     .a_index_gray      (a_index_gray),
     .write_index_gray  (write_index_gray),
@@ -590,6 +591,7 @@ module kenora_core #(
   );
 
   cic_fifo u_cic_fifo (
+    .scan_en     (scan_en),
     .write_clk   (line_clk),
     .write_por_n (line_por_n),
     .write_rst_n (line_rst_n),
@@ -621,6 +623,7 @@ module kenora_core #(
   ) u_sequencer (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .bist_active       (bist_en_core),
     .cic_empty         (cic_empty),
     .cic_read          (cic_read),
@@ -679,6 +682,7 @@ module kenora_core #(
   tdm_fifo #(
     .WIDTH (33)
   ) u_tdm_tx_fifo (
+    .scan_en     (scan_en),
     .write_clk   (core_clk),
     .write_por_n (core_por_n),
     .write_rst_n (core_rst_n),
@@ -697,6 +701,7 @@ module kenora_core #(
   tdm_fifo #(
     .WIDTH (36)
   ) u_tdm_rx_fifo (
+    .scan_en     (scan_en),
     .write_clk   (tdm_bclk),
     .write_por_n (line_por_n),
     .write_rst_n (tdm_rst_n),
