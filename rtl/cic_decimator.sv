@@ -1,7 +1,8 @@
-// Sixteen fourth-order CIC decimators by 16, one shared adder chain serving a rotating register ring.
+// Sixteen fourth-order CIC decimators by 16, one shared adder chain serving each microphone in its slot.
 module cic_decimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  divider_count,
   input  logic [15:0] pdm_bits,
   input  logic        pdm_bits_valid,
@@ -10,10 +11,8 @@ module cic_decimator (
   output logic [22:0] fifo_data
 );
 
-  // The rings rotate by one microphone every line cycle. Position 0 of the integrator ring holds microphone
-  // slot, position 0 of the comb ring holds microphone slot - 1.
   logic [3:0]        slot;
-  logic [15:0][16:0] integrator1;
+  logic [15:0][16:0] integrator1;  // by microphone
   logic [15:0][16:0] integrator2;
   logic [15:0][16:0] integrator3;
   logic [15:0][16:0] integrator4;
@@ -72,7 +71,7 @@ module cic_decimator (
   end
 
   // SWEEP CONTROL
-  // A sweep visits microphones 0 to 15 in order, starting when microphone 0 reaches the ring head.
+  // A sweep visits microphones 0 to 15 in order, one a cycle, starting at slot 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep <= 1'b0;
@@ -100,45 +99,71 @@ module cic_decimator (
   end
 
   // INTEGRATORS
-  assign sum1 = integrator1[0] + {16'd0, sweep_bits[0]};
-  assign sum2 = integrator2[0] + sum1;
-  assign sum3 = integrator3[0] + sum2;
-  assign sum4 = integrator4[0] + sum3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      integrator1 <= '0;
-      integrator2 <= '0;
-      integrator3 <= '0;
-      integrator4 <= '0;
-    end else begin
-      integrator1 <= {sweep ? sum1 : integrator1[0], integrator1[15:1]};
-      integrator2 <= {sweep ? sum2 : integrator2[0], integrator2[15:1]};
-      integrator3 <= {sweep ? sum3 : integrator3[0], integrator3[15:1]};
-      integrator4 <= {sweep ? sum4 : integrator4[0], integrator4[15:1]};
-    end
-  end
+  assign sum1 = integrator1[slot] + {16'd0, sweep_bits[0]};
+  assign sum2 = integrator2[slot] + sum1;
+  assign sum3 = integrator3[slot] + sum2;
+  assign sum4 = integrator4[slot] + sum3;
 
   // COMBS
-  // The comb for a microphone runs one cycle after its integrators, on the value just written to the tail.
+  // A microphone's comb runs one cycle after its integrators, on the value they just stored.
   assign comb_update = comb_sweep & comb_quarter_end;
-  assign difference1 = integrator4[15] - delay1[0];
-  assign difference2 = difference1 - delay2[0];
-  assign difference3 = difference2 - delay3[0];
-  assign difference4 = difference3 - delay4[0];
+  assign difference1 = integrator4[comb_microphone] - delay1[comb_microphone];
+  assign difference2 = difference1 - delay2[comb_microphone];
+  assign difference3 = difference2 - delay3[comb_microphone];
+  assign difference4 = difference3 - delay4[comb_microphone];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay1 <= '0;
-      delay2 <= '0;
-      delay3 <= '0;
-      delay4 <= '0;
-    end else begin
-      delay1 <= {comb_update ? integrator4[15] : delay1[0], delay1[15:1]};
-      delay2 <= {comb_update ? difference1 : delay2[0], delay2[15:1]};
-      delay3 <= {comb_update ? difference2 : delay3[0], delay3[15:1]};
-      delay4 <= {comb_update ? difference3 : delay4[0], delay4[15:1]};
+  // MICROPHONE STATE
+  // Each microphone's integrators are clocked only in its own slot of a sweep, and its delays only when its
+  // comb runs at a quarter end.
+  for (genvar m = 0; m < 16; m++) begin : g_microphone
+    logic integrator_enable;
+    logic integrator_clk;
+    logic delay_enable;
+    logic delay_clk;
+    logic [4:1][16:0] integrator;
+    logic [4:1][16:0] delay;
+
+    assign integrator_enable = sweep & (slot == 4'(m));
+    assign delay_enable = comb_update & (comb_microphone == 4'(m));
+
+    clock_gate u_integrator_gate (
+      .clk       (clk),
+      .enable    (integrator_enable),
+      .scan_en   (scan_en),
+      .gated_clk (integrator_clk)
+    );
+
+    clock_gate u_delay_gate (
+      .clk       (clk),
+      .enable    (delay_enable),
+      .scan_en   (scan_en),
+      .gated_clk (delay_clk)
+    );
+
+    always_ff @(posedge integrator_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        integrator <= '0;
+      end else begin
+        integrator <= {sum4, sum3, sum2, sum1};
+      end
     end
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay <= '0;
+      end else begin
+        delay <= {difference3, difference2, difference1, integrator[4]};
+      end
+    end
+
+    assign integrator1[m] = integrator[1];
+    assign integrator2[m] = integrator[2];
+    assign integrator3[m] = integrator[3];
+    assign integrator4[m] = integrator[4];
+    assign delay1[m] = delay[1];
+    assign delay2[m] = delay[2];
+    assign delay3[m] = delay[3];
+    assign delay4[m] = delay[4];
   end
 
   // OUTPUT WORDS

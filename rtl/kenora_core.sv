@@ -581,6 +581,7 @@ module kenora_core #(
   cic_decimator u_cic (
     .clk            (line_clk),
     .rst_n          (line_rst_n),
+    .scan_en        (scan_en),
     .divider_count  (divider_count),
     .pdm_bits       (pdm_bits),
     .pdm_bits_valid (pdm_bits_valid),
