@@ -46,6 +46,9 @@ module cic_decimator (
   logic [16:0] difference3;
   logic [16:0] difference4;
   logic        comb_update;
+  logic [16:0] comb_input;
+  logic [3:0][67:0] integrator_data;  // by group of four microphones
+  logic [50:0] delay_data;
 
   // PERIOD REQUEST
   // pdm_bits_valid comes with divider_count at 16 (p + 1) + 5 for period p, so a count of 0 in bits 7:4
@@ -105,12 +108,30 @@ module cic_decimator (
   assign sum4 = integrator4[slot] + sum3;
 
   // COMBS
-  // A microphone's comb runs one cycle after its integrators, on the value they just stored.
+  // A microphone's comb runs one cycle after its integrators, on the value they just stored. That value is
+  // kept in comb_input, because a second read port on integrator4 costs more power than 17 flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_input <= '0;
+    end else begin
+      comb_input <= sweep ? sum4 : integrator4[slot];
+    end
+  end
+
   assign comb_update = comb_sweep & comb_quarter_end;
-  assign difference1 = integrator4[comb_microphone] - delay1[comb_microphone];
+  assign difference1 = comb_input - delay1[comb_microphone];
   assign difference2 = difference1 - delay2[comb_microphone];
   assign difference3 = difference2 - delay3[comb_microphone];
   assign difference4 = difference3 - delay4[comb_microphone];
+
+  // WRITE DATA ISOLATION
+  // A gated flop idles with its clock low, so its master latch is open and every change at D still costs
+  // power. The shared write data is held at zero away from the microphones that can take it.
+  for (genvar g = 0; g < 4; g++) begin : g_integrator_data
+    assign integrator_data[g] = (sweep && slot[3:2] == 2'(g)) ? {sum4, sum3, sum2, sum1} : '0;
+  end
+
+  assign delay_data = comb_update ? {difference3, difference2, difference1} : '0;
 
   // MICROPHONE STATE
   // Each microphone's integrators are clocked only in its own slot of a sweep, and its delays only when its
@@ -144,7 +165,7 @@ module cic_decimator (
       if (!rst_n) begin
         integrator <= '0;
       end else begin
-        integrator <= {sum4, sum3, sum2, sum1};
+        integrator <= integrator_data[m / 4];
       end
     end
 
@@ -152,7 +173,7 @@ module cic_decimator (
       if (!rst_n) begin
         delay <= '0;
       end else begin
-        delay <= {difference3, difference2, difference1, integrator[4]};
+        delay <= {delay_data, integrator[4]};
       end
     end
 
