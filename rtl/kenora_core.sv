@@ -411,6 +411,7 @@ module kenora_core #(
   localparam int CORE_BIST_PORTS = MAC_COLUMNS * 3 + 2;
 
   logic                       core_bist_start;
+  logic                       core_bist_active;
   logic                       core_bist_men;
   logic                       core_bist_wen;
   logic                       core_bist_ren;
@@ -418,6 +419,7 @@ module kenora_core #(
   logic                       core_bist_value;
   logic [CORE_BIST_PORTS-1:0] core_bist_mismatch;
   logic                       line_bist_start;
+  logic                       line_bist_active;
   logic                       line_bist_men;
   logic                       line_bist_wen;
   logic                       line_bist_ren;
@@ -456,7 +458,9 @@ module kenora_core #(
   ) u_mbist_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (core_bist_start),
+    .active      (core_bist_active),
     .bist_men    (core_bist_men),
     .bist_wen    (core_bist_wen),
     .bist_ren    (core_bist_ren),
@@ -481,7 +485,9 @@ module kenora_core #(
   ) u_mbist_line (
     .clk         (line_clk),
     .rst_n       (line_rst_n),
+    .scan_en     (scan_en),
     .start       (line_bist_start),
+    .active      (line_bist_active),
     .bist_men    (line_bist_men),
     .bist_wen    (line_bist_wen),
     .bist_ren    (line_bist_ren),
@@ -493,6 +499,7 @@ module kenora_core #(
   );
 
   sram_2p_256x32 u_slot_dn (
+    .scan_en          (scan_en),
     .a_clk            (line_clk),
     .a_rst_n          (line_rst_n),
     .a_enable         (dn_a_enable),
@@ -501,6 +508,7 @@ module kenora_core #(
     .a_address        (dn_a_address),
     .a_data_in        (dn_a_data_in),
     .a_data_out       (dn_a_data_out),
+    .a_bist_active    (line_bist_active),
     .a_bist_start     (line_bist_start),
     .a_bist_men       (line_bist_men),
     .a_bist_wen       (line_bist_wen),
@@ -516,6 +524,7 @@ module kenora_core #(
     .b_address        (dn_b_address),
     .b_data_in        (dn_b_data_in),
     .b_data_out       (dn_b_data_out),
+    .b_bist_active    (core_bist_active),
     .b_bist_start     (core_bist_start),
     .b_bist_men       (core_bist_men),
     .b_bist_wen       (core_bist_wen),
@@ -526,6 +535,7 @@ module kenora_core #(
   );
 
   sram_2p_256x32 u_slot_up (
+    .scan_en          (scan_en),
     .a_clk            (line_clk),
     .a_rst_n          (line_rst_n),
     .a_enable         (up_a_enable),
@@ -534,6 +544,7 @@ module kenora_core #(
     .a_address        (up_a_address),
     .a_data_in        (up_a_data_in),
     .a_data_out       (up_a_data_out),
+    .a_bist_active    (line_bist_active),
     .a_bist_start     (line_bist_start),
     .a_bist_men       (line_bist_men),
     .a_bist_wen       (line_bist_wen),
@@ -549,6 +560,7 @@ module kenora_core #(
     .b_address        (up_b_address),
     .b_data_in        (up_b_data_in),
     .b_data_out       (up_b_data_out),
+    .b_bist_active    (core_bist_active),
     .b_bist_start     (core_bist_start),
     .b_bist_men       (core_bist_men),
     .b_bist_wen       (core_bist_wen),
@@ -647,6 +659,7 @@ module kenora_core #(
       .command        (column_command[c*COMMAND_BITS +: COMMAND_BITS]),
       .result         (column_result[c*RESULT_BITS +: RESULT_BITS]),
       .busy           (column_busy[c]),
+      .bist_active    (core_bist_active),
       .bist_start     (core_bist_start),
       .bist_men       (core_bist_men),
       .bist_wen       (core_bist_wen),

@@ -6,7 +6,9 @@ module mbist_controller #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
+  output logic             active,
   output logic             bist_men,
   output logic             bist_wen,
   output logic             bist_ren,
@@ -21,6 +23,9 @@ module mbist_controller #(
   // The last read's mismatch flag reaches the fail flag 5 edges after its command is registered
   // (mbist_port), so done rises one edge after that.
   localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+  // The ports' stages settle on the fifth edge after start falls, when their last register (compare_expected)
+  // takes the idle command's value, so the gates stay open for five edges after start.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -40,6 +45,8 @@ module mbist_controller #(
   logic                         last_address;
   logic                         last_op;
   logic [2:0]                   drain_count;
+  logic [2:0]                   settle_count;
+  logic                         bist_clk;
 
   // MARCH ELEMENT DECODE
   assign descending = (element == 3'd3) | (element == 3'd4);
@@ -57,8 +64,30 @@ module mbist_controller #(
     end
   end
 
+  // CLOCK GATE
+  // The same enable clocks the ports' stages.
+  assign active = start | (settle_count != 3'd0);
+
+  clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (bist_clk)
+  );
+
+  // The gate is closed once the count is zero and start is low, so the count never wraps.
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 3'd0;
+    end else if (start) begin
+      settle_count <= SETTLE_CYCLES;
+    end else begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= 3'd0;
@@ -116,7 +145,7 @@ module mbist_controller #(
   end
 
   // MACRO CONTROLS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -133,7 +162,7 @@ module mbist_controller #(
   end
 
   // FAIL FLAG
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (|mismatch) begin

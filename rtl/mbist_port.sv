@@ -4,6 +4,8 @@ module mbist_port #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             active,
   input  logic             start,
   input  logic             bist_men,
   input  logic             bist_wen,
@@ -28,12 +30,22 @@ module mbist_port #(
   logic [GROUPS*GROUP_BITS-1:0] read_padded;
   logic [GROUPS-1:0]            group_difference;
   logic [GROUPS-1:0]            group_mismatch;
+  logic                         bist_clk;
+
+  // CLOCK GATE
+  // Opened by the controller, which holds active while start is high and for five edges after.
+  clock_gate u_bist_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (bist_clk)
+  );
 
   // COMMAND REGISTERS
   // The enable switches the macro between its functional and BIST pins. It is registered from the
   // controller's start, as the controller's own commands are, so that it falls one edge after start does:
   // the functional side may access the macro from the second edge after start falls.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_enable <= 1'b0;
       port_men <= 1'b0;
@@ -68,7 +80,7 @@ module mbist_port #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pending <= 1'b0;
       compare_expected <= 1'b0;

@@ -2,12 +2,14 @@
 module sram_1p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
   input  logic [31:0] data_in,
   output logic [31:0] data_out,
+  input  logic        bist_active,
   input  logic        bist_start,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -29,6 +31,8 @@ module sram_1p_256x32 (
   ) u_bist (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .active       (bist_active),
     .start        (bist_start),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),

@@ -2,6 +2,7 @@
 module sram_1p_256x48 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -9,6 +10,7 @@ module sram_1p_256x48 (
   input  logic [1:0]  write_half,
   input  logic [47:0] data_in,
   output logic [47:0] data_out,
+  input  logic        bist_active,
   input  logic        bist_start,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -30,6 +32,8 @@ module sram_1p_256x48 (
   ) u_bist (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .active       (bist_active),
     .start        (bist_start),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),

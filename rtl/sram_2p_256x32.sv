@@ -1,5 +1,6 @@
 // Two-port 256x32 slot buffer macro, port A on the line clock and port B on the core clock.
 module sram_2p_256x32 (
+  input  logic        scan_en,
   input  logic        a_clk,
   input  logic        a_rst_n,
   input  logic        a_enable,
@@ -8,6 +9,7 @@ module sram_2p_256x32 (
   input  logic [7:0]  a_address,
   input  logic [31:0] a_data_in,
   output logic [31:0] a_data_out,
+  input  logic        a_bist_active,
   input  logic        a_bist_start,
   input  logic        a_bist_men,
   input  logic        a_bist_wen,
@@ -23,6 +25,7 @@ module sram_2p_256x32 (
   input  logic [7:0]  b_address,
   input  logic [31:0] b_data_in,
   output logic [31:0] b_data_out,
+  input  logic        b_bist_active,
   input  logic        b_bist_start,
   input  logic        b_bist_men,
   input  logic        b_bist_wen,
@@ -44,6 +47,8 @@ module sram_2p_256x32 (
   ) u_bist_a (
     .clk          (a_clk),
     .rst_n        (a_rst_n),
+    .scan_en      (scan_en),
+    .active       (a_bist_active),
     .start        (a_bist_start),
     .bist_men     (a_bist_men),
     .bist_wen     (a_bist_wen),
@@ -72,6 +77,8 @@ module sram_2p_256x32 (
   ) u_bist_b (
     .clk          (b_clk),
     .rst_n        (b_rst_n),
+    .scan_en      (scan_en),
+    .active       (b_bist_active),
     .start        (b_bist_start),
     .bist_men     (b_bist_men),
     .bist_wen     (b_bist_wen),
