@@ -267,6 +267,7 @@ module kenora_core #(
     .clk               (line_clk),
     .rst_n             (line_rst_n),
     .por_n             (line_por_n),
+    .scan_en           (scan_en),
     .control_valid     (control_valid),
     .control_frame     (control_frame),
     .control_crc_ok    (control_crc_ok),

@@ -3,6 +3,7 @@ module slot_scheduler (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        por_n,
+  input  logic        scan_en,
   input  logic        control_valid,
   input  logic [63:0] control_frame,
   input  logic        control_crc_ok,
@@ -123,36 +124,90 @@ module slot_scheduler (
   end
 
   // NODE AND CONTROL
-  always_ff @(posedge clk or negedge por_n) begin
+  logic node_clk;
+  logic dn_format_enable;
+  logic dn_format_clk;
+  logic up_format_enable;
+  logic up_format_clk;
+
+  assign dn_format_enable = take_write && (register_address == ADDRESS_DN_FORMAT);
+  assign up_format_enable = take_write && (register_address == ADDRESS_UP_FORMAT);
+
+  clock_gate u_node_gate (
+    .clk       (clk),
+    .enable    (take_discover),
+    .scan_en   (scan_en),
+    .gated_clk (node_clk)
+  );
+
+  clock_gate u_dn_format_gate (
+    .clk       (clk),
+    .enable    (dn_format_enable),
+    .scan_en   (scan_en),
+    .gated_clk (dn_format_clk)
+  );
+
+  clock_gate u_up_format_gate (
+    .clk       (clk),
+    .enable    (up_format_enable),
+    .scan_en   (scan_en),
+    .gated_clk (up_format_clk)
+  );
+
+  always_ff @(posedge node_clk or negedge por_n) begin
     if (!por_n) begin
       node_address <= '0;
       discovered <= 1'b0;
+    end else begin
+      node_address <= target;
+      discovered <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       b_enable_written <= 1'b0;
+    end else if (take_write && (register_address == ADDRESS_CONTROL)) begin
+      b_enable_written <= write_data[0];
+    end
+  end
+
+  always_ff @(posedge dn_format_clk or negedge por_n) begin
+    if (!por_n) begin
       dn_count_written <= '0;
       dn_width_written <= '0;
+    end else begin
+      dn_count_written <= write_data[5:0];
+      dn_width_written <= write_data[10:8];
+    end
+  end
+
+  always_ff @(posedge up_format_clk or negedge por_n) begin
+    if (!por_n) begin
       up_count_written <= '0;
       up_width_written <= '0;
     end else begin
-      if (take_discover) begin
-        node_address <= target;
-        discovered <= 1'b1;
-      end
-      if (take_write && (register_address == ADDRESS_CONTROL)) begin
-        b_enable_written <= write_data[0];
-      end
-      if (take_write && (register_address == ADDRESS_DN_FORMAT)) begin
-        dn_count_written <= write_data[5:0];
-        dn_width_written <= write_data[10:8];
-      end
-      if (take_write && (register_address == ADDRESS_UP_FORMAT)) begin
-        up_count_written <= write_data[5:0];
-        up_width_written <= write_data[10:8];
-      end
+      up_count_written <= write_data[5:0];
+      up_width_written <= write_data[10:8];
     end
   end
 
   // SLOT TABLES
-  always_ff @(posedge clk or negedge por_n) begin
+  // Both tables and the queued entry share one gate. Each entry keeps its own select, because its 7 flops are
+  // too few for a gate of their own.
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = take_write && (is_dn_slot || is_up_slot);
+
+  clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_enable),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge por_n) begin
     if (!por_n) begin
       for (int k = 0; k < 32; k++) begin
         dn_action[k] <= '0;
@@ -160,7 +215,7 @@ module slot_scheduler (
         up_action[k] <= '0;
         up_channel[k] <= '0;
       end
-    end else if (take_write) begin
+    end else begin
       for (int k = 0; k < 32; k++) begin
         if (is_dn_slot && (slot_index == 5'(k))) begin
           dn_action[k] <= write_data[1:0];
@@ -176,13 +231,30 @@ module slot_scheduler (
 
   // ACTIVE COPIES
   // The framers see a new format or table only from the next superframe start of their direction.
-  always_ff @(posedge clk or negedge por_n) begin
+  logic dn_active_clk;
+  logic up_active_clk;
+
+  clock_gate u_dn_active_gate (
+    .clk       (clk),
+    .enable    (dn_frame_start),
+    .scan_en   (scan_en),
+    .gated_clk (dn_active_clk)
+  );
+
+  clock_gate u_up_active_gate (
+    .clk       (clk),
+    .enable    (up_frame_start),
+    .scan_en   (scan_en),
+    .gated_clk (up_active_clk)
+  );
+
+  always_ff @(posedge dn_active_clk or negedge por_n) begin
     if (!por_n) begin
       b_enable <= 1'b0;
       dn_slot_count <= '0;
       dn_width_code <= '0;
       dn_actions <= '0;
-    end else if (dn_frame_start) begin
+    end else begin
       b_enable <= b_enable_written;
       dn_slot_count <= dn_count_written;
       dn_width_code <= dn_width_written;
@@ -192,12 +264,12 @@ module slot_scheduler (
     end
   end
 
-  always_ff @(posedge clk or negedge por_n) begin
+  always_ff @(posedge up_active_clk or negedge por_n) begin
     if (!por_n) begin
       up_slot_count <= '0;
       up_width_code <= '0;
       up_actions <= '0;
-    end else if (up_frame_start) begin
+    end else begin
       up_slot_count <= up_count_written;
       up_width_code <= up_width_written;
       for (int k = 0; k < 32; k++) begin
@@ -210,6 +282,9 @@ module slot_scheduler (
   // A clearing write wins over an error counted in the same cycle.
   logic [1:0]  slot_error_step;
   logic [16:0] slot_errors_sum;
+  logic        control_errors_clear;
+  logic        control_errors_enable;
+  logic        control_errors_clk;
 
   assign slot_error_step = {1'b0, dn_crc_error} + {1'b0, up_crc_error};
   assign slot_errors_sum = {1'b0, slot_errors} + {15'd0, slot_error_step};
@@ -217,29 +292,54 @@ module slot_scheduler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_errors <= '0;
+    end else if (take_write && (register_address == ADDRESS_SLOT_ERRORS)) begin
+      slot_errors <= '0;
+    end else if (slot_errors_sum[16]) begin
+      slot_errors <= 16'hFFFF;
+    end else begin
+      slot_errors <= slot_errors_sum[15:0];
+    end
+  end
+
+  assign control_errors_clear = take_write && (register_address == ADDRESS_CONTROL_ERRORS);
+  assign control_errors_enable = control_errors_clear
+                                 || (control_valid && !control_crc_ok && (control_errors != 16'hFFFF));
+
+  clock_gate u_control_errors_gate (
+    .clk       (clk),
+    .enable    (control_errors_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_errors_clk)
+  );
+
+  always_ff @(posedge control_errors_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_errors <= '0;
+    end else if (control_errors_clear) begin
       control_errors <= '0;
     end else begin
-      if (take_write && (register_address == ADDRESS_SLOT_ERRORS)) begin
-        slot_errors <= '0;
-      end else if (slot_errors_sum[16]) begin
-        slot_errors <= 16'hFFFF;
-      end else begin
-        slot_errors <= slot_errors_sum[15:0];
-      end
-      if (take_write && (register_address == ADDRESS_CONTROL_ERRORS)) begin
-        control_errors <= '0;
-      end else if (control_valid && !control_crc_ok && (control_errors != 16'hFFFF)) begin
-        control_errors <= control_errors + 16'd1;
-      end
+      control_errors <= control_errors + 16'd1;
     end
   end
 
   // MAC CYCLES
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mac_cycles_enable;
+  logic mac_cycles_clk;
+
+  assign mac_cycles_enable = (mac_cycles_toggle != mac_toggle_seen);
+
+  clock_gate u_mac_cycles_gate (
+    .clk       (clk),
+    .enable    (mac_cycles_enable),
+    .scan_en   (scan_en),
+    .gated_clk (mac_cycles_clk)
+  );
+
+  always_ff @(posedge mac_cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_toggle_seen <= 1'b0;
       mac_cycles_held <= '0;
-    end else if (mac_cycles_toggle != mac_toggle_seen) begin
+    end else begin
       mac_toggle_seen <= mac_cycles_toggle;
       mac_cycles_held <= mac_cycles;
     end
@@ -293,16 +393,41 @@ module slot_scheduler (
   assign response_data = ((command == COMMAND_READ) && readable) ? read_value : 32'd0;
   assign response_next = {response_node, response_code, register_address, response_data, command, 8'h00};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic response_staged_clk;
+  logic response_frame_enable;
+  logic response_frame_clk;
+
+  assign response_frame_enable = response_waiting && (response_delay == 3'd0);
+
+  clock_gate u_response_staged_gate (
+    .clk       (clk),
+    .enable    (respond),
+    .scan_en   (scan_en),
+    .gated_clk (response_staged_clk)
+  );
+
+  clock_gate u_response_frame_gate (
+    .clk       (clk),
+    .enable    (response_frame_enable),
+    .scan_en   (scan_en),
+    .gated_clk (response_frame_clk)
+  );
+
+  always_ff @(posedge response_staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       response_staged <= '0;
+    end else begin
+      response_staged <= response_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       response_waiting <= 1'b0;
       response_delay <= '0;
       response_pending <= 1'b0;
-      response_frame <= '0;
     end else begin
       if (respond) begin
-        response_staged <= response_next;
         response_waiting <= 1'b1;
         response_delay <= RESPONSE_DELAY;
       end else if (response_waiting && (response_delay != 3'd0)) begin
@@ -312,12 +437,19 @@ module slot_scheduler (
       end
 
       // A staged response replaces one that is still pending.
-      if (response_waiting && (response_delay == 3'd0)) begin
+      if (response_frame_enable) begin
         response_pending <= 1'b1;
-        response_frame <= response_staged;
       end else if (response_taken) begin
         response_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge response_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_frame <= '0;
+    end else begin
+      response_frame <= response_staged;
     end
   end
 
@@ -327,6 +459,8 @@ module slot_scheduler (
   logic        table_queued;
   logic [12:0] queued_entry;
   logic        handshake_wait_low;
+  logic        table_entry_enable;
+  logic        table_entry_clk;
 
   synchronizer u_acknowledge_sync (
     .clk   (clk),
@@ -335,24 +469,45 @@ module slot_scheduler (
     .q     (acknowledge_sync)
   );
 
+  assign table_entry_enable = table_queued && !table_request && !handshake_wait_low;
+
+  clock_gate u_table_entry_gate (
+    .clk       (clk),
+    .enable    (table_entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (table_entry_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge por_n) begin
+    if (!por_n) begin
+      queued_entry <= '0;
+    end else begin
+      queued_entry <= {is_up_slot, slot_index, write_data[1:0], write_data[12:8]};
+    end
+  end
+
+  always_ff @(posedge table_entry_clk or negedge por_n) begin
+    if (!por_n) begin
+      table_entry <= '0;
+    end else begin
+      table_entry <= queued_entry;
+    end
+  end
+
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       table_queued <= 1'b0;
-      queued_entry <= '0;
       table_request <= 1'b0;
-      table_entry <= '0;
       handshake_wait_low <= 1'b0;
     end else begin
-      if (take_write && (is_dn_slot || is_up_slot)) begin
+      if (table_enable) begin
         table_queued <= 1'b1;
-        queued_entry <= {is_up_slot, slot_index, write_data[1:0], write_data[12:8]};
-      end else if (table_queued && !table_request && !handshake_wait_low) begin
+      end else if (table_entry_enable) begin
         table_queued <= 1'b0;
       end
 
-      if (table_queued && !table_request && !handshake_wait_low) begin
+      if (table_entry_enable) begin
         table_request <= 1'b1;
-        table_entry <= queued_entry;
       end else if (table_request && acknowledge_sync) begin
         table_request <= 1'b0;
         handshake_wait_low <= 1'b1;
