@@ -161,6 +161,7 @@ module kenora_core #(
   ) u_framer_a (
     .clk             (line_clk),
     .rst_n           (line_rst_n),
+    .scan_en         (scan_en),
     .rx              (a_rx),
     .rx_bit          (a_rx_bit),
     .own_bit_count   (a_bit_count),
@@ -197,6 +198,7 @@ module kenora_core #(
   ) u_framer_b (
     .clk             (line_clk),
     .rst_n           (line_rst_n),
+    .scan_en         (scan_en),
     .rx              (b_rx),
     .rx_bit          (b_rx_bit),
     .own_bit_count   (b_bit_count),

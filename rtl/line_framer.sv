@@ -5,6 +5,7 @@ module line_framer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rx,
   output logic        rx_bit,
   input  logic [9:0]  own_bit_count,
@@ -156,6 +157,8 @@ module line_framer #(
   logic       in_slot;
   logic       data_phase;
   logic       lead_begin;
+  logic       slot_step_enable;
+  logic       slot_step_clk;
 
   assign next_slot = slot_number + 6'd1;
   assign next_action = actions[{next_slot[4:0], 1'b0} +: 2];
@@ -167,27 +170,43 @@ module line_framer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking <= 1'b0;
-      slot_number <= '0;
       slot_bit <= '0;
-      slot_action <= '0;
     end else if (lead_begin) begin
       tracking <= 1'b1;
-      slot_number <= 6'h3F;
       slot_bit <= '0;
-      slot_action <= '0;
     end else if (position0 == 10'd0) begin
       tracking <= 1'b0;
     end else if (tracking) begin
       if (slot_end) begin
         slot_bit <= '0;
-        slot_number <= next_slot;
-        slot_action <= next_action;
         if (next_slot == effective_count) begin
           tracking <= 1'b0;
         end
       end else begin
         slot_bit <= slot_bit + 6'd1;
       end
+    end
+  end
+
+  assign slot_step_enable = lead_begin || (tracking && slot_end && (position0 != 10'd0));
+
+  clock_gate u_slot_step_gate (
+    .clk       (clk),
+    .enable    (slot_step_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slot_step_clk)
+  );
+
+  always_ff @(posedge slot_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_number <= '0;
+      slot_action <= '0;
+    end else if (lead_begin) begin
+      slot_number <= 6'h3F;
+      slot_action <= '0;
+    end else begin
+      slot_number <= next_slot;
+      slot_action <= next_action;
     end
   end
 
@@ -211,31 +230,60 @@ module line_framer #(
   logic        insert_bit;
   logic [3:0]  slot_crc;
   logic [3:0]  slot_crc_base;
+  logic        ins_address_clk;
+  logic        next_word_enable;
+  logic        next_word_clk;
 
   assign read_due = tracking && (slot_bit == 6'd1) && (next_slot < effective_count)
                     && (next_action == ACTION_INSERT) && active;
 
+  clock_gate u_ins_address_gate (
+    .clk       (clk),
+    .enable    (read_due),
+    .scan_en   (scan_en),
+    .gated_clk (ins_address_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ins_read <= 1'b0;
-      ins_address <= '0;
     end else begin
       ins_read <= read_due;
-      if (read_due) begin
-        ins_address <= {frame_index, next_slot[4:0]};
-      end
+    end
+  end
+
+  always_ff @(posedge ins_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ins_address <= '0;
+    end else begin
+      ins_address <= {frame_index, next_slot[4:0]};
     end
   end
 
   // ins_word is valid from the third edge after the read cycle, so it is taken at slot bit 5.
+  assign next_word_enable = read_wait && (slot_bit == 6'd5);
+
+  clock_gate u_next_word_gate (
+    .clk       (clk),
+    .enable    (next_word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (next_word_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_wait <= 1'b0;
-      next_word <= '0;
     end else if (read_due) begin
       read_wait <= 1'b1;
-    end else if (read_wait && (slot_bit == 6'd5)) begin
+    end else if (next_word_enable) begin
       read_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge next_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else begin
       next_word <= ins_word;
     end
   end
@@ -259,9 +307,17 @@ module line_framer #(
   logic [7:0] frame_crc_base;
   logic       responding;
   logic       response_bit;
+  logic       frame_clk;
 
   assign in_frame = (position1 >= 10'd16) && (position1 <= 10'd79);
   assign frame_crc_base = (position1 == 10'd16) ? 8'h00 : frame_crc;
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (in_frame),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
 
   // OUTGOING DATA
   logic outgoing_data;
@@ -298,39 +354,62 @@ module line_framer #(
 
   // EXTRACT
   logic [31:0] extract_shift;
+  logic        extract_shift_enable;
+  logic        extract_shift_clk;
   logic        extract_done;
+  logic        ext_word_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign extract_shift_enable = in_slot && data_phase && (slot_action == ACTION_EXTRACT);
+
+  clock_gate u_extract_shift_gate (
+    .clk       (clk),
+    .enable    (extract_shift_enable),
+    .scan_en   (scan_en),
+    .gated_clk (extract_shift_clk)
+  );
+
+  always_ff @(posedge extract_shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       extract_shift <= '0;
-    end else if (in_slot && data_phase && (slot_action == ACTION_EXTRACT)) begin
+    end else begin
       extract_shift <= {extract_shift[30:0], received_data};
     end
   end
 
   assign extract_done = in_slot && slot_end && (slot_action == ACTION_EXTRACT) && slot_clean && active;
 
+  clock_gate u_ext_word_gate (
+    .clk       (clk),
+    .enable    (extract_done),
+    .scan_en   (scan_en),
+    .gated_clk (ext_word_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ext_write <= 1'b0;
       crc_error <= 1'b0;
-      ext_address <= '0;
-      ext_word <= '0;
     end else begin
       ext_write <= extract_done;
       crc_error <= extract_done && !slot_crc_good;
-      if (extract_done) begin
-        ext_address <= {frame_index, slot_number[4:0]};
-        ext_word <= slot_crc_good ? (extract_shift << justify_shift) : 32'd0;
-      end
+    end
+  end
+
+  always_ff @(posedge ext_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ext_address <= '0;
+      ext_word <= '0;
+    end else begin
+      ext_address <= {frame_index, slot_number[4:0]};
+      ext_word <= slot_crc_good ? (extract_shift << justify_shift) : 32'd0;
     end
   end
 
   // FRAME CRC
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_crc <= '0;
-    end else if (in_frame) begin
+    end else begin
       frame_crc <= frame_crc_step(frame_crc_base, outgoing_data);
     end
   end
@@ -343,6 +422,8 @@ module line_framer #(
     logic        response_start;
     logic        response_active;
     logic [63:0] response_shift;
+    logic        response_shift_enable;
+    logic        response_shift_clk;
     logic        frame_data_phase;
 
     assign frame_data_phase = (position1 <= 10'd71);
@@ -350,6 +431,7 @@ module line_framer #(
     assign response_start = (position1 == 10'd16) && response_pending && active;
     assign response_taken = response_start;
     assign responding = response_start || (response_active && active);
+    assign response_shift_enable = response_start || (response_active && active && (position1 != 10'd79));
 
     always_comb begin
       if (response_start) begin
@@ -361,16 +443,29 @@ module line_framer #(
       end
     end
 
+    clock_gate u_response_shift_gate (
+      .clk       (clk),
+      .enable    (response_shift_enable),
+      .scan_en   (scan_en),
+      .gated_clk (response_shift_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         response_active <= 1'b0;
-        response_shift <= '0;
       end else if (response_start) begin
         response_active <= 1'b1;
-        response_shift <= {response_frame[62:0], 1'b0};
       end else if ((position1 == 10'd79) || !active) begin
         response_active <= 1'b0;
-      end else if (response_active) begin
+      end
+    end
+
+    always_ff @(posedge response_shift_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        response_shift <= '0;
+      end else if (response_start) begin
+        response_shift <= {response_frame[62:0], 1'b0};
+      end else begin
         response_shift <= {response_shift[62:0], 1'b0};
       end
     end
@@ -390,17 +485,21 @@ module line_framer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        control_frame <= '0;
         control_valid <= 1'b0;
         control_crc_ok <= 1'b0;
       end else begin
         control_valid <= (position1 == 10'd79) && active;
-        if (in_frame) begin
-          control_frame <= {control_frame[62:0], received_data};
-        end
         if (position1 == 10'd79) begin
           control_crc_ok <= (control_residue == 8'h00);
         end
+      end
+    end
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control_frame <= '0;
+      end else begin
+        control_frame <= {control_frame[62:0], received_data};
       end
     end
   end
