@@ -317,6 +317,7 @@ module kenora_core #(
     .clk              (line_clk),
     .rst_n            (line_rst_n),
     .por_n            (line_por_n),
+    .scan_en          (scan_en),
     .dn_frame_start   (dn_frame_start),
     .up_frame_start   (up_frame_start),
     .dn_index         (dn_index),

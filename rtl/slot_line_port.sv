@@ -3,6 +3,7 @@ module slot_line_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        por_n,
+  input  logic        scan_en,
   input  logic        dn_frame_start,
   input  logic        up_frame_start,
   output logic [2:0]  dn_index,
@@ -87,18 +88,33 @@ module slot_line_port (
   // Flag s is set when the write index steps from s to s + 1. All flags clear while the core is in reset, and
   // during BIST, which leaves its own pattern in every row.
   logic [7:0] row_valid;
+  logic       row_valid_enable;
+  logic       row_valid_clk;
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       write_index_seen <= '0;
-      row_valid <= '0;
     end else begin
       write_index_seen <= write_index;
-      if (core_in_reset || bist_hold) begin
-        row_valid <= '0;
-      end else if (write_index == write_index_seen + 3'd1) begin
-        row_valid[write_index_seen] <= 1'b1;
-      end
+    end
+  end
+
+  assign row_valid_enable = core_in_reset || bist_hold || (write_index == write_index_seen + 3'd1);
+
+  clock_gate u_row_valid_gate (
+    .clk       (clk),
+    .enable    (row_valid_enable),
+    .scan_en   (scan_en),
+    .gated_clk (row_valid_clk)
+  );
+
+  always_ff @(posedge row_valid_clk or negedge por_n) begin
+    if (!por_n) begin
+      row_valid <= '0;
+    end else if (core_in_reset || bist_hold) begin
+      row_valid <= '0;
+    end else begin
+      row_valid[write_index_seen] <= 1'b1;
     end
   end
 
@@ -107,14 +123,31 @@ module slot_line_port (
   // so the macro does nothing, and a held read still runs through the valid pipeline and returns zero.
   logic        dn_row_valid;
   logic        dn_word_valid;
+  logic        dn_address_enable;
+  logic        dn_address_clk;
+  logic        dn_data_clk;
+
+  assign dn_address_enable = dn_ext_write || dn_ins_read;
+
+  clock_gate u_dn_address_gate (
+    .clk       (clk),
+    .enable    (dn_address_enable),
+    .scan_en   (scan_en),
+    .gated_clk (dn_address_clk)
+  );
+
+  clock_gate u_dn_data_gate (
+    .clk       (clk),
+    .enable    (dn_ext_write),
+    .scan_en   (scan_en),
+    .gated_clk (dn_data_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dn_enable <= 1'b0;
       dn_write <= 1'b0;
       dn_read <= 1'b0;
-      dn_address <= '0;
-      dn_data_in <= '0;
       dn_row_valid <= 1'b0;
       dn_word_valid <= 1'b0;
       dn_ins_word <= '0;
@@ -122,11 +155,7 @@ module slot_line_port (
       dn_enable <= (dn_ext_write || dn_ins_read) && !bist_hold;
       dn_write <= dn_ext_write;
       dn_read <= dn_ins_read;
-      if (dn_ext_write) begin
-        dn_address <= dn_ext_address;
-        dn_data_in <= dn_ext_word;
-      end else if (dn_ins_read) begin
-        dn_address <= dn_ins_address;
+      if (dn_ins_read && !dn_ext_write) begin
         dn_row_valid <= row_valid[dn_ins_address[7:5]] && !bist_hold;
       end
       if (dn_read) begin
@@ -136,17 +165,52 @@ module slot_line_port (
     end
   end
 
+  always_ff @(posedge dn_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dn_address <= '0;
+    end else if (dn_ext_write) begin
+      dn_address <= dn_ext_address;
+    end else begin
+      dn_address <= dn_ins_address;
+    end
+  end
+
+  always_ff @(posedge dn_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dn_data_in <= '0;
+    end else begin
+      dn_data_in <= dn_ext_word;
+    end
+  end
+
   // UPSTREAM PIN REGISTERS
   logic        up_row_valid;
   logic        up_word_valid;
+  logic        up_address_enable;
+  logic        up_address_clk;
+  logic        up_data_clk;
+
+  assign up_address_enable = up_ext_write || up_ins_read;
+
+  clock_gate u_up_address_gate (
+    .clk       (clk),
+    .enable    (up_address_enable),
+    .scan_en   (scan_en),
+    .gated_clk (up_address_clk)
+  );
+
+  clock_gate u_up_data_gate (
+    .clk       (clk),
+    .enable    (up_ext_write),
+    .scan_en   (scan_en),
+    .gated_clk (up_data_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_enable <= 1'b0;
       up_write <= 1'b0;
       up_read <= 1'b0;
-      up_address <= '0;
-      up_data_in <= '0;
       up_row_valid <= 1'b0;
       up_word_valid <= 1'b0;
       up_ins_word <= '0;
@@ -154,17 +218,31 @@ module slot_line_port (
       up_enable <= (up_ext_write || up_ins_read) && !bist_hold;
       up_write <= up_ext_write;
       up_read <= up_ins_read;
-      if (up_ext_write) begin
-        up_address <= up_ext_address;
-        up_data_in <= up_ext_word;
-      end else if (up_ins_read) begin
-        up_address <= up_ins_address;
+      if (up_ins_read && !up_ext_write) begin
         up_row_valid <= row_valid[up_ins_address[7:5]] && !bist_hold;
       end
       if (up_read) begin
         up_word_valid <= up_row_valid;
       end
       up_ins_word <= up_word_valid ? up_data_out : 32'd0;
+    end
+  end
+
+  always_ff @(posedge up_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_address <= '0;
+    end else if (up_ext_write) begin
+      up_address <= up_ext_address;
+    end else begin
+      up_address <= up_ins_address;
+    end
+  end
+
+  always_ff @(posedge up_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_data_in <= '0;
+    end else begin
+      up_data_in <= up_ext_word;
     end
   end
 
