@@ -719,6 +719,7 @@ module kenora_core #(
   tdm_port u_tdm (
     .clk           (tdm_bclk),
     .rst_n         (tdm_rst_n),
+    .scan_en       (scan_en),
     .divider_count (divider_count),
     .tdm_din       (tdm_din),
     .tdm_dout      (tdm_dout_functional),

@@ -2,6 +2,7 @@
 module tdm_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  divider_count,
   input  logic [1:0]  tdm_din,
   output logic [1:0]  tdm_dout,
@@ -37,6 +38,10 @@ module tdm_port (
   logic        rx_frame_whole;
   logic        push_active;
   logic [3:0]  push_index;
+  logic [15:0] tx_word_enable;
+  logic [15:0] tx_word_clk;
+  logic [7:0]  rx_slot_enable;
+  logic [7:0]  rx_slot_clk;
 
   // BIT PERIOD
   // tdm_bclk falls when the line divider steps from 4k+1 to 4k+2, in the middle of bit period k, where
@@ -97,10 +102,23 @@ module tdm_port (
   // A take that meets a marked word ends there, so reaching the last word unbroken means the group is whole
   assign group_taken = take_active && (load_index == 4'd15) && !group_broken;
 
-  always_ff @(posedge clk) begin
-    if (take_active && tx_read) begin
-      tx_buffer[load_index] <= tx_data[31:0];
+  for (genvar i = 0; i < 16; i++) begin : gen_tx_word
+    logic [31:0] word;
+
+    assign tx_word_enable[i] = take_active && tx_read && (load_index == 4'(i));
+
+    clock_gate u_tx_word_gate (
+      .clk       (clk),
+      .enable    (tx_word_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (tx_word_clk[i])
+    );
+
+    always_ff @(posedge tx_word_clk[i]) begin
+      word <= tx_data[31:0];
     end
+
+    assign tx_buffer[i] = word;
   end
 
   // TRANSMIT LANES
@@ -150,12 +168,27 @@ module tdm_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (period_ending[4:0] == 5'd31) begin
-      for (int l = 0; l < 2; l++) begin
-        rx_buffer[{1'(l), period_ending[7:5]}] <= {rx_shift[l], tdm_din[l]};
-      end
+  // Slot p of both lanes shares one gate.
+  for (genvar p = 0; p < 8; p++) begin : gen_rx_slot
+    logic [31:0] lane0_word;
+    logic [31:0] lane1_word;
+
+    assign rx_slot_enable[p] = (period_ending[4:0] == 5'd31) && (period_ending[7:5] == 3'(p));
+
+    clock_gate u_rx_slot_gate (
+      .clk       (clk),
+      .enable    (rx_slot_enable[p]),
+      .scan_en   (scan_en),
+      .gated_clk (rx_slot_clk[p])
+    );
+
+    always_ff @(posedge rx_slot_clk[p]) begin
+      lane0_word <= {rx_shift[0], tdm_din[0]};
+      lane1_word <= {rx_shift[1], tdm_din[1]};
     end
+
+    assign rx_buffer[p] = lane0_word;
+    assign rx_buffer[p + 8] = lane1_word;
   end
 
   // RECEIVE FIFO WRITE
