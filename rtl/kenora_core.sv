@@ -161,6 +161,7 @@ module kenora_core #(
   ) u_framer_a (
     .clk             (line_clk),
     .rst_n           (line_rst_n),
+    .scan_en         (scan_en),
     .rx              (a_rx),
     .rx_bit          (a_rx_bit),
     .own_bit_count   (a_bit_count),
@@ -197,6 +198,7 @@ module kenora_core #(
   ) u_framer_b (
     .clk             (line_clk),
     .rst_n           (line_rst_n),
+    .scan_en         (scan_en),
     .rx              (b_rx),
     .rx_bit          (b_rx_bit),
     .own_bit_count   (b_bit_count),
@@ -267,6 +269,7 @@ module kenora_core #(
     .clk               (line_clk),
     .rst_n             (line_rst_n),
     .por_n             (line_por_n),
+    .scan_en           (scan_en),
     .control_valid     (control_valid),
     .control_frame     (control_frame),
     .control_crc_ok    (control_crc_ok),
@@ -314,6 +317,7 @@ module kenora_core #(
     .clk              (line_clk),
     .rst_n            (line_rst_n),
     .por_n            (line_por_n),
+    .scan_en          (scan_en),
     .dn_frame_start   (dn_frame_start),
     .up_frame_start   (up_frame_start),
     .dn_index         (dn_index),
@@ -734,6 +738,7 @@ module kenora_core #(
   tdm_port u_tdm (
     .clk           (tdm_bclk),
     .rst_n         (tdm_rst_n),
+    .scan_en       (scan_en),
     .divider_count (divider_count),
     .tdm_din       (tdm_din),
     .tdm_dout      (tdm_dout_functional),
