@@ -876,6 +876,77 @@ superframe indices, or the slot table handshake. The constraints bound each cros
 one core period that ignores clock latency, and cut its hold check. Setup uncertainty is 3% of each period,
 hold uncertainty 50 ps, and the derate is 5% early and late.
 
+Clock gating (release 1.2)
+--------------------------
+
+Release 1.2 holds every register group of eight or more flops that loads through one enable behind a clock
+gate (``clock_gate``, an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``), in place of an enable
+multiplexer on a running clock. The gate's enable is exactly the old load condition, computed in the group's
+own clock domain from that domain's registers or synchronizer outputs. Asynchronous resets act as before; a
+synchronous clear is part of the enable. Groups that load on most edges (the framers' insert shift register,
+the MAC datapath, the CIC's control) stay on the free clock. In ``shift``, ``scan_en`` opens every gate, so the
+chains shift as before; in capture and in ``bist`` the gates follow their enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - gated flops
+     - enable, and share of its clock's edges in the workload
+   * - ``cic_decimator``
+     - 32
+     - 2,176
+     - a microphone's integrators in its own slot of a sweep (1/16 of line edges); its comb delays when its comb
+       runs at a quarter end (1/256)
+   * - ``async_fifo`` (three)
+     - 48
+     - 1,472
+     - one gate an entry, on an accepted write to that entry (at most 1/16 of write edges an entry)
+   * - ``slot_core_engine``
+     - 18
+     - 1,344
+     - one gate a microphone sample (once a frame), the TDM input words (16 reads a frame), the slot table copy
+       (table writes only)
+   * - ``slot_scheduler``
+     - 11
+     - 757
+     - the slot tables (table writes only), the active slot lists (once a superframe), format, node and response
+       registers
+   * - ``line_framer`` (two)
+     - 13
+     - 383
+     - slot step, insert address and word, extract shift (data bits of extract slots), extracted word, frame
+       CRC and control frame (bits 16 to 79), response shift (B)
+   * - ``tdm_port``
+     - 24
+     - 1,024
+     - one gate a transmit word and one a receive slot of both lanes (1/256 of ``tdm_bclk`` edges each)
+   * - ``slot_line_port``
+     - 5
+     - 88
+     - extract data and addresses, insert addresses, the row valid flags
+   * - ``decimation_sequencer``
+     - 7
+     - 124
+     - CIC word, step, sample output, busy counters, frame peak, ``mac_cycles``
+   * - ``mbist_controller`` and ``mbist_port`` (two and ten)
+     - 12
+     - 324
+     - ``active`` of each controller: ``start``, and five edges after it falls for the ports' enable drop and
+       compare pipeline (never in ``func``)
+
+The CIC keeps each microphone's integrators and comb delays in place and reads them through a 16:1
+multiplexer on the microphone's number, instead of rotating rings that moved all 2,176 flops on every line
+edge. Its outputs are the same on every cycle as those of the ring version. The shared write data into the
+gated flops is held at zero away from the microphones that can load it, because an idle gated flop rests with
+its clock low and its master latch open, so a change at its input still costs power.
+
+Each gate's enable must arrive before the gate's clock rises, and the gate's clock arrives earlier than its
+flops' clock by the tree below it. The clock-gating setup and hold checks of the gate cell's Liberty time this
+in every mode and corner. Macro enables need no change: ``MEN`` is raised only with a read or a write, and the
+macros' Liberty charges clock energy only then.
+
 Power and electromigration budgets
 ----------------------------------
 
