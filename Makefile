@@ -213,6 +213,24 @@ ir-record-case:
 	@grep "^FAIL: ir_em_record the VSS joints carry" $(IR_CASE)/record.log || \
 	  { cat $(IR_CASE)/record.log; echo "bad input passed or went unchecked: $(IR_CASE)/record.log"; exit 1; }
 
+# GATE ACTIVITY
+# Each clock gate's share of passed edges in the workload's burst, held to its ceiling in
+# tests/cases/gate_ceilings.txt. A gate held open can leave every pin as it was, and the bench then passes.
+GATE_CASE = build/gate_activity_case
+STUCK_GATE = u_core.gen_column[0].u_column.u_datapath_gate
+
+.PHONY: gate-activity gate-activity-case
+
+gate-activity:
+	bash tests/gate_activity.sh
+
+# Column 0's datapath gate held open passes the bench, and the check must fail on it.
+gate-activity-case:
+	mkdir -p $(GATE_CASE)
+	bash tests/gate_activity.sh --stuck-enable "$(STUCK_GATE)" $(GATE_CASE) > $(GATE_CASE)/check.log 2>&1 || true
+	@grep -F "FAIL: gate_activity $(STUCK_GATE) passes" $(GATE_CASE)/check.log || \
+	  { cat $(GATE_CASE)/check.log; echo "bad input passed or went unchecked: $(GATE_CASE)/check.log"; exit 1; }
+
 # FUNCTIONAL ECO
 # A functional change on this release's final database, as release 1.1 was made on release 1.0's. The change's
 # patches go in eco/ and are applied to a copy of the sources, which is synthesised with the flow's settings;
