@@ -179,6 +179,7 @@ OWN_CHECKS = status=0; \
   bash tests/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt $(BUILD)/scan_shift_final || status=1; \
   bash tests/fourstate.sh || status=1; \
   bash tests/bist_fault.sh || status=1; \
+  bash tests/gate_activity.sh || status=1; \
   CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \
   $(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/6_final.odb || status=1; \
   exit $$status
@@ -363,6 +364,7 @@ ci-function:
 	signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci-function
 	bash tests/fourstate.sh
 	bash tests/bist_fault.sh
+	bash tests/gate_activity.sh
 
 ci-early: $(STAMP)/place.done
 	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early
