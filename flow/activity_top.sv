@@ -3,7 +3,8 @@ module activity_top;
 
   kenora_tb bench ();
 
-  // Without +dump_file the run is the bench's own; its FIGURE lines give the window for a second run.
+  // Without +dump_file the run is the bench's own; its FIGURE lines give the window for a second run, which
+  // ends with the window, since Verilator ignores $dumpoff.
   initial begin
     string dump_file;
     longint from_ns;
@@ -16,8 +17,8 @@ module activity_top;
       #(from_ns * 1ns);
       $dumpvars;
       #((to_ns - from_ns) * 1ns);
-      $dumpoff;
       $display("ACTIVITY dumped %0d ns to %0d ns", from_ns, to_ns);
+      $finish;
     end
   end
 

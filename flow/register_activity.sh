@@ -49,10 +49,9 @@ to_ns=$(awk '/^FIGURE burst_end_ns/ { print $3 }' "$out_dir/window.log")
 
 "$out_dir/obj/activity" +test="$test_name" +period_ns=7.5188 +dump_file="$out_dir/window.vcd" \
   +from_ns="$from_ns" +to_ns="$to_ns" > "$out_dir/dump.log" 2>&1
-grep -q "BENCH PASS" "$out_dir/dump.log" || { echo "FAIL: register_activity bench run with the dump"; exit 1; }
+grep -q "^ACTIVITY dumped" "$out_dir/dump.log" || { echo "FAIL: register_activity run with the dump"; exit 1; }
 
 # SHARES
 python3 flow/register_activity.py "$out_dir/registers.json" "$out_dir/window.vcd" --to-ns "$to_ns" \
   > "$out_dir/register_activity.tsv"
-rm -f "$out_dir/window.vcd"
 echo "register_activity: $(grep -vc '^#' "$out_dir/register_activity.tsv") banks in $out_dir/register_activity.tsv"
