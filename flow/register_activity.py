@@ -157,7 +157,7 @@ def main():
             changed = changes[code]
         clock = sorted(bank["clocks"])[0]
         edges = clock_edges.get(clock)
-        if not edges:
+        if edges is None:
             missing.append(f"{signal} (clock {clock})")
             continue
         # memories mapped to flip-flops carry no source; their instance path stands in
@@ -169,7 +169,8 @@ def main():
           ", ".join(f"{c} {e}" for c, e in sorted(clock_edges.items())))
     print("module\tsignal\tflops\tclock\tenable\tchanged_edges\tclock_edges\tshare")
     for unit, signal, bits, clock, enable, changed, edges in rows:
-        print(f"{unit}\t{signal}\t{bits}\t{clock}\t{enable}\t{changed}\t{edges}\t{changed / edges:.4f}")
+        share = f"{changed / edges:.4f}" if edges else "-"
+        print(f"{unit}\t{signal}\t{bits}\t{clock}\t{enable}\t{changed}\t{edges}\t{share}")
     if missing:
         for name in missing:
             print(f"FAIL: register_activity no waveform for {name}")
