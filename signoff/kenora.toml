@@ -15,3 +15,10 @@ gds = "$results/6_final_fill.gds"
 # They are left out here too; they ran in full on an earlier layout of the chip (runs/r06_frozen_outline.rst).
 [decks]
 extra_rules = false
+
+# GOALS
+# Release 1.2 takes at most 75.0 mW in the columns' busy period of the workload's peak window, 20% below
+# release 1.1's 93.77 mW, at the typical corner in func.
+[[goal]]
+figure = "power_mw"
+max = 75.0
