@@ -183,3 +183,9 @@ module = "slot_core_engine"
 text = ["default: begin"]
 reason = "the frame step state has five codes and no transition leads to the other three, so the default arm of its case is never taken"
 
+# EXTRA BENCH
+
+[[extra_bench]]
+top = "kenora_extra_tb"
+files = ["tests/kenora_extra_tb.sv"]
+plusargs = ["+test=insert_resume"]

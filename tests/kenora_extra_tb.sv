@@ -1,0 +1,343 @@
+`timescale 1ns/1ps
+
+module kenora_extra_tb;
+
+  // LINE FORMAT
+  localparam logic [15:0] SYNC_DOWN = 16'hE4B1;
+  localparam int SLOT_START = 80;
+  localparam int SLOT_WIDTH = 24;          // width code 4
+  localparam logic [31:0] PASS_WORD = 32'h5A3C_9600;
+
+  // COMMANDS AND REGISTERS
+  localparam int CMD_DISCOVER = 1;
+  localparam int CMD_WRITE = 2;
+  localparam int CMD_CORE_RESET = 4;
+  localparam logic [7:0] OUR_ADDRESS = 8'd1;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_DN_FORMAT = 8'h02;
+  localparam logic [7:0] REG_DN_SLOT = 8'h40;
+  localparam int INSERT = 2;
+
+  // TIMING
+  localparam real LINE_PERIOD = 20.3451;
+  localparam real LINE_PHASE = 3.3;
+  localparam int HISTORY = 64;
+
+  // PADS
+  logic       core_clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       bist_en = 1'b0;
+  logic       a_clk = 1'b0;
+  logic       a_rx = 1'b0;
+  logic       b_rx = 1'b0;
+  logic [7:0] pdm_data = 8'h00;
+  logic [1:0] tdm_din = 2'b00;
+  wire        bist_done;
+  wire        bist_fail;
+  wire        line_lock;
+  wire        tdm_bclk;
+  wire        tdm_fsync;
+  wire [1:0]  tdm_dout;
+  wire        a_tx;
+  wire        a_tx_en;
+  wire        b_clk;
+  wire        b_tx;
+  wire        b_tx_en;
+  wire [3:0]  pdm_clk;
+
+  kenora_chip dut (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .bist_en   (bist_en),
+    .a_clk     (a_clk),
+    .a_rx      (a_rx),
+    .b_rx      (b_rx),
+    .pdm_data  (pdm_data),
+    .tdm_din   (tdm_din),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail),
+    .line_lock (line_lock),
+    .tdm_bclk  (tdm_bclk),
+    .tdm_fsync (tdm_fsync),
+    .tdm_dout  (tdm_dout),
+    .a_tx      (a_tx),
+    .a_tx_en   (a_tx_en),
+    .b_clk     (b_clk),
+    .b_tx      (b_tx),
+    .b_tx_en   (b_tx_en),
+    .pdm_clk   (pdm_clk)
+  );
+
+  // RUN STATE
+  string test_name = "insert_resume";
+  real   core_period = 7.5188;
+  int    errors = 0;
+  int    checks = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // FRAMING FUNCTIONS
+  logic [1023:0] scramble_mask;
+
+  function automatic logic [1023:0] make_scramble_mask();
+    logic [1023:0] mask;
+    logic [14:0]   state;
+    logic          out;
+    mask = '0;
+    state = 15'h7FFF;
+    for (int i = 16; i < 1024; i++) begin
+      out = state[14] ^ state[13];
+      mask[i] = out;
+      state = {state[13:0], out};
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [1023:0] put_bits(input logic [1023:0] vector, input int start, input logic [63:0] value,
+                                             input int width);
+    for (int j = 0; j < width; j++)
+      vector[start + j] = value[width - 1 - j];
+    return vector;
+  endfunction
+
+  function automatic logic [63:0] get_bits(input logic [1023:0] vector, input int start, input int width);
+    logic [63:0] value;
+    value = '0;
+    for (int j = 0; j < width; j++)
+      value = {value[62:0], vector[start + j]};
+    return value;
+  endfunction
+
+  function automatic logic [3:0] crc4(input logic [31:0] data, input int width);
+    logic [3:0] c;
+    logic       f;
+    c = 4'h0;
+    for (int j = width - 1; j >= 0; j--) begin
+      f = c[3] ^ data[j];
+      c = {c[2:0], 1'b0} ^ (f ? 4'b0011 : 4'b0000);
+    end
+    return c;
+  endfunction
+
+  function automatic logic [7:0] crc8(input logic [55:0] data);
+    logic [7:0] c;
+    logic       f;
+    c = 8'h00;
+    for (int j = 55; j >= 0; j--) begin
+      f = c[7] ^ data[j];
+      c = {c[6:0], 1'b0} ^ (f ? 8'h07 : 8'h00);
+    end
+    return c;
+  endfunction
+
+  function automatic logic [63:0] control_frame(input logic [7:0] target, input int command, input logic [7:0] register,
+                                                input logic [31:0] data);
+    logic [63:0] body;
+    body = {target, 4'(command), register, data, 4'h0, 8'h00};
+    return {body[63:8], crc8(body[63:8])};
+  endfunction
+
+  // DOWNSTREAM STREAM
+  // Slot 0 comes from above with a fixed word, so that a slot passed unchanged differs from an inserted one.
+  logic [63:0]   command_frame [64];
+  logic [1023:0] wire_bits;
+  int            drive_frame = 0;
+  int            drive_bit = -1;
+  int            line_edges = 0;
+  int            edge_frame [HISTORY];
+  int            edge_bit [HISTORY];
+  int            line_stop = 0;
+
+  function automatic logic [1023:0] build_superframe(input int n);
+    logic [1023:0] plain;
+    logic [31:0]   data;
+    plain = '0;
+    plain = put_bits(plain, 0, 64'(SYNC_DOWN), 16);
+    plain = put_bits(plain, 16, command_frame[n], 64);
+    data = PASS_WORD >> (32 - SLOT_WIDTH);
+    plain = put_bits(plain, SLOT_START, 64'(data), SLOT_WIDTH);
+    plain = put_bits(plain, SLOT_START + SLOT_WIDTH, 64'(crc4(data, SLOT_WIDTH)), 4);
+    return plain ^ scramble_mask;
+  endfunction
+
+  // a_rx changes after each rising a_clk, within the input delay
+  always @(posedge a_clk) begin
+    #1.0;
+    drive_bit++;
+    if (drive_bit == 1024) begin
+      drive_bit = 0;
+      drive_frame++;
+    end
+    if (drive_bit == 0)
+      wire_bits = build_superframe(drive_frame);
+    a_rx = wire_bits[drive_bit];
+    edge_frame[line_edges % HISTORY] = drive_frame;
+    edge_bit[line_edges % HISTORY] = drive_bit;
+    line_edges++;
+  end
+
+  // The bit driven after edge e is sampled at e + 1 and leaves b_tx at e + 5.
+  logic [1023:0] seen_bits;
+  int            seen_frame = -1;
+  event          superframe_seen;
+
+  always @(negedge a_clk) begin
+    int e;
+    e = line_edges - 6;
+    if (e >= 0) begin
+      seen_bits[edge_bit[e % HISTORY]] = b_tx;
+      if (edge_bit[e % HISTORY] == 1023) begin
+        seen_frame = edge_frame[e % HISTORY];
+        ->superframe_seen;
+      end
+    end
+  end
+
+  // CLOCKS
+  always begin
+    #(core_period / 2.0);
+    core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(LINE_PHASE);
+    forever begin
+      if (line_stop > 0) begin
+        #(LINE_PERIOD * line_stop);
+        line_stop = 0;
+      end
+      a_clk = 1'b1;
+      #(LINE_PERIOD / 2.0);
+      a_clk = 1'b0;
+      #(LINE_PERIOD / 2.0);
+    end
+  end
+
+  task automatic wait_frame(input int n);
+    while (drive_frame < n || drive_bit < 0)
+      @(posedge a_clk);
+  endtask
+
+  // INSERT CHECKS
+  // Slot 0 of a superframe seen on b_tx, descrambled: inserted word, zero, or the word from above.
+  localparam int EXPECT_NONE = 0;
+  localparam int EXPECT_SOURCE = 1;
+  localparam int EXPECT_ZERO = 2;
+  localparam int EXPECT_PASSED = 3;
+
+  int expect_kind [64];
+
+  always @(superframe_seen) begin
+    logic [1023:0] plain;
+    logic [31:0]   data;
+    logic [3:0]    crc;
+    logic [31:0]   wanted;
+    int            n;
+    n = seen_frame;
+    plain = seen_bits ^ scramble_mask;
+    if (n >= 8 && n < 64 && expect_kind[n] != EXPECT_NONE) begin
+      if (get_bits(plain, 0, 16) != 64'(SYNC_DOWN))
+        fail($sformatf("superframe %0d: sync word %h on b_tx", n, get_bits(plain, 0, 16)));
+      data = 32'(get_bits(plain, SLOT_START, SLOT_WIDTH));
+      crc = 4'(get_bits(plain, SLOT_START + SLOT_WIDTH, 4));
+      case (expect_kind[n])
+        EXPECT_SOURCE: wanted = 32'hFFFF_FFFF >> (32 - SLOT_WIDTH);
+        EXPECT_PASSED: wanted = PASS_WORD >> (32 - SLOT_WIDTH);
+        default: wanted = 32'h0;
+      endcase
+      if (data !== wanted || crc !== crc4(wanted, SLOT_WIDTH))
+        fail($sformatf("superframe %0d slot 0: data %h crc %h on b_tx, expected %h crc %h", n, data, crc, wanted,
+                       crc4(wanted, SLOT_WIDTH)));
+      checks++;
+    end
+  end
+
+  // TESTS
+  // Core reset decoded in superframe RESET_FRAME, then a line clock gap in the superframe after next, ahead of
+  // slot 0, so that the first insert read after lock returns follows one of a row still clear since the reset.
+  localparam int RESET_FRAME = 16;
+
+  task automatic test_insert_resume();
+    command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
+    command_frame[4] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h1);
+    command_frame[5] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_FORMAT, 32'h0000_0410);
+    command_frame[6] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_SLOT, 32'h0000_1000 | INSERT);
+    command_frame[RESET_FRAME] = control_frame(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
+
+    // steady insert of TDM input channel 0, all ones
+    for (int n = RESET_FRAME - 4; n <= RESET_FRAME - 2; n++)
+      expect_kind[n] = EXPECT_SOURCE;
+    expect_kind[RESET_FRAME + 1] = EXPECT_ZERO;
+    expect_kind[RESET_FRAME + 2] = EXPECT_PASSED;
+    expect_kind[RESET_FRAME + 3] = EXPECT_PASSED;
+    expect_kind[RESET_FRAME + 4] = EXPECT_SOURCE;
+    expect_kind[RESET_FRAME + 5] = EXPECT_SOURCE;
+    expect_kind[RESET_FRAME + 6] = EXPECT_SOURCE;
+
+    tdm_din = 2'b11;
+    #(1000.0);
+    rst_n = 1'b1;
+
+    wait_frame(3);
+    if (line_lock !== 1'b1)
+      fail("line_lock low in superframe 3");
+
+    // gap of five line periods at bit 40, past eight core cycles and short of 64
+    wait_frame(RESET_FRAME + 2);
+    while (drive_bit != 40)
+      @(posedge a_clk);
+    @(negedge a_clk);
+    line_stop = 5;
+    while (drive_bit != 200)
+      @(posedge a_clk);
+    if (line_lock !== 1'b0)
+      fail("line_lock high after a line clock gap");
+    wait_frame(RESET_FRAME + 4);
+    while (drive_bit != 40)
+      @(posedge a_clk);
+    if (line_lock !== 1'b1)
+      fail("line_lock low two sync words after a line clock gap");
+    checks += 3;
+    wait_frame(RESET_FRAME + 8);
+    if (checks < 12)
+      fail($sformatf("only %0d checks ran", checks));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(1000000.0);
+    fail($sformatf("watchdog: %s did not finish", test_name));
+    $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    scramble_mask = make_scramble_mask();
+    for (int n = 0; n < 64; n++) begin
+      command_frame[n] = 64'h0;
+      expect_kind[n] = EXPECT_NONE;
+    end
+    $display("test %s, core_clk period %0.4f ns", test_name, core_period);
+    case (test_name)
+      "insert_resume": test_insert_resume();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s: %0d checks", test_name, checks);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
