@@ -21,6 +21,7 @@ module kenora_extra_tb;
   // TIMING
   localparam real LINE_PERIOD = 20.3451;
   localparam real LINE_PHASE = 3.3;
+  localparam real SCAN_PERIOD = 50.0;
   localparam int HISTORY = 64;
 
   // PADS
@@ -311,6 +312,24 @@ module kenora_extra_tb;
       fail($sformatf("only %0d checks ran", checks));
   endtask
 
+  // In test mode every divided clock pad carries core_clk; a_clk stays low.
+  task automatic scan_clocks();
+    test_mode = 1'b1;
+    #(200.0);
+    rst_n = 1'b1;
+    @(posedge core_clk);
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      #(core_period / 4.0);
+      if (tdm_bclk !== 1'b1 || b_clk !== 1'b1 || pdm_clk !== 4'hF)
+        fail($sformatf("core_clk high: tdm_bclk %b b_clk %b pdm_clk %b", tdm_bclk, b_clk, pdm_clk));
+      #(core_period / 2.0);
+      if (tdm_bclk !== 1'b0 || b_clk !== 1'b0 || pdm_clk !== 4'h0)
+        fail($sformatf("core_clk low: tdm_bclk %b b_clk %b pdm_clk %b", tdm_bclk, b_clk, pdm_clk));
+      checks += 2;
+      @(posedge core_clk);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(1000000.0);
@@ -322,6 +341,8 @@ module kenora_extra_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
+    if (test_name == "scan_clocks" && core_period < SCAN_PERIOD)
+      core_period = SCAN_PERIOD;
     scramble_mask = make_scramble_mask();
     for (int n = 0; n < 64; n++) begin
       command_frame[n] = 64'h0;
@@ -330,6 +351,7 @@ module kenora_extra_tb;
     $display("test %s, core_clk period %0.4f ns", test_name, core_period);
     case (test_name)
       "insert_resume": test_insert_resume();
+      "scan_clocks": scan_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks", test_name, checks);
