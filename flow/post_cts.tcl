@@ -31,9 +31,11 @@ proc output_net { inst } {
   return "NULL"
 }
 
+# A clock gate's GATE pin is its enable, not a clock.
 proc is_register_clock { iterm } {
   set master [[$iterm getInst] getMaster]
   return [expr { ![$master isBlock] && ![$master isPad] && [clock_role $iterm] == "sink"
+                 && ![string match sg13g2_*lgcp_* [$master getName]]
                  && [lsearch -exact {CLK GATE GATE_N} [[$iterm getMTerm] getName]] >= 0 }]
 }
 
@@ -385,7 +387,7 @@ report_tns -digits 3
 
 # CLOCK TRUNKS
 # Every clock net that drives another clock cell, from the input pads down to the nets above the leaf
-# buffers, gets double width and double spacing. Nets are found from the register clock pins upwards.
+# buffers, gets double width. Nets are found from the register clock pins upwards.
 set clock_nets [dict create]
 set queue {}
 foreach inst [$block getInsts] {
@@ -415,7 +417,9 @@ while { [llength $queue] > 0 } {
   }
 }
 
-create_ndr -name kenora_clock_trunk -width *2 -spacing *2
+# Width alone is doubled. Release 1.2's gates tripled the trunk nets, and with double spacing as well the
+# global routes overflowed in the channel between the slot buffers (run 30, GRT-0232).
+create_ndr -name kenora_clock_trunk -width *2
 set ndr [$block findNonDefaultRule kenora_clock_trunk]
 set trunks 0
 set leaf_nets 0
@@ -437,4 +441,4 @@ dict for {name net} $clock_nets {
     incr leaf_nets
   }
 }
-puts "post_cts: $trunks clock trunk nets on double width and spacing, $leaf_nets leaf nets"
+puts "post_cts: $trunks clock trunk nets on double width, $leaf_nets leaf nets"
