@@ -367,3 +367,65 @@ specification and the interface.
        edge that samples ``bist_en`` high to the third that samples it low, as the specification does
      - test=bist, step "slots through BIST" (D1), which requires inserted slots at zero while ``bist_en`` is
        high. No run checks the slot at the boundary
+
+Review of the clock gating (release 1.2)
+----------------------------------------
+
+The clock gates of release 1.2, the BIST logic gated off in ``func`` and the CIC's indexed state were read by a
+reader who had no part in them, against the requirements, the specification and the RTL change, with the
+clock tree database and the global routes of run 30. The reader worked these cases and found them sound: every
+enable meets the gate cell's clock-gating setup at the slow corner in ``func``, ``bist`` and ``shift`` on the
+clock tree database (the tightest, the TDM transmit FIFO's storage gates, by 0.117 ns after 3.9 ns of core
+reset fanout into ``write_accept``; the BIST gates by 1.85 ns or more; hold on every enable by 0.73 ns or
+more); every flop is a scan flop on the eight chains and every gate's test enable is on ``scan_en``; each
+domain's reset alone, mid-cycle included, in a co-simulation of every changed module against release 1.1's
+RTL with no mismatch; the BIST controllers and ports against release 1.1's over 9 million cycles with aborts,
+resets and read mismatches; no enable has a timing path from another clock; and the CIC against the ring
+version over 1.2 million cycles with a reset about every 3,000 cycles, which covers the first sample after
+reset, the slot wrap from 15 to 0 and each quarter end's comb update. These co-simulations were the reader's
+own and are not kept in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The gates' trees add trunk nets: 1,311 on double width and double spacing against release 1.0's 567,
+       because level balancing gives a small gated group a tree of full depth (``u_mbist_line`` has three
+       buffer levels for 34 flops). Run 30's routing demand was 501,112 against 436,836, and after the
+       global-route repair the incremental route stopped on GRT-0232 with 178 overflowing cells in the channel
+       between the slot buffers (x 914 to 1,498 um, y 1,886 to 2,038 um), 40 of whose 56 clock nets are new
+       gated clocks. The router then stripped the trunk rule from trunk nets (GRT-0273)
+     - high
+     - Trunks doubled in width alone, without double spacing (``flow/post_cts.tcl``, ``2861f15``); G2 fixed.
+       The requirement is double width
+     - run 31: global route without overflow and without GRT-0273, and ``tests/check_clock_trunks.tcl`` on the
+       final database
+   * - G2
+     - ``is_register_clock`` in ``flow/post_cts.tcl`` took a clock gate's ``GATE`` pin for a latch's clock, so
+       every enable net that drives a buffer got the trunk rule: 22 signal nets (``dn_ext_write``,
+       ``line_bist_active``, ``u_framer_a/extract_done`` among them), against release 1.0's four divider nets
+     - medium
+     - Clock gate cells are left out of ``is_register_clock`` (``2861f15``)
+     - run 31's tree stage log (trunk count) and ``tests/check_clock_trunks.tcl``
+   * - G3
+     - Two groups of more than eight flops that load through one enable stay on the free line clock:
+       ``u_pdm_capture.pdm_bits`` (16 flops) and the CIC's request group (``request_bits`` and its quarter
+       fields, 19 flops), each loading on one line edge in 16. The specification said every such group was
+       gated
+     - low
+     - None in the RTL of release 1.2, since the layout run had started. The specification names both groups.
+       Together they are 35 of the chip's 9,972 flops
+     - ``make register-activity`` lists both banks with their enables and shares
+   * - G4
+     - The specification's Test section still said that ``port_a_idle`` and the two stages of
+       ``u_bist_hold_sync`` are on no chain, as in release 1.1's ECO. Release 1.2 is stitched from
+       synthesis, and all three are on chains 2 and 5
+     - low
+     - Text corrected
+     - the scan shift simulation through every chain on the final netlist

@@ -674,10 +674,8 @@ as they are. Only ``shift`` times every link in full. Chain ``i`` enters on ``pd
 high. In test mode every clock tree is fed from ``core_clk`` through ``clock_mux`` cells, including the divided
 and inverted clocks. Clock gates have their test enable on ``scan_en``.
 
-Release 1.1 adds three flops that are on no chain: ``port_a_idle`` and the two stages of ``u_bist_hold_sync``.
-The ECO keeps release 1.0's chains and their order, so these flops are plain reset flops that scan can neither
-load nor read. Faults that only they would observe, and their own stuck-at faults, are left to the functional
-tests of BIST (``test=bist``, the BIST fault simulation).
+Release 1.1's ECO left three flops off the chains (``port_a_idle`` and the two stages of ``u_bist_hold_sync``).
+Release 1.2 is stitched from synthesis, and every flop is on a chain.
 
 Size and floorplan
 ------------------
@@ -881,7 +879,8 @@ Clock gating (release 1.2)
 
 Release 1.2 holds every register group of eight or more flops that loads through one enable behind a clock
 gate (``clock_gate``, an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``), in place of an enable
-multiplexer on a running clock. The gate's enable is exactly the old load condition, computed in the group's
+multiplexer on a running clock, except two groups on the line clock that load on one edge in 16
+(``u_pdm_capture.pdm_bits`` and the CIC's request group, 35 flops). The gate's enable is exactly the old load condition, computed in the group's
 own clock domain from that domain's registers or synchronizer outputs. Asynchronous resets act as before; a
 synchronous clear is part of the enable. Groups that load on most edges (the framers' insert shift register,
 the MAC datapath, the CIC's control) stay on the free clock. In ``shift``, ``scan_en`` opens every gate, so the
