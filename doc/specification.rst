@@ -880,11 +880,12 @@ Clock gating (release 1.2)
 Release 1.2 holds every register group of eight or more flops that loads through one enable behind a clock
 gate (``clock_gate``, an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``), in place of an enable
 multiplexer on a running clock, except two groups on the line clock that load on one edge in 16
-(``u_pdm_capture.pdm_bits`` and the CIC's request group, 35 flops). The gate's enable is exactly the old load condition, computed in the group's
-own clock domain from that domain's registers or synchronizer outputs. Asynchronous resets act as before; a
-synchronous clear is part of the enable. Groups that load on most edges (the framers' insert shift register,
-the MAC datapath, the CIC's control) stay on the free clock. In ``shift``, ``scan_en`` opens every gate, so the
-chains shift as before; in capture and in ``bist`` the gates follow their enables.
+(``u_pdm_capture.pdm_bits`` and the CIC's request group, 35 flops). The gate's enable is exactly the old load
+condition, computed in the group's own clock domain from that domain's registers or synchronizer outputs.
+Asynchronous resets act as before; a synchronous clear is part of the enable. Groups that load on most edges
+(the framers' insert shift register, the MAC datapath, the CIC's control) stay on the free clock. In
+``shift``, ``scan_en`` opens every gate, so the chains shift as before; in capture and in ``bist`` the gates
+follow their enables.
 
 .. list-table::
    :header-rows: 1
