@@ -164,8 +164,8 @@ module decimation_sequencer #(
   logic [7:0] step_next;
 
   assign step_enable = !bist_active
-                       && ((state inside {BIST_WAIT, CLEAR, LOAD, HALF_BAND, GAP, COMPENSATION})
-                           || (word_write && word_trigger));
+                       && ((state == BIST_WAIT) || (state == CLEAR) || (state == LOAD) || (state == HALF_BAND)
+                           || (state == GAP) || (state == COMPENSATION) || (word_write && word_trigger));
 
   always_comb begin
     step_next = step + 8'd1;
