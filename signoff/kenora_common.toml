@@ -122,8 +122,9 @@ from = ["u_core.u_cic_fifo.u_fifo.write_gray", "u_core.u_cic_fifo.u_fifo.read_gr
         "u_core.u_tdm_tx_fifo.u_fifo.write_gray", "u_core.u_tdm_tx_fifo.u_fifo.read_gray",
         "u_core.u_tdm_rx_fifo.u_fifo.write_gray", "u_core.u_tdm_rx_fifo.u_fifo.read_gray",
         "u_core.u_cic_fifo.u_fifo.write_binary[4]", "u_core.u_tdm_tx_fifo.u_fifo.write_binary[4]",
-        "u_core.u_tdm_rx_fifo.u_fifo.write_binary[4]"]
-reason = "asynchronous FIFO pointers cross in Gray code into a two-flop synchronizer a bit; synthesis merges the top Gray bit with the equal top binary bit, which then crosses in its place"
+        "u_core.u_tdm_rx_fifo.u_fifo.write_binary[4]", "u_core.u_cic_fifo.u_fifo.read_binary[4]",
+        "u_core.u_tdm_tx_fifo.u_fifo.read_binary[4]", "u_core.u_tdm_rx_fifo.u_fifo.read_binary[4]"]
+reason = "asynchronous FIFO pointers cross in Gray code into a two-flop synchronizer a bit; synthesis merges the top Gray bit with the equal top binary bit, which then crosses in its place, on the write side and, since release 1.2, on the read side too"
 
 [[crossing]]
 scheme = "synchroniser"
