@@ -483,3 +483,56 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - none
      - 1,177,918
      - ``r25_release_1_1_eco.rst``
+   * - 29
+     - ``8bbc413`` (release 1.1), ``make gds`` and ``make eco``, then sign-off's power alone
+     - release 1.1 rebuilt for its power analysis: 93.77 mW again, split by unit, register bank and clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r29_power_analysis.rst``
+   * - 30
+     - ``f7d3545``, ``make signoff``
+     - release 1.2's first build: global route after its repair stopped on GRT-0232, 178 overflowing cells in
+       the channel between the slot buffers
+     - -1.118 (global routes, after repair)
+     - -15.5
+     - -
+     - overflow
+     - -
+     - -
+     - ``r30_release_1_2.rst``
+   * - 31
+     - placement at ``d82fc30``, trees and routes at ``2861f15``
+     - TDM word registers beside the slot buffer pins: first global route did not converge (454 overflowing
+       cells after 20 extra iterations), stopped
+     - -
+     - -
+     - -
+     - overflow
+     - -
+     - -
+     - ``r30_release_1_2.rst``
+   * - 32
+     - ``0ed79b3``, ``make signoff`` with run 30's placement
+     - routed with 0 markers; the ECO stage stopped on GRT-0232 after 594 hold buffers
+     - -0.334 (ECO's view)
+     - -
+     - +0.100 ns (ECO's view)
+     - none (routes); overflow in the ECO
+     - 0 markers
+     - -
+     - ``r30_release_1_2.rst``
+   * - 33
+     - run 32's routes finished without the ECO stage, sign-off at ``28a2d18``
+     - release 1.2: 58.05 mW; sign-off FAIL on setup, hold, electrical (and crossings, fixed in the
+       configuration); DRC, LVS, IR and the own checks pass
+     - -0.509
+     - -1.007
+     - -0.060 ns, output hold -0.090 ns
+     - none
+     - none
+     - 1,205,442
+     - ``r30_release_1_2.rst``

@@ -6,25 +6,26 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, run 21: pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 21's database)](runs/kenora_routed.png)
+![Routed chip, release 1.2 (run 33): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 33's database)](runs/r33_routed.png)
 
 ## Releases
 
-No release is **signed off**. Each release's sign-off run ends in SIGNOFF OPEN on one open item that is
-the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item alone,
-since a release leaves nothing open.
+No release is **signed off**. The sign-off runs of releases 1.0 and 1.1 end in SIGNOFF OPEN on one open item
+that is the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item
+alone, since a release leaves nothing open. Release 1.2's layout (run 33) meets its power goal and fails
+sign-off on timing and electrical items (below).
 
-Main builds release 1.2, a new base revision from synthesis with release 1.1's function, whose job is to take
-at most 75.0 mW in the workload's peak window. Its first step is in: release 1.1's RTL and bench patches are
-folded into `rtl/`, `tb/` and `tests/`, and the bench (`tb/kenora_tb.sv` and its data in `tests/cases/`) is
-locked as release 1.1's, so `signoff lock` compares it. Releases 1.0 and 1.1 are rebuilt from their release
-commits with the commands in the table.
+Main builds release 1.2, a new base revision from synthesis with release 1.1's function and clock gates on
+every register bank that holds, to take at most 75.0 mW in the workload's peak window. Release 1.1's RTL and
+bench patches are folded into `rtl/`, `tb/` and `tests/`, and the bench (`tb/kenora_tb.sv` and its data in
+`tests/cases/`) is locked as release 1.1's, so `signoff lock` compares it. Releases 1.0 and 1.1 are rebuilt
+from their release commits with the commands in the table.
 
 | release | what it is | commit | run | verdict | rebuilt by |
 |---|---|---|---|---|---|
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
-| 1.2 | a new base revision from synthesis, with release 1.1's function, for power | in progress; base at `afcb6e4` | no run yet | - | `make signoff` at its release commit |
+| 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 33: run 32 (`0ed79b3`) finished without the ECO stage, sign-off at `28a2d18` | run 32 (`make signoff`, stopped in the ECO stage) and run 33 | `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: crossings, slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record` (crossings since passed with a configuration entry); no release run | `make signoff` at main, which builds from synthesis with the ECO stage; not yet run to its end (below) |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -54,6 +55,23 @@ changes outside its list) and goals, setup +0.221 ns, hold +0.079 ns, clock pin 
 through the sign-off command with `extra_rules` on for that run alone (`make eco-extra-rules`,
 `signoff/kenora_eco_extra.toml`): 863 rules and density, no marker, 2,541 s on five threads (run 28's build, at
 `8bbc413`).
+
+Release 1.2 is built from synthesis on release 1.0's outline, pad ring, macro placement, keep-out and power
+grid, with 174 clock gates (specification, Clock gating): the core engine, scheduler, FIFO storage, framers,
+TDM buffers, line port and sequencer hold behind gates in place of enable muxes, the BIST controllers and port
+stages are gated off outside BIST, and the CIC keeps each microphone's state in place behind its own gates
+instead of rotating all 2,176 flops on every line edge. The changes come from run 29's analysis of release
+1.1's power (record `runs/r29_power_analysis.rst`), were read by a reviewer who had no part in them (design
+review, G1 to G4), and are checked by the locked bench, an extra bench for two surviving mutants, and a check
+of every gate's clock activity in the workload (`tests/gate_activity.sh`). Run 32 is its `make signoff` at
+`0ed79b3` (record `runs/r30_release_1_2.rst`); its ECO stage stopped on global route congestion after 594
+hold buffers, so run 33 finished run 32's routed database without it and ran the sign-off command and the own
+checks on it. **Power in the peak window is 58.05 mW**, against 93.77 mW for release 1.1 and the goal of
+75.0 mW. Release 1.2 is **not signed off**: without the ECO stage's repair, setup misses by 0.509 ns on the
+TDM word register's path from the slot buffers, hold by 0.060 ns and output hold by 0.090 ns at the fast
+corner, and 26 slew, capacitance and fanout items are over (each a row in `signoff/pending`). DRC, LVS,
+antenna, IR drop (0.29%), current density (0.635), clock pin slew (104.6 ps), the gate-level runs, the own
+checks and every hand-off view pass.
 
 Every figure of the first table below is run 21's (commit `67a2270`), of release 1.0, unless its row says otherwise.
 
@@ -102,6 +120,24 @@ Release 1.1 (run 28 at `984f302`) against the same targets, where it differs fro
 | DRC (main rules and density) and LVS | no markers | DRC: no marker; LVS pass (26 of 26) | run 28 |
 | scan | eight chains flush | 8 chains, 2,554 shift cycles | run 28, `tests/scan_shift.sh` |
 | hand-off views | each checked | all pass | run 28 |
+
+Release 1.2 (run 33, run 32's routed database at `0ed79b3` finished without the ECO stage) against the same
+targets, with the power goal that it adds:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| power in the peak window | <= 75.0 mW (goal) | 58.05 mW (release 1.1: 93.77) | run 33 (run 29 for release 1.1) |
+| core clock setup, slow corner | WNS >= 0 | -0.509 ns in `func` and `bist` (`u_slot_up` `B_DOUT[31]` to `u_core_engine/tdm_tx_data[31]`, 5 endpoints); `shift` +0.078 ns | run 33, no ECO stage (release 1.1: +0.221 ns) |
+| hold, every mode and corner | >= 0 | -0.060 ns (7 endpoints into `u_slot_up` port A); output hold -0.090 ns on `tdm_dout` | run 33, no ECO stage |
+| slew, capacitance, fanout | Liberty and SDC limits | 9 slew, 6 capacitance and 11 fanout items over | run 33 |
+| clock pin slew at typical | <= 150 ps | 104.6 ps | run 33 |
+| crossings | pass | 3 FIFO pointer bits unlisted in run 33; 19 of 19 with `37e4db3` on the same database | run 33 |
+| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.29%, 0.635 (Metal1 inside pins, not judged: 0.798, release 1.0: 1.371) | run 33 |
+| utilization of the free area | 52 +- 3% | 52.7% | run 33, `flow/check_floorplan.tcl` |
+| DRC, LVS, antenna | no markers | none; LVS 26 of 26 | run 33 |
+| scan | eight chains flush | 8 chains, 2,558 shift cycles | run 33, `tests/scan_shift.sh` |
+| clock gates | each within its workload ceiling | 174 of 174 | `tests/gate_activity.sh`, run 33 |
+| hand-off views | each checked | all pass | run 33 |
 
 ## Closed and open
 
@@ -181,10 +217,60 @@ Closed:
   configuration, and `make ci` without a patched bench. The ECO flow stays for the next change on release
   1.2's database, with `eco/` empty until then.
 
+- Release 1.2's power analysis (run 29, `runs/r29_power_analysis.rst`): release 1.1 rebuilt at `8bbc413` gives
+  93.77 mW again; its power by unit and group (`flow/power_units.py`), each register bank's use of its clock
+  edges (`make register-activity`), each clock tree's buffers, dummy loads, sinks and wire capacitance
+  (`flow/clock_trees.py`), and the cause of the 5,659 tie cells (3,456 resets of flops that the kit only has
+  with a reset, about 1,700 constant compressor inputs that kept hierarchy does not fold, and the macros' tied
+  pins).
+- Release 1.2's RTL: 174 clock gates through `clock_gate`, each with its test enable on `scan_en`, the BIST
+  logic gated off outside BIST, and the CIC's state kept per microphone (outputs cycle-exact against the ring
+  version). The locked bench passes all twelve runs; coverage and the mutant bars pass with the extra bench
+  (`tests/kenora_extra_tb.sv`, runs `insert_resume` and `scan_clocks`, which catch two survivors of the new
+  draw); `tests/gate_activity.sh` checks every gate's share of its clock edges in the workload against a
+  ceiling from the specification and fails when a gate is held open (`make gate-activity-case`).
+- The design review of the gating (G1 to G4): the trunk nets that overflowed the channel between the slot
+  buffers in run 30 are doubled in width alone, and the gates' enable nets no longer take the trunk rule
+  (`2861f15`).
+- CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32.
+
 Open (`signoff/pending`, and below):
-- Release 1.2's power work: the power analysis of release 1.1's database, the changes that it justifies, their
-  review and verification, and the run of `make signoff` that must show at most 75.0 mW with every other
-  target met. Nothing of it has run yet.
+- Release 1.2 is not signed off (run 33): setup -0.509 ns, hold -0.060 ns, output hold -0.090 ns and 26
+  electrical items, all from finishing without the ECO stage, whose repair on extracted parasitics run 32 did
+  not complete. `28a2d18` lets the ECO stage's global route keep overflowing guides for the detailed router;
+  `make signoff` with it has not been run. Even with the ECO stage, the TDM word register's path read -0.334
+  ns in run 32's ECO view: its registers sit about 700 um from the read pins, and moving them there crowds the
+  channel (run 31). Registering the read data beside the macros is a function change that was not made.
+- The gated subtrees' root buffers drive 16 loads against the fanout limit of 8 (11 nets); the tree settings
+  were not changed for the gates.
+- `make signoff` at main resynthesizes, since `8c75f56` rewrote one sequencer enable for Icarus; that netlist
+  differs from run 32's in the sequencer's mapped logic. Run 33's sign-off command checked the RTL of
+  `28a2d18` against run 32's netlist (equivalence passed).
+- The pad list and the IR and current density record were not rewritten from release 1.2's peak, and the
+  specification's current budget still rests on run 21: `tests/ir_em_record.py` rejects run 33's database,
+  which lies outside the build folder that sign-off's report names. Run 33's figures above come from the
+  sign-off command and `tests/check_em.py`.
+- At a release run the mutant bar counts the locked bench alone, which catches 24 of release 1.2's 30 drawn
+  mutants (80%, bar 85%); with the extra bench 26 are caught, so `make signoff` and CI pass. Of the four
+  survivors, 1 changes only a BIST data pin while the macro is idle, 6 shows only with `scan_en` high at one
+  gate, where the RTL has no chains, and 13 and 27 are release 1.0's. The locked bench may not change and the
+  design is not changed to remove a mutant, so a release run of 1.2 fails `mutants`.
+- Two groups on the line clock that load through one enable stay ungated (`u_pdm_capture.pdm_bits` and the
+  CIC's request group, 35 flops at one edge in 16; design review, G3).
+- Power at placement with the bench's activity was tried and does not work here: a gate-level run of the placed
+  netlist with the kit's Verilog models fails the bench and runs at 3 us a second, and the RTL waveform
+  annotates 898 of 182,034 pins. Each change was judged by run 29's rows and by sign-off's power on the routed
+  chip.
+- The TDM word register's path from the slot buffers is the worst setup path of release 1.2. Moving the
+  registers beside the read pins gained 0.79 ns at placement but overflowed the channel between the slot
+  buffers (run 31), so it was withdrawn.
+- The clock trees keep release 1.0's settings: `sg13g2_buf_8` below the root and the tree builder's dummy
+  loads (run 29 counts 1,008 of them). Smaller leaf buffers and `-dont_use_dummy_load` were not tried.
+- Release 1.2's four-state simulation at `0ed79b3`, run 32's commit, does not compile in Icarus, which lacks
+  `inside`; `8c75f56` writes that enable as equalities, after which it passes. Run 33's own checks and sign-off
+  command read the tests and the RTL from the checkout at `28a2d18`, which holds `8c75f56`. Synthesis of `8c75f56` differs from
+  run 32's netlist in the sequencer's logic alone (the same function, mapped differently), so `make signoff` at
+  the release commit rebuilds a netlist that is not byte-identical to run 32's.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
   instead, and passed on runs 21 and 28. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27 and 28 (sign-off
@@ -245,7 +331,8 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 `signoff`, which judges the design and which no project file wraps or replaces.
 
 - Test command (CI): `make ci`. It runs the model's self-checks, the coefficient check,
-  `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and
+  `signoff run signoff/kenora.toml --only lock,design,bench,coverage,mutants` (with the extra bench
+  `tests/kenora_extra_tb.sv`), the gate activity check, the four-state simulation and
   the BIST fault simulation (every read data bit of every macro port stuck in turn, and good macros with BIST
   stopped and restarted at each March element boundary on both controllers), and beside them the flow
   through the clock trees with its gates, the floorplan check on the clock tree database, `signoff run --early`
@@ -263,6 +350,14 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   project's own checks on it. With `eco/` empty both stop at once. `python3 flow/eco_frozen.py` writes the
   frozen table from a built ECO's lists, and `openroad -python flow/eco_patch.py --check-loops` reads a
   patched database back for combinational loops.
+- `make register-activity` lists each register bank of the RTL with its clock, enable and share of clock edges
+  at which it changes in the workload's power window (`build/kenora/activity/register_activity.tsv`).
+  `make gate-activity` runs the workload and checks each clock gate's share of its clock edges against
+  `tests/cases/gate_ceilings.txt` (part of `make ci` and of the own checks); `make gate-activity-case` shows it
+  failing on a gate held open.
+- `openroad -python flow/power_units.py DATABASE build/signoff/kenora/power/instances.tsv` splits sign-off's
+  power by unit and group; `openroad -python flow/clock_trees.py DATABASE [SPEF]` lists each clock tree's
+  buffers, dummy loads, gates, sinks and wire capacitance.
 - `python3 tests/gen_vectors.py` regenerates the test vectors in `tests/cases/`.
 - `make ir-record RUN="run N"` writes the record of static drop, supply pad currents and current density
   of the last `make signoff` (`tests/ir_em_record.py`, with its two voltage maps) to `build/kenora/ir_record`.
