@@ -232,7 +232,8 @@ Closed:
 - The design review of the gating (G1 to G4): the trunk nets that overflowed the channel between the slot
   buffers in run 30 are doubled in width alone, and the gates' enable nets no longer take the trunk rule
   (`2861f15`).
-- CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32.
+- CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32, and in 15.2
+  minutes at `484d686`, whose scripts and configuration are those of the landing.
 
 Open (`signoff/pending`, and below):
 - Release 1.2 is not signed off (run 33): setup -0.509 ns, hold -0.060 ns, output hold -0.090 ns and 26
