@@ -268,8 +268,9 @@ the tree's nets.
      - 0.37
 
 Only the MAC columns have gates (``u_datapath_gate``, ``u_result_gate``, about 1,000 flops), so the other
-register clock pins of the 9,969 switch on every edge of their tree. The trees are built with ``sg13g2_buf_8`` below the
-root and about one dummy load for every two buffers, which the tree builder adds to balance its levels.
+register clock pins of the 9,969 switch on every edge of their tree. The trees are built with ``sg13g2_buf_8``
+below the root and about one dummy load for every two buffers, which the tree builder adds to balance its
+levels.
 
 Tie cells
 ---------

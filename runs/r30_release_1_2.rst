@@ -13,10 +13,11 @@ stage, is its layout.
   SIGNOFF FAIL kenora (not signed off): 25 passed; failed: crossings, slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 Release 1.2 is **not signed off**. Setup misses by 0.509 ns on the TDM word register, hold by 0.060 ns and
-output hold by 0.090 ns at the fast corner, and 9 slew, 6 capacitance and 11 fanout items are over, because run
-33 has no ECO stage (below); the crossings check failed on three FIFO pointer bits that a configuration entry
-now names (passed on the same database, 19 of 19). Everything else passed: DRC, LVS, antenna, clock pin slew,
-IR drop, gate-level runs, equivalence, the own checks and every hand-off view.
+output hold by 0.090 ns at the fast corner, and 21 items of the electrical check are over (at worst 9 slew, 6
+capacitance and 11 fanout pins), because run 33 has no ECO stage (below); the crossings check failed on three
+FIFO pointer bits that a configuration entry now names (passed on the same database, 19 of 19). Everything
+else passed: DRC, LVS, antenna, clock pin slew, IR drop, gate-level runs, equivalence, the own checks and
+every hand-off view.
 
 Run 30: the slot buffer channel overflows
 -----------------------------------------
@@ -76,9 +77,10 @@ Run 33: run 32's routes without the ECO stage
 
 Run 32's build was copied and finished with the flow's own targets on it: fill cells, the final report, the
 GDS, the seal ring and fill, the hand-off views, then the sign-off command and the project's own checks as
-``make signoff`` runs them (``--record``), with the checkout at ``28a2d18`` (02:03 to 02:14 for the command). ``make`` itself would have
-synthesized the design again, because ``8c75f56`` rewrote one enable of the sequencer for Icarus (below). This
-is release 1.2's layout, without the ECO stage's slew, setup and hold repair on extracted parasitics.
+``make signoff`` runs them (``--record``), with the checkout at ``28a2d18`` (the sign-off command and the own
+checks from 01:45 to 02:03). ``make`` itself would have synthesized the design again, because ``8c75f56``
+rewrote one enable of the sequencer for Icarus (below). This is release 1.2's layout, without the ECO stage's
+slew, setup and hold repair on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,8 @@ is release 1.2's layout, without the ECO stage's slew, setup and hold repair on 
      - -0.060 ns (7 endpoints, line port data into ``u_slot_up`` port A); output hold -0.090 ns on ``tdm_dout``
    * - slew, capacitance, fanout
      - none over
-     - 9 slew, 6 capacitance and 11 fanout items over (fanout: root buffers of gated subtrees driving 16)
+     - 21 of 28 items over, at worst 9 slew, 6 capacitance and 11 fanout pins (fanout: root buffers of gated
+       subtrees driving 16)
    * - clock pin slew at typical
      - 111.29 ps
      - 104.64 ps

@@ -37,7 +37,7 @@ every signal wire of the core to Metal5 instead, and passed. The project's own c
 chains, four-state, BIST faults 779 runs, clock trunks 0 of 567 short, floorplan, current density 0.952), and
 every hand-off view passed its check. Run 22 (a clean clone at `6299dd9`, no lock folder) rebuilt the same
 databases byte for byte, and run 23 (at `1622bdb`, the lock check run) the same figures and verdict.
-`runs/signoff.csv` holds run 21's recorded figures under `kenora`.
+`runs/signoff.csv` held run 21's recorded figures under `kenora` up to `8bbc413`; it now holds run 33's.
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on run 23's final database (record
 `runs/r25_release_1_1_eco.rst`): the patches in `eco/` at its release commit (folded into the sources since
@@ -69,7 +69,8 @@ hold buffers, so run 33 finished run 32's routed database without it and ran the
 checks on it. **Power in the peak window is 58.05 mW**, against 93.77 mW for release 1.1 and the goal of
 75.0 mW. Release 1.2 is **not signed off**: without the ECO stage's repair, setup misses by 0.509 ns on the
 TDM word register's path from the slot buffers, hold by 0.060 ns and output hold by 0.090 ns at the fast
-corner, and 26 slew, capacitance and fanout items are over (each a row in `signoff/pending`). DRC, LVS,
+corner, and 21 slew, capacitance and fanout items of the electrical check are over (each a row in
+`signoff/pending`). DRC, LVS,
 antenna, IR drop (0.29%), current density (0.635), clock pin slew (104.6 ps), the gate-level runs, the own
 checks and every hand-off view pass.
 
@@ -129,7 +130,7 @@ targets, with the power goal that it adds:
 | power in the peak window | <= 75.0 mW (goal) | 58.05 mW (release 1.1: 93.77) | run 33 (run 29 for release 1.1) |
 | core clock setup, slow corner | WNS >= 0 | -0.509 ns in `func` and `bist` (`u_slot_up` `B_DOUT[31]` to `u_core_engine/tdm_tx_data[31]`, 5 endpoints); `shift` +0.078 ns | run 33, no ECO stage (release 1.1: +0.221 ns) |
 | hold, every mode and corner | >= 0 | -0.060 ns (7 endpoints into `u_slot_up` port A); output hold -0.090 ns on `tdm_dout` | run 33, no ECO stage |
-| slew, capacitance, fanout | Liberty and SDC limits | 9 slew, 6 capacitance and 11 fanout items over | run 33 |
+| slew, capacitance, fanout | Liberty and SDC limits | 21 of 28 items over, at worst 9 slew, 6 capacitance and 11 fanout pins | run 33 |
 | clock pin slew at typical | <= 150 ps | 104.6 ps | run 33 |
 | crossings | pass | 3 FIFO pointer bits unlisted in run 33; 19 of 19 with `37e4db3` on the same database | run 33 |
 | static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.29%, 0.635 (Metal1 inside pins, not judged: 0.798, release 1.0: 1.371) | run 33 |
@@ -236,12 +237,13 @@ Closed:
   minutes at `484d686`, whose scripts and configuration are those of the landing.
 
 Open (`signoff/pending`, and below):
-- Release 1.2 is not signed off (run 33): setup -0.509 ns, hold -0.060 ns, output hold -0.090 ns and 26
+- Release 1.2 is not signed off (run 33): setup -0.509 ns, hold -0.060 ns, output hold -0.090 ns and 21
   electrical items, all from finishing without the ECO stage, whose repair on extracted parasitics run 32 did
   not complete. `28a2d18` lets the ECO stage's global route keep overflowing guides for the detailed router;
   `make signoff` with it has not been run. Even with the ECO stage, the TDM word register's path read -0.334
-  ns in run 32's ECO view: its registers sit about 700 um from the read pins, and moving them there crowds the
-  channel (run 31). Registering the read data beside the macros is a function change that was not made.
+  ns in run 32's ECO view: its registers sit about 700 um from the read pins, and moving them there gained
+  0.79 ns at placement but crowded the channel (run 31), so the move was withdrawn. Registering the read data
+  beside the macros is a function change that was not made.
 - The gated subtrees' root buffers drive 16 loads against the fanout limit of 8 (11 nets); the tree settings
   were not changed for the gates.
 - `make signoff` at main resynthesizes, since `8c75f56` rewrote one sequencer enable for Icarus; that netlist
@@ -262,19 +264,16 @@ Open (`signoff/pending`, and below):
   netlist with the kit's Verilog models fails the bench and runs at 3 us a second, and the RTL waveform
   annotates 898 of 182,034 pins. Each change was judged by run 29's rows and by sign-off's power on the routed
   chip.
-- The TDM word register's path from the slot buffers is the worst setup path of release 1.2. Moving the
-  registers beside the read pins gained 0.79 ns at placement but overflowed the channel between the slot
-  buffers (run 31), so it was withdrawn.
 - The clock trees keep release 1.0's settings: `sg13g2_buf_8` below the root and the tree builder's dummy
   loads (run 29 counts 1,008 of them). Smaller leaf buffers and `-dont_use_dummy_load` were not tried.
 - Release 1.2's four-state simulation at `0ed79b3`, run 32's commit, does not compile in Icarus, which lacks
   `inside`; `8c75f56` writes that enable as equalities, after which it passes. Run 33's own checks and sign-off
-  command read the tests and the RTL from the checkout at `28a2d18`, which holds `8c75f56`. Synthesis of `8c75f56` differs from
-  run 32's netlist in the sequencer's logic alone (the same function, mapped differently), so `make signoff` at
-  the release commit rebuilds a netlist that is not byte-identical to run 32's.
+  command read the tests and the RTL from the checkout at `28a2d18`, which holds `8c75f56`. Synthesis of
+  `8c75f56` differs from run 32's netlist in the sequencer's logic alone (the same function, mapped
+  differently), so `make signoff` at main rebuilds a netlist that is not byte-identical to run 32's.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
-  instead, and passed on runs 21 and 28. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27 and 28 (sign-off
+  instead, and passed on runs 21, 28 and 33. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28 and 33 (sign-off
   version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
   `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
@@ -285,13 +284,14 @@ on run 05's layout, and not on release 1.0's final GDS. The stricter antenna dec
 - The worst setup path, +0.222 ns in run 21, is the slot buffer's read into the TDM word register: after
   5.62 ns of macro read, a `sg13g2_mux2_2` drives 185 fF of wire to `u_core_engine/tdm_tx_data`. The ECO
   reached +0.198 ns there in its own view, short of its 0.3 ns margin, so a change of the routes can move it
-  most. Placing those registers beside their read data, as the compare registers are, is not done.
+  most. Placing those registers beside their read data was tried for release 1.2 (run 31) and withdrawn.
 - Release 1.0's ECO stage (`flow/eco.tcl`) routes every signal net again (run 11 kept the unedited wires and had open nets), so its new routes
   change paths that it did not edit; its 0.3 ns setup margin covers the 0.245 ns that run 20 lost that way.
 - The scan chains are stitched at placement, before the compare registers move onto their gates; shift timing
   is judged by sign-off in `shift` mode (met, +1.586 ns) and by the scan shift simulation on the final netlist.
 - The global-route repair runs hold with both corners loaded and stops on the mixed view's artefact (319 s in
-  run 17, 944 s with the corner capacitance of trial t17g; in run 20 its setup and hold repair took 717 s, in run 21 1,032 s).
+  run 17, 944 s with the corner capacitance of trial t17g; in run 20 its setup and hold repair took 717 s, in run 21 1,032 s). In run 32 it ended
+  without RSZ-0064, at +0.050 ns hold with 8 buffers, in 536 s.
 - Mutants 13, 17 and 27 survive: no test at the chip's pins can tell them from the design (the scan input of a
   test mux, a hold branch after the last sampled bit, one address bit inverted at every access). The scan
   shift simulation covers the first on the netlist.
