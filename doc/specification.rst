@@ -904,10 +904,11 @@ follow their enables.
      - 1,472
      - one gate an entry, on an accepted write to that entry (at most 1/16 of write edges an entry)
    * - ``slot_core_engine``
-     - 18
-     - 1,344
+     - 20
+     - 1,408
      - one gate a microphone sample (once a frame), the TDM input words (16 reads a frame), the slot table copy
-       (table writes only)
+       (table writes only), the transmit word of each slot buffer (a push whose word that buffer holds, at
+       most 16 a frame)
    * - ``slot_scheduler``
      - 11
      - 757

@@ -314,10 +314,87 @@ foreach entry $far_groups {
           $net_name [expr { (abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu }] $driver_name]
   incr far_buffers
 }
+# WIDE CLOCK NETS
+# The tree builder can hang all the leaf buffers of a small gated tree on the tree's root: in run 33 the
+# roots of eleven gated trees (u_core_engine's tdm_word_clk, the eight TDM receive slot clocks among them),
+# each an sg13g2_buf_16, drove 16 sg13g2_buf_16 leaf buffers, and sign-off's fanout check read 16 against the
+# Liberty limit of 8. Each clock net whose driver is a buffer and that has more than eight loads has its loads
+# sorted along the longer side of their box and split into runs of at most eight; each run after the first
+# gets a copy of the driver on the driver's input net, at the run's centre. No level is added, so the tree's
+# insertion delay and balance stay as built, and the input net gains one load a copy.
+set wide_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL"
+       || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads $load
+    }
+  }
+  if { [llength $loads] > 8 } {
+    lappend wide_nets [list $net [$driver getInst] $loads]
+  }
+}
+set wide_copies 0
+foreach entry $wide_nets {
+  lassign $entry net driver loads
+  set placed {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend placed [list $load $x $y]
+  }
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set placed [lsort -integer -index $axis $placed]
+  set runs [expr { ([llength $placed] + 7) / 8 }]
+  set size [expr { ([llength $placed] + $runs - 1) / $runs }]
+  set input_net [[$driver findITerm A] getNet]
+  for { set run 1 } { $run < $runs } { incr run } {
+    set members [lrange $placed [expr { $run * $size }] [expr { ($run + 1) * $size - 1 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] kenora_wide_clkbuf_$wide_copies]
+    set copy_net [odb::dbNet_create $block kenora_wide_clknet_$wide_copies]
+    $copy_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $copy_net
+    foreach member $members {
+      set load [lindex $member 0]
+      $load disconnect
+      $load connect $copy_net
+    }
+    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+    incr wide_copies
+  }
+  puts [format "post_cts: %d loads of %s split over %d buffers" [llength $loads] [$net getName] $runs]
+}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] == "CLOCK" && $driver != "NULL"
+       && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    set count [llength [lmap load [$net getITerms] { if { [$load isInputSignal] } { set load } else continue }]]
+    if { $count > 8 } {
+      utl::warn FLW 944 "post_cts: clock net [$net getName] still drives $count loads."
+    }
+  }
+}
+
 global_connect
 detailed_placement
 puts "post_cts: $lone_buffers lone clock sinks on leaf buffers of their own"
 puts "post_cts: $far_buffers groups of far sinks on leaf nets on leaf buffers of their own"
+puts "post_cts: $wide_copies copies of clock buffers that drove more than eight loads"
 estimate_parasitics -placement
 
 # SRAM READ DATA

@@ -87,6 +87,15 @@ module slot_core_engine (
   logic        e3_first;
   logic        e3_found;
   logic        e3_up;
+  logic        tx_first;
+  logic        tx_found;
+  logic        tx_up;
+  logic        tx_up_enable;
+  logic        tx_dn_enable;
+  logic        tx_up_clk;
+  logic        tx_dn_clk;
+  logic [31:0] tx_up_word;
+  logic [31:0] tx_dn_word;
 
   // Insert pipeline: I1 table entry, pins
   logic        i1_valid;
@@ -329,7 +338,9 @@ module slot_core_engine (
       e3_found <= 1'b0;
       e3_up <= 1'b0;
       tdm_tx_write <= 1'b0;
-      tdm_tx_data <= 33'd0;
+      tx_first <= 1'b0;
+      tx_found <= 1'b0;
+      tx_up <= 1'b0;
     end else begin
       e1_valid <= (state == EXTRACT);
       e1_first <= (state == EXTRACT) && (extract_channel == 4'd0);
@@ -344,16 +355,52 @@ module slot_core_engine (
       e3_found <= e2_found;
       e3_up <= e2_up;
       tdm_tx_write <= e3_valid;
-      tdm_tx_data[32] <= e3_first;
-      if (!e3_found) begin
-        tdm_tx_data[31:0] <= 32'd0;
-      end else if (e3_up) begin
-        tdm_tx_data[31:0] <= up_data_out;
-      end else begin
-        tdm_tx_data[31:0] <= dn_data_out;
-      end
+      tx_first <= e3_first;
+      tx_found <= e3_valid && e3_found;
+      tx_up <= e3_up;
     end
   end
+
+  // The word that E3 pushes is taken straight from the read data of the slot buffer that holds it, into a
+  // register of that buffer's own, and the select and the zero of a slot with no match follow the registers.
+  // The read data path is then the macro's access and a wire; the multiplexer and the long wire to the
+  // transmit FIFO's storage take the next cycle. On each push (tdm_tx_write) tdm_tx_data is the word that a
+  // register taking found ? (up ? up_data_out : dn_data_out) : 0 would hold; between pushes it is zero.
+  // A register loads only for a push whose word it holds, at most 16 times a frame.
+  assign tx_up_enable = e3_valid && e3_found && e3_up;
+  assign tx_dn_enable = e3_valid && e3_found && !e3_up;
+
+  clock_gate u_tx_up_gate (
+    .clk       (clk),
+    .enable    (tx_up_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tx_up_clk)
+  );
+
+  clock_gate u_tx_dn_gate (
+    .clk       (clk),
+    .enable    (tx_dn_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tx_dn_clk)
+  );
+
+  always_ff @(posedge tx_up_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_up_word <= 32'd0;
+    end else begin
+      tx_up_word <= up_data_out;
+    end
+  end
+
+  always_ff @(posedge tx_dn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_dn_word <= 32'd0;
+    end else begin
+      tx_dn_word <= dn_data_out;
+    end
+  end
+
+  assign tdm_tx_data = {tx_first, !tx_found ? 32'd0 : tx_up ? tx_up_word : tx_dn_word};
 
   // INSERT PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
