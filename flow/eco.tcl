@@ -219,10 +219,13 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 detailed_route {*}$route_args
 # Run 10 left one net at an antenna ratio of 210 against 200 after three rounds; the rounds now aim 10% under
-# the limit, and up to five are run.
+# the limit, and up to five are run. The repair routes its diodes' nets again incrementally and, unless told to
+# allow congestion as the global route above was, marks the guides congested, and the detailed router then
+# refuses them: on run 32's routed database the ECO's detailed route reached 0 markers, and the antenna round
+# after it stopped on DRT-0352.
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 5 } {
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_args
   incr antenna_rounds
 }
