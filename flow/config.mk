@@ -125,6 +125,9 @@ export SRAM_OUTPUT_SPAN = 150
 # The hook repairs timing once the constraints are read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
+# Hold against the forwarded tdm_bclk_out is repaired at the tree stage alone (flow/repair_hold.tcl), with this
+# much external hold (ns) asked of the TDM outputs there: run 34's sign-off read -0.107 ns on them.
+export KENORA_OUTPUT_HOLD_MARGIN = 0.2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -108,43 +108,62 @@ global_route -start_incremental
 # them after the last repair, so in run 17 the ECO's fanout repair split 12 nets behind sg13g2_buf_1 buffers,
 # and one of them, on the core reset's branch to the TDM transmit FIFO (8 loads and 5 diodes), cost 1.5 ns
 # once routed. The diodes leave their nets while slew, capacitance and fanout are repaired.
-set diodes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
-    set iterm [$inst findITerm A]
-    set net [$iterm getNet]
-    if { $net != "NULL" } {
-      lappend diodes [list $iterm $net]
-      $iterm disconnect
+proc eco_repair_design { block } {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
+      set iterm [$inst findITerm A]
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        lappend diodes [list $iterm $net]
+        $iterm disconnect
+      }
     }
   }
+  repair_design_helper
+  foreach entry $diodes {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  puts "eco: [llength $diodes] antenna diodes left out of the fanout repair"
 }
-repair_design_helper
-foreach entry $diodes {
-  lassign $entry iterm net
-  $iterm connect $net
+
+# Cells that exist in the snapshot with the same master are locked while the others are legalized.
+proc eco_legalize { block cells } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells $name]
+         && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-puts "eco: [llength $diodes] antenna diodes left out of the fanout repair"
+
+eco_repair_design $block
 
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Cells that the edits left as they were are locked, so that legalization moves only new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
-       && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block $cells_before
+
+# Legalization can carry a new cell far from where the repair put it when the rows there are full: in run 34 the
+# buffer that the repair put on u_slot_dn's B_BIST_MEN landed 337 um from the pin, west along the channel between
+# the slot buffers, and sign-off read 0.724 ns of slew on the pin at the slow corner against its 0.595 limit.
+# Slew, capacitance and fanout are repaired once more on the legal placement, with placement estimates for the
+# nets, and what that adds or resizes is legalized in the same way.
+estimate_parasitics -placement
+set cells_legal [lindex [eco_snapshot $block] 0]
+eco_repair_design $block
+eco_legalize $block $cells_legal
 
 # Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
 set moved [dict create]
