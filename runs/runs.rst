@@ -536,3 +536,14 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - none
      - 1,205,442
      - ``r30_release_1_2.rst``
+   * - 34
+     - ``f31f6e0`` to the routes, ``dc1c8e6`` from the ECO stage
+     - release 1.2 with the ECO stage: 57.68 mW; sign-off FAIL on output hold (``tdm_dout``, -0.107 ns) and two
+       slew pins (``u_slot_dn`` ``B_BIST_MEN``, ``B_BIST_REN``); DRC, LVS, IR and the own checks pass
+     - +0.077
+     - 0
+     - output hold -0.107 ns
+     - none
+     - none
+     - 1,221,211
+     - ``r34_release_1_2_closing.rst``
