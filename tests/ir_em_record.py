@@ -32,6 +32,11 @@ def fail(message):
     sys.exit(1)
 
 
+def need_name(name):
+    need(os.path.join(ROOT, name))
+    return name
+
+
 def need(path):
     if not os.path.isfile(path):
         raise CheckError(f"{path} is missing")
@@ -471,8 +476,16 @@ def main():
         try:
             with open(os.path.join(ROOT, "signoff/kenora.limits.toml"), "rb") as stream:
                 drop_limit = tomllib.load(stream)["limits"]["ir_drop_pct"]
-            with open(os.path.join(ROOT, "signoff/kenora.toml"), "rb") as stream:
-                configured = tomllib.load(stream).get("power", {})
+            # The [power] table may stand in the configuration or in a file that it includes.
+            configured = {}
+            files = ["signoff/kenora.toml"]
+            while files:
+                with open(os.path.join(ROOT, need_name(files.pop(0))), "rb") as stream:
+                    loaded = tomllib.load(stream)
+                configured.update(loaded.get("power", {}))
+                files += loaded.get("include", [])
+            if "from_ns" not in configured or "to_ns" not in configured:
+                raise KeyError("[power] from_ns and to_ns")
         except (tomllib.TOMLDecodeError, KeyError) as error:
             raise CheckError(f"the sign-off configuration gives no IR drop limit or power window ({error})")
 
