@@ -12,8 +12,8 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 
 No release is **signed off**. The sign-off runs of releases 1.0 and 1.1 end in SIGNOFF OPEN on one open item
 that is the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item
-alone, since a release leaves nothing open. Release 1.2's layout (run 33) meets its power goal and fails
-sign-off on timing and electrical items (below).
+alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
+sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below).
 
 Main builds release 1.2, a new base revision from synthesis with release 1.1's function and clock gates on
 every register bank that holds, to take at most 75.0 mW in the workload's peak window. Release 1.1's RTL and
@@ -25,7 +25,7 @@ from their release commits with the commands in the table.
 |---|---|---|---|---|---|
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
-| 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 33: run 32 (`0ed79b3`) finished without the ECO stage, sign-off at `28a2d18` | run 32 (`make signoff`, stopped in the ECO stage) and run 33 | `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: crossings, slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record` (crossings since passed with a configuration entry); no release run | `make signoff` at main, which builds from synthesis with the ECO stage; not yet run to its end (below) |
+| 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `make signoff` at main, which builds from synthesis with the ECO stage |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -57,22 +57,24 @@ through the sign-off command with `extra_rules` on for that run alone (`make eco
 `8bbc413`).
 
 Release 1.2 is built from synthesis on release 1.0's outline, pad ring, macro placement, keep-out and power
-grid, with 174 clock gates (specification, Clock gating): the core engine, scheduler, FIFO storage, framers,
+grid, with 176 clock gates (specification, Clock gating): the core engine, scheduler, FIFO storage, framers,
 TDM buffers, line port and sequencer hold behind gates in place of enable muxes, the BIST controllers and port
 stages are gated off outside BIST, and the CIC keeps each microphone's state in place behind its own gates
 instead of rotating all 2,176 flops on every line edge. The changes come from run 29's analysis of release
 1.1's power (record `runs/r29_power_analysis.rst`), were read by a reviewer who had no part in them (design
 review, G1 to G4), and are checked by the locked bench, an extra bench for two surviving mutants, and a check
-of every gate's clock activity in the workload (`tests/gate_activity.sh`). Run 32 is its `make signoff` at
-`0ed79b3` (record `runs/r30_release_1_2.rst`); its ECO stage stopped on global route congestion after 594
-hold buffers, so run 33 finished run 32's routed database without it and ran the sign-off command and the own
-checks on it. **Power in the peak window is 58.05 mW**, against 93.77 mW for release 1.1 and the goal of
-75.0 mW. Release 1.2 is **not signed off**: without the ECO stage's repair, setup misses by 0.509 ns on the
-TDM word register's path from the slot buffers, hold by 0.060 ns and output hold by 0.090 ns at the fast
-corner, and 21 slew, capacitance and fanout items of the electrical check are over (each a row in
-`signoff/pending`). DRC, LVS,
-antenna, IR drop (0.29%), current density (0.635), clock pin slew (104.6 ps), the gate-level runs, the own
-checks and every hand-off view pass.
+of every gate's clock activity in the workload (`tests/gate_activity.sh`). Runs 32 and 33 built it without a
+working ECO stage (record `runs/r30_release_1_2.rst`): setup -0.509 ns on the TDM word register's path, hold
+and output hold misses and 21 electrical items. Run 34 is its `make signoff` from an empty build folder, at
+`f31f6e0` to the routes and `dc1c8e6` from the ECO stage on (record `runs/r34_release_1_2_closing.rst`), with
+the TDM word registered beside each slot buffer, the gated trees' wide clock nets split and the ECO stage
+complete. **Power in the peak window is 57.68 mW**, against 93.77 mW for release 1.1 and the goal of 75.0 mW.
+Setup is met in every mode (+0.077 ns, `shift` +1.153 ns), hold on every register, and capacitance and
+fanout everywhere. Release 1.2 is **not signed off**: output hold on `tdm_dout[0]` against the forwarded
+`tdm_bclk_out` reads -0.107 ns at the fast corner, and two BIST pins of `u_slot_dn` see 0.724 and 0.666 ns of
+slew against the macro's 0.595 ns at the slow corner. `7a8cc97` answers both (Open, below). DRC, LVS, antenna,
+IR drop (0.32%), current density (0.592), clock pin slew (104.77 ps), the gate-level runs, the own checks and
+every hand-off view pass.
 
 Every figure of the first table below is run 21's (commit `67a2270`), of release 1.0, unless its row says otherwise.
 
@@ -122,23 +124,26 @@ Release 1.1 (run 28 at `984f302`) against the same targets, where it differs fro
 | scan | eight chains flush | 8 chains, 2,554 shift cycles | run 28, `tests/scan_shift.sh` |
 | hand-off views | each checked | all pass | run 28 |
 
-Release 1.2 (run 33, run 32's routed database at `0ed79b3` finished without the ECO stage) against the same
-targets, with the power goal that it adds:
+Release 1.2 (run 34, `make signoff` from an empty build folder, `f31f6e0` to the routes, `dc1c8e6` from the ECO
+stage on) against the same targets, with the power goal that it adds:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power in the peak window | <= 75.0 mW (goal) | 58.05 mW (release 1.1: 93.77) | run 33 (run 29 for release 1.1) |
-| core clock setup, slow corner | WNS >= 0 | -0.509 ns in `func` and `bist` (`u_slot_up` `B_DOUT[31]` to `u_core_engine/tdm_tx_data[31]`, 5 endpoints); `shift` +0.078 ns | run 33, no ECO stage (release 1.1: +0.221 ns) |
-| hold, every mode and corner | >= 0 | -0.060 ns (7 endpoints into `u_slot_up` port A); output hold -0.090 ns on `tdm_dout` | run 33, no ECO stage |
-| slew, capacitance, fanout | Liberty and SDC limits | 21 of 28 items over, at worst 9 slew, 6 capacitance and 11 fanout pins | run 33 |
-| clock pin slew at typical | <= 150 ps | 104.6 ps | run 33 |
-| crossings | pass | 3 FIFO pointer bits unlisted in run 33; 19 of 19 with `37e4db3` on the same database | run 33 |
-| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.29%, 0.635 (Metal1 inside pins, not judged: 0.798, release 1.0: 1.371) | run 33 |
-| utilization of the free area | 52 +- 3% | 52.7% | run 33, `flow/check_floorplan.tcl` |
-| DRC, LVS, antenna | no markers | none; LVS 26 of 26 | run 33 |
-| scan | eight chains flush | 8 chains, 2,558 shift cycles | run 33, `tests/scan_shift.sh` |
-| clock gates | each within its workload ceiling | 174 of 174 | `tests/gate_activity.sh`, run 33 |
-| hand-off views | each checked | all pass | run 33 |
+| power in the peak window | <= 75.0 mW (goal) | 57.68 mW (release 1.1: 93.77; run 33: 58.05) | run 34 (run 29 for release 1.1) |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.077 ns in `func` and `bist` (core reset recovery at `u_slot_dn/u_bist_b/port_men`); `shift` +1.153 ns | run 34 (run 33, no ECO stage: -0.509 ns; release 1.1: +0.221 ns) |
+| hold, every mode and corner | >= 0 | registers met (`shift` +0.009 ns); output hold -0.107 ns on `tdm_dout[0]` against `tdm_bclk_out` (4 of 10 endpoints) | run 34 |
+| slew, capacitance, fanout | Liberty and SDC limits | 3 of 27 items over: slew at `u_slot_dn` `B_BIST_MEN` 0.724 ns and `B_BIST_REN` 0.666 ns against 0.595 ns, slow corner, in three modes | run 34 (run 33: 21 of 28) |
+| clock pin slew at typical | <= 150 ps | 104.77 ps | run 34 |
+| crossings | pass | 19 of 19 | run 34 |
+| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.32%, 0.592 (Metal1 inside pins, not judged: 1.002; release 1.0: 1.371) | run 34, `tests/check_em.py` |
+| utilization of the free area | 52 +- 3% | 53.4% | run 34, `flow/check_floorplan.tcl` |
+| DRC, LVS, antenna | no markers | none; LVS 26 of 26 | run 34 |
+| line and branch coverage | >= 90% each | 99.05%, 98.89% | run 34 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench | run 34 |
+| bench runs on the final netlist | pass | 24 of 24 | run 34, gatesim |
+| scan | eight chains flush | 8 chains, 2,566 shift cycles | run 34, `tests/scan_shift.sh` |
+| clock gates | each within its workload ceiling | 176 of 176 | `tests/gate_activity.sh`, run 34 |
+| hand-off views | each checked | all pass | run 34 |
 
 ## Closed and open
 
@@ -224,7 +229,7 @@ Closed:
   (`flow/clock_trees.py`), and the cause of the 5,659 tie cells (3,456 resets of flops that the kit only has
   with a reset, about 1,700 constant compressor inputs that kept hierarchy does not fold, and the macros' tied
   pins).
-- Release 1.2's RTL: 174 clock gates through `clock_gate`, each with its test enable on `scan_en`, the BIST
+- Release 1.2's RTL: 174 clock gates through `clock_gate` (176 with the TDM word's two since `f31f6e0`), each with its test enable on `scan_en`, the BIST
   logic gated off outside BIST, and the CIC's state kept per microphone (outputs cycle-exact against the ring
   version). The locked bench passes all twelve runs; coverage and the mutant bars pass with the extra bench
   (`tests/kenora_extra_tb.sv`, runs `insert_resume` and `scan_clocks`, which catch two survivors of the new
@@ -235,27 +240,36 @@ Closed:
   (`2861f15`).
 - CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32, and in 15.2
   minutes at `484d686`, whose scripts and configuration are those of the landing.
+- The TDM transmit word (run 33: -0.509 ns over about 680 um of wire behind the slot buffers' read pins): each
+  slot buffer's read data goes into a register of its own beside the macro, behind its own clock gate, and the
+  select follows the registers (`f31f6e0`; specification, Clock gating). Run 34's worst setup path is elsewhere
+  (+0.077 ns).
+- The gated trees' wide clock nets (run 33: eleven roots driving 16 loads against the fanout limit of 8):
+  `flow/post_cts.tcl` gives each run of up to eight loads after the first a copy of the driver on the same
+  input net (`f31f6e0`). Fanout passes in runs 34 and 35.
+- The ECO stage on release 1.2's congested channel: its global route keeps overflowing guides for the detailed
+  router (`28a2d18`), and its antenna rounds allow congestion as well (`dc1c8e6`; run 32 had stopped on
+  GRT-0232 and a trial on its database on DRT-0352). Runs 34 and 35 complete it.
+- The IR and current density record reads the power window through the configuration's includes (`87c6340`;
+  run 34's first record printed no window since the `[power]` table moved to the common configuration), and
+  fails on a configuration without it.
 
 Open (`signoff/pending`, and below):
-- Release 1.2 is not signed off (run 33): setup -0.509 ns, hold -0.060 ns, output hold -0.090 ns and 21
-  electrical items, all from finishing without the ECO stage, whose repair on extracted parasitics run 32 did
-  not complete. `28a2d18` lets the ECO stage's global route keep overflowing guides for the detailed router;
-  `make signoff` with it has not been run. Even with the ECO stage, the TDM word register's path read -0.334
-  ns in run 32's ECO view: its registers sit about 700 um from the read pins, and moving them there gained
-  0.79 ns at placement but crowded the channel (run 31), so the move was withdrawn. Registering the read data
-  beside the macros is a function change that was not made.
-- The gated subtrees' root buffers drive 16 loads against the fanout limit of 8 (11 nets); the tree settings
-  were not changed for the gates.
-- `make signoff` at main resynthesizes, since `8c75f56` rewrote one sequencer enable for Icarus; that netlist
-  differs from run 32's in the sequencer's mapped logic. Run 33's sign-off command checked the RTL of
-  `28a2d18` against run 32's netlist (equivalence passed).
-- The pad list and the IR and current density record were not rewritten from release 1.2's peak, and the
-  specification's current budget still rests on run 21: `tests/ir_em_record.py` rejects run 33's database,
-  which lies outside the build folder that sign-off's report names. Run 33's figures above come from the
-  sign-off command and `tests/check_em.py`.
-- At a release run the mutant bar counts the locked bench alone, which catches 24 of release 1.2's 30 drawn
-  mutants (80%, bar 85%); with the extra bench 26 are caught, so `make signoff` and CI pass. Of the four
-  survivors, 1 changes only a BIST data pin while the macro is idle, 6 shows only with `scan_en` high at one
+- Release 1.2 is not signed off (run 34): output hold on `tdm_dout[0]` against the forwarded `tdm_bclk_out`,
+  -0.107 ns at the fast corner on 4 of 10 endpoints, and slew on `u_slot_dn`'s `B_BIST_MEN` (0.724 ns) and
+  `B_BIST_REN` (0.666 ns) against 0.595 ns at the slow corner. The flow leaves hold against the forwarded
+  clocks out of its two-corner sessions, so no stage repaired the first; the ECO's buffer on `B_BIST_MEN` was
+  legalized 337 um from its pin, since the channel's rows beside it were full. `7a8cc97` repairs the TDM
+  outputs' hold at the tree stage with the fast corner alone and 0.2 ns of margin (on run 34's tree database:
+  -0.345 ns with the margin to +0.110 ns), and repairs slew, capacitance and fanout once more after the ECO's
+  legalization. Run 35, `make signoff` from an empty build folder at `87c6340`, builds with both.
+- The pad list and the IR and current density record are not yet rewritten from release 1.2's peak, and the
+  specification's current budget still rests on run 21. Run 34's record, written with the script of `87c6340`,
+  read the busiest pad `u_pad_vss_e0` at 12.02 mA and each rail at 52.30 mA, both at 1.25 times; it was not
+  committed and its build folder is gone, so the record and the pad list are to come from run 35's database.
+- At a release run the mutant bar counts the locked bench alone, which catches 25 of release 1.2's 30 drawn
+  mutants at `f31f6e0` (83.3%, bar 85%); with the extra bench 27 are caught, so `make signoff` and CI pass.
+  Of the survivors of the locked bench alone, 1 changes only a BIST data pin while the macro is idle, 6 shows only with `scan_en` high at one
   gate, where the RTL has no chains, and 13 and 27 are release 1.0's. The locked bench may not change and the
   design is not changed to remove a mutant, so a release run of 1.2 fails `mutants`.
 - Two groups on the line clock that load through one enable stay ungated (`u_pdm_capture.pdm_bits` and the
