@@ -158,12 +158,10 @@ eco_legalize $block $cells_before
 # Legalization can carry a new cell far from where the repair put it when the rows there are full: in run 34 the
 # buffer that the repair put on u_slot_dn's B_BIST_MEN landed 337 um from the pin, west along the channel between
 # the slot buffers, and sign-off read 0.724 ns of slew on the pin at the slow corner against its 0.595 limit.
-# Slew, capacitance and fanout are repaired once more on the legal placement, with placement estimates for the
-# nets, and what that adds or resizes is legalized in the same way.
-estimate_parasitics -placement
-set cells_legal [lindex [eco_snapshot $block] 0]
-eco_repair_design $block
-eco_legalize $block $cells_legal
+# A second slew, capacitance and fanout repair here, on placement estimates after legalization, stopped run 35
+# on EST-0104 (inconsistent parasitics state) in this session, where the extracted parasitics, the repairs and
+# the incremental global route are all loaded; a repair with the placement estimate straight after the
+# extracted parasitics passed on the same database. That repair is withdrawn until it has been tried on a copy.
 
 # Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
 set moved [dict create]
