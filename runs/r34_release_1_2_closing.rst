@@ -165,3 +165,40 @@ Changes after run 34
 - Slew after the ECO's legalization. ``flow/eco.tcl`` repairs slew, capacitance and fanout once more after its
   legalization, with placement estimates for the nets, and legalizes what that adds in the same way, so that a
   buffer carried away from its pin by full rows is seen again.
+
+Run 35
+------
+
+``make signoff`` from an empty build folder at ``87c6340`` (``7a8cc97`` and the IR record's fix), on a new
+machine, from 06:17. Its routing stages ran slower than run 34's (global-route repair 3,093 s against 1,491 s,
+detailed route 1 h 33 min), and it did not reach sign-off.
+
+- Placement and trees: the tree stage's hold session, with the fast corner alone, read ``tdm_dout[0]`` at
+  -0.345 ns with the 0.2 ns margin, and its repair left the worst of the three outputs at +0.110 ns with 1,035
+  hold buffers, as on run 34's tree database. Setup +0.029 ns after the tree stage.
+- Global route: no overflow after 11 extra iterations (demand 440,945 of 2,863,789, 15.4%). Its repair took
+  1,318 s for slew and capacitance (205 slew and 3 capacitance items; 100 resized, 92 buffers) and 1,775 s for
+  setup and hold: setup +0.109 ns; hold began at -1.972 ns on ``u_tdm/period_ending[0]`` in the two-corner
+  view (the divided clock's mixed latency, as in run 14), stalled there at -0.791 ns for about 1,300
+  iterations, and ended on RSZ-0064 at -0.142 ns on ``u_pdm_capture/rising_bits[5]`` ``RESET_B``, as in run 34,
+  keeping 2 hold buffers.
+- Detailed route: 0 markers, 0 antenna violations after the diode rounds.
+- ECO stage, first attempt: its extraction read setup -0.014 ns on column 0's ``accumulator[45]``, recovery
+  -0.778 ns on ``u_tdm/period_ending[4]`` ``RESET_B`` and hold -0.056 ns. It repaired slew and capacitance (30
+  buffers in 91 nets), setup to +0.099 ns (RSZ-0062, short of its 0.3 ns margin) and hold to +0.100 ns with 518
+  buffers; legalization moved one cell 301.9 um. The second slew, capacitance and fanout repair of ``7a8cc97``
+  then stopped the session::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+  A probe on the same database showed that a repair on placement estimates straight after the extracted
+  parasitics and the incremental global route's start passes, so the state that fails comes from the repairs
+  and the legalization between them; it was not found in the time left. ``4c6ce06`` withdraws the second repair,
+  and the ECO stage ran again from the fill cells at 10:07 (548 cells added, 119 resized or moved, 1,467 nets
+  edited, then every signal wire routed again). The session ended before its detailed route finished; the
+  sign-off figures of release 1.2 stay run 34's.
+- Output hold probe: on the routed layout before the ECO stage, with the fast corner alone, the extracted
+  parasitics and the flow's constraints, and the flow's hold exception towards ``tdm_bclk_out`` taken back,
+  ``tdm_fsync`` read +0.249 ns, ``tdm_dout[0]`` +0.396 ns and ``tdm_dout[1]`` +0.404 ns (run 34's sign-off:
+  ``tdm_dout[0]`` -0.107 ns). This is the project's own reading, not sign-off's, whose constraints and
+  extraction differ; the item stays in ``signoff/pending`` until a sign-off run reads it.

@@ -547,3 +547,14 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - none
      - 1,221,211
      - ``r34_release_1_2_closing.rst``
+   * - 35
+     - ``87c6340``; ECO stage again at ``4c6ce06``
+     - release 1.2 from an empty build folder with the tree stage's output hold repair: routed with 0 markers;
+       the ECO stage stopped on EST-0104 in its second slew repair, which was withdrawn; not signed off
+     - +0.109 (global route estimates); ECO's view before repair -0.014
+     - 0
+     - output hold +0.249 ns before the ECO (own probe)
+     - none
+     - 0 router markers
+     - -
+     - ``r34_release_1_2_closing.rst``

@@ -13,7 +13,8 @@ core runs at 133 MHz; the line clock is 49.152 MHz.
 No release is **signed off**. The sign-off runs of releases 1.0 and 1.1 end in SIGNOFF OPEN on one open item
 that is the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item
 alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
-sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below).
+sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below); run 35, with a
+fix for the first, did not reach sign-off.
 
 Main builds release 1.2, a new base revision from synthesis with release 1.1's function and clock gates on
 every register bank that holds, to take at most 75.0 mW in the workload's peak window. Release 1.1's RTL and
@@ -72,7 +73,7 @@ complete. **Power in the peak window is 57.68 mW**, against 93.77 mW for release
 Setup is met in every mode (+0.077 ns, `shift` +1.153 ns), hold on every register, and capacitance and
 fanout everywhere. Release 1.2 is **not signed off**: output hold on `tdm_dout[0]` against the forwarded
 `tdm_bclk_out` reads -0.107 ns at the fast corner, and two BIST pins of `u_slot_dn` see 0.724 and 0.666 ns of
-slew against the macro's 0.595 ns at the slow corner. `7a8cc97` answers both (Open, below). DRC, LVS, antenna,
+slew against the macro's 0.595 ns at the slow corner; both stand in `signoff/pending` (Open, below). DRC, LVS, antenna,
 IR drop (0.32%), current density (0.592), clock pin slew (104.77 ps), the gate-level runs, the own checks and
 every hand-off view pass.
 
@@ -246,10 +247,10 @@ Closed:
   (+0.077 ns).
 - The gated trees' wide clock nets (run 33: eleven roots driving 16 loads against the fanout limit of 8):
   `flow/post_cts.tcl` gives each run of up to eight loads after the first a copy of the driver on the same
-  input net (`f31f6e0`). Fanout passes in runs 34 and 35.
+  input net (`f31f6e0`). Fanout passes in run 34.
 - The ECO stage on release 1.2's congested channel: its global route keeps overflowing guides for the detailed
   router (`28a2d18`), and its antenna rounds allow congestion as well (`dc1c8e6`; run 32 had stopped on
-  GRT-0232 and a trial on its database on DRT-0352). Runs 34 and 35 complete it.
+  GRT-0232 and a trial on its database on DRT-0352). Run 34 completes it.
 - The IR and current density record reads the power window through the configuration's includes (`87c6340`;
   run 34's first record printed no window since the `[power]` table moved to the common configuration), and
   fails on a configuration without it.
@@ -261,8 +262,13 @@ Open (`signoff/pending`, and below):
   clocks out of its two-corner sessions, so no stage repaired the first; the ECO's buffer on `B_BIST_MEN` was
   legalized 337 um from its pin, since the channel's rows beside it were full. `7a8cc97` repairs the TDM
   outputs' hold at the tree stage with the fast corner alone and 0.2 ns of margin (on run 34's tree database:
-  -0.345 ns with the margin to +0.110 ns), and repairs slew, capacitance and fanout once more after the ECO's
-  legalization. Run 35, `make signoff` from an empty build folder at `87c6340`, builds with both.
+  -0.345 ns with the margin to +0.110 ns). Run 35 (`make signoff` from an empty build folder at `87c6340`)
+  routed with 0 markers; on its routed layout before the ECO stage the project's own reading at the fast corner
+  gave `tdm_fsync` +0.249 ns and `tdm_dout[0]` +0.396 ns, which is not sign-off's reading. `7a8cc97`'s second
+  slew repair after the ECO's legalization stopped run 35's ECO stage on EST-0104 (inconsistent parasitics
+  state), and `4c6ce06` withdraws it, so the slew item has no fix. The ECO stage ran again at `4c6ce06` and had
+  not finished when the run was stopped; release 1.2's sign-off figures are run 34's (record
+  `runs/r34_release_1_2_closing.rst`, Run 35).
 - The pad list and the IR and current density record are not yet rewritten from release 1.2's peak, and the
   specification's current budget still rests on run 21. Run 34's record, written with the script of `87c6340`,
   read the busiest pad `u_pad_vss_e0` at 12.02 mA and each rail at 52.30 mA, both at 1.25 times; it was not
