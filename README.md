@@ -239,8 +239,10 @@ Closed:
 - The design review of the gating (G1 to G4): the trunk nets that overflowed the channel between the slot
   buffers in run 30 are doubled in width alone, and the gates' enable nets no longer take the trunk rule
   (`2861f15`).
-- CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32, and in 15.2
-  minutes at `484d686`, whose scripts and configuration are those of the landing.
+- CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32, in 15.2
+  minutes at `484d686`, and in 30.4 minutes at `4c6ce06` with an empty home, beside run 35's ECO stage on ten
+  threads; `4c6ce06`'s scripts and configuration are those of the landing (later commits change documents and
+  `signoff/pending`, whose new rows lie under checks that CI does not run).
 - The TDM transmit word (run 33: -0.509 ns over about 680 um of wire behind the slot buffers' read pins): each
   slot buffer's read data goes into a register of its own beside the macro, behind its own clock gate, and the
   select follows the registers (`f31f6e0`; specification, Clock gating). Run 34's worst setup path is elsewhere
@@ -274,10 +276,13 @@ Open (`signoff/pending`, and below):
   read the busiest pad `u_pad_vss_e0` at 12.02 mA and each rail at 52.30 mA, both at 1.25 times; it was not
   committed and its build folder is gone, so the record and the pad list are to come from run 35's database.
 - At a release run the mutant bar counts the locked bench alone, which catches 25 of release 1.2's 30 drawn
-  mutants at `f31f6e0` (83.3%, bar 85%); with the extra bench 27 are caught, so `make signoff` and CI pass.
-  Of the survivors of the locked bench alone, 1 changes only a BIST data pin while the macro is idle, 6 shows only with `scan_en` high at one
-  gate, where the RTL has no chains, and 13 and 27 are release 1.0's. The locked bench may not change and the
-  design is not changed to remove a mutant, so a release run of 1.2 fails `mutants`.
+  mutants (83.3%, bar 85%; CI dry run at `4c6ce06`, which draws mutants 2 to 31 and sets 0 and 1 aside); with
+  the extra bench 27 are caught, so `make signoff` and CI pass. The extra bench catches 8 (a line port read
+  inverted, seen when an insert resumes) and 25 (a BIST gate's clock inverted at the TDM bit clock's mux). Of
+  the three survivors, 6 shows only with `scan_en` high at one TDM word gate, where the RTL has no chains, and
+  13 and 27 are release 1.0's (a scan output mux input, one address bit inverted at every access). The locked
+  bench may not change and the design is not changed to remove a mutant, so a release run of 1.2 fails
+  `mutants`.
 - Two groups on the line clock that load through one enable stay ungated (`u_pdm_capture.pdm_bits` and the
   CIC's request group, 35 flops at one edge in 16; design review, G3).
 - Power at placement with the bench's activity was tried and does not work here: a gate-level run of the placed
