@@ -550,10 +550,11 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
    * - 35
      - ``87c6340``; ECO stage again at ``4c6ce06``
      - release 1.2 from an empty build folder with the tree stage's output hold repair: routed with 0 markers;
-       the ECO stage stopped on EST-0104 in its second slew repair, which was withdrawn; not signed off
-     - +0.109 (global route estimates); ECO's view before repair -0.014
+       the ECO stage stopped on EST-0104 in its second slew repair, which was withdrawn; run again at ``4c6ce06``
+       to the seal ring, then stopped before sign-off
+     - +0.089 (ECO's extracted view after its routes)
      - 0
-     - output hold +0.249 ns before the ECO (own probe)
+     - +0.085 (ECO's view); output hold +0.249 ns before the ECO (own probe)
      - none
      - 0 router markers
      - -

@@ -268,9 +268,10 @@ Open (`signoff/pending`, and below):
   routed with 0 markers; on its routed layout before the ECO stage the project's own reading at the fast corner
   gave `tdm_fsync` +0.249 ns and `tdm_dout[0]` +0.396 ns, which is not sign-off's reading. `7a8cc97`'s second
   slew repair after the ECO's legalization stopped run 35's ECO stage on EST-0104 (inconsistent parasitics
-  state), and `4c6ce06` withdraws it, so the slew item has no fix. The ECO stage ran again at `4c6ce06` and had
-  not finished when the run was stopped; release 1.2's sign-off figures are run 34's (record
-  `runs/r34_release_1_2_closing.rst`, Run 35).
+  state), and `4c6ce06` withdraws it, so the slew item has no fix. The ECO stage ran again at `4c6ce06`: 0
+  router markers, setup +0.089 ns and hold +0.085 ns in its own extracted view, and `B_BIST_MEN` at 2.504 ns of
+  slew there. The run was stopped before its sign-off command; release 1.2's sign-off figures are run 34's
+  (record `runs/r34_release_1_2_closing.rst`, Run 35).
 - The pad list and the IR and current density record are not yet rewritten from release 1.2's peak, and the
   specification's current budget still rests on run 21. Run 34's record, written with the script of `87c6340`,
   read the busiest pad `u_pad_vss_e0` at 12.02 mA and each rail at 52.30 mA, both at 1.25 times; it was not
