@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, release 1.2 (run 33): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800` on run 33's database)](runs/r33_routed.png)
+![Routed chip, release 1.2 (run 35's final database after its ECO stage at `4c6ce06`, before sign-off, which did not run): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r35_routed.png)
 
 ## Releases
 
