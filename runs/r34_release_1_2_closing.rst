@@ -199,7 +199,8 @@ detailed route 1 h 33 min), and it did not reach sign-off.
   ended at 0 markers (3 diodes); its extraction after the routes read setup +0.089 ns and hold +0.085 ns. Its
   own view still read 2.504 ns of slew on ``u_slot_dn``'s ``B_BIST_MEN`` against 0.595 ns, worse than run 34's
   sign-off reading. The run was stopped at 11:53, in the seal ring and fill step, before the sign-off command,
-  so the sign-off figures of release 1.2 stay run 34's.
+  so the sign-off figures of release 1.2 stay run 34's. ``r35_routed.png`` is this final database (flow target
+  ``kenora-image``, ``IMAGE_STAGE=6_final IMAGE_WIDTH=800``).
 - Output hold probe: on the routed layout before the ECO stage, with the fast corner alone, the extracted
   parasitics and the flow's constraints, and the flow's hold exception towards ``tdm_bclk_out`` taken back,
   ``tdm_fsync`` read +0.249 ns, ``tdm_dout[0]`` +0.396 ns and ``tdm_dout[1]`` +0.404 ns (run 34's sign-off:
