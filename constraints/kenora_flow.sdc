@@ -44,7 +44,6 @@ set_false_path -through $reset_sources -through $reset_bypasses
 
 # TESTER
 # The scan ports and the functional ports are also timed against the scan clock, a quarter period from its edge.
-# bist_en is static and has no functional budget, so the tester budget bounds its path to the two synchronizers.
 set scan_inputs [get_ports {rst_n test_mode scan_en bist_en a_clk a_rx b_rx pdm_data[*] tdm_din[*]}]
 set scan_outputs [get_ports {a_tx a_tx_en b_tx b_tx_en tdm_dout[*] tdm_fsync line_lock bist_done bist_fail}]
 set_input_delay -clock scan_clk -max [expr {0.25 * $scan_period}] -add_delay $scan_inputs

@@ -109,3 +109,9 @@ set_false_path -hold -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
 # period, which also leaves room for the delay that shift-mode hold needs on the same pad.
 set_max_delay -ignore_clock_latency $line_period -from [get_ports rst_n] -to [get_clocks {core_clk line_clk}]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks {core_clk line_clk}]
+
+# BIST ENABLE
+# bist_en is asynchronous and reaches only a two-flop synchronizer in each domain, so it has no clock and its
+# hold check is dropped. One line period bounds its path to both first stages.
+set_max_delay -ignore_clock_latency $line_period -from [get_ports bist_en] -to [get_clocks {core_clk line_clk}]
+set_false_path -hold -from [get_ports bist_en] -to [get_clocks {core_clk line_clk}]

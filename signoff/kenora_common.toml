@@ -167,9 +167,14 @@ from = ["u_core.*mac_cycles"]
 reason = "mac_cycles changes together with its toggle, at most once a frame, and the line side takes it when the synchronized toggle moves"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_en"]
+reason = "the BIST enable pad is asynchronous, rises and falls in traffic, and reaches only the first stages of a two-flop synchronizer in each domain"
+
+[[crossing]]
 scheme = "static"
-from = ["bist_en", "test_mode"]
-reason = "static inputs, set before reset is released and held for the whole test; every mode holds them by case analysis"
+from = ["test_mode"]
+reason = "static input, set before reset is released and held for the whole test; every mode holds it by case analysis"
 
 # COVERAGE
 # Code that no input reaches in simulation.
