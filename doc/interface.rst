@@ -40,8 +40,8 @@ Ports
    * - ``bist_en``
      - in
      - north
-     - static
-     - runs memory BIST from reset while high
+     - async
+     - runs memory BIST from reset while high; taken through a synchronizer in each domain
    * - ``bist_done``, ``bist_fail``
      - out
      - north
@@ -152,9 +152,9 @@ low: ``tdm_bclk`` rises where ``d`` becomes a multiple of 4, ``pdm_clk`` where i
 a TDM frame starts where ``d`` becomes 0.
 
 The divider is steered so that ``d`` becomes 0 on the ``a_clk`` edge that samples downstream bit 512 on
-``a_rx``. While it is off that target, ``d`` holds for one line cycle whenever ``d[1:0]`` is 3. A hold lengthens
-one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around it) by one line period and never makes a short
-pulse. After a new lock the divider reaches its target within 5,115 line cycles (five frames), and it does not
+``a_rx``. ``d`` holds on an edge when, after the edge before, ``d`` differs from its target and ``d[1:0]`` is 3.
+A hold lengthens one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around it) by one line period and never
+makes a short pulse. After a new lock the divider reaches its target within 5,115 line cycles (five frames), and it does not
 move while lock is held. Before lock the target follows the A bit counter, which the sync search reloads.
 
 In a line reset ``d`` is 0 and both divided clocks are held high, so the first TDM frame after the reset starts
@@ -328,6 +328,11 @@ frame that came from below, with a new CRC, and it waits while the upstream stre
 originate the upstream stream, its bit 16 comes with downstream bit 16, so the response goes into the next
 superframe. Response frames from nodes below pass unchanged.
 
+A control frame is decoded on the third ``a_clk`` edge after the one that samples its bit 79, and its write
+acts there. An upstream superframe whose bit 0 is sampled two or more edges after bit 79 is processed with it.
+A clear wins over an error counted on the same edge. If ``a_clk`` stops before that edge, the frame is dropped
+whole or acts whole when the clock returns.
+
 Each side searches its received stream for its sync word on every bit. A match loads the side's bit counter so
 that the bit just received is bit 15, and the side locks when the sync word is found again at bit 15 of the next
 superframe; a miss there returns to the search. While checking or locked, sync words at other places are
@@ -347,14 +352,18 @@ the stream.
   Where the source has nothing to give, zero data is sent with a zero CRC.
 
 A loss of lock stops insert and extract at once: the rest of the superframe passes unchanged, and a partly
-received extract slot gives no word.
+received extract slot gives no word. An extract slot whose last CRC bit is sampled on one of the last four
+``a_clk`` edges before a line clock gap or a line reset can give no word.
 
 While ``CONTROL.b_enable`` is clear we are the last node. ``b_tx`` and ``b_tx_en`` are low, and we originate the
 upstream stream as a node below would that is aligned to the A side and has nothing to add: its sync word and
 scrambled zero data, with our response frame and inserted slots. The originated superframe leaves ``a_tx`` four
-cycles after the matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high while the line domain is out
-of reset and either ``b_enable`` is set or ``line_lock`` is high, and ``a_tx`` is low while ``a_tx_en`` is low.
-``b_tx_en`` equals ``b_enable`` while the line domain is out of reset.
+cycles after the matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high from one line cycle after
+``b_enable`` is set or ``line_lock`` rises, until one line cycle after both are low, and ``a_tx`` is low whenever
+``a_tx_en`` is low. ``b_tx_en`` equals ``b_enable`` while the line domain is out of reset.
+
+The slots and the response frame of the upstream superframe that a switch of ``b_enable`` cuts are free after
+the switch. A response cut by a loss of lock can be sent again once the stream is locked.
 
 Registers
 ---------
@@ -455,7 +464,10 @@ its channel, and zero while nothing has come since the last core reset. An upstr
 superframe ``s`` when its bit 0 arrives during A superframe ``s``.
 
 A frame is sent as zero when its transmit group is missing or broken (Where requests meet). A received frame is
-used only if it was received from its first bit, so the first frame after a line reset is dropped.
+used only if it was received from its first bit, so the first frame after a line reset is dropped. A line
+reset less than 17 bit periods after a received frame ends can lose some of its words, and their channels keep
+the word before. Until the divider reaches its target after a line reset, a TDM frame carries zero or a whole
+earlier group.
 
 Microphones
 -----------
@@ -471,9 +483,11 @@ Every TDM frame gives one signed 24-bit sample a microphone, through the CIC, ha
 source ``m``, with the slot word ``{sample, 8'h00}``. The sample computed from the TDM frame that starts at A bit
 512 of superframe ``s`` is inserted in superframe ``s + 4``.
 
-- After a line reset the CIC starts from zero, and the first eight quarters give no output.
-- After a core reset and after BIST the histories are cleared, and samples are taken from quarter 0 of the first
-  TDM frame that starts after the coefficients are loaded.
+- After a line reset the CIC starts from zero, and the first eight quarters give no output. A line reset keeps
+  the filter histories, so the samples of the 56 TDM frames after it are free.
+- After a core reset and after BIST the histories are cleared and the coefficients loaded, which ends about 355
+  core cycles after the reset ends or ``bist_en`` falls. Samples are taken from the first quarter 0 whose words
+  reach the sequencer after that (specification, Pass timing).
 - An alternating pattern on a line (a zero in even and a one in odd microphone periods) gives a CIC output of
   exactly zero, so a testbench that drives it for at least the whole TDM frame before its data starts from
   histories as if cleared. The reference vectors assume this, with their first frame at least eight quarters
@@ -488,7 +502,8 @@ side), so both clocks must run when it is released. ``test_mode`` must be set be
 
 While the line domain is in reset, ``a_tx``, ``a_tx_en``, ``b_tx``, ``b_tx_en``, ``line_lock``, ``tdm_dout``,
 ``tdm_fsync``, ``bist_done`` and ``bist_fail`` are low, ``tdm_bclk`` and ``pdm_clk`` are high, and ``b_clk``
-follows ``a_clk``. No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` we are not
+follows ``a_clk``. The first four launches on ``a_tx`` and ``b_tx`` after the line domain leaves reset are
+zero. No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` we are not
 discovered, every slot is pass and ``b_enable`` is clear, so ``b_tx`` and ``b_tx_en`` stay low and we originate
 the upstream stream once the A side locks.
 
@@ -504,19 +519,24 @@ Each domain also has a reset of its own:
    * - line clock gap
      - no ``a_clk`` edge for 8 core cycles
      - both locks drop at once, so ``line_lock`` falls and insert and extract stop; the bit counters go on when the
-       clock returns, and lock is searched for again
+       clock returns, and lock is searched for again from the fourth ``a_clk`` edge after the clock returns; a
+       sync word that ends earlier loads the bit counter but starts no check
      - everything else
    * - line reset
      - no ``a_clk`` edge for 64 core cycles
      - asserted at once and released on the fourth ``a_clk`` edge after it returns; the outputs are as in reset
        above, pass-through stops, lock is lost, the CIC starts again from zero, and ``SLOT_ERRORS``,
-       ``CONTROL_ERRORS``, ``MAC_CYCLES``, a pending response and the line side's BIST result are cleared
+       ``CONTROL_ERRORS``, ``MAC_CYCLES``, a pending response and the line side's BIST result are cleared; the
+       bit counters are cleared, and the first cycle after the reset counts as an A superframe start
      - ``NODE``, ``CONTROL``, the formats and the slot tables
    * - core reset
      - a core reset command, for 16 core cycles
      - acknowledged like other commands; decimation and TDM data stop and restart cleanly, ``STATUS`` bit 2 is low
        until the coefficients are loaded again, and the core side's BIST result is cleared
      - every register, pass-through and lock; the line side goes on extracting and inserting
+
+A stop only just longer than 8 or 64 core cycles can be acted on up to six core cycles after ``a_clk`` returns,
+so ``line_lock``, or every line output, can then change between ``a_clk`` edges.
 
 For a core reset command decoded in superframe ``n``, inserted slots of superframes ``n + 1`` to ``n + 3``
 carry zero, and from ``n + 4`` on they carry words received or computed after the reset. Those of ``n - 1`` and
@@ -646,17 +666,20 @@ In release 1.1 slots may be assigned and used at any time during BIST. The line 
 port of the slot buffers from the fourth ``a_clk`` edge that samples ``bist_en`` high, and accesses it again from
 the fifth edge that samples ``bist_en`` low. An inserted slot carries zero with a correct CRC when its read is
 registered on any ``a_clk`` edge from the third that samples ``bist_en`` high to the third that samples it low,
-and an extracted word whose write is registered on those edges is dropped. The BIST result depends on the macros
-alone. In release 1.0 every slot must stay at pass, its reset value, until ``bist_en`` falls, because the line
-side's slot buffer accesses are not held off by BIST.
+and an extracted word whose write is registered on those edges is dropped. An insert slot's read is registered
+on the edge that samples the bit ``W`` bits before the slot's first bit, on its stream's receive pin (``a_rx``
+when we originate). An extract slot's write, and its error count, is registered on the third edge after the one
+that samples its last CRC bit. The BIST result depends on the macros alone. In release 1.0 every slot must stay
+at pass, its reset value, until ``bist_en`` falls, because the line side's slot buffer accesses are not held off
+by BIST.
 
 To return to functional operation, ``bist_en`` is lowered. The core side then starts as after a core reset: the
 histories are cleared and the coefficients loaded again before ``STATUS`` bit 2 is set, and microphone samples
-start with the next TDM frame. ``bist_done`` and ``bist_fail`` keep their values.
+start as after a core reset (Microphones). ``bist_done`` and ``bist_fail`` keep their values.
 
 In release 1.1 the slot contents after BIST are as follows. Let m be the superframe that holds the third
-``a_clk`` edge sampling ``bist_en`` low, and n the first superframe on which the core steps afterwards (normally
-m + 1).
+``a_clk`` edge sampling ``bist_en`` low, and n the first superframe on which the core steps afterwards: m + 1, or
+m when ``bist_en`` falls within three line cycles of the start of superframe m.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +688,10 @@ m + 1).
      - superframes or rows
      - content
    * - inserted
-     - up to n - 1
+     - up to n - 2
      - zero, with a correct CRC
    * - inserted
-     - n to n + 2
+     - n - 1 to n + 2
      - zero or a whole word of the slot's source; the core keeps its source words through BIST, so the word can
        be the last one taken before BIST, for a TDM input channel normally that of the TDM frame received when
        ``bist_en`` rose. After a core reset these slots are zero instead
@@ -693,8 +716,10 @@ Where requests meet
    * - case
      - outcome
    * - a slot table or format write during traffic
-     - the line side takes it at the superframe start that Registers gives; the core's copy follows within
-       about 20 core cycles, so inserted words of the next two superframes may be from the old channel or zero
+     - the line side takes it at the superframe start that Registers gives, and the core's copy within about 20
+       core cycles; inserted words of rows up to n + 2, where n is the A superframe in which the write is
+       decoded, can come from the old channel or be zero, and in the two TDM frames after the write the output
+       channels of the old and the new entry can carry any word
    * - two extract slots feeding one TDM channel
      - the later slot in the order downstream 0 to 31, upstream 0 to 31 wins
    * - one source feeding several insert slots
@@ -734,7 +759,9 @@ Where requests meet
        handling, so the slot's word and the BIST result are undefined
    * - ``bist_en`` raised without a reset
      - if BIST has not finished since the last reset it starts at once, in the middle of traffic, with the
-       outcome of the row above for every slot in use; after ``bist_done`` has risen nothing happens
+       outcome of the row above for every slot in use; after ``bist_done`` has risen nothing happens. A TDM
+       group that the core is pushing when it sees ``bist_en`` carries zero in place of the words it has not
+       yet read
    * - a core reset command while ``bist_en`` is high
      - the core side clears its fail flag and runs BIST again from its start; a line side in progress stops and
        runs again after it; if both had finished, ``bist_done`` stays high while the core side runs again, and

@@ -223,8 +223,8 @@ Writes to the format registers, to ``CONTROL`` and to the slot tables take effec
 next superframe start of their direction (bit 0 of the downstream superframe for ``CONTROL`` and the
 downstream entries, the next upstream superframe start for the upstream entries), so a superframe is always
 processed with one table. The core's copy of the slot tables (see below) takes each write within about
-20 core cycles of its decode. Inserted words of the first two superframes after a table write can come from
-the old channel, or be zero.
+20 core cycles of its decode. Inserted words of rows up to n + 2, where n is the A superframe in which the
+write is decoded, can come from the old channel or be zero.
 
 Pass-through, extract and insert
 --------------------------------
@@ -249,8 +249,8 @@ the upstream stream. The originated stream is the one that a node below would se
 A side and had nothing to add: its sync word and scrambled zero data enter framer B at the same time as the
 matching bits of the downstream superframe enter framer A, and it is processed like a received stream (our
 response frame and inserted slots go in). So the originated superframe leaves ``a_tx`` four cycles after the
-matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high while the line domain is out of reset and
-either ``b_enable`` is set or ``line_lock`` is high; ``a_tx`` is low whenever ``a_tx_en`` is low.
+matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high from one line cycle after ``b_enable`` is set
+or ``line_lock`` rises, until one line cycle after both are low, and ``a_tx`` is low whenever ``a_tx_en`` is low.
 ``b_tx_en`` equals ``b_enable`` while the line domain is out of reset.
 
 Superframe lock
@@ -265,7 +265,9 @@ every line cycle, locked or not.
 - Locked: a match at bit 15 clears the miss count. A miss increments it, and the fourth consecutive miss
   drops lock and returns to search. So lock holds through three missed sync words. Sync words at other
   positions are ignored while checking or locked.
-- Lock is also dropped at once when the line clock monitor reports a gap (see resets).
+- Lock is also dropped at once when the line clock monitor reports a gap (see resets). The lock state stays in
+  reset until the monitor has seen the clock return, so the search starts again from the fourth ``a_clk`` edge
+  after it returns, and a sync word that ends earlier loads the counter but starts no check.
 
 The superframe start (bit 0) is the cycle on which the counter wraps from 1,023 to 0. The A side's counter,
 its lock and its superframe start are the node's frame timing. ``line_lock`` is ``u_lock_a``'s lock.
@@ -277,16 +279,16 @@ B). Downstream slots of superframe ``s`` and upstream slots latched at ``s`` use
 Clock dividers
 --------------
 
-``u_divider`` holds a 10-bit divider count ``d``. The microphone clock is high while ``d[3]`` is low and the
-TDM bit clock is high while ``d[1]`` is low, so ``mic_clk`` rises when ``d`` is a multiple of 16 and
-``tdm_bclk`` rises when ``d`` is a multiple of 4. The TDM frame starts when ``d`` is 0. The target of ``d`` is
-the A bit counter plus 512 (modulo 1,024), so a TDM frame starts at A bit 512. Every line cycle ``d`` counts
-up by one, except that when ``d`` differs from its target and ``d[1:0]`` is 3, ``d`` holds for one cycle.
-A hold lengthens one low phase of ``tdm_bclk`` (and the ``mic_clk`` phase around it) by a line period and
-never makes a short pulse. Each hold closes the offset by one in five line cycles, so after a new lock the divider meets its target
-within 5,115 line cycles (five frames), and it does not move while lock is held. ``d`` is reset to 0 by a line reset. The three divided clocks are taken from divider flops through
-``clock_buffer`` instances (``u_mic_buffer``, ``u_bclk_buffer``); the generated clocks are defined on their
-outputs.
+``u_divider`` holds a 10-bit divider count ``d``. The microphone clock is high while ``d[3]`` is low and the TDM
+bit clock is high while ``d[1]`` is low, so ``mic_clk`` rises when ``d`` is a multiple of 16 and ``tdm_bclk``
+rises when ``d`` is a multiple of 4. The TDM frame starts when ``d`` is 0. The target of ``d`` is the A bit
+counter plus 512 (modulo 1,024), so a TDM frame starts at A bit 512. Every line cycle ``d`` counts up by one,
+except that ``d`` holds on an edge when, after the edge before, ``d`` differs from its target and ``d[1:0]`` is 3.
+A hold lengthens one low phase of ``tdm_bclk`` (and the ``mic_clk`` phase around it) by a line period and never
+makes a short pulse. Each hold closes the offset by one in five line cycles, so after a new lock the divider meets
+its target within 5,115 line cycles (five frames), and it does not move while lock is held. ``d`` is reset to 0 by
+a line reset. The three divided clocks are taken from divider flops through ``clock_buffer`` instances
+(``u_mic_buffer``, ``u_bclk_buffer``); the generated clocks are defined on their outputs.
 
 Slot buffers and the core side
 ------------------------------
@@ -396,12 +398,12 @@ product is 48 bits and the sum is kept in 48 bits, wrapping. ``round(a)`` is
 ``HALF_BAND`` and ``COMPENSATION`` of ``model/filters.py``. The RTL holds the same values in the sequencer's
 table, and a test compares the two.
 
-Histories. ``hist0`` of a column holds the last 64 CIC samples of each of its PDM lines, and ``hist1`` the
-last 64 half-band outputs. A word holds the two microphones of one line (``2n`` in bits 23 to 0, ``2n + 1``
-in bits 47 to 24). After every core reset, and after BIST, the sequencer clears both histories and loads the
-coefficient macros (33 half-band then 64 compensation words) in all columns, then accepts CIC samples starting
-with quarter 0 of the next TDM frame. Samples before that are discarded. The columns compute with zero
-history until real samples fill it.
+Histories. ``hist0`` of a column holds the last 64 CIC samples of each of its PDM lines, and ``hist1`` the last 64
+half-band outputs. A word holds the two microphones of one line (``2n`` in bits 23 to 0, ``2n + 1`` in bits 47 to
+24). After every core reset, and after BIST, the sequencer clears both histories and loads the coefficient macros
+(33 half-band then 64 compensation words) in all columns, then accepts CIC samples starting with the first quarter
+0 whose words reach it after the load. Samples before that are discarded. The columns compute with zero history
+until real samples fill it.
 
 Schedule. Column ``c`` serves PDM lines ``c``, ``c + MAC_COLUMNS`` and so on (with two columns, column 0 has
 lines 0, 2, 4 and 6). When a quarter's samples arrive they are written to ``hist0``. After quarters 1 and 3
@@ -481,14 +483,15 @@ test mode the synchronizers are bypassed and ``rst_n`` drives every reset direct
 Memory BIST
 -----------
 
-``bist_en`` is a static input. When it is high after reset, ``u_mbist_core`` runs March C- with solid
-backgrounds (``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``) through the BIST port of each column
-macro and port B of both slot buffers, with port A idle. It then hands a synchronized done to
-``u_mbist_line``, which runs the same test through port A of both slot buffers with port B idle, apart from
-the core's first reads when ``bist_en`` falls during that run (Port A hold). ``bist_done``
-rises when both are done, and ``bist_fail`` is high if any read differed. Both hold until reset, and BIST
-runs again only after a reset. If ``bist_en`` falls during a run and rises again, the run starts over. When
-``bist_en`` falls, the sequencer clears the histories and reloads the coefficients, as after a core reset.
+``bist_en`` is asynchronous and is taken through a two-flop synchronizer in each domain (``u_bist_en_core_sync``,
+``u_bist_en_line_sync``). When it is high after reset, ``u_mbist_core`` runs March C- with solid backgrounds
+(``{w0} up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) {r0}``) through the BIST port of each column macro and port B
+of both slot buffers, with port A idle. It then hands a synchronized done to ``u_mbist_line``, which runs the same
+test through port A of both slot buffers with port B idle, apart from the core's first reads when ``bist_en``
+falls during that run (Port A hold). ``bist_done`` rises when both are done, and ``bist_fail`` is high if any read
+differed. Both hold until reset, and BIST runs again only after a reset. If ``bist_en`` falls during a run and
+rises again, the run starts over. When ``bist_en`` falls, the sequencer clears the histories and reloads the
+coefficients, as after a core reset.
 
 In release 1.1 the line side holds off its functional accesses to port A while ``bist_en`` is high, so extract
 and insert slots can be assigned at any time during BIST. Release 1.0 has no such hold, and its port A is idle
@@ -610,16 +613,18 @@ and the superframe indices go on as normal. The core reads no row and does not s
 ``bist_en_core`` is high.
 
 After ``bist_en`` falls, let m be the A superframe in which the hold ends and n the first superframe on which
-the core steps after ``bist_en_core`` falls (normally n = m + 1).
+the core steps after ``bist_en_core`` falls: m + 1, or m when ``bist_en`` falls within three line cycles of the
+start of superframe m.
 
 - Inserted slots. Every valid flag is clear when the hold ends, and a slot carries zero until the core has
   rewritten its row. At step n the core writes every row from its write index, which was frozen through BIST, up
-  to row n + 2, and it sets each flag only once the whole row is written. From superframe n + 3 on every inserted
-  slot carries core data by the usual rules (Slot buffers and the core side). In superframes n to n + 2 a slot
-  carries zero or a whole word of its own source, never a March pattern or a word read from the buffer before
-  BIST. The core keeps its source words through BIST, so that word can be the last one it took before BIST, for a
-  TDM source normally the word of the TDM frame received when ``bist_en`` rose. This differs from a core reset,
-  which clears the source words, so that those slots carry zero.
+  to row n + 2, and it sets each flag only once the whole row is written. That includes row n - 1, while an
+  upstream superframe latched at n - 1 can still be being sent, so its later slots can carry whole source words.
+  From superframe n + 3 on every inserted slot carries core data by the usual rules (Slot buffers and the core
+  side). In superframes n - 1 to n + 2 a slot carries zero or a whole word of its own source, never a March
+  pattern or a word read from the buffer before BIST. The core keeps its source words through BIST, so that word
+  can be the last one it took before BIST, for a TDM source normally the word of the TDM frame received when
+  ``bist_en`` rose. This differs from a core reset, which clears the source words, so that those slots carry zero.
 - Extract slots. The first row that the line side writes completely after the hold is m + 1, and the core
   reads it at its step m + 3. Rows that the core reads at earlier steps hold what BIST left, apart from the
   words of row m that arrive after the hold. That is all zero after a complete run, because March C- ends with
