@@ -484,8 +484,9 @@ module decimation_sequencer #(
   end
 
   // MAC CYCLES
-  // A frame runs from one quarter-0 arrival to the next. The busiest column's count is compared with the
-  // held maximum one cycle after the frame ends.
+  // A frame is counted from one write of quarter 1's first word to the next. The columns are idle then, from
+  // the end of the compensation passes to the first half-band pass. A boundary inside a pass would let a shifted
+  // arrival move busy cycles into one frame, and the held maximum would keep them.
   logic [15:0]                  busy_count [MAC_COLUMNS];
   logic [15:0]                  busiest;
   logic                         frame_end;
@@ -495,10 +496,9 @@ module decimation_sequencer #(
   logic [MAC_COLUMNS-1:0]       busy_count_enable;
   logic [MAC_COLUMNS-1:0]       busy_count_clk;
   logic                         frame_peak_clk;
-  logic                         mac_cycles_enable;
   logic                         mac_cycles_clk;
 
-  assign frame_end = word_write && word_start;
+  assign frame_end = word_write && (word_quarter == 2'd1) && (word_microphone == 4'd0);
 
   always_comb begin
     busiest = busy_count[0];
@@ -560,11 +560,12 @@ module decimation_sequencer #(
     end
   end
 
-  assign mac_cycles_enable = peak_ready && (frame_peak > mac_cycles);
-
+  // Held maximum, sent every frame
+  // The toggle moves also when the maximum holds, so that the line side's copy, which a line reset clears,
+  // returns with the first frame counted after it.
   clock_gate u_mac_cycles_gate (
     .clk       (clk),
-    .enable    (mac_cycles_enable),
+    .enable    (peak_ready),
     .scan_en   (scan_en),
     .gated_clk (mac_cycles_clk)
   );
@@ -574,7 +575,9 @@ module decimation_sequencer #(
       mac_cycles <= '0;
       mac_cycles_toggle <= 1'b0;
     end else begin
-      mac_cycles <= frame_peak;
+      if (frame_peak > mac_cycles) begin
+        mac_cycles <= frame_peak;
+      end
       mac_cycles_toggle <= ~mac_cycles_toggle;
     end
   end
