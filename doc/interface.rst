@@ -437,8 +437,10 @@ the downstream start for ``CONTROL``, ``DN_FORMAT`` and ``DN_SLOT``, the upstrea
 
 ``NODE``, ``CONTROL``, the formats and the slot tables are reset by ``rst_n`` only, so a line reset or a core
 reset keeps them. ``SLOT_ERRORS``, ``CONTROL_ERRORS`` and ``MAC_CYCLES`` are cleared by ``rst_n`` and by a line
-reset. A core reset clears no register, but ``MAC_CYCLES`` then reads its old value or zero until the first
-whole frame after the reset has been counted, and it is not updated while ``bist_en`` is high.
+reset. After a line reset ``MAC_CYCLES`` reads zero until the core has counted its next whole frame, about three
+superframes later, since the CIC gives no output for eight quarters. A core reset clears no register, but
+``MAC_CYCLES`` then reads its old value or zero until the first whole frame after the reset has been counted, and
+it is not updated while ``bist_en`` is high.
 
 In ``STATUS``, ``core running`` is set once the core is out of reset, ``bist_en`` is low and the sequencer has
 loaded the coefficients, and it is clear otherwise. ``BIST done`` and ``BIST fail`` are the values of the

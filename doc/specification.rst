@@ -440,9 +440,14 @@ busy in the same cycles:
      - 517 (compensation)
 
 A busy period is its taps plus five cycles of pipeline, and the two idle cycles are what remains of the seven
-cycles of wait. A frame thus has 1,055 busy cycles in each column. ``mac_cycles`` can read 1,056, because it
-counts a frame from one quarter 0 arrival to the next, and each arrival crosses to the core clock with a
-rounding of its own.
+cycles of wait. A frame thus has 1,055 busy cycles in each column. With three columns the busiest column serves
+six microphones and has 795.
+
+``mac_cycles`` counts a frame from one write of quarter 1's microphone 0 word to ``hist0`` to the next. Both
+columns are idle then, between the compensation passes and the first half-band pass, so a shifted arrival moves
+no busy cycle from one frame into another. The held maximum goes to the line side after every counted frame,
+with its toggle, on the fifth core clock edge after the line edge that writes that word (A bit 19). After a line
+reset, which clears the line side's copy, the copy returns with the first frame counted after it.
 
 This corrects the plan's 128 taps a microphone: a half-band filter has an odd number of taps that are not zero
 (here 33), and we compute the centre tap as an ordinary product rather than adding a special path.
