@@ -312,6 +312,65 @@ module kenora_extra_tb;
       fail($sformatf("only %0d checks ran", checks));
   endtask
 
+  // MAC_CYCLES before any stop, after a line clock gap at A bit 600 while the passes of quarter 3 run, and twelve
+  // superframes after a line reset at A bit 100. A read's response leaves a_tx in the next superframe.
+  task automatic test_mac_cycles_reset();
+    localparam int CMD_READ = 3;
+    localparam logic [7:0] REG_MAC_CYCLES = 8'h07;
+    int          read_frame [3] = '{9, 13, 27};
+    int          stop_frame [3] = '{0, 10, 15};
+    int          stop_bit [3] = '{0, 600, 100};
+    int          stop_cycles [3] = '{0, 50, 100};
+    string       label [3] = '{"before any stop", "after a line clock gap", "after a line reset"};
+    logic [63:0] response;
+    int          cycles;
+
+    command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
+    for (int step = 0; step < 3; step++)
+      command_frame[read_frame[step]] = control_frame(OUR_ADDRESS, CMD_READ, REG_MAC_CYCLES, 32'h0);
+    #(1000.0);
+    rst_n = 1'b1;
+
+    for (int step = 0; step < 3; step++) begin
+      if (stop_cycles[step] > 0) begin
+        wait_frame(stop_frame[step]);
+        while (drive_bit != stop_bit[step])
+          @(posedge a_clk);
+        @(negedge a_clk);
+        line_stop = int'(stop_cycles[step] * core_period / LINE_PERIOD);
+
+        // Seventy core cycles lie past the line reset threshold and within the longer stop.
+        repeat (70)
+          @(posedge core_clk);
+        if (stop_cycles[step] >= 64 && (a_tx_en !== 1'b0 || tdm_bclk !== 1'b1 || pdm_clk !== 4'hF))
+          fail($sformatf("line reset: a_tx_en %b tdm_bclk %b pdm_clk %b", a_tx_en, tdm_bclk, pdm_clk));
+        @(posedge a_clk);
+        if (line_lock !== 1'b0)
+          fail($sformatf("line_lock high %s", label[step]));
+        checks++;
+      end
+
+      // response bits 63 to 0 on a_tx, five line edges after the matching a_rx bits were driven
+      while (edge_frame[(line_edges - 6) % HISTORY] != read_frame[step] + 1
+             || edge_bit[(line_edges - 6) % HISTORY] != 16)
+        @(negedge a_clk);
+      for (int j = 16; j < 80; j++) begin
+        response = {response[62:0], a_tx ^ scramble_mask[j]};
+        @(negedge a_clk);
+      end
+      cycles = int'(response[27:12]);
+      if (response[63:28] !== {OUR_ADDRESS, 4'd1, REG_MAC_CYCLES, 16'h0} || response[11:8] !== 4'(CMD_READ)
+          || response[7:0] !== crc8(response[63:8]))
+        fail($sformatf("superframe %0d: response %h to a read of MAC_CYCLES", read_frame[step] + 1, response));
+      else if (cycles < 1055 || cycles > 1056)
+        fail($sformatf("MAC_CYCLES %0d %s, expected 1,055 or 1,056", cycles, label[step]));
+      $display("%s: MAC_CYCLES %0d", label[step], cycles);
+      checks++;
+    end
+    if (checks < 5)
+      fail($sformatf("only %0d checks ran", checks));
+  endtask
+
   // In test mode every divided clock pad carries core_clk; a_clk stays low.
   task automatic scan_clocks();
     test_mode = 1'b1;
@@ -352,6 +411,7 @@ module kenora_extra_tb;
     case (test_name)
       "insert_resume": test_insert_resume();
       "scan_clocks": scan_clocks();
+      "mac_cycles_reset": test_mac_cycles_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks", test_name, checks);
