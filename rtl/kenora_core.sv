@@ -122,8 +122,12 @@ module kenora_core #(
   logic [5:0]  up_slot_count;
   logic [2:0]  up_width_code;
   logic [63:0] up_actions;
+  logic        b_enable_transmit;
+  logic [2:0]  b_enable_stages;
   logic        dn_frame_start;
+  logic        dn_frame_end;
   logic        up_frame_start;
+  logic        unused_frame_end_b;
   logic [2:0]  dn_index;
   logic [2:0]  up_index;
   logic        dn_ext_write;
@@ -155,6 +159,18 @@ module kenora_core #(
   logic        b_tx_functional;
   logic        b_tx_en_functional;
 
+  // b_enable changes as bit 0 of a downstream superframe enters stage 0, and is delayed here through the three
+  // framer stages, so that b_tx_en and a_tx_en change as that bit is launched.
+  always_ff @(posedge line_clk or negedge line_por_n) begin
+    if (!line_por_n) begin
+      b_enable_stages <= '0;
+    end else begin
+      b_enable_stages <= {b_enable_stages[1:0], b_enable};
+    end
+  end
+
+  assign b_enable_transmit = b_enable_stages[2];
+
   line_framer #(
     .UPSTREAM  (0),
     .SYNC_WORD (16'hE4B1)
@@ -169,11 +185,12 @@ module kenora_core #(
     .a_bit_count     (a_bit_count),
     .a_locked        (a_locked),
     .originate       (1'b0),
-    .transmit_enable (b_enable),
+    .transmit_enable (b_enable_transmit),
     .slot_count      (dn_slot_count),
     .width_code      (dn_width_code),
     .actions         (dn_actions),
     .frame_start     (dn_frame_start),
+    .frame_end       (dn_frame_end),
     .frame_index     (dn_index),
     .ext_write       (dn_ext_write),
     .ext_address     (dn_ext_address),
@@ -206,11 +223,12 @@ module kenora_core #(
     .a_bit_count     (a_bit_count),
     .a_locked        (a_locked),
     .originate       (~b_enable),
-    .transmit_enable (b_enable | a_locked),
+    .transmit_enable (b_enable_transmit | a_locked),
     .slot_count      (up_slot_count),
     .width_code      (up_width_code),
     .actions         (up_actions),
     .frame_start     (up_frame_start),
+    .frame_end       (unused_frame_end_b),
     .frame_index     (up_index),
     .ext_write       (up_ext_write),
     .ext_address     (up_ext_address),
@@ -274,6 +292,7 @@ module kenora_core #(
     .control_frame     (control_frame),
     .control_crc_ok    (control_crc_ok),
     .dn_frame_start    (dn_frame_start),
+    .dn_frame_end      (dn_frame_end),
     .up_frame_start    (up_frame_start),
     .dn_crc_error      (dn_crc_error),
     .up_crc_error      (up_crc_error),

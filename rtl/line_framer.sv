@@ -18,6 +18,7 @@ module line_framer #(
   input  logic [2:0]  width_code,
   input  logic [63:0] actions,
   output logic        frame_start,
+  output logic        frame_end,
   input  logic [2:0]  frame_index,
   output logic        ext_write,
   output logic [7:0]  ext_address,
@@ -52,7 +53,8 @@ module line_framer #(
   endfunction
 
   // STAGE 0
-  // position0 and lock_now describe the bit on rx_bit; an originated stream runs on the A count.
+  // position0 and lock_now describe the bit on rx_bit; an originated stream runs on the A count. originate
+  // changes only as the A count wraps, so that an originated superframe enters with its bit 0.
   logic [9:0] position0;
   logic       lock_now;
 
@@ -66,11 +68,13 @@ module line_framer #(
 
   assign position0 = originate ? a_bit_count : own_bit_count;
   assign lock_now = originate ? a_locked : own_locked;
+  assign frame_end = (position0 == 10'd1023);
 
   // STAGE 1 REGISTERS
   logic       stage1_bit;
   logic [9:0] position1;
   logic       locked1;
+  logic       originate1;  // source of the stage-1 bit
   logic       active;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,20 +82,20 @@ module line_framer #(
       stage1_bit <= 1'b0;
       position1 <= '0;
       locked1 <= 1'b0;
+      originate1 <= 1'b0;
       frame_start <= 1'b0;
     end else begin
       stage1_bit <= rx_bit;
       position1 <= position0;
       locked1 <= lock_now;
+      originate1 <= originate;
       frame_start <= (position0 == 10'd0);
     end
   end
 
-  // The live lock term stops actions in the first cycle after a clock gap.
-  assign active = locked1 && lock_now;
-
   // DESCRAMBLER
   logic [14:0] scrambler;
+  logic        scrambler_valid;
   logic        scrambler_out;
   logic        scrambled;
   logic        sync_bit;
@@ -111,9 +115,25 @@ module line_framer #(
     end
   end
 
+  // A stream taken up part way through has no scrambler state until its next bit 16, and actions wait for it.
+  // So a response frame cut by a change of originate does not run on into the new stream, and the slots of a
+  // forwarded superframe joined after its bit 16 pass unchanged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrambler_valid <= 1'b0;
+    end else if (position0 == 10'd16) begin
+      scrambler_valid <= 1'b1;
+    end else if (originate != originate1) begin
+      scrambler_valid <= 1'b0;
+    end
+  end
+
+  // The live lock term stops actions in the first cycle after a clock gap.
+  assign active = locked1 && lock_now && scrambler_valid;
+
   // Originated stream: sync word, then scrambled zero.
   assign sync_bit = SYNC_WORD[~position1[3:0]];
-  assign received_raw = originate ? (scrambled ? scrambler_out : sync_bit) : stage1_bit;
+  assign received_raw = originate1 ? (scrambled ? scrambler_out : sync_bit) : stage1_bit;
   assign received_data = received_raw ^ (scrambled & scrambler_out);
 
   // SLOT GEOMETRY

@@ -8,6 +8,7 @@ module slot_scheduler (
   input  logic [63:0] control_frame,
   input  logic        control_crc_ok,
   input  logic        dn_frame_start,
+  input  logic        dn_frame_end,
   input  logic        up_frame_start,
   input  logic        dn_crc_error,
   input  logic        up_crc_error,
@@ -250,17 +251,25 @@ module slot_scheduler (
 
   always_ff @(posedge dn_active_clk or negedge por_n) begin
     if (!por_n) begin
-      b_enable <= 1'b0;
       dn_slot_count <= '0;
       dn_width_code <= '0;
       dn_actions <= '0;
     end else begin
-      b_enable <= b_enable_written;
       dn_slot_count <= dn_count_written;
       dn_width_code <= dn_width_written;
       for (int k = 0; k < 32; k++) begin
         dn_actions[2*k +: 2] <= dn_action[k];
       end
+    end
+  end
+
+  // b_enable is taken as the A count wraps, two cycles ahead of the downstream copies, because it selects
+  // framer B's source at stage 0, which bit 0 enters on that edge.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      b_enable <= 1'b0;
+    end else if (dn_frame_end) begin
+      b_enable <= b_enable_written;
     end
   end
 
