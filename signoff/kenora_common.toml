@@ -194,4 +194,4 @@ reason = "the frame step state has five codes and no transition leads to the oth
 [[extra_bench]]
 top = "kenora_extra_tb"
 files = ["tests/kenora_extra_tb.sv"]
-plusargs = ["+test=insert_resume", "+test=scan_clocks", "+test=mac_cycles_reset"]
+plusargs = ["+test=insert_resume", "+test=scan_clocks", "+test=mac_cycles_reset", "+test=bist_catchup"]

@@ -166,6 +166,8 @@ module kenora_extra_tb;
     data = PASS_WORD >> (32 - SLOT_WIDTH);
     plain = put_bits(plain, SLOT_START, 64'(data), SLOT_WIDTH);
     plain = put_bits(plain, SLOT_START + SLOT_WIDTH, 64'(crc4(data, SLOT_WIDTH)), 4);
+    if (test_name == "bist_catchup")
+      plain = catchup_slots(plain, n);
     return plain ^ scramble_mask;
   endfunction
 
@@ -389,6 +391,102 @@ module kenora_extra_tb;
     end
   endtask
 
+  // BIST CATCH-UP
+  // Every downstream slot carries traffic, 24 slots of 8 bits, and slots 0 to 3 extract to TDM channels 0 to 3.
+  localparam int CATCHUP_SLOTS = 24;
+  localparam int CATCHUP_FIRST = 14;      // superframe in which bist_en first rises
+  localparam int CATCHUP_CHECKS = 55;
+
+  bit catchup_expect [64];                // TDM frames that carry the words of two superframes before
+  bit catchup_quiet [64];                 // TDM frames that carry zero while bist_en is high
+
+  function automatic logic [7:0] catchup_data(input int n, input int k);
+    return 8'(n * 29 + k * 71) ^ 8'h5A;
+  endfunction
+
+  function automatic logic [1023:0] catchup_slots(input logic [1023:0] plain, input int n);
+    for (int k = 0; k < CATCHUP_SLOTS; k++) begin
+      plain = put_bits(plain, SLOT_START + 12 * k, 64'(catchup_data(n, k)), 8);
+      plain = put_bits(plain, SLOT_START + 12 * k + 8, 64'(crc4(32'(catchup_data(n, k)), 8)), 4);
+    end
+    return plain;
+  endfunction
+
+  // Lane 0 of each TDM frame, labelled with the superframe in which the frame starts. Channels 0 to 3 of the
+  // frame of superframe s carry the words extracted from superframe s - 2.
+  logic [31:0] catchup_words [4];
+  int          catchup_period = 128;
+  int          catchup_frame = -1;
+
+  always @(negedge tdm_bclk) begin
+    if (tdm_fsync === 1'b1) begin
+      catchup_period = 0;
+      catchup_frame = drive_frame;
+    end
+    if (catchup_period < 128) begin
+      catchup_words[catchup_period / 32] = {catchup_words[catchup_period / 32][30:0], tdm_dout[0]};
+      catchup_period++;
+      if (catchup_period == 128 && catchup_frame < 64 &&
+          (catchup_expect[catchup_frame] || catchup_quiet[catchup_frame]))
+        for (int c = 0; c < 4; c++) begin
+          logic [31:0] wanted;
+          wanted = catchup_quiet[catchup_frame] ? 32'h0 : {catchup_data(catchup_frame - 2, c), 24'h0};
+          if (catchup_words[c] !== wanted)
+            fail($sformatf("TDM frame of superframe %0d channel %0d: %h on tdm_dout, expected %h", catchup_frame, c,
+                           catchup_words[c], wanted));
+          checks++;
+        end
+    end
+  end
+
+  // bist_en rises at A bit 300 of superframe first, after the core's step, and falls at bit 300 of superframe last,
+  // so m is last and n is last + 1. Rows up to m are not checked.
+  task automatic bist_pulse(input int first, input int last);
+    wait_frame(first);
+    while (drive_bit != 300)
+      @(posedge a_clk);
+    bist_en = 1'b1;
+    wait_frame(last);
+    while (drive_bit != 300)
+      @(posedge a_clk);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b and bist_fail %b before bist_en falls, expected 1 and 0", bist_done, bist_fail));
+    checks++;
+    bist_en = 1'b0;
+  endtask
+
+  // The first pulse runs BIST and leaves the write index seven rows behind row n + 2, so the catch-up reaches
+  // row n after the line side has extracted its first slots. The second, with BIST done, leaves six.
+  task automatic test_bist_catchup();
+    command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
+    command_frame[4] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_FORMAT, 32'h0000_0018);
+    for (int c = 0; c < 4; c++)
+      command_frame[5 + c] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_SLOT + 8'(c), (32'(c) << 8) | 32'h1);
+
+    // steady traffic, BIST, then rows n to n + 2 after each pulse
+    for (int s = 12; s < CATCHUP_FIRST; s++)
+      catchup_expect[s] = 1'b1;
+    for (int s = CATCHUP_FIRST + 1; s <= CATCHUP_FIRST + 5; s++)
+      catchup_quiet[s] = 1'b1;
+    for (int s = CATCHUP_FIRST + 9; s <= CATCHUP_FIRST + 11; s++)
+      catchup_expect[s] = 1'b1;
+    for (int s = CATCHUP_FIRST + 20; s <= CATCHUP_FIRST + 22; s++)
+      catchup_expect[s] = 1'b1;
+
+    #(1000.0);
+    rst_n = 1'b1;
+    wait_frame(3);
+    if (line_lock !== 1'b1)
+      fail("line_lock low in superframe 3");
+    checks++;
+
+    bist_pulse(CATCHUP_FIRST, CATCHUP_FIRST + 6);
+    bist_pulse(CATCHUP_FIRST + 12, CATCHUP_FIRST + 17);
+    wait_frame(CATCHUP_FIRST + 24);
+    if (checks != CATCHUP_CHECKS)
+      fail($sformatf("%0d checks ran, expected %0d", checks, CATCHUP_CHECKS));
+  endtask
+
   // WATCHDOG
   initial begin
     #(1000000.0);
@@ -412,6 +510,7 @@ module kenora_extra_tb;
       "insert_resume": test_insert_resume();
       "scan_clocks": scan_clocks();
       "mac_cycles_reset": test_mac_cycles_reset();
+      "bist_catchup": test_bist_catchup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks", test_name, checks);
