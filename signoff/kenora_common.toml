@@ -194,4 +194,5 @@ reason = "the frame step state has five codes and no transition leads to the oth
 [[extra_bench]]
 top = "kenora_extra_tb"
 files = ["tests/kenora_extra_tb.sv"]
-plusargs = ["+test=insert_resume", "+test=scan_clocks", "+test=mac_cycles_reset", "+test=bist_catchup"]
+plusargs = ["+test=insert_resume", "+test=scan_clocks", "+test=mac_cycles_reset", "+test=bist_catchup",
+            "+test=b_enable_switch"]

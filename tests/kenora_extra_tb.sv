@@ -487,6 +487,211 @@ module kenora_extra_tb;
       fail($sformatf("%0d checks ran, expected %0d", checks, CATCHUP_CHECKS));
   endtask
 
+  // B_ENABLE SWITCH
+  // The node below sends superframe n with its bit 0 beside A bit 600 of superframe n. Upstream slots 0, 2 and 4
+  // extract to TDM channels 0, 2 and 4, and slots 1, 3 and 5 insert TDM input channels 1, 3 and 5.
+  localparam logic [15:0] SYNC_UP = 16'h1B4E;
+  localparam logic [7:0] REG_UP_FORMAT = 8'h03;
+  localparam logic [7:0] REG_UP_SLOT = 8'h60;
+  localparam int EXTRACT = 1;
+  localparam int UP_OFFSET = 600;
+  localparam int UP_WIDTH = 12;              // width code 1
+  localparam int UP_COUNT = 12;
+  localparam int CLEAR_FRAME = 17;           // first superframe with b_enable clear
+  localparam int SET_FRAME = 21;             // first superframe with b_enable set again
+  localparam int FIRST_CHECKED = CLEAR_FRAME - 3;
+  localparam int LAST_CHECKED = SET_FRAME + 1;
+
+  bit            switch_run = 1'b0;
+  logic [1023:0] below_wire = '0;
+  logic [1023:0] a_tx_bits [64];             // by A superframe and bit
+  logic [1023:0] a_tx_en_bits [64];
+  int            tdm_period = -1;
+  int            tdm_frame = 0;
+  int            tdm_start_bit [64];         // a_rx bit driven when the TDM frame started
+  int            capture_period = -1;
+  int            capture_frame = 0;
+  logic [31:0]   capture_words [16];
+  logic [31:0]   tdm_out [64][16];
+  bit            tdm_out_done [64];
+
+  function automatic logic [31:0] below_word(input int k, input int n);
+    return {4'(k + 1), 8'(n), 20'h0};
+  endfunction
+
+  function automatic logic [31:0] tdm_in_word(input int channel, input int frame);
+    return {4'(channel) ^ 4'hA, 8'(frame), 4'(channel), 16'h5A5A};
+  endfunction
+
+  function automatic logic [1023:0] put_slot(input logic [1023:0] plain, input int k, input logic [31:0] word);
+    logic [31:0] data;
+    data = word >> (32 - UP_WIDTH);
+    plain = put_bits(plain, SLOT_START + k * (UP_WIDTH + 4), 64'(data), UP_WIDTH);
+    return put_bits(plain, SLOT_START + k * (UP_WIDTH + 4) + UP_WIDTH, 64'(crc4(data, UP_WIDTH)), 4);
+  endfunction
+
+  function automatic logic [1023:0] below_plain(input int n);
+    logic [1023:0] plain;
+    plain = put_bits('0, 0, 64'(SYNC_UP), 16);
+    for (int k = 0; k < UP_COUNT; k++)
+      plain = put_slot(plain, k, below_word(k, n));
+    return plain;
+  endfunction
+
+  // Row n inserts the TDM input words of the frame that starts at A bit 512 of superframe n - 4.
+  function automatic logic [1023:0] insert_row(input logic [1023:0] plain, input int n);
+    for (int k = 1; k < 6; k += 2)
+      plain = put_slot(plain, k, tdm_in_word(k, n - 4));
+    return plain;
+  endfunction
+
+  // node below, after the a_rx driver
+  always @(posedge a_clk) begin
+    #2.0;
+    if (switch_run && drive_bit == UP_OFFSET)
+      below_wire = below_plain(drive_frame) ^ scramble_mask;
+    b_rx = switch_run ? below_wire[(drive_bit + 1024 - UP_OFFSET) % 1024] : 1'b0;
+  end
+
+  // a_tx by the A bit of the same edge
+  always @(negedge a_clk) begin
+    int e;
+    e = line_edges - 6;
+    if (switch_run && e >= 0 && edge_frame[e % HISTORY] < 64) begin
+      a_tx_bits[edge_frame[e % HISTORY]][edge_bit[e % HISTORY]] = a_tx;
+      a_tx_en_bits[edge_frame[e % HISTORY]][edge_bit[e % HISTORY]] = a_tx_en;
+    end
+  end
+
+  // TDM peer
+  always @(posedge tdm_bclk) begin
+    logic [31:0] word;
+    #2.0;
+    if (switch_run) begin
+      if (tdm_fsync === 1'b1) begin
+        tdm_period = 0;
+        tdm_frame = drive_frame;
+        if (drive_frame < 64)
+          tdm_start_bit[drive_frame] = drive_bit;
+      end else if (tdm_period >= 0) begin
+        tdm_period++;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        word = tdm_in_word(8 * lane + tdm_period / 32, tdm_frame);
+        tdm_din[lane] = (tdm_period >= 0 && tdm_period < 256) ? word[31 - tdm_period % 32] : 1'b0;
+      end
+    end
+  end
+
+  always @(negedge tdm_bclk) begin
+    if (switch_run && tdm_fsync === 1'b1) begin
+      if (capture_period == 256 && capture_frame < 64) begin
+        for (int c = 0; c < 16; c++)
+          tdm_out[capture_frame][c] = capture_words[c];
+        tdm_out_done[capture_frame] = 1'b1;
+      end
+      capture_period = 0;
+      capture_frame = drive_frame;
+    end
+    if (capture_period >= 0 && capture_period < 256)
+      for (int lane = 0; lane < 2; lane++)
+        capture_words[8 * lane + capture_period / 32] = {capture_words[8 * lane + capture_period / 32][30:0],
+                                                         tdm_dout[lane]};
+    if (capture_period >= 0)
+      capture_period++;
+  end
+
+  // Superframe n on a_tx, forwarded from A bit 600 or originated from A bit 0, up to its bit length - 1.
+  function automatic void check_upstream(input int n, input bit originated, input int length);
+    logic [1023:0] wanted;
+    logic [1023:0] seen;
+    logic [1023:0] enable;
+    int            start;
+    int            position;
+    wanted = insert_row(originated ? put_bits('0, 0, 64'(SYNC_UP), 16) : below_plain(n), n);
+    start = originated ? 0 : UP_OFFSET;
+    enable = '1;
+    for (int j = 0; j < length; j++) begin
+      position = start + j;
+      seen[j] = a_tx_bits[n + position / 1024][position % 1024] ^ scramble_mask[j];
+      enable[j] = a_tx_en_bits[n + position / 1024][position % 1024];
+    end
+    if (seen[15:0] !== wanted[15:0])
+      fail($sformatf("upstream superframe %0d on a_tx: sync word %0h, expected %0h", n, get_bits(seen, 0, 16),
+                     get_bits(wanted, 0, 16)));
+    if (originated && seen[79:16] !== wanted[79:16])
+      fail($sformatf("originated superframe %0d: response frame %0h, expected zero", n, get_bits(seen, 16, 64)));
+    for (int k = 0; k < UP_COUNT; k++) begin
+      position = SLOT_START + k * (UP_WIDTH + 4);
+      if (get_bits(seen, position, UP_WIDTH + 4) !== get_bits(wanted, position, UP_WIDTH + 4))
+        fail($sformatf("upstream superframe %0d slot %0d on a_tx: data %0h crc %0h, expected %0h crc %0h", n, k,
+                       get_bits(seen, position, UP_WIDTH), get_bits(seen, position + UP_WIDTH, 4),
+                       get_bits(wanted, position, UP_WIDTH), get_bits(wanted, position + UP_WIDTH, 4)));
+    end
+    for (int j = SLOT_START + UP_COUNT * (UP_WIDTH + 4); j < length; j++)
+      if (seen[j] !== wanted[j]) begin
+        fail($sformatf("upstream superframe %0d: bit %0d on a_tx after the slots differs", n, j));
+        break;
+      end
+    if (enable !== '1)
+      fail($sformatf("a_tx_en low during upstream superframe %0d", n));
+    checks += UP_COUNT + 3 + originated;
+  endfunction
+
+  // The TDM frame that starts at A bit 512 of superframe n + 2 carries the words extracted from superframe n.
+  function automatic void check_extracted(input int n, input bit originated);
+    logic [31:0] wanted;
+    // The a_rx driver has moved on to bit 513 when the edge that samples bit 512 starts the frame.
+    if (!tdm_out_done[n + 2] || tdm_start_bit[n + 2] != 513)
+      fail($sformatf("TDM frame of superframe %0d not seen from A bit 512", n + 2));
+    for (int c = 0; c < 16; c++) begin
+      wanted = (!originated && c < 6 && c % 2 == 0) ? below_word(c, n) : 32'h0;
+      if (tdm_out[n + 2][c] !== wanted)
+        fail($sformatf("TDM frame of superframe %0d channel %0d: %h, expected %h", n + 2, c, tdm_out[n + 2][c],
+                       wanted));
+    end
+    checks += 17;
+  endfunction
+
+  task automatic test_b_enable_switch();
+    command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
+    command_frame[4] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h1);
+    command_frame[5] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_UP_FORMAT, 32'(UP_COUNT) | 32'h100);
+    for (int k = 0; k < 6; k++)
+      command_frame[6 + k] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_UP_SLOT + 8'(k),
+                                           (k % 2 == 0) ? 32'(k << 8 | EXTRACT) : 32'((16 + k) << 8 | INSERT));
+    command_frame[CLEAR_FRAME - 1] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h0);
+    command_frame[SET_FRAME - 1] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h1);
+
+    switch_run = 1'b1;
+    #(1000.0);
+    rst_n = 1'b1;
+    wait_frame(LAST_CHECKED + 4);
+
+    // the last forwarded superframe is cut at A bit 0
+    for (int n = FIRST_CHECKED; n <= LAST_CHECKED; n++) begin
+      bit originated;
+      originated = n >= CLEAR_FRAME && n < SET_FRAME;
+      check_upstream(n, originated, (n == CLEAR_FRAME - 1) ? 1024 - UP_OFFSET : 1024);
+      check_extracted(n, originated);
+    end
+
+    // from A bit 0 of SET_FRAME a_tx forwards b_rx
+    begin
+      logic [1023:0] below;
+      below = below_plain(SET_FRAME - 1) ^ scramble_mask;
+      for (int j = 0; j < UP_OFFSET; j++)
+        if (a_tx_bits[SET_FRAME][j] !== below[1024 - UP_OFFSET + j]) begin
+          fail($sformatf("A bit %0d of superframe %0d: a_tx is not the b_rx bit of four cycles before", j, SET_FRAME));
+          break;
+        end
+      checks++;
+    end
+
+    if (checks < (LAST_CHECKED - FIRST_CHECKED + 1) * (UP_COUNT + 20) + SET_FRAME - CLEAR_FRAME + 1)
+      fail($sformatf("only %0d checks ran", checks));
+  endtask
+
   // WATCHDOG
   initial begin
     #(1000000.0);
@@ -511,6 +716,7 @@ module kenora_extra_tb;
       "scan_clocks": scan_clocks();
       "mac_cycles_reset": test_mac_cycles_reset();
       "bist_catchup": test_bist_catchup();
+      "b_enable_switch": test_b_enable_switch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d checks", test_name, checks);
