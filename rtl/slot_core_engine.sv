@@ -54,6 +54,8 @@ module slot_core_engine (
   logic [2:0]  extract_row;
   logic [2:0]  write_index;
   logic [2:0]  write_index_next;
+  logic [2:0]  write_lead;                // write index less the step's A index
+  logic        row_ahead;
   logic [3:0]  extract_channel;
   logic [5:0]  insert_slot;
   logic        discard;
@@ -98,6 +100,7 @@ module slot_core_engine (
   logic [31:0] tx_dn_word;
 
   // Insert pipeline: I1 table entry, pins
+  logic        slot_write;
   logic        i1_valid;
   logic        i1_up;
   logic [4:0]  i1_slot;
@@ -403,6 +406,12 @@ module slot_core_engine (
   assign tdm_tx_data = {tx_first, !tx_found ? 32'd0 : tx_up ? tx_up_word : tx_dn_word};
 
   // INSERT PIPELINE
+  // Extract slots are written only in the rows one and two ahead of the step's A index. A catch-up after BIST
+  // or a core reset also reaches older rows, into which the line side may be extracting at the time.
+  assign write_lead = write_index - step_index;
+  assign row_ahead = (write_lead == 3'd1) || (write_lead == 3'd2);
+  assign slot_write = row_ahead || (table_action[insert_slot] != ACTION_EXTRACT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       i1_valid <= 1'b0;
@@ -411,7 +420,7 @@ module slot_core_engine (
       i1_insert <= 1'b0;
       i1_source <= 5'd0;
     end else begin
-      i1_valid <= (state == INSERT) & ~bist_active;
+      i1_valid <= (state == INSERT) & slot_write & ~bist_active;
       i1_up <= insert_slot[5];
       i1_slot <= insert_slot[4:0];
       i1_insert <= (table_action[insert_slot] == ACTION_INSERT);
