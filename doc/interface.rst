@@ -151,11 +151,11 @@ they change only on those edges. ``tdm_bclk`` is high while ``d[1]`` is low and 
 low: ``tdm_bclk`` rises where ``d`` becomes a multiple of 4, ``pdm_clk`` where it becomes a multiple of 16, and
 a TDM frame starts where ``d`` becomes 0.
 
-The divider is steered so that ``d`` becomes 0 on the ``a_clk`` edge that samples downstream bit 512 on
-``a_rx``. ``d`` holds on an edge when, after the edge before, ``d`` differs from its target and ``d[1:0]`` is 3.
-A hold lengthens one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around it) by one line period and never
-makes a short pulse. After a new lock the divider reaches its target within 5,115 line cycles (five frames), and it does not
-move while lock is held. Before lock the target follows the A bit counter, which the sync search reloads.
+The divider is steered so that ``d`` becomes 0 on the ``a_clk`` edge that samples downstream bit 512 on ``a_rx``.
+``d`` holds on an edge when, after the edge before, ``d`` differs from its target and ``d[1:0]`` is 3. A hold
+lengthens one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around it) by one line period and never makes a
+short pulse. After a new lock the divider reaches its target within 5,115 line cycles (five frames), and it does
+not move while lock is held. Before lock the target follows the A bit counter, which the sync search reloads.
 
 In a line reset ``d`` is 0 and both divided clocks are held high, so the first TDM frame after the reset starts
 without a rising edge of either and without ``tdm_fsync``. In test mode ``b_clk``, ``tdm_bclk`` and every
@@ -358,9 +358,17 @@ received extract slot gives no word. An extract slot whose last CRC bit is sampl
 While ``CONTROL.b_enable`` is clear we are the last node. ``b_tx`` and ``b_tx_en`` are low, and we originate the
 upstream stream as a node below would that is aligned to the A side and has nothing to add: its sync word and
 scrambled zero data, with our response frame and inserted slots. The originated superframe leaves ``a_tx`` four
-cycles after the matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high from one line cycle after
-``b_enable`` is set or ``line_lock`` rises, until one line cycle after both are low, and ``a_tx`` is low whenever
-``a_tx_en`` is low. ``b_tx_en`` equals ``b_enable`` while the line domain is out of reset.
+cycles after the matching downstream bit arrived on ``a_rx``.
+
+A ``CONTROL`` write decoded in A superframe s - 1 switches ``b_enable`` for superframe s, on the edge that
+launches downstream bit 0 of s on ``b_tx``, four edges after the one that samples it on ``a_rx``. ``b_tx_en``
+changes on that edge. When ``b_enable`` is cleared, ``a_tx`` forwards ``b_rx`` up to the bit sampled with
+downstream bit 1,023 of s - 1, and then carries the whole originated superframe s, from its sync word on, which
+counts as superframe s. When it is set, the originated superframe s - 1 goes out whole, and ``a_tx`` then carries
+``b_rx`` from the bit sampled with downstream bit 0 of s. A forwarded superframe taken up after its bit 16 passes
+unchanged until its next bit 0. ``a_tx_en`` is high from one line cycle after ``line_lock`` rises or from the
+edge on which a set ``b_enable`` takes effect, until ``b_enable`` is clear and one line cycle has passed since
+``line_lock`` fell, and ``a_tx`` is low whenever ``a_tx_en`` is low.
 
 The slots and the response frame of the upstream superframe that a switch of ``b_enable`` cuts are free after
 the switch. A response cut by a loss of lock can be sent again once the stream is locked.
@@ -729,7 +737,8 @@ Where requests meet
    * - core write and line read of one slot buffer row
      - never at once in normal operation, because the core writes row ``s`` while the A index is ``s - 2``;
        after a core reset, and in release 1.1 after BIST, a catch-up write can meet a read of a row whose flag
-       is clear, and zero is sent
+       is clear, and zero is sent; the catch-up writes no extract slot of a row up to the A index, so the line
+       side's extracted words there are kept
    * - core read and line write of one slot buffer row
      - never at once, because the core reads row ``s`` while the A index is ``s + 2``
    * - core read and line BIST operation on one slot buffer word

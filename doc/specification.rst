@@ -249,9 +249,15 @@ the upstream stream. The originated stream is the one that a node below would se
 A side and had nothing to add: its sync word and scrambled zero data enter framer B at the same time as the
 matching bits of the downstream superframe enter framer A, and it is processed like a received stream (our
 response frame and inserted slots go in). So the originated superframe leaves ``a_tx`` four cycles after the
-matching downstream bit arrived on ``a_rx``. ``a_tx_en`` is high from one line cycle after ``b_enable`` is set
-or ``line_lock`` rises, until one line cycle after both are low, and ``a_tx`` is low whenever ``a_tx_en`` is low.
-``b_tx_en`` equals ``b_enable`` while the line domain is out of reset.
+matching downstream bit arrived on ``a_rx``.
+
+``b_enable`` is taken on the edge on which the A bit counter wraps to 0, so framer B's source changes as bit 0
+of downstream superframe s enters its first stage, and its stage-1 select one edge later. Framer B therefore
+starts an originated superframe at its bit 0, and that superframe is latched to row s. The transmit enables take
+``b_enable`` through three more flops, so that they change on the edge that launches downstream bit 0 of s.
+Framer B acts on no slot or response frame of a stream taken up part way until the stream's next bit 16, when its
+scrambler state is known. ``b_tx_en`` is ``b_enable`` as the transmit enables take it, and ``a_tx_en`` is the OR
+of that and ``line_lock``, registered once more. ``a_tx`` is low whenever ``a_tx_en`` is low.
 
 Superframe lock
 ---------------
@@ -305,13 +311,14 @@ frame step:
    Where two slots feed one channel, the later one wins (downstream slots 0 to 31, then upstream 0 to 31).
    Channels that no slot fed get zero. The 16 words are pushed to the TDM transmit FIFO in channel order,
    with a group marker on the channel 0 word.
-2. Insert write: for both directions it writes all 32 words of superframe ``W`` (its write index): for an
-   insert slot the word of its source channel, for other slots zero. Sources 0 to 15 are microphones 0 to 15
-   (the latest 48 kHz sample, left-justified, ``{sample, 8'h00}``), and sources 16 to 31 are TDM input
-   channels 0 to 15 (the latest received word). A source that has given nothing since the last core reset
-   gives zero. After both directions are written, ``W`` steps by one.
+2. Insert write: for both directions it writes the 32 words of superframe ``W`` (its write index): for an
+   insert slot the word of its source channel, for other slots zero. Extract slots are written only while ``W``
+   is ``a + 1`` or ``a + 2``, since the line side may be extracting into older rows. Sources 0 to 15 are
+   microphones 0 to 15 (the latest 48 kHz sample, left-justified, ``{sample, 8'h00}``), and sources 16 to 31
+   are TDM input channels 0 to 15 (the latest received word). A source that has given nothing since the last
+   core reset gives zero. After both directions are written, ``W`` steps by one.
 3. Step 2 repeats until ``W`` equals ``a + 3``, so that after a core reset every superframe up to ``a + 2`` is
-   written in full before its flag is set.
+   written before its flag is set.
 
 The write index ``W`` is a 3-bit Gray count that crosses to the line side. The line side keeps a valid flag
 for each of the eight superframes, clears all of them while the synchronized core reset is asserted, and sets
@@ -321,7 +328,8 @@ because an upstream superframe latched at ``s`` ends before A superframe ``s + 2
 superframe ``s`` while the A index is ``s - 2`` in normal operation, and the line side reads it during A
 superframes ``s`` and ``s + 1``. So the two ports never use one address at once in normal operation. After
 a core reset the catch-up writes may hit a row that the line side is reading; that row's flag is clear at
-that time, so zero is sent.
+that time, so zero is sent. The catch-up leaves the extract slots of rows up to ``a`` alone, so the words that
+the line side extracts into them are kept.
 
 The slot tables live on the line side in ``u_scheduler``. The core keeps its own copy of action and channel
 for each of the 64 slots, written through a request and acknowledge handshake for each table write, and reset
@@ -623,7 +631,8 @@ start of superframe m.
 
 - Inserted slots. Every valid flag is clear when the hold ends, and a slot carries zero until the core has
   rewritten its row. At step n the core writes every row from its write index, which was frozen through BIST, up
-  to row n + 2, and it sets each flag only once the whole row is written. That includes row n - 1, while an
+  to row n + 2, and it sets each flag only once the whole row is written. Extract slots are written only in rows
+  n + 1 and n + 2. That includes row n - 1, while an
   upstream superframe latched at n - 1 can still be being sent, so its later slots can carry whole source words.
   From superframe n + 3 on every inserted slot carries core data by the usual rules (Slot buffers and the core
   side). In superframes n - 1 to n + 2 a slot carries zero or a whole word of its own source, never a March
