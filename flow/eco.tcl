@@ -128,18 +128,68 @@ proc eco_repair_design { block } {
   puts "eco: [llength $diodes] antenna diodes left out of the fanout repair"
 }
 
-# Cells that exist in the snapshot with the same master are locked while the others are legalized.
+# Cells that exist in the snapshot with the same master are locked while the others are legalized. Where the rows
+# beside a new or resized cell are full, legalization carries it far from where the repair put it: in run 34 the
+# buffer on u_slot_dn's B_BIST_MEN landed 337 um from the pin, and sign-off read 0.724 ns of slew there against
+# the macro's 0.595. Such a cell goes back to its place, the locked cells within 40 um of it are freed so that
+# they can make room, and the rows are legalized again.
 proc eco_legalize { block cells } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { 20 * $dbu }]
+  set window [expr { 40 * $dbu }]
   set locked {}
+  set placed {}
   foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
     set name [$inst getName]
-    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells $name]
-         && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
+    if { [dict exists $cells $name] && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend placed [list $inst {*}[$inst getLocation]]
     }
   }
   detailed_placement
+
+  set far {}
+  foreach entry $placed {
+    lassign $entry inst x y
+    lassign [$inst getLocation] now_x now_y
+    if { abs($now_x - $x) + abs($now_y - $y) > $reach } {
+      lappend far $entry
+    }
+  }
+  set freed 0
+  foreach entry $far {
+    lassign $entry inst x y
+    puts [format "eco: %s was carried %.1f um by legalization" [$inst getName] \
+      [expr { (abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y)) / double($dbu) }]]
+    $inst setLocation $x $y
+    foreach other $locked {
+      if { [$other getPlacementStatus] != "LOCKED" } {
+        continue
+      }
+      set box [$other getBBox]
+      if { [$box xMax] > $x - $window && [$box xMin] < $x + $window
+           && [$box yMax] > $y - $window && [$box yMin] < $y + $window } {
+        $other setPlacementStatus PLACED
+        incr freed
+      }
+    }
+  }
+  if { $far != {} } {
+    puts "eco: [llength $far] cells back in place, $freed locked cells around them freed"
+    detailed_placement
+    foreach entry $far {
+      lassign $entry inst x y
+      lassign [$inst getLocation] now_x now_y
+      puts [format "eco: %s now %.1f um from where the repair put it" [$inst getName] \
+        [expr { (abs($now_x - $x) + abs($now_y - $y)) / double($dbu) }]]
+    }
+  }
+
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -154,14 +204,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Cells that the edits left as they were are locked, so that legalization moves only new and resized cells.
 eco_legalize $block $cells_before
-
-# Legalization can carry a new cell far from where the repair put it when the rows there are full: in run 34 the
-# buffer that the repair put on u_slot_dn's B_BIST_MEN landed 337 um from the pin, west along the channel between
-# the slot buffers, and sign-off read 0.724 ns of slew on the pin at the slow corner against its 0.595 limit.
-# A second slew, capacitance and fanout repair here, on placement estimates after legalization, stopped run 35
-# on EST-0104 (inconsistent parasitics state) in this session, where the extracted parasitics, the repairs and
-# the incremental global route are all loaded; a repair with the placement estimate straight after the
-# extracted parasitics passed on the same database. That repair is withdrawn until it has been tried on a copy.
 
 # Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
 set moved [dict create]
