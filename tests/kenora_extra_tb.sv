@@ -393,12 +393,18 @@ module kenora_extra_tb;
 
   // BIST CATCH-UP
   // Every downstream slot carries traffic, 24 slots of 8 bits, and slots 0 to 3 extract to TDM channels 0 to 3.
+  // Slot 4 inserts TDM input channel 0, all ones, so b_tx shows whether the core side has been reset.
   localparam int CATCHUP_SLOTS = 24;
   localparam int CATCHUP_FIRST = 14;      // superframe in which bist_en first rises
-  localparam int CATCHUP_CHECKS = 55;
+  localparam int CATCHUP_SECOND = 26;     // superframe in which bist_en rises again
+  localparam int CATCHUP_RESET = 32;      // superframe n of the second pulse, in which a core reset is decoded
+  localparam int CATCHUP_CHECKS = 61;
+  localparam int INSERT_SOURCE = 1;
+  localparam int INSERT_ZERO = 2;
 
   bit catchup_expect [64];                // TDM frames that carry the words of two superframes before
   bit catchup_quiet [64];                 // TDM frames that carry zero while bist_en is high
+  int catchup_insert [64];                // slot 4 on b_tx by superframe, 0 where not checked
 
   function automatic logic [7:0] catchup_data(input int n, input int k);
     return 8'(n * 29 + k * 71) ^ 8'h5A;
@@ -439,6 +445,23 @@ module kenora_extra_tb;
     end
   end
 
+  // Slot 4 on b_tx
+  always @(superframe_seen) begin
+    logic [1023:0] plain;
+    logic [7:0]    wanted;
+    int            n;
+    n = seen_frame;
+    if (test_name == "bist_catchup" && n >= 0 && n < 64 && catchup_insert[n] != 0) begin
+      plain = seen_bits ^ scramble_mask;
+      wanted = (catchup_insert[n] == INSERT_SOURCE) ? 8'hFF : 8'h00;
+      if (get_bits(plain, SLOT_START + 48, 12) !== 64'({wanted, crc4(32'(wanted), 8)}))
+        fail($sformatf("superframe %0d slot 4: data %h crc %h on b_tx, expected %h crc %h", n,
+                       8'(get_bits(plain, SLOT_START + 48, 8)), 4'(get_bits(plain, SLOT_START + 56, 4)), wanted,
+                       crc4(32'(wanted), 8)));
+      checks++;
+    end
+  end
+
   // bist_en rises at A bit 300 of superframe first, after the core's step, and falls at bit 300 of superframe last,
   // so m is last and n is last + 1. Rows up to m are not checked.
   task automatic bist_pulse(input int first, input int last);
@@ -456,12 +479,17 @@ module kenora_extra_tb;
   endtask
 
   // The first pulse runs BIST and leaves the write index seven rows behind row n + 2, so the catch-up reaches
-  // row n after the line side has extracted its first slots. The second, with BIST done, leaves six.
+  // row n after the line side has extracted its first slots. The second, with BIST done, leaves six, and a core
+  // reset decoded in its superframe n stops that catch-up at row m or n. The step of n + 1 then catches up again
+  // over row n, which the line side has extracted whole by then.
   task automatic test_bist_catchup();
     command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
     command_frame[4] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_FORMAT, 32'h0000_0018);
     for (int c = 0; c < 4; c++)
       command_frame[5 + c] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_SLOT + 8'(c), (32'(c) << 8) | 32'h1);
+    command_frame[9] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_DN_SLOT + 8'd4, 32'h0000_1000 | INSERT);
+    command_frame[10] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h1);
+    command_frame[CATCHUP_RESET] = control_frame(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
 
     // steady traffic, BIST, then rows n to n + 2 after each pulse
     for (int s = 12; s < CATCHUP_FIRST; s++)
@@ -470,9 +498,17 @@ module kenora_extra_tb;
       catchup_quiet[s] = 1'b1;
     for (int s = CATCHUP_FIRST + 9; s <= CATCHUP_FIRST + 11; s++)
       catchup_expect[s] = 1'b1;
-    for (int s = CATCHUP_FIRST + 20; s <= CATCHUP_FIRST + 22; s++)
+    for (int s = CATCHUP_RESET + 2; s <= CATCHUP_RESET + 4; s++)
       catchup_expect[s] = 1'b1;
 
+    // inserted words before BIST, zero in n + 1 to n + 3 after the core reset, then words received since
+    for (int s = 12; s < CATCHUP_FIRST; s++)
+      catchup_insert[s] = INSERT_SOURCE;
+    for (int s = CATCHUP_RESET + 1; s <= CATCHUP_RESET + 3; s++)
+      catchup_insert[s] = INSERT_ZERO;
+    catchup_insert[CATCHUP_RESET + 4] = INSERT_SOURCE;
+
+    tdm_din = 2'b11;
     #(1000.0);
     rst_n = 1'b1;
     wait_frame(3);
@@ -481,8 +517,8 @@ module kenora_extra_tb;
     checks++;
 
     bist_pulse(CATCHUP_FIRST, CATCHUP_FIRST + 6);
-    bist_pulse(CATCHUP_FIRST + 12, CATCHUP_FIRST + 17);
-    wait_frame(CATCHUP_FIRST + 24);
+    bist_pulse(CATCHUP_SECOND, CATCHUP_RESET - 1);
+    wait_frame(CATCHUP_RESET + 6);
     if (checks != CATCHUP_CHECKS)
       fail($sformatf("%0d checks ran, expected %0d", checks, CATCHUP_CHECKS));
   endtask
