@@ -314,26 +314,34 @@ module kenora_extra_tb;
       fail($sformatf("only %0d checks ran", checks));
   endtask
 
-  // MAC_CYCLES before any stop, after a line clock gap at A bit 600 while the passes of quarter 3 run, and twelve
-  // superframes after a line reset at A bit 100. A read's response leaves a_tx in the next superframe.
+  // MAC_CYCLES before any stop, after a line clock gap at A bit 600 while the passes of quarter 3 run, and after
+  // line resets at A bit 100. A read's response leaves a_tx in the next superframe.
+  // The core's maximum rises once after rst_n. After the core reset it rises twice, since the line reset in the
+  // next superframe cuts the first frame counted after it to quarter 1's half-band passes. The line resets in
+  // superframes 15 and 33 thus follow an odd and an even number of rises, and MAC_CYCLES must return after both.
   task automatic test_mac_cycles_reset();
     localparam int CMD_READ = 3;
     localparam logic [7:0] REG_MAC_CYCLES = 8'h07;
-    int          read_frame [3] = '{9, 13, 27};
-    int          stop_frame [3] = '{0, 10, 15};
-    int          stop_bit [3] = '{0, 600, 100};
-    int          stop_cycles [3] = '{0, 50, 100};
-    string       label [3] = '{"before any stop", "after a line clock gap", "after a line reset"};
+    localparam int CORE_RESET_FRAME = 26;
+    localparam int STEPS = 5;
+    int          read_frame [STEPS] = '{9, 13, 25, 32, 44};
+    int          stop_frame [STEPS] = '{0, 10, 15, CORE_RESET_FRAME + 1, 33};
+    int          stop_bit [STEPS] = '{0, 600, 100, 100, 100};
+    int          stop_cycles [STEPS] = '{0, 50, 100, 100, 100};
+    string       label [STEPS] = '{"before any stop", "after a line clock gap", "after a line reset",
+                                   "after a core reset and a line reset in the first frame after it",
+                                   "after a line reset that follows two rises of the maximum"};
     logic [63:0] response;
     int          cycles;
 
     command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
-    for (int step = 0; step < 3; step++)
+    command_frame[CORE_RESET_FRAME] = control_frame(OUR_ADDRESS, CMD_CORE_RESET, 8'h00, 32'h0);
+    for (int step = 0; step < STEPS; step++)
       command_frame[read_frame[step]] = control_frame(OUR_ADDRESS, CMD_READ, REG_MAC_CYCLES, 32'h0);
     #(1000.0);
     rst_n = 1'b1;
 
-    for (int step = 0; step < 3; step++) begin
+    for (int step = 0; step < STEPS; step++) begin
       if (stop_cycles[step] > 0) begin
         wait_frame(stop_frame[step]);
         while (drive_bit != stop_bit[step])
@@ -369,7 +377,7 @@ module kenora_extra_tb;
       $display("%s: MAC_CYCLES %0d", label[step], cycles);
       checks++;
     end
-    if (checks < 5)
+    if (checks < 2 * STEPS - 1)
       fail($sformatf("only %0d checks ran", checks));
   endtask
 
