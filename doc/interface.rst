@@ -447,8 +447,8 @@ the downstream start for ``CONTROL``, ``DN_FORMAT`` and ``DN_SLOT``, the upstrea
 reset keeps them. ``SLOT_ERRORS``, ``CONTROL_ERRORS`` and ``MAC_CYCLES`` are cleared by ``rst_n`` and by a line
 reset. After a line reset ``MAC_CYCLES`` reads zero until the core has counted its next whole frame, about three
 superframes later, since the CIC gives no output for eight quarters. A core reset clears no register, but
-``MAC_CYCLES`` then reads its old value or zero until the first whole frame after the reset has been counted, and
-it is not updated while ``bist_en`` is high.
+``MAC_CYCLES`` then reads its old value, zero, or the count of a first frame that a line reset cut short, until
+the first whole frame after the reset has been counted, and it is not updated while ``bist_en`` is high.
 
 In ``STATUS``, ``core running`` is set once the core is out of reset, ``bist_en`` is low and the sequencer has
 loaded the coefficients, and it is clear otherwise. ``BIST done`` and ``BIST fail`` are the values of the
@@ -715,7 +715,8 @@ m when ``bist_en`` falls within three line cycles of the start of superframe m.
        started; the TDM channels fed from these rows must not be checked
    * - extracted
      - row m + 1 on
-     - the extracted word, sent in the TDM frame that starts at A bit 512 of superframe ``s + 2`` for row ``s``
+     - the extracted word, sent in the TDM frame that starts at A bit 512 of superframe ``s + 2`` for row ``s``;
+       a slot of rows m + 1 to n that a loss of lock leaves unwritten keeps what BIST left
 
 Where requests meet
 -------------------
