@@ -18,3 +18,14 @@ source [file join [file dirname [info script]] corner_rc.tcl]
 # detailed routes cost some paths more than 0.1 ns against the global routes' estimate.
 set ::env(SETUP_SLACK_MARGIN) $::env(KENORA_GRT_SETUP_MARGIN)
 puts "pre_global_route: setup repaired to $::env(SETUP_SLACK_MARGIN) ns"
+
+# SETUP ONLY
+# This session loads both corners, and the divided and test clocks' latency mixes them, so it shows hold misses
+# that sign-off, one corner at a time, never sees. Run 35's hold repair here stalled for about 1,300 iterations
+# and kept 2 buffers; run 36's stalled at -1.167 ns on a scan input and legalized the chip every few iterations.
+# Hold is repaired at the tree stage and in the ECO stage, each with the fast corner alone deciding what counts,
+# so the repair here is held to setup.
+rename ::repair_timing_helper ::repair_timing_both_helper
+proc ::repair_timing_helper { args } {
+  ::repair_timing_both_helper -setup {*}$args
+}
