@@ -534,20 +534,26 @@ module kenora_extra_tb;
   // B_ENABLE SWITCH
   // The node below sends superframe n with its bit 0 beside A bit 600 of superframe n. Upstream slots 0, 2 and 4
   // extract to TDM channels 0, 2 and 4, and slots 1, 3 and 5 insert TDM input channels 1, 3 and 5.
+  // While b_enable is clear the node below falls silent at A bit 600 and starts again at A bit 984, and the B side
+  // relocks there, so the set takes up its superframe at bit 40. The cut must lie ahead of the slot lead at bit
+  // 64: framer B tracks no slot of a superframe taken up after that, so only such a cut shows that its slots and
+  // extract words wait for the next bit 16.
   localparam logic [15:0] SYNC_UP = 16'h1B4E;
   localparam logic [7:0] REG_UP_FORMAT = 8'h03;
   localparam logic [7:0] REG_UP_SLOT = 8'h60;
   localparam int EXTRACT = 1;
   localparam int UP_OFFSET = 600;
+  localparam int MOVED_OFFSET = 984;         // from CLEAR_FRAME on
   localparam int UP_WIDTH = 12;              // width code 1
   localparam int UP_COUNT = 12;
   localparam int CLEAR_FRAME = 17;           // first superframe with b_enable clear
-  localparam int SET_FRAME = 21;             // first superframe with b_enable set again
+  localparam int SET_FRAME = 22;             // first superframe with b_enable set again
   localparam int FIRST_CHECKED = CLEAR_FRAME - 3;
   localparam int LAST_CHECKED = SET_FRAME + 1;
 
   bit            switch_run = 1'b0;
   logic [1023:0] below_wire = '0;
+  int            below_offset = UP_OFFSET;
   logic [1023:0] a_tx_bits [64];             // by A superframe and bit
   logic [1023:0] a_tx_en_bits [64];
   int            tdm_period = -1;
@@ -589,12 +595,20 @@ module kenora_extra_tb;
     return plain;
   endfunction
 
+  function automatic int below_start(input int n);
+    return (n < CLEAR_FRAME) ? UP_OFFSET : MOVED_OFFSET;
+  endfunction
+
   // node below, after the a_rx driver
   always @(posedge a_clk) begin
     #2.0;
-    if (switch_run && drive_bit == UP_OFFSET)
+    if (switch_run && drive_frame == CLEAR_FRAME && drive_bit == UP_OFFSET) begin
+      below_wire = '0;
+      below_offset = MOVED_OFFSET;
+    end
+    if (switch_run && drive_bit == below_offset)
       below_wire = below_plain(drive_frame) ^ scramble_mask;
-    b_rx = switch_run ? below_wire[(drive_bit + 1024 - UP_OFFSET) % 1024] : 1'b0;
+    b_rx = switch_run ? below_wire[(drive_bit + 1024 - below_offset) % 1024] : 1'b0;
   end
 
   // a_tx by the A bit of the same edge
@@ -645,7 +659,7 @@ module kenora_extra_tb;
       capture_period++;
   end
 
-  // Superframe n on a_tx, forwarded from A bit 600 or originated from A bit 0, up to its bit length - 1.
+  // Superframe n on a_tx, forwarded from A bit below_start(n) or originated from A bit 0, up to its bit length - 1.
   function automatic void check_upstream(input int n, input bit originated, input int length);
     logic [1023:0] wanted;
     logic [1023:0] seen;
@@ -653,7 +667,7 @@ module kenora_extra_tb;
     int            start;
     int            position;
     wanted = insert_row(originated ? put_bits('0, 0, 64'(SYNC_UP), 16) : below_plain(n), n);
-    start = originated ? 0 : UP_OFFSET;
+    start = originated ? 0 : below_start(n);
     enable = '1;
     for (int j = 0; j < length; j++) begin
       position = start + j;
@@ -697,7 +711,22 @@ module kenora_extra_tb;
     checks += 17;
   endfunction
 
+  // Frame bits 63 to 0 of the response frame of forwarded superframe n, descrambled.
+  function automatic logic [63:0] response_seen(input int n);
+    logic [63:0] frame;
+    int          position;
+    for (int j = 16; j < 80; j++) begin
+      position = below_start(n) + j;
+      frame = {frame[62:0], a_tx_bits[n + position / 1024][position % 1024] ^ scramble_mask[j]};
+    end
+    return frame;
+  endfunction
+
   task automatic test_b_enable_switch();
+    localparam int CMD_READ = 3;
+    localparam logic [7:0] REG_SLOT_ERRORS = 8'h05;
+    logic [55:0] response;
+
     command_frame[3] = control_frame(OUR_ADDRESS, CMD_DISCOVER, 8'h00, 32'h0);
     command_frame[4] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h1);
     command_frame[5] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_UP_FORMAT, 32'(UP_COUNT) | 32'h100);
@@ -706,6 +735,7 @@ module kenora_extra_tb;
                                            (k % 2 == 0) ? 32'(k << 8 | EXTRACT) : 32'((16 + k) << 8 | INSERT));
     command_frame[CLEAR_FRAME - 1] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h0);
     command_frame[SET_FRAME - 1] = control_frame(OUR_ADDRESS, CMD_WRITE, REG_CONTROL, 32'h1);
+    command_frame[SET_FRAME + 1] = control_frame(OUR_ADDRESS, CMD_READ, REG_SLOT_ERRORS, 32'h0);
 
     switch_run = 1'b1;
     #(1000.0);
@@ -720,19 +750,43 @@ module kenora_extra_tb;
       check_extracted(n, originated);
     end
 
-    // from A bit 0 of SET_FRAME a_tx forwards b_rx
+    // From A bit 0 of SET_FRAME a_tx forwards b_rx: the node below's superframe SET_FRAME - 1 from its bit 40,
+    // unchanged up to its bit 1,023, insert slots included.
     begin
-      logic [1023:0] below;
-      below = below_plain(SET_FRAME - 1) ^ scramble_mask;
-      for (int j = 0; j < UP_OFFSET; j++)
-        if (a_tx_bits[SET_FRAME][j] !== below[1024 - UP_OFFSET + j]) begin
-          fail($sformatf("A bit %0d of superframe %0d: a_tx is not the b_rx bit of four cycles before", j, SET_FRAME));
+      localparam int TAKEN = 1024 - MOVED_OFFSET;
+      logic [1023:0] wanted;
+      logic [1023:0] seen;
+      int            position;
+      wanted = below_plain(SET_FRAME - 1);
+      seen = wanted;
+      for (int j = 0; j < MOVED_OFFSET; j++)
+        seen[TAKEN + j] = a_tx_bits[SET_FRAME][j] ^ scramble_mask[TAKEN + j];
+      for (int k = 0; k < UP_COUNT; k++) begin
+        position = SLOT_START + k * (UP_WIDTH + 4);
+        if (get_bits(seen, position, UP_WIDTH + 4) !== get_bits(wanted, position, UP_WIDTH + 4))
+          fail($sformatf("superframe %0d taken up at bit %0d, slot %0d on a_tx: data %0h crc %0h, expected %0h crc %0h",
+                         SET_FRAME - 1, TAKEN, k, get_bits(seen, position, UP_WIDTH),
+                         get_bits(seen, position + UP_WIDTH, 4), get_bits(wanted, position, UP_WIDTH),
+                         get_bits(wanted, position + UP_WIDTH, 4)));
+      end
+      for (int j = TAKEN; j < 1024; j++)
+        if (seen[j] !== wanted[j]) begin
+          fail($sformatf("superframe %0d taken up at bit %0d: bit %0d on a_tx differs", SET_FRAME - 1, TAKEN, j));
           break;
         end
-      checks++;
+      checks += UP_COUNT + 1;
     end
 
-    if (checks < (LAST_CHECKED - FIRST_CHECKED + 1) * (UP_COUNT + 20) + SET_FRAME - CLEAR_FRAME + 1)
+    // Every slot sent from below has a good CRC, so SLOT_ERRORS reads zero. An extract slot of the cut superframe
+    // taken before its bit 16 would descramble with a stale state and count. The response goes into forwarded
+    // superframe SET_FRAME + 1.
+    response = {OUR_ADDRESS, 4'd1, REG_SLOT_ERRORS, 32'h0, 4'(CMD_READ)};
+    if (response_seen(SET_FRAME + 1) !== {response, crc8(response)})
+      fail($sformatf("superframe %0d: response %h to a read of SLOT_ERRORS, expected %h", SET_FRAME + 1,
+                     response_seen(SET_FRAME + 1), {response, crc8(response)}));
+    checks++;
+
+    if (checks < (LAST_CHECKED - FIRST_CHECKED + 1) * (UP_COUNT + 20) + SET_FRAME - CLEAR_FRAME + UP_COUNT + 2)
       fail($sformatf("only %0d checks ran", checks));
   endtask
 
