@@ -131,12 +131,15 @@ proc eco_repair_design { block } {
 # Cells that exist in the snapshot with the same master are locked while the others are legalized. Where the rows
 # beside a new or resized cell are full, legalization carries it far from where the repair put it: in run 34 the
 # buffer on u_slot_dn's B_BIST_MEN landed 337 um from the pin, and sign-off read 0.724 ns of slew there against
-# the macro's 0.595. Such a cell goes back to its place, the locked cells within 40 um of it are freed so that
-# they can make room, and the rows are legalized again.
+# the macro's 0.595. Such a cell goes back to its place, the locked cells within 25 um of it are freed so that
+# they can make room, and the rows are legalized again. Hold buffers are left where legalization put them, since
+# a longer wire only adds to their delay: in run 36 the ECO carried 257 cells, most of them hold buffers, and
+# freeing the 12,788 cells around them all edited 4,564 nets, whose guides the detailed router could not clear
+# (about 1,100 markers after 18 iterations).
 proc eco_legalize { block cells } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { 20 * $dbu }]
-  set window [expr { 40 * $dbu }]
+  set window [expr { 25 * $dbu }]
   set locked {}
   set placed {}
   foreach inst [$block getInsts] {
@@ -157,7 +160,7 @@ proc eco_legalize { block cells } {
   foreach entry $placed {
     lassign $entry inst x y
     lassign [$inst getLocation] now_x now_y
-    if { abs($now_x - $x) + abs($now_y - $y) > $reach } {
+    if { abs($now_x - $x) + abs($now_y - $y) > $reach && ![string match hold* [lindex [split [$inst getName] /] end]] } {
       lappend far $entry
     }
   }
