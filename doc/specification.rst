@@ -972,7 +972,8 @@ Power and electromigration budgets
 
 The architecture's first estimate of peak power was 25 to 40 mW at the typical corner, which gave 42 mA a
 rail and 14 mA a pad connection at 1.25 times a 40 mW peak. The current budget at the end of this section
-replaces that estimate. It is derived from the power that run 21, the closing run, measured in the peak window.
+replaces that estimate. It is derived from the power that run 36, release 1.3's layout, measured in the peak
+window.
 
 The workload's peak window, between the testbench figures ``peak_start_ns`` and ``peak_end_ns``, opens at the
 first TDM frame start three superframes after the last slot table write, when every slot of both directions is
@@ -984,9 +985,9 @@ than the burst ends, so an average over whole frames would understate both. On r
 supplies connected (trial t14), the four frames average 66.5 mW and the busy period 91.9 mW, and at the busy
 period its worst supply wire carried 1.068 times the derated limit: two VDD followpin segments 7 um east of
 the via stack of a TopMetal1 strap, where the rail collects the current of the cells up to half the 75.6 um
-strap pitch away. TopMetal1 therefore runs at 50.4 um over the logic. On run 21, the closing run, the busy
-period takes 93.73 mW, the drop is 0.42% on VDD and 0.37% on VSS, and the worst supply wire carries 0.952 times
-the derated limit, a VDD followpin at (581, 2,049) um (record of run 21, IR drop and current density).
+strap pitch away. TopMetal1 therefore runs at 50.4 um over the logic. On run 36 the busy period takes 57.72 mW,
+the drop is 0.28% on VDD and 0.27% on VSS, and the worst supply wire carries 0.810 times the derated limit, a
+VSS followpin at (1,872, 1,372) um (record of run 36, IR drop and current density).
 
 - Static IR drop: under 2% per rail at 1.25 times peak power. A static drop is linear in current, so sign-off
   holds the workload's drop to 1.6% (19 mV a rail).
@@ -995,7 +996,7 @@ the derated limit, a VDD followpin at (581, 2,049) um (record of run 21, IR drop
   0.35 mA/um, Metal2 to Metal5 0.70 mA/um, Via1 to Via4 0.14 mA a cut, TopVia1 0.49 mA a cut, TopMetal1
   5.25 mA/um, TopVia2 3.5 mA a cut and TopMetal2 5.6 mA/um.
 
-Current budget at 1.25 times the peak window of run 21:
+Current budget at 1.25 times the peak window of run 36:
 
 .. list-table::
    :header-rows: 1
@@ -1004,37 +1005,41 @@ Current budget at 1.25 times the peak window of run 21:
      - value
      - basis
    * - power in the peak window
-     - 93.73 mW
+     - 57.72 mW
      - sign-off's power at ``typ_1p20V_25C``, mode ``func``
    * - core power a rail
-     - 86.3 mW
-     - the same, less the pads' own 7.48 mW
+     - 50.2 mW
+     - the same, less the pads' own 7.47 mW
    * - current a rail
-     - 71.88 mA, 89.85 mA at 1.25 times
+     - 41.8 mA, 52.3 mA at 1.25 times
      - sum over the rail's six feed points at 1.20 V
    * - busiest pad (``u_pad_vss_e0``)
-     - 19.9% of its rail, 17.86 mA at 1.25 times
+     - 22.9% of its rail, 12.01 mA at 1.25 times
      - its feed point's current
    * - TopMetal2 width for that current
-     - 3.19 um
-     - 17.86 mA at 5.6 mA/um
+     - 2.14 um
+     - 12.01 mA at 5.6 mA/um
    * - TopVia2 cuts for that current
-     - 6
-     - 5.1 cuts at 3.5 mA a cut, rounded up
+     - 4
+     - 3.4 cuts at 3.5 mA a cut, rounded up
    * - narrowest joint drawn
      - 9.00 um, 20 cuts on the ring
      - every VDD pad's own joint (the VSS pads' are 13.33 um with 30 cuts)
    * - margin of the narrowest joint
-     - 2.8 times in TopMetal2, 3.9 times in TopVia2
-     - 50.4 mA and 70 mA against 17.86 mA
+     - 4.2 times in TopMetal2, 5.8 times in TopVia2
+     - 50.4 mA and 70 mA against 12.01 mA
 
 A joint is budgeted for the whole current of the busiest pad, because the split between a pad's own joint and
-the pad ring's rail depends on where the feed points lie. The busiest joint carries less, 11.07 mA at 1.25 times
-(``u_pad_vdd_w1``), which puts its TopMetal2 at 0.220 of the derated limit and its cuts at 0.158. The first
-estimate let an east pad take twice its even share of the rail, and the busiest pad takes 1.19 times it. The
+the pad ring's rail depends on where the feed points lie. The busiest joint carries less, 6.36 mA at 1.25 times
+(``u_pad_vdd_e0``), which puts its TopMetal2 at 0.126 of the derated limit and its cuts at 0.091. The first
+estimate let an east pad take twice its even share of the rail, and the busiest pad takes 1.37 times it. The
 supply check fails on any core supply pad whose own joint is narrower than 9 um or has fewer than 20 TopVia2
-cuts on the ring, so the margin holds for every pad's own joint. The VDD joint at ``u_pad_vss_w0`` is the one joint without
-cuts. It meets the ring's 10 um TopMetal2 side at the southwest corner and carries 5.3 mA into it at 1.25 times.
+cuts on the ring, so the margin holds for every pad's own joint. The VDD joint at ``u_pad_vss_w0`` is the one
+joint without cuts. It meets the ring's 10 um TopMetal2 side at the southwest corner and carries 2.9 mA into it
+at 1.25 times.
+
+Release 1.0's layout (run 21) took 93.73 mW in the same window, with the busiest pad at 17.86 mA at 1.25 times,
+and the joints drawn for it stay.
 
 The power, and with it every current in the table, rests on the typical corner (``typ_1p20V_25C``) and the
 bench's workload in the peak window. It was not measured at the slow or fast corner. The derated limits and the
