@@ -15,10 +15,11 @@ set errors {}
 read_on_netlist $stem [list read_sdc $sdc] errors
 
 # SETUP
-# check_setup must report nothing but three kinds of item, each confirmed here on its own: an input whose every
-# path is bounded by set_max_delay (the asynchronous reset), an output that is the source of a generated clock
-# (the forwarded clocks), and a register pin that check_setup places in the networks of several clocks while
-# the timing reaches it with exactly one.
+# check_setup must report nothing but four kinds of item, each confirmed here on its own: an input whose every
+# path is bounded by set_max_delay (the asynchronous reset and bist_en), a register input whose every path is so
+# bounded (bist_en's synchronizers, which check_setup lists as unconstrained), an output that is the source of a
+# generated clock (the forwarded clocks), and a register pin that check_setup places in the networks of several
+# clocks while the timing reaches it with exactly one.
 set forwarded {}
 foreach clock [all_clocks] {
   if { [get_property $clock is_generated] } {
@@ -30,6 +31,22 @@ foreach clock [all_clocks] {
 proc bounded_input { name } {
   set ends [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100000 \
               -endpoint_path_count 1]
+  if { [llength $ends] == 0 } {
+    return 0
+  }
+  foreach end $ends {
+    if { ![$end is_path_delay] } {
+      return 0
+    }
+  }
+  return 1
+}
+proc bounded_endpoint { name } {
+  set pins [get_pins -quiet $name]
+  if { $pins == "" } {
+    return 0
+  }
+  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 100 -endpoint_path_count 1]
   if { [llength $ends] == 0 } {
     return 0
   }
@@ -60,6 +77,8 @@ foreach line [split [read $in] \n] {
   } elseif { ([string match "output port* missing set_output_delay" $section]
               || [string match "unconstrained endpoint*" $section]) && $item in $forwarded } {
     dict lappend accepted "forwarded clock outputs" $item
+  } elseif { [string match "unconstrained endpoint*" $section] && [bounded_endpoint $item] } {
+    dict lappend accepted "register inputs bounded by set_max_delay" $item
   } elseif { [string match "register/latch pin* with multiple clocks" $section]
              && [llength [get_property [get_pins $item] clocks]] == 1 } {
     dict lappend accepted "register pins with one clock" $item
