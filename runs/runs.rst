@@ -559,3 +559,16 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers
      - -
      - ``r34_release_1_2_closing.rst``
+   * - 36
+     - ``b262623``; route stage at ``82193ee``, ECO stage and sign-off at ``58d2a20``
+     - release 1.3 from an empty build folder on a new machine: sign-off FAIL on one antenna net, hold at 14
+       ``A_BIST`` pins (-0.049 ns), output hold on ``b_tx`` (-0.012 ns) and 3 slew and 3 capacitance pins; 57.72 mW,
+       DRC, LVS, IR and the own checks pass; the first global-route and ECO attempts were stopped (hold stall,
+       congested ECO routes)
+     - +0.225
+     - 0
+     - -0.049 ns (``A_BIST`` pins); output hold -0.012 ns
+     - none
+     - 0 router markers; 1 antenna net
+     - 1,215,537
+     - ``r36_release_1_3.rst``

@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, release 1.2 (run 35's final database after its ECO stage at `4c6ce06`, before sign-off, which did not run): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r35_routed.png)
+![Routed chip, release 1.3 (run 36's final database at `58d2a20`): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r36_routed.png)
 
 ## Releases
 
@@ -14,10 +14,13 @@ No release is **signed off**. The sign-off runs of releases 1.0 and 1.1 end in S
 that is the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item
 alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
 sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below); run 35, with a
-fix for the first, did not reach sign-off.
+fix for the first, did not reach sign-off. Release 1.3's layout (run 36) fails sign-off on one antenna net, hold
+at 14 macro pins and one line output, and 6 slew and capacitance pins (below).
 
-Main builds release 1.2, a new base revision from synthesis with release 1.1's function and clock gates on
-every register bank that holds, to take at most 75.0 mW in the workload's peak window. Release 1.1's RTL and
+Main builds release 1.3: release 1.2 (a new base revision from synthesis with release 1.1's function and clock
+gates on every register bank that holds, to take at most 75.0 mW in the workload's peak window) with three
+mends at the pins, the switch of `CONTROL.b_enable`, the slot buffer catch-up after BIST or a core reset, and
+the frame that `MAC_CYCLES` counts, and with `bist_en` checked as an asynchronous input. Release 1.1's RTL and
 bench patches are folded into `rtl/`, `tb/` and `tests/`, and the bench (`tb/kenora_tb.sv` and its data in
 `tests/cases/`) is locked as release 1.1's, so `signoff lock` compares it. Releases 1.0 and 1.1 are rebuilt
 from their release commits with the commands in the table.
@@ -26,7 +29,8 @@ from their release commits with the commands in the table.
 |---|---|---|---|---|---|
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
-| 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `make signoff` at main, which builds from synthesis with the ECO stage |
+| 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `git checkout c3d81d4`, then `make signoff` |
+| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 36: `b262623` to the trees, `82193ee` to the routes, ECO stage and sign-off at `58d2a20` | run 36, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `make signoff` at main, which builds from synthesis with the ECO stage |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -76,6 +80,19 @@ fanout everywhere. Release 1.2 is **not signed off**: output hold on `tdm_dout[0
 slew against the macro's 0.595 ns at the slow corner; both stand in `signoff/pending` (Open, below). DRC, LVS, antenna,
 IR drop (0.32%), current density (0.592), clock pin slew (104.77 ps), the gate-level runs, the own checks and
 every hand-off view pass.
+
+Release 1.3 mends three faults that release 1.2 showed at the pins (record `runs/r36_release_1_3.rst`). Clearing
+`CONTROL.b_enable` started the first originated upstream superframe two line cycles late, with a broken sync
+word, the wrong row and zero written over extracted words; `b_enable` now switches as the A bit counter wraps,
+stage by stage, and framer B waits for bit 16 of a stream taken up part way. The catch-up after BIST or a core
+reset wrote zero over extract slots that the line side had just filled; it now writes extract slots only in the
+two rows ahead of the A index. `MAC_CYCLES` read up to 1,197 after a line clock gap and 0 after a line reset; it
+now counts a frame between quarter 1 arrivals, in the columns' idle time, and is sent every frame (1,055 with
+two columns). Each mend has a run of the extra bench that fails on release 1.2's RTL and passes on release 1.3's
+(`b_enable_switch`, `bist_catchup`, `mac_cycles_reset`). `bist_en` is no longer held by case analysis in `func`
+and is checked under the synchroniser scheme (crossings 20 of 20). Run 36 is its `make signoff` from an empty
+build folder: 57.72 mW, setup +0.225 ns, DRC, LVS, IR (0.28%), current density (0.810), clock pin slew
+(93.36 ps), the gate-level runs and the own checks pass; sign-off fails on the items in Open below.
 
 Every figure of the first table below is run 21's (commit `67a2270`), of release 1.0, unless its row says otherwise.
 
@@ -145,6 +162,29 @@ stage on) against the same targets, with the power goal that it adds:
 | scan | eight chains flush | 8 chains, 2,566 shift cycles | run 34, `tests/scan_shift.sh` |
 | clock gates | each within its workload ceiling | 176 of 176 | `tests/gate_activity.sh`, run 34 |
 | hand-off views | each checked | all pass | run 34 |
+
+Release 1.3 (run 36, `make signoff` from an empty build folder at `b262623`, route stage at `82193ee`, ECO stage
+and sign-off at `58d2a20`) against the same targets, where it differs from release 1.2:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| power in the peak window | <= 75.0 mW (goal) | 57.72 mW | run 36 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.225 ns in `func` and `bist`; `shift` +1.857 ns | run 36 |
+| hold, every mode and corner | >= 0 | -0.049 ns at the fast corner on 14 of 21,187 endpoints (line-side BIST commands into the slot buffers' `A_BIST` pins); output hold -0.012 ns on `b_tx` against `b_clk_out` (1 of 10) | run 36 |
+| slew, capacitance, fanout | Liberty and SDC limits | 12 of 28 items over: slew at 3 pins (2.714 ns at most, limit 2.507), capacitance at 3 (424.2 fF at most, limit 300) | run 36 |
+| antenna | no violation | 1 net (Metal2 ratio 216.23, limit 200) | run 36 |
+| clock pin slew at typical | <= 150 ps | 93.36 ps | run 36 |
+| crossings | pass | 20 of 20, `bist_en` under the synchroniser scheme | run 36 |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,055 | run 36, bench |
+| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.28% VDD, 0.27% VSS; 0.810 (Metal1 inside pins, not judged: 0.801) | run 36, `tests/check_em.py` |
+| utilization of the free area | 52 +- 3% | 53.1% | run 36, `flow/check_floorplan.tcl` |
+| DRC, LVS | no markers | none; LVS 26 of 26 | run 36 |
+| line and branch coverage | >= 90% each | 99.06%, 98.91% | run 36 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench; locked bench alone 25 of 30, 18 of 20 | run 36 |
+| bench runs on the final netlist | pass | 24 of 24 | run 36, gatesim |
+| scan | eight chains flush | 8 chains, 2,568 shift cycles | run 36, `tests/scan_shift.sh` |
+| clock gates | each within its workload ceiling | 176 of 176 | run 36, `tests/gate_activity.sh` |
+| hand-off views | each checked | all pass after the SDC check's mend (below) | run 36, `make handoff` |
 
 ## Closed and open
 
@@ -257,32 +297,40 @@ Closed:
   run 34's first record printed no window since the `[power]` table moved to the common configuration), and
   fails on a configuration without it.
 
+- Release 1.3's three mends at the pins (`e645dab`, `b262623`, `59d7548`), each with a run of the extra bench
+  that fails on release 1.2's RTL (`b_enable_switch`, `bist_catchup`, `mac_cycles_reset`); the documents'
+  account of the `b_enable` switch, the catch-up and the `mac_cycles` frame; and `bist_en` as an asynchronous
+  input under the synchroniser scheme (`1b35e15`), checked by run 36's crossings (20 of 20).
+- The interface and the specification: seven statements made true of the design and eleven open cases closed
+  (`a463cb5`).
+- Run 34's slew items at `u_slot_dn`'s `B_BIST_MEN` and `B_BIST_REN`: the ECO stage puts a repair cell that
+  legalization carries over 20 um back in place and frees the rows 25 um around it (`731809c`, `58d2a20`); both
+  pins pass in run 36. Run 34's output hold on `tdm_dout` passes in run 36 after `7a8cc97`.
+- The global-route repair no longer repairs hold, whose two-corner view stalled run 36's first attempt at
+  -1.167 ns on a scan input (`82193ee`).
+- The pad list, the IR and current density record (`runs/r36_ir_em.rst`) and the specification's current budget,
+  from run 36's peak (57.72 mW; busiest pad `u_pad_vss_e0` at 12.01 mA at 1.25 times).
+
 Open (`signoff/pending`, and below):
-- Release 1.2 is not signed off (run 34): output hold on `tdm_dout[0]` against the forwarded `tdm_bclk_out`,
-  -0.107 ns at the fast corner on 4 of 10 endpoints, and slew on `u_slot_dn`'s `B_BIST_MEN` (0.724 ns) and
-  `B_BIST_REN` (0.666 ns) against 0.595 ns at the slow corner. The flow leaves hold against the forwarded
-  clocks out of its two-corner sessions, so no stage repaired the first; the ECO's buffer on `B_BIST_MEN` was
-  legalized 337 um from its pin, since the channel's rows beside it were full. `7a8cc97` repairs the TDM
-  outputs' hold at the tree stage with the fast corner alone and 0.2 ns of margin (on run 34's tree database:
-  -0.345 ns with the margin to +0.110 ns). Run 35 (`make signoff` from an empty build folder at `87c6340`)
-  routed with 0 markers; on its routed layout before the ECO stage the project's own reading at the fast corner
-  gave `tdm_fsync` +0.249 ns and `tdm_dout[0]` +0.396 ns, which is not sign-off's reading. `7a8cc97`'s second
-  slew repair after the ECO's legalization stopped run 35's ECO stage on EST-0104 (inconsistent parasitics
-  state), and `4c6ce06` withdraws it, so the slew item has no fix. The ECO stage ran again at `4c6ce06`: 0
-  router markers, setup +0.089 ns and hold +0.085 ns in its own extracted view, and `B_BIST_MEN` at 2.504 ns of
-  slew there. The run was stopped before its sign-off command; release 1.2's sign-off figures are run 34's
-  (record `runs/r34_release_1_2_closing.rst`, Run 35).
-- The pad list and the IR and current density record are not yet rewritten from release 1.2's peak, and the
-  specification's current budget still rests on run 21. Run 34's record, written with the script of `87c6340`,
-  read the busiest pad `u_pad_vss_e0` at 12.02 mA and each rail at 52.30 mA, both at 1.25 times; it was not
-  committed and its build folder is gone, so the record and the pad list are to come from run 35's database.
-- At a release run the mutant bar counts the locked bench alone, which catches 25 of release 1.2's 30 drawn
-  mutants (83.3%, bar 85%; CI dry run at `4c6ce06`, which draws mutants 2 to 31 and sets 0 and 1 aside); with
-  the extra bench 27 are caught, so `make signoff` and CI pass. The extra bench catches 8 (a line port read
+- Release 1.3 is not signed off (run 36, record `runs/r36_release_1_3.rst`): one antenna net that the ECO's five
+  diode rounds left (Metal2 ratio 216.23); hold at 14 line-side BIST command pins of the slot buffers, -0.049 ns,
+  and output hold on `b_tx` against `b_clk_out`, -0.012 ns, at the fast corner; slew at three pins and
+  capacitance at three, in the full rows beside the slot buffers where the ECO's hold buffers land away from
+  their nets. The fixes to come are a jumper round after the diode rounds, room beside the slot buffers' pins,
+  and a fast-corner hold repair of those pins and of `b_tx` and `b_tx_en`; none was tried.
+- Weaknesses of release 1.3's tests: `b_enable_switch` covers one offset of the node below and no cut response
+  frame, and the even parity of `mac_cycles_reset` rests on a line reset landing inside the first frame counted
+  after a core reset; `bist_catchup` covers downstream slots only. After BIST, an extract slot of rows m + 1 to n
+  that a loss of lock leaves unwritten keeps what BIST left, where release 1.2's catch-up wrote zero (interface,
+  Memory BIST).
+- At a release run the mutant bar counts the locked bench alone, which catches 25 of the 30 drawn mutants
+  (83.3%, bar 85%; the same in run 36, which draws mutants 2 to 31 and sets 0 and 1 aside); with the extra bench
+  27 are caught, so `make signoff` and CI pass. Release 1.3's `scrambler_valid` drew control mutant 105, which
+  `b_enable_switch` now catches (19 of 20 with the extra bench; 92 survives). The extra bench catches 8 (a line port read
   inverted, seen when an insert resumes) and 25 (a BIST gate's clock inverted at the TDM bit clock's mux). Of
   the three survivors, 6 shows only with `scan_en` high at one TDM word gate, where the RTL has no chains, and
   13 and 27 are release 1.0's (a scan output mux input, one address bit inverted at every access). The locked
-  bench may not change and the design is not changed to remove a mutant, so a release run of 1.2 fails
+  bench may not change and the design is not changed to remove a mutant, so a release run of 1.2 or 1.3 fails
   `mutants`.
 - Two groups on the line clock that load through one enable stay ungated (`u_pdm_capture.pdm_bits` and the
   CIC's request group, 35 flops at one edge in 16; design review, G3).
@@ -315,9 +363,9 @@ on run 05's layout, and not on release 1.0's final GDS. The stricter antenna dec
   change paths that it did not edit; its 0.3 ns setup margin covers the 0.245 ns that run 20 lost that way.
 - The scan chains are stitched at placement, before the compare registers move onto their gates; shift timing
   is judged by sign-off in `shift` mode (met, +1.586 ns) and by the scan shift simulation on the final netlist.
-- The global-route repair runs hold with both corners loaded and stops on the mixed view's artefact (319 s in
-  run 17, 944 s with the corner capacitance of trial t17g; in run 20 its setup and hold repair took 717 s, in run 21 1,032 s). In run 32 it ended
-  without RSZ-0064, at +0.050 ns hold with 8 buffers, in 536 s.
+- Hold is repaired at the tree stage and in the ECO stage only, each with the fast corner alone deciding which
+  endpoints count; the global-route repair is held to setup since `82193ee`. Until then it repaired hold with
+  both corners loaded and stopped on the mixed view's artefact (run 21: 1,032 s for setup and hold).
 - Mutants 13, 17 and 27 survive: no test at the chip's pins can tell them from the design (the scan input of a
   test mux, a hold branch after the last sampled bit, one address bit inverted at every access). The scan
   shift simulation covers the first on the netlist.
