@@ -28,9 +28,7 @@ foreach clock [all_clocks] {
     }
   }
 }
-proc bounded_input { name } {
-  set ends [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100000 \
-              -endpoint_path_count 1]
+proc bounded { ends } {
   if { [llength $ends] == 0 } {
     return 0
   }
@@ -41,21 +39,16 @@ proc bounded_input { name } {
   }
   return 1
 }
+proc bounded_input { name } {
+  return [bounded [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 1]]
+}
 proc bounded_endpoint { name } {
   set pins [get_pins -quiet $name]
   if { $pins == "" } {
     return 0
   }
-  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 100 -endpoint_path_count 1]
-  if { [llength $ends] == 0 } {
-    return 0
-  }
-  foreach end $ends {
-    if { ![$end is_path_delay] } {
-      return 0
-    }
-  }
-  return 1
+  return [bounded [find_timing_paths -to $pins -path_delay max -group_path_count 100 -endpoint_path_count 1]]
 }
 check_setup -verbose > $stem.check_setup
 set in [open $stem.check_setup r]
