@@ -156,9 +156,34 @@ Its sign-off command printed::
      - 1,056
      - 1,055
 
-What failed or went unchecked: the three failing checks above; the hand-off SDC check was mended after the run and
-run again on its database alone (``make handoff``); the cut response frame on a clear of ``b_enable`` with the
-node below's bit 0 late in the superframe, and upstream slots after a catch-up, have no test of their own.
+Excerpts of sign-off's reports (``timing/func/fast_1p32V_m40C/hold.rpt``, ``antenna/antenna.rpt``,
+``timing/func/slow_1p08V_125C/max_slew.rpt`` and ``max_capacitance.rpt``)::
+
+  u_core/u_slot_up/u_bist_a/port_ren$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)       1.0159
+  u_core/u_slot_up/u_bist_a/port_ren$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   0.1546   1.1705
+  u_core/u_slot_up/u_macro/A_BIST_REN (RM_IHPSG13_2P_256x32_c2_bm_bist)      1.1718   data arrival time
+  u_core/u_slot_up/u_macro/A_BIST_CLK                                        1.0761
+  library hold time                                                  0.1313   1.2208   data required time
+                                                                             -0.0490   slack (VIOLATED)
+
+  u_core/gen_column[0].u_column/u_multiplier/u_level2_2/net15908, Metal2 at wire15908/A:
+    cumulative area ratio 216.23, required 200.00 (VIOLATED)
+
+  u_core/u_mbist_line/hold16838/A                    2.507  2.714  -0.207 (VIOLATED)
+  u_core/u_slot_dn/hold14097/A                       2.507  2.672  -0.164 (VIOLATED)
+  u_core/u_line_port/dn_data_in[31]$_DFF_PN0_/Q      2.507  2.669  -0.162 (VIOLATED)
+  u_core/u_line_port/dn_data_in[31]$_DFF_PN0_/Q      300.0  424.2  -124.2 fF (VIOLATED)
+  u_core/u_slot_dn/u_bist_b/port_address[0]$_DFF_PN0_/Q  300.0  364.7  -64.7 fF (VIOLATED)
+  u_core/wire16018/X                                 300.0  339.2  -39.2 fF (VIOLATED)
+
+DRC: 0 markers (935 at bond pads inside black boxes, not counted); LVS 26 of 26; router 0 markers.
+
+The hand-off SDC check, mended after the run, was run again on run 36's database with every view (``make
+handoff``: all pass), and ``make check-handoff-cases`` showed each hand-off check still failing on its bad input.
+
+What failed or went unchecked: the three failing checks above; the cut response frame on a clear of ``b_enable``
+with the node below's bit 0 late in the superframe, and upstream slots after a catch-up, have no test of their
+own.
 
 To come: a jumper round after the diode rounds for the last antenna net; room beside the slot buffers' pins for
 the ECO's hold buffers, whose far placement is behind the slew and capacitance items; hold repair of the
