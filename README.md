@@ -22,7 +22,7 @@ gates on every register bank that holds, to take at most 75.0 mW in the workload
 mends at the pins, the switch of `CONTROL.b_enable`, the slot buffer catch-up after BIST or a core reset, and
 the frame that `MAC_CYCLES` counts, and with `bist_en` checked as an asynchronous input. Release 1.1's RTL and
 bench patches are folded into `rtl/`, `tb/` and `tests/`, and the bench (`tb/kenora_tb.sv` and its data in
-`tests/cases/`) is locked as release 1.1's, so `signoff lock` compares it. Releases 1.0 and 1.1 are rebuilt
+`tests/cases/`) is locked as release 1.1's, so `signoff lock` compares it. Releases 1.0 to 1.2 are rebuilt
 from their release commits with the commands in the table.
 
 | release | what it is | commit | run | verdict | rebuilt by |
@@ -184,7 +184,7 @@ and sign-off at `58d2a20`) against the same targets, where it differs from relea
 | bench runs on the final netlist | pass | 24 of 24 | run 36, gatesim |
 | scan | eight chains flush | 8 chains, 2,568 shift cycles | run 36, `tests/scan_shift.sh` |
 | clock gates | each within its workload ceiling | 176 of 176 | run 36, `tests/gate_activity.sh` |
-| hand-off views | each checked | all pass after the SDC check's mend (below) | run 36, `make handoff` |
+| hand-off views | each checked | all pass; the SDC check, which failed `func` on `bist_en`'s two synchronizers in the run, accepts register inputs bounded by `set_max_delay` since `b877bad` | run 36, `make handoff` again on its database |
 
 ## Closed and open
 
