@@ -98,8 +98,10 @@ Its sign-off command printed::
 - ``electrical``: slew on two hold buffers' inputs (``u_mbist_line/hold16838`` 2.714 ns, ``u_slot_dn/hold14097``
   2.672 ns, against 2.507) and on ``u_line_port/dn_data_in[31]`` (2.669 ns), and capacitance on
   ``dn_data_in[31]`` (424.2 fF), ``u_slot_dn/u_bist_b/port_address[0]`` (364.7 fF) and ``wire16018`` (339.2 fF),
-  against 300 fF, all in the full rows around the slot buffers. Run 34's items at ``B_BIST_MEN`` and
-  ``B_BIST_REN`` pass.
+  against 300 fF, all in the full rows around the slot buffers. The three slew pins and the largest capacitance
+  are one net: ``dn_data_in[31]`` at (1,191, 1,981) um drives ``hold14097``, which the tree stage placed 160 um
+  away, and the ECO's ``hold16838``, legalized at (1,057, 1,693) um, about 420 um away (read from the tree and
+  final databases after the run). Run 34's items at ``B_BIST_MEN`` and ``B_BIST_REN`` pass.
 - ``crossings``: 20 of 20, with ``bist_en`` checked under the synchroniser scheme; only ``test_mode`` is listed as
   static and not verified.
 - Passed besides: lock, design, size, structure, placement, grid, equivalence, bench, parasitics, corners,

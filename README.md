@@ -315,9 +315,15 @@ Open (`signoff/pending`, and below):
 - Release 1.3 is not signed off (run 36, record `runs/r36_release_1_3.rst`): one antenna net that the ECO's five
   diode rounds left (Metal2 ratio 216.23); hold at 14 line-side BIST command pins of the slot buffers, -0.049 ns,
   and output hold on `b_tx` against `b_clk_out`, -0.012 ns, at the fast corner; slew at three pins and
-  capacitance at three, in the full rows beside the slot buffers where the ECO's hold buffers land away from
-  their nets. The fixes to come are a jumper round after the diode rounds, room beside the slot buffers' pins,
+  capacitance at three, in the full rows beside the slot buffers (the slew pins and the largest capacitance are
+  one net, `u_line_port/dn_data_in[31]`, with a tree-stage hold buffer 160 um and the ECO's about 420 um from
+  it). The ECO stage leaves hold buffers where legalization puts them, and its test on the tree database covered
+  repair buffers only. The fixes to come are a jumper round after the diode rounds, room beside the slot buffers' pins,
   and a fast-corner hold repair of those pins and of `b_tx` and `b_tx_en`; none was tried.
+- The ECO stage picks out hold buffers by the repair's `hold` name prefix, and the global-route hook wraps the
+  flow's `repair_timing_helper` to pass `-setup`; both follow the flow's present names.
+- The hand-off SDC check now accepts a register input whose every path is bounded by `set_max_delay`; its bad-input
+  case still fails, but no case of its own shows that branch rejecting an unbounded register input.
 - Weaknesses of release 1.3's tests: `b_enable_switch` covers one offset of the node below and no cut response
   frame, and the even parity of `mac_cycles_reset` rests on a line reset landing inside the first frame counted
   after a core reset; `bist_catchup` covers downstream slots only. After BIST, an extract slot of rows m + 1 to n
