@@ -32,8 +32,10 @@ FLOORPLAN_INPUTS = flow/make_tracks.tcl flow/fastroute.tcl flow/pad_ring.tcl \
 PLACE_INPUTS = flow/checks.mk flow/global_connect.tcl flow/scan_stitch.tcl flow/compare_place.tcl flow/check_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.tcl flow/repair_setup.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.tcl
-FINAL_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/corner_spef.tcl flow/eco_hold_view.tcl \
-  flow/check_supplies.tcl
+ECO_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl flow/corner_spef.tcl \
+  flow/eco_hold_view.tcl flow/check_supplies.tcl
+FINAL_INPUTS = flow/eco_mend.mk flow/eco_mend_design.tcl flow/eco_mend_hold.tcl flow/eco_mend_route.tcl \
+  flow/eco_mend_finish.tcl
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl tests/handoff_common.tcl \
   $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
@@ -71,7 +73,8 @@ $(eval $(call stage_hash,floorplan,synth,$(FLOORPLAN_INPUTS),$(call SETTINGS_UNT
 $(eval $(call stage_hash,place,floorplan,$(PLACE_INPUTS),$(call SETTINGS_UNTIL,CLOCK TREE)))
 $(eval $(call stage_hash,cts,place,$(CTS_INPUTS),$(call SETTINGS_UNTIL,ROUTING)))
 $(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(call SETTINGS_UNTIL,FINISHING)))
-$(eval $(call stage_hash,final,route,$(FINAL_INPUTS),cat flow/config.mk))
+$(eval $(call stage_hash,routed_eco,route,$(ECO_INPUTS),cat flow/config.mk))
+$(eval $(call stage_hash,final,routed_eco,$(FINAL_INPUTS),true))
 $(eval $(call stage_hash,gds,final,$(GDS_INPUTS),true))
 $(eval $(call stage_hash,handoff,gds,$(HANDOFF_INPUTS),true))
 
@@ -115,10 +118,18 @@ $(STAMP)/route.done: $(STAMP)/route.sha $(STAMP)/cts.done
 
 # The ECO on the routed database (flow/eco.tcl, flow target kenora-eco) runs between the fill cells and the
 # final report: it reads the filled database with its extracted parasitics, repairs slew, setup, recovery and
-# hold, routes again and writes 6_1_fill.odb anew, from which the final report and the GDS follow.
-$(STAMP)/final.done: $(STAMP)/final.sha $(STAMP)/route.done
+# hold, routes every signal net again and writes 6_1_fill.odb anew, saved as 6_1_eco.odb.
+$(STAMP)/routed_eco.done: $(STAMP)/routed_eco.sha $(STAMP)/route.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(ORFS) kenora-eco
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_eco.odb
+	touch $@
+
+# The ECO's mend (flow/eco_mend.mk, flow target kenora-eco-mend) reads 6_1_eco.odb, repairs what the ECO left
+# (slew and capacitance on its new nets, hold at the fast corner alone, antenna nets), routes only the nets it
+# edited and writes 6_1_fill.odb, from which the final report and the GDS follow.
+$(STAMP)/final.done: $(STAMP)/final.sha $(STAMP)/routed_eco.done
+	$(ORFS) kenora-eco-mend
 	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(BUILD))/routed.png

@@ -168,5 +168,6 @@ export KENORA_ECO_HOLD_REACH = 0.2
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/eco_mend.mk
 include $(FLOW_DIR)/repair.mk
 include $(FLOW_DIR)/handoff.mk

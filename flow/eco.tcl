@@ -36,41 +36,9 @@ set eco_setup_margin 0.3
 # and an SRAM data pin left at +0.055 ns ended at -0.0002 ns.
 set eco_hold_margin 0.1
 
-# Extraction rewrites every routed wire in memory. In run 10 the database written after it held none of the
-# router's 91,411 patch shapes as such; sign-off's routing check then read 9,588 minimum-area markers (the DRC
-# deck found none), and the router, given such wires, stopped with DRT-1010. The parasitics are therefore
-# extracted in sessions of their own (flow/eco_extract.tcl), before and after this one, and this session only
-# reads them.
-proc eco_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before_$corner.spef
-  }
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
-# Master, place and orientation of each cell, and the pins of each signal net.
-proc eco_snapshot { block } {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
-}
-
-eco_parasitics
+eco_parasitics before
 
 # Hold is repaired only where the fast corner alone reads less than KENORA_ECO_HOLD_REACH of slack
 # (flow/eco_hold_view.tcl). Any other hold miss in this two-corner session comes from the divided clocks'
@@ -104,101 +72,6 @@ remove_fillers
 lassign [eco_snapshot $block] cells_before nets_before
 global_route -start_incremental
 
-# Antenna diodes count against the Liberty fanout limit of 8 here, and sign-off sets them aside. The router adds
-# them after the last repair, so in run 17 the ECO's fanout repair split 12 nets behind sg13g2_buf_1 buffers,
-# and one of them, on the core reset's branch to the TDM transmit FIFO (8 loads and 5 diodes), cost 1.5 ns
-# once routed. The diodes leave their nets while slew, capacitance and fanout are repaired.
-proc eco_repair_design { block } {
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
-      set iterm [$inst findITerm A]
-      set net [$iterm getNet]
-      if { $net != "NULL" } {
-        lappend diodes [list $iterm $net]
-        $iterm disconnect
-      }
-    }
-  }
-  repair_design_helper
-  foreach entry $diodes {
-    lassign $entry iterm net
-    $iterm connect $net
-  }
-  puts "eco: [llength $diodes] antenna diodes left out of the fanout repair"
-}
-
-# Cells that exist in the snapshot with the same master are locked while the others are legalized. Where the rows
-# beside a new or resized cell are full, legalization carries it far from where the repair put it: in run 34 the
-# buffer on u_slot_dn's B_BIST_MEN landed 337 um from the pin, and sign-off read 0.724 ns of slew there against
-# the macro's 0.595. Such a cell goes back to its place, the locked cells within 25 um of it are freed so that
-# they can make room, and the rows are legalized again. Hold buffers are left where legalization put them, since
-# a longer wire only adds to their delay: in run 36 the ECO carried 257 cells, most of them hold buffers, and
-# freeing the 12,788 cells around them all edited 4,564 nets, whose guides the detailed router could not clear
-# (about 1,100 markers after 18 iterations).
-proc eco_legalize { block cells } {
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr { 20 * $dbu }]
-  set window [expr { 25 * $dbu }]
-  set locked {}
-  set placed {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] != "PLACED" } {
-      continue
-    }
-    set name [$inst getName]
-    if { [dict exists $cells $name] && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    } else {
-      lappend placed [list $inst {*}[$inst getLocation]]
-    }
-  }
-  detailed_placement
-
-  set far {}
-  foreach entry $placed {
-    lassign $entry inst x y
-    lassign [$inst getLocation] now_x now_y
-    if { abs($now_x - $x) + abs($now_y - $y) > $reach && ![string match hold* [lindex [split [$inst getName] /] end]] } {
-      lappend far $entry
-    }
-  }
-  set freed 0
-  foreach entry $far {
-    lassign $entry inst x y
-    puts [format "eco: %s was carried %.1f um by legalization" [$inst getName] \
-      [expr { (abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y)) / double($dbu) }]]
-    $inst setLocation $x $y
-    foreach other $locked {
-      if { [$other getPlacementStatus] != "LOCKED" } {
-        continue
-      }
-      set box [$other getBBox]
-      if { [$box xMax] > $x - $window && [$box xMin] < $x + $window
-           && [$box yMax] > $y - $window && [$box yMin] < $y + $window } {
-        $other setPlacementStatus PLACED
-        incr freed
-      }
-    }
-  }
-  if { $far != {} } {
-    puts "eco: [llength $far] cells back in place, $freed locked cells around them freed"
-    detailed_placement
-    foreach entry $far {
-      lassign $entry inst x y
-      lassign [$inst getLocation] now_x now_y
-      puts [format "eco: %s now %.1f um from where the repair put it" [$inst getName] \
-        [expr { (abs($now_x - $x) + abs($now_y - $y)) / double($dbu) }]]
-    }
-  }
-
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 eco_repair_design $block
 
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
@@ -209,46 +82,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 eco_legalize $block $cells_before
 
 # Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
-set moved [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if { ![dict exists $cells_before $name] } {
-    dict set moved $name 1
-    incr added
-  } elseif { [dict get $cells_before $name] != $now } {
-    dict set moved $name 1
-    incr changed
-  }
-}
-set removed 0
-dict for {name state} $cells_before {
-  if { [$block findInst $name] == "NULL" } {
-    incr removed
-  }
-}
-set nets_after [lindex [eco_snapshot $block] 1]
-set edited 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr { ![dict exists $nets_before $name]
-                      || [dict get $nets_before $name] != [dict get $nets_after $name] }]
-  if { !$touched } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $moved [[$iterm getInst] getName]] } {
-        set touched 1
-        break
-      }
-    }
-  }
-  incr edited $touched
-}
-puts "eco: $added cells added, $changed resized or moved, $removed removed; $edited nets edited"
+eco_edited_nets $block $cells_before $nets_before eco
 
 # The detailed router does not take the kept wires back cleanly. Run 11 took out only the edited nets' wires:
 # the router converged to 0 markers, but sign-off's routing check read 344 open nets among the kept ones (clock
@@ -269,16 +103,7 @@ global_connect
 # kept as they are, and the detailed router, whose markers sign-off counts, resolves the overflow.
 global_route -end_incremental -allow_congestion
 
-# DETAILED ROUTING with the flow's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set route_args [eco_route_args $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
 detailed_route {*}$route_args
 # Run 10 left one net at an antenna ratio of 210 against 200 after three rounds; the rounds now aim 10% under
 # the limit, and up to five are run. The repair routes its diodes' nets again incrementally and, unless told to

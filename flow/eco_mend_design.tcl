@@ -1,0 +1,39 @@
+# MEND OF THE ECO: SLEW, CAPACITANCE AND ANTENNA NETS (both corners)
+# Reads the ECO's routed database (6_1_fill.odb, copied from 6_1_eco.odb) with its extracted parasitics and
+# repairs two things that the ECO (flow/eco.tcl) leaves:
+#   - slew, capacitance and fanout on nets that its hold repair made after its own repair_design ran: in run 36
+#     the ECO's hold buffer on u_line_port/dn_data_in[31] was legalized about 420 um from the register, and
+#     sign-off read 2.669 ns of slew (limit 2.507) and 424.2 fF (limit 300) there;
+#   - antenna nets that its diode rounds did not clear: in run 36 five diodes stood within 20 um of
+#     wire15908/A (a sg13g2_buf_4), its Metal2 ratio stayed at 216.23 (limit 200), and the net's Metal2 ran
+#     316 um up the core's east edge beside two macros, where no row stands to split it. A larger gate at the
+#     pin lowers the ratio: the cell takes the smallest larger size of its family that check_antennas passes.
+# Cells keep their place unless edited, and the edited nets are listed for flow/eco_mend_route.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_procs.tcl]
+eco_parasitics mend
+set block [ord::get_db_block]
+
+remove_fillers
+lassign [eco_snapshot $block] cells_before nets_before
+
+# ANTENNA NETS (flow/eco_procs.tcl)
+eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_before.log
+
+# SLEW, CAPACITANCE AND FANOUT, as the ECO repairs them (diodes set aside), on the extracted parasitics
+eco_repair_design $block
+
+# Cells that the edits left as they were are locked; new and resized cells, hold buffers too, go back where the
+# repair put them when legalization carries them more than 20 um.
+eco_legalize $block $cells_before 1 5
+
+set edited [eco_edited_nets $block $cells_before $nets_before eco_mend_design]
+set file [open $::env(RESULTS_DIR)/6_1_mend_nets.txt a]
+foreach name $edited {
+  puts $file $name
+}
+close $file
+report_worst_slack -max -digits 3
+orfs_write_db $::env(RESULTS_DIR)/6_1_mend_design.odb
