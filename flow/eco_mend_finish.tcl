@@ -32,7 +32,7 @@ if { [check_antennas] } {
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_mend_antennas.log
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
   utl::error FLW 965 "The ECO's mend left unrouted nets."
 }
 

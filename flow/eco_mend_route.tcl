@@ -26,9 +26,23 @@ foreach net [$block getNets] {
 }
 puts "eco_mend_route: $wires signal wires taken out"
 
-# Reconnecting an edited net's pins marks it for the incremental global route.
+# Reconnecting an edited net's pins marks it for the incremental global route. A net that the mend's earlier
+# sessions made has no guides, and the incremental router passed over the 40 such nets of run 37's first mend
+# (their pins reconnected, the detailed router left them unrouted): such a net is made again in this session,
+# under its name and with its pins.
+proc reconnect { iterm net } {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if { $net != "NULL" } {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $kept
+}
 global_route -start_incremental
 set nets 0
+set made 0
 set gone 0
 foreach name $names {
   set net [$block findNet $name]
@@ -36,18 +50,29 @@ foreach name $names {
     incr gone
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $kept
+  if { [llength [$net getGuides]] == 0 } {
+    set iterms [$net getITerms]
+    if { [llength [$net getBTerms]] > 0 } {
+      utl::error FLW 966 "eco_mend_route: new net $name has a port"
+    }
+    foreach iterm $iterms {
+      reconnect $iterm NULL
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    foreach iterm $iterms {
+      reconnect $iterm $net
+    }
+    incr made
+  } else {
+    foreach iterm [$net getITerms] {
+      reconnect $iterm $net
+    }
   }
   incr nets
 }
-puts "eco_mend_route: $nets edited nets routed again; $gone listed nets no longer exist"
-
+puts "eco_mend_route: $nets edited nets routed again, $made of them made again; $gone listed nets no longer exist"
 global_connect
 global_route -end_incremental -allow_congestion
 
@@ -62,7 +87,7 @@ while { [check_antennas] && $antenna_rounds < 2 } {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
   utl::error FLW 964 "The ECO's mend left unrouted nets."
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_mend_route.odb
