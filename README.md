@@ -424,7 +424,11 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
-  `kenora-eco`), the final report and the GDS; `make gds` adds the seal ring and fill.
+  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the ECO's mend (`flow/eco_mend.mk`, flow
+  target `kenora-eco-mend`: slew and capacitance repair on extracted parasitics, hold repair with the fast
+  corner alone, a larger gate on antenna nets that diodes leave, routing of the edited nets only), the final
+  report and the GDS; `make gds` adds the seal ring and fill. A change to the mend's scripts reruns the mend
+  alone.
 - Functional ECO on the final database: with a change's patches in `eco/` and its sign-off configuration in
   `signoff/kenora_eco.toml` (release 1.1's, at `8bbc413`, is the example), `make eco` builds the ECO in
   `build/eco` from the build in `build/kenora`, and `make signoff-eco` runs its sign-off command and the
