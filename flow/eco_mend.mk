@@ -10,6 +10,13 @@
 
 .PHONY: kenora-eco-mend
 
+# The route session takes out every signal wire and routes all nets again along their guides, as the ECO does
+# (flow/eco.tcl), with the edited nets' guides new; the hold session then repairs to the ECO's 0.1 ns margin.
+# Routing the edited nets alone, among the kept wires, stalled: on run 37's mend the detailed router spent 75
+# minutes on one worker in its sixth iteration and stood at 70 markers after it, where the whole route reached 0
+# in 37 minutes. With KENORA_MEND_REROUTE = edited the route session takes out the edited nets' wires alone.
+export KENORA_MEND_REROUTE ?= all
+
 MEND_RUN = $(TIME_CMD) $(OPENROAD_CMD) -no_splash
 
 kenora-eco-mend:

@@ -1,8 +1,9 @@
-# MEND OF THE ECO: ROUTING OF THE EDITED NETS
+# MEND OF THE ECO: ROUTING
 # Reads the mended placement (6_1_mend_hold.odb) and the nets that the mend's sessions edited
-# (6_1_mend_nets.txt), takes out those nets' wires only and routes them again, globally along new guides and then
-# in detail; every other net keeps the wires that the ECO's route gave it and that the mend's extraction read.
-# Antenna rounds follow as in the ECO, and the result is written as 6_1_mend_route.odb.
+# (6_1_mend_nets.txt), which the global router routes again along new guides; every other net keeps its guides.
+# With KENORA_MEND_REROUTE = all (flow/eco_mend.mk) every signal wire goes and the detailed router routes every
+# net along its guides, as the ECO does; with edited, only the edited nets' wires go and the other nets keep the
+# ECO's wires. Antenna rounds follow as in the ECO, and the result is written as 6_1_mend_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_mend_hold.odb 6_1_fill.sdc
 source [file join [file dirname [info script]] eco_procs.tcl]
