@@ -34,8 +34,7 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.tcl
 ECO_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl flow/corner_spef.tcl \
   flow/eco_hold_view.tcl flow/check_supplies.tcl
-FINAL_INPUTS = flow/eco_mend.mk flow/eco_mend_design.tcl flow/eco_mend_hold.tcl flow/eco_mend_route.tcl \
-  flow/eco_mend_finish.tcl
+FINAL_INPUTS = flow/finish.mk
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl tests/handoff_common.tcl \
   $(sort $(wildcard flow/handoff_*.tcl tests/check_handoff_*.tcl)) \
@@ -125,11 +124,11 @@ $(STAMP)/routed_eco.done: $(STAMP)/routed_eco.sha $(STAMP)/route.done
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_eco.odb
 	touch $@
 
-# The ECO's mend (flow/eco_mend.mk, flow target kenora-eco-mend) reads 6_1_eco.odb, repairs what the ECO left
-# (slew and capacitance on its new nets, hold at the fast corner alone, antenna nets), routes only the nets it
-# edited and writes 6_1_fill.odb, from which the final report and the GDS follow.
+# The final report and the GDS follow from the ECO's result. The ECO's mend (flow/eco_mend.mk, flow target
+# kenora-eco-mend, which reads 6_1_eco.odb and writes 6_1_fill.odb) is not part of this stage: run 37, its one
+# run, left 368 open nets and 3,700 routing markers, all but a few on clock nets (runs/r37_mend.rst).
 $(STAMP)/final.done: $(STAMP)/final.sha $(STAMP)/routed_eco.done
-	$(ORFS) kenora-eco-mend
+	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(BUILD))/routed.png

@@ -1,5 +1,6 @@
 # The ECO's mend, on the routed database that the ECO wrote (6_1_eco.odb), inside the flow's make so that it
-# sees the flow's libraries, corners and settings. Each session writes a database that the next one reads:
+# sees the flow's libraries, corners and settings. It is not part of make final: its one run, run 37, left open
+# clock nets (runs/r37_mend.rst). Each session writes a database that the next one reads:
 #   - flow/eco_mend_design.tcl, both corners: slew, capacitance and fanout, and the antenna nets;
 #   - flow/eco_mend_hold.tcl, the fast corner alone: hold, the forwarded clocks' outputs included;
 #   - flow/eco_mend_route.tcl: routes the nets that the two edited, with diode rounds;

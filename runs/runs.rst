@@ -572,3 +572,15 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; 1 antenna net
      - 1,215,537
      - ``r36_release_1_3.rst``
+   * - 37
+     - run 36's ECO result; mend at ``51ccfdf`` (design session), ``9c38c46`` (hold, whole route, finish)
+     - the ECO's mend on release 1.3 (fast-corner hold, slew repair, larger gate for antenna nets, whole new
+       route): sign-off FAIL with 368 open nets and about 3,700 markers on clock nets; not a candidate, and taken
+       out of ``make final``; an edited-nets-only route stalled in the detailed router and was stopped
+     - +0.224 (mend's extracted view)
+     - -
+     - -0.020 ns at 9 ``A_DIN`` pins; ``b_tx`` +0.300 ns
+     - none
+     - 0 router markers; sign-off: 368 open nets, 3,707 markers, 4 antenna nets (clock nets)
+     - -
+     - ``r37_mend.rst``

@@ -15,7 +15,9 @@ that is the command's own (the `routing:top_layer` 'tool:' row), and each releas
 alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
 sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below); run 35, with a
 fix for the first, did not reach sign-off. Release 1.3's layout (run 36) fails sign-off on one antenna net, hold
-at 14 macro pins and one line output, and 6 slew and capacitance pins (below).
+at 14 macro pins and one line output, and 6 slew and capacitance pins (below). A mend of that layout's ECO (run 37)
+repaired the hold items and the antenna net in its own views but left open clock nets, so it is not a candidate
+and `make final` does not run it.
 
 Main builds release 1.3: release 1.2 (a new base revision from synthesis with release 1.1's function and clock
 gates on every register bank that holds, to take at most 75.0 mW in the workload's peak window) with three
@@ -318,8 +320,20 @@ Open (`signoff/pending`, and below):
   capacitance at three, in the full rows beside the slot buffers (the slew pins and the largest capacitance are
   one net, `u_line_port/dn_data_in[31]`, with a tree-stage hold buffer 160 um and the ECO's about 420 um from
   it). The ECO stage leaves hold buffers where legalization puts them, and its test on the tree database covered
-  repair buffers only. The fixes to come are a jumper round after the diode rounds, room beside the slot buffers' pins,
-  and a fast-corner hold repair of those pins and of `b_tx` and `b_tx_en`; none was tried.
+  repair buffers only.
+- The ECO's mend (`flow/eco_mend.mk`, since `233098b`, `51ccfdf`, `9c38c46`; record `runs/r37_mend.rst`) is the
+  fix for those items: hold repair with the fast corner alone, the forwarded clocks' outputs included; slew and
+  capacitance repair on the ECO's extracted parasitics; a larger gate where diodes leave an antenna net (a
+  `sg13g2_buf_8` clears run 36's net). Jumper insertion was tried on run 36's routed database and did nothing
+  there. Run 37, the mend on run 36's ECO result, is not a candidate: its sign-off read 368 open nets and about 3,700
+  routing markers, nearly all on clock nets, and 4 antenna nets, all clock nets. Its whole route took out and routed
+  again every signal net, clock nets included, as the ECO's does without such damage; the cause is not found. Its own views read what the mend did gain: `b_tx` output hold +0.300 ns (run 36:
+  -0.012), the line-side `A_BIST` pins met, `wire15908`'s antenna net cleared by a `sg13g2_buf_8`, and sign-off's
+  slew and capacitance items empty (on a layout with open nets, so not a pass). Hold at nine `u_slot_dn`
+  `A_DIN` pins read -0.020 ns after the mend's whole new route, which moved hold by more than its 0.1 ns margin.
+  Routing only the edited nets among the kept wires stalled in the detailed router (75 minutes in one
+  iteration). `make final` therefore builds run 36's layout again, without the mend; release 1.3 stays as run
+  36 left it.
 - The ECO stage picks out hold buffers by the repair's `hold` name prefix, and the global-route hook wraps the
   flow's `repair_timing_helper` to pass `-setup`; both follow the flow's present names.
 - The hand-off SDC check now accepts a register input whose every path is bounded by `set_max_delay`; its bad-input
@@ -424,11 +438,10 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
-  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the ECO's mend (`flow/eco_mend.mk`, flow
-  target `kenora-eco-mend`: slew and capacitance repair on extracted parasitics, hold repair with the fast
-  corner alone, a larger gate on antenna nets that diodes leave, routing of the edited nets only), the final
-  report and the GDS; `make gds` adds the seal ring and fill. A change to the mend's scripts reruns the mend
-  alone.
+  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the final report and the GDS; `make gds`
+  adds the seal ring and fill. The ECO's mend (`flow/eco_mend.mk`, flow target `kenora-eco-mend`, from
+  `6_1_eco.odb` to `6_1_fill.odb`) stays in the tree outside `make final`: its one run (run 37, at `9c38c46`)
+  left open clock nets.
 - Functional ECO on the final database: with a change's patches in `eco/` and its sign-off configuration in
   `signoff/kenora_eco.toml` (release 1.1's, at `8bbc413`, is the example), `make eco` builds the ECO in
   `build/eco` from the build in `build/kenora`, and `make signoff-eco` runs its sign-off command and the
