@@ -104,7 +104,11 @@ The open nets are clock nets (the clock roots ``a_clk_core``, ``core_clk_core`` 
 and the markers lie on clock nets nearly all, as in run 11, whose kept wires had passed through an extraction.
 Here no session that wrote a database extracted, and the mend's route session ended at 0 markers in the
 router's own check; the route session's write ended with an error that names only ``FLW``, and the finish
-session's detailed route followed. Which of them left the clock wiring so is not found. With open clock nets,
+session's detailed route followed. Which of them left the clock wiring so is not found. Every net with two pins
+or more holds a wire in the route session's and the finish session's databases, as in the ECO's, so the opens
+are breaks inside wires, not nets left unrouted. One difference from the ECO stands out: the ECO starts the
+incremental global route before its edits and takes the wires out after them, where the mend's route session
+takes every wire out first and then starts it; this was not tried either way. With open clock nets,
 the slack, power and IR figures of this run are not to be trusted, and the empty slew and capacitance items are
 no pass. The checks that passed include lock, design, structure, placement, bench, grid, corners, crossings,
 coverage, equivalence, clocks, constraints and IR.
