@@ -99,6 +99,12 @@ Sign-off
         fail opens: 368 of 53129 signal nets open: clknet_2_0_0_pdm_clk_0_core_regs, ... and 363 more
         fail rules/Metal_Spacing/Metal2: 2568; Metal3: 463; Metal4: 61; Metal5: 4
         fail rules/Min_Area/Metal2: 254; Metal3: 304; Metal4: 53
+  FAIL  drc          3 of 11 items passed
+        fail rule/M2.b: 2161; rule/M2.e: 661; rule/M3.b: 408; ...
+  FAIL  lvs          25 of 26 items passed
+        fail opens: 368 opens: clknet_4_4_0_u_core/gen_column[0].u_column/datapath_clk is in 2 pieces, ...
+  SIGNOFF FAIL kenora (not signed off): 22 passed; failed: routing, drc, lvs, parasitics, slack, electrical;
+  open: antenna; not applicable: frozen, rebuilt, levels, faults, record
 
 The open nets are clock nets (the clock roots ``a_clk_core``, ``core_clk_core`` and ``tdm_bclk_core`` among them)
 and the markers lie on clock nets nearly all, as in run 11, whose kept wires had passed through an extraction.
@@ -111,12 +117,15 @@ incremental global route before its edits and takes the wires out after them, wh
 takes every wire out first and then starts it; this was not tried either way. With open clock nets,
 the slack, power and IR figures of this run are not to be trusted, and the empty slew and capacitance items are
 no pass. The checks that passed include lock, design, structure, placement, bench, grid, corners, crossings,
-coverage, equivalence, clocks, constraints and IR.
+coverage, equivalence, clocks, constraints, IR, power, gate-level runs (24 of 24) and mutants. The run's figures
+were not recorded in ``runs/signoff.csv``, which keeps run 36's.
 
 Outcome
 -------
 
-Run 37 is not a candidate, and ``make final`` no longer runs the mend: main builds run 36's layout again.
+Run 37 is not a candidate, and ``make final`` no longer runs the mend: main builds run 36's layout again
+(``make final`` at ``eef41f3`` on run 36's build, from its ECO result, ran to the GDS; sign-off was not run on
+it again).
 The mend's scripts stay in the tree (flow target ``kenora-eco-mend``, at ``9c38c46``). What its own views showed,
 before the damage is understood:
 
