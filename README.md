@@ -283,8 +283,9 @@ Closed:
   (`2861f15`).
 - CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32, in 15.2
   minutes at `484d686`, in 30.4 minutes at `4c6ce06` with an empty home, beside run 35's ECO stage on ten
-  threads, and for release 1.3 in 20.4 minutes at `6b8742c` and 17.3 minutes at `58d2a20`, each with an empty
-  home; later commits change documents, `signoff/pending` and the hand-off SDC check, which CI does not run.
+  threads, and for release 1.3 in 20.4 minutes at `6b8742c`, 17.3 minutes at `58d2a20`, 17.2 minutes at
+  `30c4947` (beside run 37's mend) and 15.4 minutes at `d4d4779`, each with an empty home; the commits after
+  `d4d4779` change run records and the README only.
 - The TDM transmit word (run 33: -0.509 ns over about 680 um of wire behind the slot buffers' read pins): each
   slot buffer's read data goes into a register of its own beside the macro, behind its own clock gate, and the
   select follows the registers (`f31f6e0`; specification, Clock gating). Run 34's worst setup path is elsewhere
