@@ -322,13 +322,14 @@ Open (`signoff/pending`, and below):
   one net, `u_line_port/dn_data_in[31]`, with a tree-stage hold buffer 160 um and the ECO's about 420 um from
   it). The ECO stage leaves hold buffers where legalization puts them, and its test on the tree database covered
   repair buffers only.
-- The ECO's mend (`flow/eco_mend.mk`, since `233098b`, `51ccfdf`, `9c38c46`; record `runs/r37_mend.rst`) is the
-  fix for those items: hold repair with the fast corner alone, the forwarded clocks' outputs included; slew and
+- The ECO's mend (`flow/eco_mend.mk`, since `233098b`, `51ccfdf`, `9c38c46`; record `runs/r37_mend.rst`) was written to
+  mend those items: hold repair with the fast corner alone, the forwarded clocks' outputs included; slew and
   capacitance repair on the ECO's extracted parasitics; a larger gate where diodes leave an antenna net (a
   `sg13g2_buf_8` clears run 36's net). Jumper insertion was tried on run 36's routed database and did nothing
   there. Run 37, the mend on run 36's ECO result, is not a candidate: its sign-off read 368 open nets and about 3,700
   routing markers, nearly all on clock nets, and 4 antenna nets, all clock nets. Its whole route took out and routed
-  again every signal net, clock nets included, as the ECO's does without such damage; the cause is not found. Its own views read what the mend did gain: `b_tx` output hold +0.300 ns (run 36:
+  again every signal net, clock nets included, as the ECO's does without such damage; the cause is not found.
+  Its own views read what the mend did gain: `b_tx` output hold +0.300 ns (run 36:
   -0.012), the line-side `A_BIST` pins met, `wire15908`'s antenna net cleared by a `sg13g2_buf_8`, and sign-off's
   slew and capacitance items empty (on a layout with open nets, so not a pass). Hold at nine `u_slot_dn`
   `A_DIN` pins read -0.020 ns after the mend's whole new route, which moved hold by more than its 0.1 ns margin.
