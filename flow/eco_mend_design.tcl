@@ -29,11 +29,6 @@ eco_repair_design $block
 # repair put them when legalization carries them more than 20 um.
 eco_legalize $block $cells_before 1 5
 
-set edited [eco_edited_nets $block $cells_before $nets_before eco_mend_design]
-set file [open $::env(RESULTS_DIR)/6_1_mend_nets.txt a]
-foreach name $edited {
-  puts $file $name
-}
-close $file
+eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_design]
 report_worst_slack -max -digits 3
 orfs_write_db $::env(RESULTS_DIR)/6_1_mend_design.odb

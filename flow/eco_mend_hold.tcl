@@ -56,10 +56,5 @@ repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
 # New cells go back where the repair put them when legalization carries them more than 20 um.
 eco_legalize $block $cells_before 1 5
 
-set edited [eco_edited_nets $block $cells_before $nets_before eco_mend_hold]
-set file [open $::env(RESULTS_DIR)/6_1_mend_nets.txt a]
-foreach name $edited {
-  puts $file $name
-}
-close $file
+eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_hold]
 orfs_write_db $::env(RESULTS_DIR)/6_1_mend_hold.odb

@@ -276,3 +276,13 @@ proc eco_antenna_resize { block report } {
   puts "eco_mend: [llength $flagged] antenna pins, $resized cleared by a larger cell"
   return $resized
 }
+
+# Appends NAMES to the list of nets that the mend's sessions edited (6_1_mend_nets.txt), which
+# flow/eco_mend_route.tcl routes again.
+proc eco_list_nets { names } {
+  set file [open $::env(RESULTS_DIR)/6_1_mend_nets.txt a]
+  foreach name $names {
+    puts $file $name
+  }
+  close $file
+}
