@@ -152,10 +152,12 @@ low: ``tdm_bclk`` rises where ``d`` becomes a multiple of 4, ``pdm_clk`` where i
 a TDM frame starts where ``d`` becomes 0.
 
 The divider is steered so that ``d`` becomes 0 on the ``a_clk`` edge that samples downstream bit 512 on ``a_rx``.
-``d`` holds on an edge when, after the edge before, ``d`` differs from its target and ``d[1:0]`` is 3. A hold
-lengthens one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around it) by one line period and never makes a
-short pulse. After a new lock the divider reaches its target within 5,115 line cycles (five frames), and it does
-not move while lock is held. Before lock the target follows the A bit counter, which the sync search reloads.
+``d`` holds on an edge when, after the edge before, ``d`` differs from its target, ``d[1:0]`` is 3 and ``d`` did
+not hold on that edge. On the edge after a sync search reload, the target is still the one that the count would
+have given without the reload. A hold lengthens one low phase of ``tdm_bclk`` (and the ``pdm_clk`` phase around
+it) by one line period and never makes a short pulse. After a new lock the divider reaches its target within 5,115
+line cycles (five frames), and it does not move while lock is held. Before lock the target follows the A bit
+counter, which the sync search reloads.
 
 In a line reset ``d`` is 0 and both divided clocks are held high, so the first TDM frame after the reset starts
 without a rising edge of either and without ``tdm_fsync``. In test mode ``b_clk``, ``tdm_bclk`` and every
@@ -362,7 +364,8 @@ cycles after the matching downstream bit arrived on ``a_rx``.
 
 A ``CONTROL`` write decoded in A superframe s - 1 switches ``b_enable`` for superframe s, on the edge that
 launches downstream bit 0 of s on ``b_tx``, four edges after the one that samples it on ``a_rx``. ``b_tx_en``
-changes on that edge. When ``b_enable`` is cleared, ``a_tx`` forwards ``b_rx`` up to the bit sampled with
+changes on that edge. A write decoded before a line reset switches ``b_enable`` at the first wrap of the A bit
+counter after the reset. When ``b_enable`` is cleared, ``a_tx`` forwards ``b_rx`` up to the bit sampled with
 downstream bit 1,023 of s - 1, and then carries the whole originated superframe s, from its sync word on, which
 counts as superframe s. When it is set, the originated superframe s - 1 goes out whole, and ``a_tx`` then carries
 ``b_rx`` from the bit sampled with downstream bit 0 of s. A forwarded superframe taken up after its bit 16 passes

@@ -289,7 +289,9 @@ Clock dividers
 bit clock is high while ``d[1]`` is low, so ``mic_clk`` rises when ``d`` is a multiple of 16 and ``tdm_bclk``
 rises when ``d`` is a multiple of 4. The TDM frame starts when ``d`` is 0. The target of ``d`` is the A bit
 counter plus 512 (modulo 1,024), so a TDM frame starts at A bit 512. Every line cycle ``d`` counts up by one,
-except that ``d`` holds on an edge when, after the edge before, ``d`` differs from its target and ``d[1:0]`` is 3.
+except that ``d`` holds on an edge when, after the edge before, ``d`` differs from its target, ``d[1:0]`` is 3 and
+``d`` did not hold on that edge. On the edge after a sync search reload, the target is still the one that the count
+would have given without the reload.
 A hold lengthens one low phase of ``tdm_bclk`` (and the ``mic_clk`` phase around it) by a line period and never
 makes a short pulse. Each hold closes the offset by one in five line cycles, so after a new lock the divider meets
 its target within 5,115 line cycles (five frames), and it does not move while lock is held. ``d`` is reset to 0 by
@@ -631,9 +633,9 @@ start of superframe m.
 
 - Inserted slots. Every valid flag is clear when the hold ends, and a slot carries zero until the core has
   rewritten its row. At step n the core writes every row from its write index, which was frozen through BIST, up
-  to row n + 2, and it sets each flag only once the whole row is written. Extract slots are written only in rows
-  n + 1 and n + 2. That includes row n - 1, while an
+  to row n + 2, and it sets each flag only once the whole row is written. That includes row n - 1, while an
   upstream superframe latched at n - 1 can still be being sent, so its later slots can carry whole source words.
+  Extract slots are written only in rows n + 1 and n + 2.
   From superframe n + 3 on every inserted slot carries core data by the usual rules (Slot buffers and the core
   side). In superframes n - 1 to n + 2 a slot carries zero or a whole word of its own source, never a March
   pattern or a word read from the buffer before BIST. The core keeps its source words through BIST, so that word
