@@ -165,6 +165,10 @@ export KENORA_C_SCALE_TYP = 1.0
 # (flow/eco_hold_view.tcl), far more than its setup repair's resizing takes off a path.
 export KENORA_ECO_HOLD_REACH = 0.2
 
+# Hold (ns) that the ECO asks of the slot buffers' port A pins beyond its margin, for the new routes of the
+# line side's clock trees (flow/eco.tcl): run 36's reroute took up to 0.203 ns of hold from them.
+export KENORA_ECO_SLOT_HOLD_ALLOWANCE = 0.2
+
 include $(FLOW_DIR)/checks.mk
 include $(FLOW_DIR)/finish.mk
 include $(FLOW_DIR)/eco.mk

@@ -66,11 +66,35 @@ if { $mixed_only != {} } {
 }
 puts "eco: [llength $mixed_only] endpoints within the reach here and not at the fast corner alone are false for hold"
 
+# REROUTE ALLOWANCE AT THE SLOT BUFFERS' PORT A
+# The ECO routes every signal net again, clock nets included (below), and the line side's two trees share only
+# the line clock's multiplexer: the slot buffers' port A is clocked from the register tree (b_clk_core_regs) and
+# its commands and data are launched from the other (b_clk_core). In run 36 the fast corner's hold at those pins
+# moved by up to -0.203 ns between the ECO's input and its result, where over 99% of endpoints moved by less than
+# 0.1 ns: the stage from clkbuf_2_2_0_b_clk_core (a 2.2 mm branch) to clkbuf_leaf_3_b_clk_core took 0.333 ns
+# before the new routes and 0.172 ns after them, so the launch came 0.147 ns earlier, and the capture came
+# 0.042 ns later. Sign-off then read -0.049 ns at u_slot_up A_BIST_REN, and 14 pins under 0. The repair here
+# asks those pins for KENORA_ECO_SLOT_HOLD_ALLOWANCE ns of hold beyond the margin: the clocks' hold uncertainty
+# (0.05 ns, constraints/kenora_functional.sdc) at the two clock pins of each slot buffer's port A is raised by it.
+# Their setup slack is about 19.9 ns.
+set slot_allowance $::env(KENORA_ECO_SLOT_HOLD_ALLOWANCE)
+foreach macro {u_core/u_slot_up/u_macro u_core/u_slot_dn/u_macro} {
+  set_clock_uncertainty -hold [expr { 0.05 + $slot_allowance }] [get_pins "$macro/A_CLK $macro/A_BIST_CLK"]
+}
+puts "eco: hold at the slot buffers' port A repaired with $slot_allowance ns of reroute allowance"
+
 # EDITS
 # Fill cells leave the rows first, so that new and resized cells find room; they come back at the end.
 remove_fillers
 lassign [eco_snapshot $block] cells_before nets_before
 global_route -start_incremental
+
+# OUTPUTS AGAINST THE FORWARDED CLOCKS
+# This session leaves hold towards b_clk_out and tdm_bclk_out out (above), and the fast corner alone times it
+# (flow/eco_hold_view.tcl). An output under the margin there gets delay cells at its pad's input, since
+# repair_timing here cannot see it: run 36's sign-off read b_tx at -0.012 ns against b_clk_out, +0.002 ns before
+# the ECO, and no stage had repaired it.
+eco_output_hold $near $eco_hold_margin $eco_setup_margin
 
 eco_repair_design $block
 
@@ -79,6 +103,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Cells that the edits left as they were are locked, so that legalization moves only new and resized cells.
+eco_legalize $block $cells_before
+
+# Hold buffers come after the slew repair and are left where legalization puts them, and run 36's sign-off read
+# slew and capacitance over the limits on three nets that they and the legalization made
+# (u_line_port/dn_data_in[31], 424.2 fF, with a hold buffer 420 um from its register; wire16018, carried
+# 39.9 um, 339.2 fF). Slew, capacitance and fanout are repaired once more on the legal placement.
+eco_repair_design $block
 eco_legalize $block $cells_before
 
 # Nets that are new, lost or gained a pin, or touch a cell that moved, resized or turned get new global routes.
@@ -115,6 +146,39 @@ while { [check_antennas] && $antenna_rounds < 5 } {
   repair_antennas -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_args
   incr antenna_rounds
+}
+# A net that the diodes leave over the ratio gets a larger gate at its flagged pin (flow/eco_procs.tcl): in run
+# 36 five rounds left wire15908/A (a sg13g2_buf_4) at a Metal2 ratio of 216.23, its five diodes within 20 um of
+# the pin, on a Metal2 run of 316 um beside two macros with no row to split it; a sg13g2_buf_8 there passes. The
+# resized cells are legalized and their nets routed again, as a diode round routes its nets.
+set resize_rounds 0
+while { [check_antennas] && $resize_rounds < 2 } {
+  lassign [eco_snapshot $block] cells_round nets_round
+  global_route -start_incremental
+  set resized [eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_eco_antennas_left_$resize_rounds.log]
+  if { $resized > 0 } {
+    eco_legalize $block $cells_round 1 5
+    set wires 0
+    foreach name [eco_edited_nets $block $cells_round $nets_round eco_antenna_resize] {
+      set net [$block findNet $name]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+      }
+    }
+    puts "eco: $wires wires taken out around the resized cells"
+    global_connect
+  }
+  global_route -end_incremental -allow_congestion
+  if { $resized == 0 } {
+    break
+  }
+  detailed_route {*}$route_args
+  if { [check_antennas] } {
+    repair_antennas -ratio_margin 10 -allow_congestion
+    detailed_route {*}$route_args
+  }
+  incr resize_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if { ![design_is_routed] } {

@@ -247,7 +247,7 @@ proc eco_antenna_resize { block report } {
     set inst [$sink getInst]
     set master [$inst getMaster]
     if { ![regexp {^(.*)_(\d+)$} [$master getName] -> family size] } {
-      puts "eco_mend: $pin_name ([$master getName]) has no drive suffix and keeps its cell"
+      puts "eco: $pin_name ([$master getName]) has no drive suffix and keeps its cell"
       continue
     }
     set sizes {}
@@ -262,7 +262,7 @@ proc eco_antenna_resize { block report } {
     foreach candidate [lsort -integer -index 0 $sizes] {
       $inst swapMaster [lindex $candidate 1]
       if { [check_antennas -net $net_name] == 0 } {
-        puts "eco_mend: [$inst getName] [$master getName] -> [[lindex $candidate 1] getName] clears the antenna at $pin_name"
+        puts "eco: [$inst getName] [$master getName] -> [[lindex $candidate 1] getName] clears the antenna at $pin_name"
         set done 1
         incr resized
         break
@@ -270,10 +270,10 @@ proc eco_antenna_resize { block report } {
     }
     if { !$done } {
       $inst swapMaster $master
-      puts "eco_mend: no larger size of [$master getName] clears the antenna at $pin_name"
+      puts "eco: no larger size of [$master getName] clears the antenna at $pin_name"
     }
   }
-  puts "eco_mend: [llength $flagged] antenna pins, $resized cleared by a larger cell"
+  puts "eco: [llength $flagged] antenna pins, $resized cleared by a larger cell"
   return $resized
 }
 
@@ -285,4 +285,50 @@ proc eco_list_nets { names } {
     puts $file $name
   }
   close $file
+}
+
+# Outputs under MARGIN of hold at the fast corner alone (NEAR: endpoint name to its slack there) get delay cells
+# at their pad's input pin: one sg13g2_dlygate4sd3_1 for each 0.2 ns short, about its least delay there at the
+# fast corner (0.23 ns on a slot buffer's pin in a trial on run 36's result). An output keeps its cells only where
+# its setup slack is over 1 ns for each, about the cell's delay at the slow corner, plus the ECO's setup margin.
+# The cells' names begin with "hold", so that legalization leaves them where it puts them (eco_legalize).
+proc eco_output_hold { near margin setup_margin } {
+  set inserted 0
+  dict for {name slack} $near {
+    if { $slack >= $margin || [get_ports -quiet $name] == "" } {
+      continue
+    }
+    set port [get_ports $name]
+    set cells [expr { int(ceil(($margin - $slack) / 0.2)) }]
+    set setup [find_timing_paths -path_delay max -to $port -endpoint_path_count 1]
+    if { $setup == {} } {
+      utl::error FLW 967 "eco_output_hold: $name has no setup path"
+    }
+    set setup_slack [[lindex $setup 0] slack]
+    if { $setup_slack < $cells * 1.0 + $setup_margin } {
+      puts [format "eco: %s misses hold by %.3f ns against the margin, but its setup slack of %.3f ns leaves no room" \
+              $name [expr { $margin - $slack }] $setup_slack]
+      continue
+    }
+    set pad_input ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+      set cell [get_cells -of_objects $pin]
+      set input [get_pins -quiet [get_full_name $cell]/c2p]
+      if { $input != "" } {
+        set pad_input $input
+      }
+    }
+    if { $pad_input == "" } {
+      utl::error FLW 968 "eco_output_hold: no pad input pin found for $name"
+    }
+    for { set k 0 } { $k < $cells } { incr k } {
+      set tag [string map {[ _ ] _} $name]_$k
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_input \
+        -buffer_name hold_output_$tag -net_name hold_output_net_$tag
+      incr inserted
+    }
+    puts [format "eco: %s at %.3f ns of hold at the fast corner alone gets %d delay cells at %s" \
+            $name $slack $cells [get_full_name $pad_input]]
+  }
+  puts "eco: $inserted delay cells at outputs"
 }
