@@ -304,7 +304,7 @@ proc eco_output_hold { near margin setup_margin } {
     if { $setup == {} } {
       utl::error FLW 967 "eco_output_hold: $name has no setup path"
     }
-    set setup_slack [[lindex $setup 0] slack]
+    set setup_slack [sta::format_time [[lindex $setup 0] slack] 3]
     if { $setup_slack < $cells * 1.0 + $setup_margin } {
       puts [format "eco: %s misses hold by %.3f ns against the margin, but its setup slack of %.3f ns leaves no room" \
               $name [expr { $margin - $slack }] $setup_slack]
