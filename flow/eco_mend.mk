@@ -1,24 +1,18 @@
 # The ECO's mend, on the routed database that the ECO wrote (6_1_eco.odb), inside the flow's make so that it
-# sees the flow's libraries, corners and settings. It is not part of make final: its one run, run 37, left open
-# clock nets (runs/r37_mend.rst). Each session writes a database that the next one reads:
+# sees the flow's libraries, corners and settings. Each session writes a database that the next one reads:
 #   - flow/eco_mend_design.tcl, both corners: slew, capacitance and fanout, and the antenna nets;
-#   - flow/eco_mend_hold.tcl, the fast corner alone: hold, the forwarded clocks' outputs included;
-#   - flow/eco_mend_route.tcl: routes the nets that the two edited, with diode rounds;
-#   - flow/eco_mend_finish.tcl: a larger gate where the diodes leave a net over the antenna ratio, the fill
-#     cells, and 6_1_fill.odb.
+#   - flow/eco_mend_hold.tcl, the fast corner alone: hold, the forwarded clocks' outputs included; the nets that
+#     the two sessions edited lose their wires;
+#   - flow/eco_route.py, the held-wire router of the functional ECO: every net with a wire is held as it is, the
+#     others are routed, in rounds that release held nets in the way, with diode rounds;
+#   - flow/eco_mend_finish.tcl: the fill cells, and 6_1_fill.odb.
 # Extraction runs in sessions of its own (flow/eco_extract.tcl), before the mend and after it, and the hold view
 # after it is read with the fast corner alone again (KENORA_MEND_CHECK).
 
 .PHONY: kenora-eco-mend
 
-# The route session takes out every signal wire and routes all nets again along their guides, as the ECO does
-# (flow/eco.tcl), with the edited nets' guides new; the hold session then repairs to the ECO's 0.1 ns margin.
-# Routing the edited nets alone, among the kept wires, stalled: on run 37's mend the detailed router spent 75
-# minutes on one worker in its sixth iteration and stood at 70 markers after it, where the whole route reached 0
-# in 37 minutes. With KENORA_MEND_REROUTE = edited the route session takes out the edited nets' wires alone.
-export KENORA_MEND_REROUTE ?= all
-
 MEND_RUN = $(TIME_CMD) $(OPENROAD_CMD) -no_splash
+MEND_PYTHON = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -python
 
 kenora-eco-mend:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -28,7 +22,12 @@ kenora-eco-mend:
 	  | tee $(LOG_DIR)/6_0_mend_before.log
 	set -o pipefail; $(MEND_RUN) $(FLOW_DIR)/eco_mend_design.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_design.log
 	set -o pipefail; CORNERS=fast $(MEND_RUN) $(FLOW_DIR)/eco_mend_hold.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_hold.log
-	set -o pipefail; $(MEND_RUN) $(FLOW_DIR)/eco_mend_route.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_route.log
+	set -o pipefail; round=0; while true; do \
+	  $(MEND_PYTHON) $(FLOW_DIR)/eco_route.py $(RESULTS_DIR)/6_1_mend_hold.odb $(RESULTS_DIR)/6_1_mend_route.odb \
+	    $(REPORTS_DIR)/6_0_mend_route.txt $$round 2>&1 | tee $(LOG_DIR)/6_0_mend_route_$$round.log; status=$$?; \
+	  case $$status in 0) break ;; 3) round=$$((round + 1)) ;; 4) round=3 ;; *) exit 1 ;; esac; \
+	  [ $$round -le 3 ] || exit 1; \
+	done
 	set -o pipefail; $(MEND_RUN) $(FLOW_DIR)/eco_mend_finish.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_finish.log
 	set -o pipefail; KENORA_ECO_PHASE=mended $(MEND_RUN) $(FLOW_DIR)/eco_extract.tcl 2>&1 \
 	  | tee $(LOG_DIR)/6_0_mend_after.log

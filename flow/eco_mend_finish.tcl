@@ -1,36 +1,15 @@
-# MEND OF THE ECO: ANTENNA NETS LEFT BY THE DIODES, FILL
-# Reads the mend's routed database (6_1_mend_route.odb). A net that the diode rounds leave over the antenna
-# ratio gets a larger gate at its flagged pin (flow/eco_procs.tcl): in run 37's first mend the rounds left one
-# net of the new routes after two rounds, as the ECO's five had left wire15908/A in run 36. The resized cells are
-# legalized, their nets routed again, and the fill cells come back. The result is written as 6_1_fill.odb.
+# MEND OF THE ECO: FILL
+# Reads the mend's routed database (6_1_mend_route.odb, from the held-wire router flow/eco_route.py, whose diode
+# rounds leave no antenna net or stop), puts the fill cells back and writes 6_1_fill.odb. No router runs here:
+# the detailed router, given wires read back from a database, does not take them back cleanly. In run 37's mend
+# it found 1,498 markers at its first iteration on a database that it had itself left at 0, and sign-off then
+# read 368 open nets, nearly all clock nets; on run 36's ECO result, which sign-off had found clean, it found
+# 1,449 markers (1,417 of them Metal2 spacing) at its first iteration with no net changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_mend_route.odb 6_1_fill.sdc
 source [file join [file dirname [info script]] eco_procs.tcl]
 set block [ord::get_db_block]
-remove_fillers
 
-if { [check_antennas] } {
-  lassign [eco_snapshot $block] cells_before nets_before
-  global_route -start_incremental
-  set resized [eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_left.log]
-  if { $resized > 0 } {
-    eco_legalize $block $cells_before 1 5
-    set wires 0
-    foreach name [eco_edited_nets $block $cells_before $nets_before eco_mend_finish] {
-      set net [$block findNet $name]
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr wires
-      }
-    }
-    puts "eco_mend_finish: $wires wires taken out"
-    global_connect
-  }
-  global_route -end_incremental -allow_congestion
-  if { $resized > 0 } {
-    detailed_route {*}[eco_route_args $::env(REPORTS_DIR)/6_0_mend_finish_drc.rpt]
-  }
-}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_mend_antennas.log
 if { ![design_is_routed -verbose] } {
   utl::error FLW 965 "The ECO's mend left unrouted nets."

@@ -30,15 +30,9 @@ set block [ord::get_db_block]
 unset_path_exceptions -hold -to [get_clocks {tdm_bclk_out pdm_clk_out* b_clk_out}]
 set_false_path -hold -to [get_clocks {pdm_clk_out*}]
 
-# Hold is repaired to the flow's margin, HOLD_SLACK_MARGIN, where the mend routes only the nets that it edits
-# and the other nets keep the wires that this view extracted. Where it routes every signal net again
-# (KENORA_MEND_REROUTE = all, flow/eco_mend_route.tcl), the margin is the ECO's, 0.1 ns, for the same reason
-# as there (flow/eco.tcl).
-if { [info exists ::env(KENORA_MEND_REROUTE)] && $::env(KENORA_MEND_REROUTE) == "all" } {
-  set margin 0.1
-} else {
-  set margin $::env(HOLD_SLACK_MARGIN)
-}
+# Hold is repaired to the flow's margin, HOLD_SLACK_MARGIN: the mend routes only the nets that it edits, and
+# every other net keeps the wire that this view extracted (flow/eco_route.py).
+set margin $::env(HOLD_SLACK_MARGIN)
 set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
 puts "eco_mend_hold ($phase): [llength $ends] endpoints under $margin ns of hold slack"
 report_worst_slack -min -digits 3
@@ -57,4 +51,19 @@ repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
 eco_legalize $block $cells_before 1 5
 
 eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_hold]
+
+# The nets that either session edited lose their wires; the held-wire router (flow/eco_route.py) routes every
+# net without a wire and keeps every other wire as it is.
+set file [open $::env(RESULTS_DIR)/6_1_mend_nets.txt]
+set names [lsort -unique [split [string trim [read $file]] \n]]
+close $file
+set wires 0
+foreach name $names {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "eco_mend_hold: [llength $names] edited nets, $wires wires taken out"
 orfs_write_db $::env(RESULTS_DIR)/6_1_mend_hold.odb

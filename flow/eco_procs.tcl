@@ -311,11 +311,11 @@ proc eco_output_hold { near margin setup_margin } {
       continue
     }
     set pad_input ""
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
-      set cell [get_cells -of_objects $pin]
-      set input [get_pins -quiet [get_full_name $cell]/c2p]
-      if { $input != "" } {
-        set pad_input $input
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst findITerm c2p] != "NULL" } {
+        set pad_input [get_pins [$inst getName]/c2p]
       }
     }
     if { $pad_input == "" } {
