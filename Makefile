@@ -34,6 +34,8 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.mk flow/repair_hold.
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/corner_rc.tcl flow/post_fillcell.tcl
 ECO_INPUTS = flow/checks.mk flow/eco.mk flow/eco.tcl flow/eco_procs.tcl flow/eco_extract.tcl flow/corner_spef.tcl \
   flow/eco_hold_view.tcl flow/check_supplies.tcl
+MEND_INPUTS = flow/eco_mend.mk flow/eco_mend_design.tcl flow/eco_mend_hold.tcl flow/eco_mend_finish.tcl \
+  flow/eco_route.py flow/eco_extract.tcl flow/eco_procs.tcl flow/corner_spef.tcl flow/check_supplies.tcl
 FINAL_INPUTS = flow/finish.mk
 GDS_INPUTS = flow/seal_fill.py flow/finish.mk
 HANDOFF_INPUTS = flow/handoff.mk flow/corner_spef.tcl tests/handoff_common.tcl \
@@ -73,7 +75,8 @@ $(eval $(call stage_hash,place,floorplan,$(PLACE_INPUTS),$(call SETTINGS_UNTIL,C
 $(eval $(call stage_hash,cts,place,$(CTS_INPUTS),$(call SETTINGS_UNTIL,ROUTING)))
 $(eval $(call stage_hash,route,cts,$(ROUTE_INPUTS),$(call SETTINGS_UNTIL,FINISHING)))
 $(eval $(call stage_hash,routed_eco,route,$(ECO_INPUTS),cat flow/config.mk))
-$(eval $(call stage_hash,final,routed_eco,$(FINAL_INPUTS),true))
+$(eval $(call stage_hash,mended,routed_eco,$(MEND_INPUTS),true))
+$(eval $(call stage_hash,final,mended,$(FINAL_INPUTS),true))
 $(eval $(call stage_hash,gds,final,$(GDS_INPUTS),true))
 $(eval $(call stage_hash,handoff,gds,$(HANDOFF_INPUTS),true))
 
@@ -124,11 +127,17 @@ $(STAMP)/routed_eco.done: $(STAMP)/routed_eco.sha $(STAMP)/route.done
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_eco.odb
 	touch $@
 
-# The final report and the GDS follow from the ECO's result. The ECO's mend (flow/eco_mend.mk, flow target
-# kenora-eco-mend, which reads 6_1_eco.odb and writes 6_1_fill.odb) is not part of this stage: run 37, its one
-# run, left 368 open nets and 3,700 routing markers, all but a few on clock nets (runs/r37_mend.rst).
-$(STAMP)/final.done: $(STAMP)/final.sha $(STAMP)/routed_eco.done
-	cp $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
+# The ECO's mend (flow/eco_mend.mk, flow target kenora-eco-mend) reads the ECO's result, repairs what the ECO's
+# whole reroute leaves (hold at the fast corner alone, slew and capacitance, antenna nets), routes only the nets
+# that it edits with every other wire held (flow/eco_route.py), and writes 6_1_fill.odb, saved as 6_1_mended.odb.
+$(STAMP)/mended.done: $(STAMP)/mended.sha $(STAMP)/routed_eco.done
+	$(ORFS) kenora-eco-mend
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_mended.odb
+	touch $@
+
+# The final report and the GDS follow from the mend's result.
+$(STAMP)/final.done: $(STAMP)/final.sha $(STAMP)/mended.done
+	cp $(RESULTS)/6_1_mended.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	$(ORFS) kenora-image IMAGE_STAGE=6_final IMAGE_FILE=$(abspath $(BUILD))/routed.png

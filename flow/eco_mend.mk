@@ -9,12 +9,26 @@
 # Extraction runs in sessions of its own (flow/eco_extract.tcl), before the mend and after it, and the hold view
 # after it is read with the fast corner alone again (KENORA_MEND_CHECK).
 
-.PHONY: kenora-eco-mend
+.PHONY: kenora-eco-mend kenora-eco-mend-edit kenora-eco-mend-route
 
 MEND_RUN = $(TIME_CMD) $(OPENROAD_CMD) -no_splash
+
+# Rounds of the held-wire router that may release held nets in the way of the mend's routes (flow/eco_route.py);
+# the round after them is the last. On run 36's ECO result, with three, the last round kept 4 markers through its
+# 64 iterations, three of them between nets that an earlier round had released and held nets. MEND_ROUTE_ROUND
+# restarts at a later round with the nets already released.
+export KENORA_ECO_ROUTE_RELEASE_ROUNDS ?= 6
+MEND_ROUTE_ROUND ?= 0
+
+# Slew and capacitance margins (percent) of the mend's repair (flow/eco_mend_design.tcl).
+export KENORA_MEND_SLEW_MARGIN ?= 20
+export KENORA_MEND_CAP_MARGIN ?= 10
 MEND_PYTHON = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -python
 
-kenora-eco-mend:
+# The flow's make runs serially (-j1), so the edits come before the routes.
+kenora-eco-mend: kenora-eco-mend-edit kenora-eco-mend-route
+
+kenora-eco-mend-edit:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	cp $(RESULTS_DIR)/6_1_eco.odb $(RESULTS_DIR)/6_1_fill.odb
 	rm -f $(RESULTS_DIR)/6_1_mend_nets.txt
@@ -22,11 +36,14 @@ kenora-eco-mend:
 	  | tee $(LOG_DIR)/6_0_mend_before.log
 	set -o pipefail; $(MEND_RUN) $(FLOW_DIR)/eco_mend_design.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_design.log
 	set -o pipefail; CORNERS=fast $(MEND_RUN) $(FLOW_DIR)/eco_mend_hold.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_hold.log
-	set -o pipefail; round=0; while true; do \
+
+kenora-eco-mend-route:
+	set -o pipefail; round=$(MEND_ROUTE_ROUND); while true; do \
 	  $(MEND_PYTHON) $(FLOW_DIR)/eco_route.py $(RESULTS_DIR)/6_1_mend_hold.odb $(RESULTS_DIR)/6_1_mend_route.odb \
 	    $(REPORTS_DIR)/6_0_mend_route.txt $$round 2>&1 | tee $(LOG_DIR)/6_0_mend_route_$$round.log; status=$$?; \
-	  case $$status in 0) break ;; 3) round=$$((round + 1)) ;; 4) round=3 ;; *) exit 1 ;; esac; \
-	  [ $$round -le 3 ] || exit 1; \
+	  case $$status in 0) break ;; 3) round=$$((round + 1)) ;; 4) round=$(KENORA_ECO_ROUTE_RELEASE_ROUNDS) ;; \
+	    *) exit 1 ;; esac; \
+	  [ $$round -le $(KENORA_ECO_ROUTE_RELEASE_ROUNDS) ] || exit 1; \
 	done
 	set -o pipefail; $(MEND_RUN) $(FLOW_DIR)/eco_mend_finish.tcl 2>&1 | tee $(LOG_DIR)/6_0_mend_finish.log
 	set -o pipefail; KENORA_ECO_PHASE=mended $(MEND_RUN) $(FLOW_DIR)/eco_extract.tcl 2>&1 \

@@ -22,7 +22,12 @@ lassign [eco_snapshot $block] cells_before nets_before
 # ANTENNA NETS (flow/eco_procs.tcl)
 eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_before.log
 
-# SLEW, CAPACITANCE AND FANOUT, as the ECO repairs them (diodes set aside), on the extracted parasitics
+# SLEW, CAPACITANCE AND FANOUT, as the ECO repairs them (diodes set aside), on the extracted parasitics, with
+# margins of KENORA_MEND_SLEW_MARGIN and KENORA_MEND_CAP_MARGIN percent in place of the flow's 60 and 30: each
+# net that the mend edits is routed again among held wires, and the ECO has just repaired every net to the
+# flow's margins on its own placement. On run 36's ECO result the flow's margins edited 258 nets.
+set ::env(SLEW_MARGIN) $::env(KENORA_MEND_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(KENORA_MEND_CAP_MARGIN)
 eco_repair_design $block
 
 # Cells that the edits left as they were are locked; new and resized cells, hold buffers too, go back where the

@@ -68,7 +68,9 @@ def digest(shapes):
     return hashlib.sha1(text.encode()).hexdigest()
 
 
-RELEASE_ROUNDS = 3
+# Rounds that may release held nets; the round after them is the last. KENORA_ECO_ROUTE_RELEASE_ROUNDS sets
+# another count (the ECO's mend, flow/eco_mend.mk).
+RELEASE_ROUNDS = int(os.environ.get("KENORA_ECO_ROUTE_RELEASE_ROUNDS", "3"))
 FIRST_ITERATIONS = 6
 LAST_ANTENNA_ITERATIONS = 16
 ANTENNA_ROUNDS = 3
