@@ -32,7 +32,7 @@ eco_repair_design $block
 
 # Cells that the edits left as they were are locked; new and resized cells, hold buffers too, go back where the
 # repair put them when legalization carries them more than 20 um.
-eco_legalize $block $cells_before 1 5
+eco_legalize $block $cells_before 1 5 1
 
 eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_design]
 report_worst_slack -max -digits 3

@@ -68,7 +68,10 @@ proc eco_repair_design { block } {
 # (about 1,100 markers after 18 iterations). HOLD_BACK 1 puts hold buffers back as well, for an ECO that adds
 # few of them. FREE_WINDOW (um) frees the locked cells that near a new or resized cell before the first
 # legalization: in the mend of run 36's ECO a resized register found no room among locked cells (DPL-0036).
-proc eco_legalize { block cells { hold_back 0 } { free_window 0 } } {
+# KEEP_TIES 1 never frees a tie cell: in the mend of run 36's and run 38's ECO results, a freed tie cell beside a
+# slot buffer moved 2 to 4 um, and the held-wire router's new route to the macro's pin kept a spacing marker
+# against the macro through its last round.
+proc eco_legalize { block cells { hold_back 0 } { free_window 0 } { keep_ties 0 } } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { 20 * $dbu }]
   set window [expr { 25 * $dbu }]
@@ -96,6 +99,9 @@ proc eco_legalize { block cells { hold_back 0 } { free_window 0 } } {
     }
     set freed 0
     foreach other $locked {
+      if { $keep_ties && [string match sg13g2_tie* [[$other getMaster] getName]] } {
+        continue
+      }
       set box [$other getBBox]
       foreach area $boxes {
         lassign $area x0 y0 x1 y1
@@ -126,7 +132,8 @@ proc eco_legalize { block cells { hold_back 0 } { free_window 0 } } {
       [expr { (abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y)) / double($dbu) }]]
     $inst setLocation $x $y
     foreach other $locked {
-      if { [$other getPlacementStatus] != "LOCKED" } {
+      if { [$other getPlacementStatus] != "LOCKED"
+           || ($keep_ties && [string match sg13g2_tie* [[$other getMaster] getName]]) } {
         continue
       }
       set box [$other getBBox]
