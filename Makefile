@@ -130,8 +130,12 @@ $(STAMP)/routed_eco.done: $(STAMP)/routed_eco.sha $(STAMP)/route.done
 # The ECO's mend (flow/eco_mend.mk, flow target kenora-eco-mend) reads the ECO's result, repairs what the ECO's
 # whole reroute leaves (hold at the fast corner alone, slew and capacitance, antenna nets), routes only the nets
 # that it edits with every other wire held (flow/eco_route.py), and writes 6_1_fill.odb, saved as 6_1_mended.odb.
+# A second round reads the first one's result with its own extraction, where the first round's new nets have
+# their wires, and may resize across footprints.
 $(STAMP)/mended.done: $(STAMP)/mended.sha $(STAMP)/routed_eco.done
 	$(ORFS) kenora-eco-mend
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_mended_1.odb
+	$(ORFS) kenora-eco-mend MEND_FROM=6_1_mended_1.odb KENORA_MEND_MATCH_FOOTPRINT=0
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_mended.odb
 	touch $@
 

@@ -20,9 +20,18 @@ MEND_RUN = $(TIME_CMD) $(OPENROAD_CMD) -no_splash
 export KENORA_ECO_ROUTE_RELEASE_ROUNDS ?= 6
 MEND_ROUTE_ROUND ?= 0
 
-# Slew and capacitance margins (percent) of the mend's repair (flow/eco_mend_design.tcl).
+# Slew and capacitance margins (percent) of the mend's repair (flow/eco_mend_design.tcl), its hold margin (ns,
+# flow/eco_mend_hold.tcl), and the reach (um) around each new or resized cell within which legalization frees
+# the locked cells (flow/eco_procs.tcl, eco_legalize).
 export KENORA_MEND_SLEW_MARGIN ?= 20
 export KENORA_MEND_CAP_MARGIN ?= 10
+export KENORA_MEND_HOLD_MARGIN ?= 0.05
+export KENORA_MEND_FREE_WINDOW ?= 5
+
+# The database that a round of the mend reads, and whether its slew and capacitance repair keeps each cell's
+# footprint (as the flow does, MATCH_CELL_FOOTPRINT) or may resize across footprints.
+MEND_FROM ?= 6_1_eco.odb
+export KENORA_MEND_MATCH_FOOTPRINT ?= 1
 MEND_PYTHON = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -python
 
 # The flow's make runs serially (-j1), so the edits come before the routes.
@@ -30,7 +39,7 @@ kenora-eco-mend: kenora-eco-mend-edit kenora-eco-mend-route
 
 kenora-eco-mend-edit:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	cp $(RESULTS_DIR)/6_1_eco.odb $(RESULTS_DIR)/6_1_fill.odb
+	cp $(RESULTS_DIR)/$(MEND_FROM) $(RESULTS_DIR)/6_1_fill.odb
 	rm -f $(RESULTS_DIR)/6_1_mend_nets.txt
 	set -o pipefail; KENORA_ECO_PHASE=mend $(MEND_RUN) $(FLOW_DIR)/eco_extract.tcl 2>&1 \
 	  | tee $(LOG_DIR)/6_0_mend_before.log

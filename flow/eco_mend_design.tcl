@@ -28,11 +28,37 @@ eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_before.log
 # flow's margins on its own placement. On run 36's ECO result the flow's margins edited 258 nets.
 set ::env(SLEW_MARGIN) $::env(KENORA_MEND_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(KENORA_MEND_CAP_MARGIN)
+# The second round of the mend (Makefile, stage mended) resizes across footprints: a buffer that the repair adds
+# has no parasitics in this session, so a net that it splits reads as repaired however long its new wire. In the
+# first round on run 38's ECO result, the repair put a sg13g2_buf_1 on u_slot_up's A_REN net behind a hold
+# buffer that legalization had carried away from the pin; it drove 850 um of new wire, and the extracted slew at
+# the pin read 1.686 ns against 0.595.
+set ::env(MATCH_CELL_FOOTPRINT) $::env(KENORA_MEND_MATCH_FOOTPRINT)
+# Where it resizes across footprints, nets into a dont_touch cell (the SRAM read data buffers of
+# flow/post_cts.tcl) are left as they are: the repair tried to buffer u_slot_dn's B_DOUT[14] net before its read
+# data buffer and stopped with RSZ-3006.
+set kept_nets {}
+foreach inst [$block getInsts] {
+  if { $::env(KENORA_MEND_MATCH_FOOTPRINT) || ![$inst isDoNotTouch] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$iterm isInputSignal] && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
+}
+puts "eco_mend_design: [llength $kept_nets] nets into dont_touch cells kept out of the repair"
 eco_repair_design $block
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # Cells that the edits left as they were are locked; new and resized cells, hold buffers too, go back where the
 # repair put them when legalization carries them more than 20 um.
-eco_legalize $block $cells_before 1 5 1
+eco_legalize $block $cells_before 1 $::env(KENORA_MEND_FREE_WINDOW) 1
 
 eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_design]
 report_worst_slack -max -digits 3

@@ -30,9 +30,9 @@ set block [ord::get_db_block]
 unset_path_exceptions -hold -to [get_clocks {tdm_bclk_out pdm_clk_out* b_clk_out}]
 set_false_path -hold -to [get_clocks {pdm_clk_out*}]
 
-# Hold is repaired to the flow's margin, HOLD_SLACK_MARGIN: the mend routes only the nets that it edits, and
-# every other net keeps the wire that this view extracted (flow/eco_route.py).
-set margin $::env(HOLD_SLACK_MARGIN)
+# Hold is repaired to KENORA_MEND_HOLD_MARGIN (flow/eco_mend.mk): the mend routes only the nets that it edits,
+# and every other net keeps the wire that this view extracted (flow/eco_route.py), unless the router releases it.
+set margin $::env(KENORA_MEND_HOLD_MARGIN)
 set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
 puts "eco_mend_hold ($phase): [llength $ends] endpoints under $margin ns of hold slack"
 report_worst_slack -min -digits 3
@@ -48,7 +48,7 @@ lassign [eco_snapshot $block] cells_before nets_before
 repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
 
 # New cells go back where the repair put them when legalization carries them more than 20 um.
-eco_legalize $block $cells_before 1 5 1
+eco_legalize $block $cells_before 1 $::env(KENORA_MEND_FREE_WINDOW) 1
 
 eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_hold]
 
