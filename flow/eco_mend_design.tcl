@@ -22,6 +22,81 @@ lassign [eco_snapshot $block] cells_before nets_before
 # ANTENNA NETS (flow/eco_procs.tcl)
 eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_before.log
 
+# SLEW AT PINS, BY THE DRIVER'S SIZE (second round)
+# Where a round may resize across footprints, the driver of each pin over its slew limit on the extracted
+# parasitics takes the smallest larger size of its family that brings the pin under the limit, or the largest
+# there is. A resized driver keeps its net, so this view judges it on the net's extracted wire, where a buffer
+# added by the repair below would be judged without one: in both rounds on run 38's ECO result the repair put a
+# sg13g2_buf_1 behind the hold buffer of u_slot_up's A_REN, which legalization had left below the macro, 850 um
+# of wire from the pin on the macro's far side, and the pin read 1.686 ns, then 1.781 ns, against 0.595.
+proc mend_slew_pins { report } {
+  report_check_types -max_slew -violators -digits 3 > $report
+  set file [open $report]
+  set pins {}
+  set in_slew 0
+  foreach line [split [read $file] \n] {
+    if { [string match "max slew*" $line] } {
+      set in_slew 1
+    } elseif { [regexp {^max } $line] } {
+      set in_slew 0
+    } elseif { $in_slew && [string match "*(VIOLATED)*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+proc mend_slew_resize { block report } {
+  set resized 0
+  set pins [mend_slew_pins $report]
+  foreach pin_name $pins {
+    set sink [$block findITerm $pin_name]
+    if { $sink == "NULL" || ![$sink isInputSignal] } {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$sink getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || [$driver isDoNotTouch] } {
+      puts "eco_mend_design: $pin_name has no driver that may be resized"
+      continue
+    }
+    set master [$driver getMaster]
+    if { ![regexp {^(.*)_(\d+)$} [$master getName] -> family size] } {
+      puts "eco_mend_design: $pin_name: driver [$master getName] has no drive suffix"
+      continue
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        if { [regexp "^[string map {. \\.} $family]_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size } {
+          lappend sizes [list $other_size $other]
+        }
+      }
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $sizes] {
+      $driver swapMaster [lindex $candidate 1]
+      set chosen [lindex $candidate 1]
+      if { [lsearch -exact [mend_slew_pins $report] $pin_name] < 0 } {
+        break
+      }
+    }
+    if { $chosen != "" } {
+      incr resized
+      set still [expr { [lsearch -exact [mend_slew_pins $report] $pin_name] >= 0 }]
+      puts "eco_mend_design: [$driver getName] [$master getName] -> [$chosen getName] for $pin_name[expr { $still ? ", still over the limit" : "" }]"
+    }
+  }
+  puts "eco_mend_design: [llength $pins] pins over the slew limit, $resized drivers resized"
+}
+if { !$::env(KENORA_MEND_MATCH_FOOTPRINT) } {
+  mend_slew_resize $block $::env(REPORTS_DIR)/6_0_mend_slew_pins.rpt
+}
+
 # SLEW, CAPACITANCE AND FANOUT, as the ECO repairs them (diodes set aside), on the extracted parasitics, with
 # margins of KENORA_MEND_SLEW_MARGIN and KENORA_MEND_CAP_MARGIN percent in place of the flow's 60 and 30: each
 # net that the mend edits is routed again among held wires, and the ECO has just repaired every net to the
