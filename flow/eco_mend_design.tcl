@@ -19,6 +19,64 @@ set block [ord::get_db_block]
 remove_fillers
 lassign [eco_snapshot $block] cells_before nets_before
 
+# DONT_TOUCH CELLS BACK WHERE THE ECO LEFT THEM
+# A round's legalization frees the cells around its new ones, dont_touch cells among them. In the first round on
+# run 38's ECO result two of u_slot_dn's read data buffers (flow/post_cts.tcl) moved about 240 um from their
+# pins, and sign-off read 79.11 and 73.56 fF on B_DOUT[14] and B_DOUT[13] against the macro's 64. Each dont_touch
+# cell that stands elsewhere than in the ECO's result (6_1_eco.odb) goes back there; the cells that overlap it
+# are legalized around it with every other cell locked. In the first round nothing has moved, so nothing changes.
+set eco_db [odb::dbDatabase_create]
+odb::read_db $eco_db $::env(RESULTS_DIR)/6_1_eco.odb
+set eco_block [[$eco_db getChip] getBlock]
+set restored {}
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
+  set eco_inst [$eco_block findInst [$inst getName]]
+  if { $eco_inst == "NULL" || [$eco_inst getLocation] == [$inst getLocation] } {
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [$eco_inst getLocation] x1 y1
+  puts [format "eco_mend_design: %s back to where the ECO left it, %.1f um away" [$inst getName] \
+          [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) }]]
+  $inst setLocation $x1 $y1
+  $inst setOrient [$eco_inst getOrient]
+  lappend restored $inst
+}
+odb::dbDatabase_destroy $eco_db
+if { $restored != {} } {
+  set unlocked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    set overlap 0
+    if { [lsearch -exact $restored $inst] < 0 } {
+      set box [$inst getBBox]
+      foreach other $restored {
+        set other_box [$other getBBox]
+        if { [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax]
+             && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax] } {
+          set overlap 1
+          break
+        }
+      }
+    }
+    if { !$overlap } {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco_mend_design: [llength $restored] dont_touch cells back in place"
+}
+
 # ANTENNA NETS (flow/eco_procs.tcl)
 eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_before.log
 
