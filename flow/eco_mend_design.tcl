@@ -41,8 +41,10 @@ foreach inst [$block getInsts] {
   lassign [$eco_inst getLocation] x1 y1
   puts [format "eco_mend_design: %s back to where the ECO left it, %.1f um away" [$inst getName] \
           [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) }]]
-  $inst setLocation $x1 $y1
+  # The orientation first: set after the location, it moved the cell off its row's rails (run 44's final report
+  # stopped with PSM-0069, a read data buffer's VDD unconnected).
   $inst setOrient [$eco_inst getOrient]
+  $inst setLocation $x1 $y1
   lappend restored $inst
 }
 odb::dbDatabase_destroy $eco_db
@@ -87,22 +89,25 @@ eco_antenna_resize $block $::env(REPORTS_DIR)/6_0_mend_antennas_before.log
 # added by the repair below would be judged without one: in both rounds on run 38's ECO result the repair put a
 # sg13g2_buf_1 behind the hold buffer of u_slot_up's A_REN, which legalization had left below the macro, 850 um
 # of wire from the pin on the macro's far side, and the pin read 1.686 ns, then 1.781 ns, against 0.595.
-proc mend_slew_pins { report } {
-  report_check_types -max_slew -violators -digits 3 > $report
+proc mend_limit_pins { report { check slew } } {
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
   set file [open $report]
   set pins {}
-  set in_slew 0
+  set in_check 0
   foreach line [split [read $file] \n] {
-    if { [string match "max slew*" $line] } {
-      set in_slew 1
+    if { [string match "max $check*" $line] } {
+      set in_check 1
     } elseif { [regexp {^max } $line] } {
-      set in_slew 0
-    } elseif { $in_slew && [string match "*(VIOLATED)*" $line] } {
+      set in_check 0
+    } elseif { $in_check && [string match "*(VIOLATED)*" $line] } {
       lappend pins [lindex $line 0]
     }
   }
   close $file
   return [lsort -unique $pins]
+}
+proc mend_slew_pins { report } {
+  return [mend_limit_pins $report slew]
 }
 proc mend_slew_resize { block report } {
   set resized 0
@@ -151,8 +156,48 @@ proc mend_slew_resize { block report } {
   }
   puts "eco_mend_design: [llength $pins] pins over the slew limit, $resized drivers resized"
 }
+# A cell output over its capacitance limit takes the smallest larger size of its family whose limit the load
+# meets, or the largest there is: in run 44 the repair buffer wire17050 (a sg13g2_buf_1) drove 312 fF against 300.
+proc mend_capacitance_resize { block report } {
+  set resized 0
+  set pins [mend_limit_pins $report capacitance]
+  foreach pin_name $pins {
+    set pin [$block findITerm $pin_name]
+    if { $pin == "NULL" || ![$pin isOutputSignal] || [$pin isInputSignal] } {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if { [$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} [$master getName] -> family size] } {
+      puts "eco_mend_design: $pin_name ([$master getName]) keeps its cell"
+      continue
+    }
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        if { [regexp "^[string map {. \\.} $family]_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size } {
+          lappend sizes [list $other_size $other]
+        }
+      }
+    }
+    set chosen ""
+    foreach candidate [lsort -integer -index 0 $sizes] {
+      $inst swapMaster [lindex $candidate 1]
+      set chosen [lindex $candidate 1]
+      if { [lsearch -exact [mend_limit_pins $report capacitance] $pin_name] < 0 } {
+        break
+      }
+    }
+    if { $chosen != "" } {
+      incr resized
+      puts "eco_mend_design: [$inst getName] [$master getName] -> [$chosen getName] for its capacitance"
+    }
+  }
+  puts "eco_mend_design: [llength $pins] pins over the capacitance limit, $resized cells resized"
+}
 if { !$::env(KENORA_MEND_MATCH_FOOTPRINT) } {
   mend_slew_resize $block $::env(REPORTS_DIR)/6_0_mend_slew_pins.rpt
+  mend_capacitance_resize $block $::env(REPORTS_DIR)/6_0_mend_capacitance_pins.rpt
 }
 
 # SLEW, CAPACITANCE AND FANOUT, as the ECO repairs them (diodes set aside), on the extracted parasitics, with
