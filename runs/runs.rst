@@ -584,3 +584,83 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; sign-off: 368 open nets, 3,707 markers, 4 antenna nets (clock nets)
      - -
      - ``r37_mend.rst``
+   * - 38
+     - run 36's routed database; ECO stage at ``b6bc5b3``
+     - release 1.3's ECO with a 0.2 ns reroute allowance at the slot buffers' port A, delay cells at ``b_tx`` and
+       ``b_tx_en``, a second slew repair: sign-off FAIL on hold at one scan input (-0.0039 ns) and slew and
+       capacitance at 16 pins (hold buffers left below the slot buffers); antenna, output hold, DRC and LVS pass
+     - +0.231 (ECO's view after)
+     - -
+     - -0.0039 ns (``dn_ins_word[17]`` ``SCD``)
+     - none
+     - 0 router markers; 0 antenna nets
+     - -
+     - ``r38_eco_and_mend.rst``
+   * - 39
+     - run 36's ECO result; mend at ``b6bc5b3``, ``9411e91``
+     - the mend with the held-wire router on run 36's ECO result: 530 nets, seven rounds; the last kept 2 markers
+       (a moved tie cell's net against a slot buffer); not a candidate
+     - -
+     - -
+     - -
+     - -
+     - 2 router markers at the end
+     - -
+     - ``r38_eco_and_mend.rst``
+   * - 40
+     - run 38's ECO result; mend round 1 at ``c97f7f7``
+     - the mend's first round on run 38: 257 nets routed among held wires, 96 released, 0 markers; sign-off: hold
+       and antenna pass, slew at ``u_slot_up`` ``A_REN`` and capacitance at 4 pins (stopped before DRC and LVS)
+     - +0.231 (mend's view after)
+     - -
+     - +0.051 ns (fast corner alone)
+     - none
+     - 0 router markers
+     - -
+     - ``r38_eco_and_mend.rst``
+   * - 41, 42
+     - run 38's ECO result and run 40's result; mend at ``c97f7f7`` with smaller margins, and at ``5ae189b``
+     - trials: the first round with a 0.02 ns hold margin and no free window (stopped), and a second round
+       resizing across footprints (RSZ-3006 on a read data buffer's net, then a second ``sg13g2_buf_1`` at
+       ``A_REN``); not candidates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r38_eco_and_mend.rst``
+   * - 43
+     - run 40's result; mend round 2 at ``b5993e4``
+     - second round with the slew driver resize: sign-off FAIL only on capacitance at two ``u_slot_dn`` read pins
+       (79.11 fF against 64; their read data buffers moved about 280 um in round 1) and three empty pending rows;
+       hold, antenna, slew, DRC and LVS pass
+     - +0.230
+     - 0
+     - +0.0495 ns
+     - none
+     - 0 router markers; DRC and LVS clean
+     - 1,217,040
+     - ``r38_eco_and_mend.rst``
+   * - 44 to 46
+     - run 40's result; mend round 2 at ``16e0189``, ``7850a93``
+     - second round putting moved dont_touch cells back: run 44's final report stopped on a buffer a row off its
+       rails (PSM-0069), run 45 stopped; run 46's router converged at its ninth round with ten release rounds, and
+       the released core clock root left hold at -0.027 ns on one TDM register
+     - +0.208 (mend's view after, run 46)
+     - -
+     - -0.027 ns (run 46, fast corner alone)
+     - none
+     - 0 router markers (run 46)
+     - -
+     - ``r38_eco_and_mend.rst``
+   * - 47
+     - run 46's result; mend round 3, final report, GDS and sign-off at ``b7a1a44``
+     - release 1.3's layout: sign-off passes every check but the tool row ``routing:top_layer`` once run 36's pending rows, under which nothing fails, are removed; DRC, LVS, IR, power and the own checks pass
+     - +0.208
+     - 0
+     - +0.0499 ns (``shift``, fast corner)
+     - none
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1,217,181
+     - ``r38_eco_and_mend.rst``

@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, release 1.3 (run 36's final database at `58d2a20`): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r36_routed.png)
+![Routed chip, release 1.3 (run 47's final database, mend at `b7a1a44`): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r47_routed.png)
 
 ## Releases
 
@@ -14,10 +14,11 @@ No release is **signed off**. The sign-off runs of releases 1.0 and 1.1 end in S
 that is the command's own (the `routing:top_layer` 'tool:' row), and each release run fails on that item
 alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
 sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below); run 35, with a
-fix for the first, did not reach sign-off. Release 1.3's layout (run 36) fails sign-off on one antenna net, hold
-at 14 macro pins and one line output, and 6 slew and capacitance pins (below). A mend of that layout's ECO (run 37)
-repaired the hold items and the antenna net in its own views but left open clock nets, so it is not a candidate
-and `make final` does not run it.
+fix for the first, did not reach sign-off. Release 1.3's first layout (run 36) failed sign-off on one antenna net,
+hold at 14 macro pins and one line output, and 6 slew and capacitance pins. Its layout now is run 47: run 36's
+routes, the ECO stage again with a reroute allowance at the slot buffers (run 38), and the ECO's mend in three
+rounds with every unedited wire held (runs 40, 46 and 47). Run 47's sign-off passes every check but the command's own `routing:top_layer` row (below); release 1.3 is
+not signed off, since only SIGNOFF PASS is.
 
 Main builds release 1.3: release 1.2 (a new base revision from synthesis with release 1.1's function and clock
 gates on every register bank that holds, to take at most 75.0 mW in the workload's peak window) with three
@@ -32,7 +33,7 @@ from their release commits with the commands in the table.
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
 | 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `git checkout c3d81d4`, then `make signoff` |
-| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 36: `b262623` to the trees, `82193ee` to the routes, ECO stage and sign-off at `58d2a20` | run 36, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `make signoff` at main, which builds from synthesis with the ECO stage |
+| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 47: `b262623` to the trees, `82193ee` to the routes (run 36), ECO stage at `b6bc5b3` (run 38), mend round 1 at `c97f7f7` (run 40), round 2 at `7850a93` (run 46), round 3, final report, GDS and sign-off at `b7a1a44`; each stage run by its flow target on a copy of the build before | run 47, `signoff run signoff/kenora.toml --record` (run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`) | with run 36's pending rows in place: `SIGNOFF FAIL kenora (not signed off): 24 passed; failed: antenna, slack, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`, the three failures being pending rows under which nothing fails; with those rows removed, `--only antenna,electrical,slack` passes all three; no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -165,28 +166,29 @@ stage on) against the same targets, with the power goal that it adds:
 | clock gates | each within its workload ceiling | 176 of 176 | `tests/gate_activity.sh`, run 34 |
 | hand-off views | each checked | all pass | run 34 |
 
-Release 1.3 (run 36, `make signoff` from an empty build folder at `b262623`, route stage at `82193ee`, ECO stage
-and sign-off at `58d2a20`) against the same targets, where it differs from release 1.2:
+Release 1.3 (run 47: run 36's routes, the ECO stage of run 38, the mend's three rounds of runs 40, 46 and 47, and
+sign-off at `b7a1a44`; run 36 was `make signoff` from an empty build folder at `b262623`, route stage at
+`82193ee`) against the same targets, where it differs from release 1.2:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power in the peak window | <= 75.0 mW (goal) | 57.72 mW | run 36 |
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.225 ns in `func` and `bist`; `shift` +1.857 ns | run 36 |
-| hold, every mode and corner | >= 0 | -0.049 ns at the fast corner on 14 of 21,187 endpoints (line-side BIST commands into the slot buffers' `A_BIST` pins); output hold -0.012 ns on `b_tx` against `b_clk_out` (1 of 10) | run 36 |
-| slew, capacitance, fanout | Liberty and SDC limits | 12 of 28 items over: slew at 3 pins (2.714 ns at most, limit 2.507), capacitance at 3 (424.2 fF at most, limit 300) | run 36 |
-| antenna | no violation | 1 net (Metal2 ratio 216.23, limit 200) | run 36 |
-| clock pin slew at typical | <= 150 ps | 93.36 ps | run 36 |
-| crossings | pass | 20 of 20, `bist_en` under the synchroniser scheme | run 36 |
-| MAC cycles a frame, busiest column | <= 1,152 | 1,055 | run 36, bench |
-| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.28% VDD, 0.27% VSS; 0.810 (Metal1 inside pins, not judged: 0.801) | run 36, `tests/check_em.py` |
-| utilization of the free area | 52 +- 3% | 53.1% | run 36, `flow/check_floorplan.tcl` |
-| DRC, LVS | no markers | none; LVS 26 of 26 | run 36 |
-| line and branch coverage | >= 90% each | 99.06%, 98.91% | run 36 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench; locked bench alone 25 of 30, 18 of 20 | run 36 |
-| bench runs on the final netlist | pass | 24 of 24 | run 36, gatesim |
-| scan | eight chains flush | 8 chains, 2,568 shift cycles | run 36, `tests/scan_shift.sh` |
-| clock gates | each within its workload ceiling | 176 of 176 | run 36, `tests/gate_activity.sh` |
-| hand-off views | each checked | all pass; the SDC check, which failed `func` on `bist_en`'s two synchronizers in the run, accepts register inputs bounded by `set_max_delay` since `b877bad` | run 36, `make handoff` again on its database |
+| power in the peak window | <= 75.0 mW (goal) | 57.74 mW | run 47 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.208 ns in `func` and `bist` (`u_hist0` read into `u_bist/group_mismatch[0]`); `shift` +3.834 ns | run 47 |
+| hold, every mode and corner | >= 0 | +0.050 ns at the fast corner (`shift`, `pdm_data[7]` into a TDM scan input; `func` and `bist` +0.057 ns); output hold +0.300 ns on `b_tx` | run 47 (run 36: -0.049 ns at 14 `A_BIST` pins, `b_tx` -0.012 ns) |
+| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items pass | run 47 (run 36: 12 of 28 items over) |
+| antenna | no violation | none | run 47 (run 36: 1 net) |
+| clock pin slew at typical | <= 150 ps | 93.44 ps | run 47 |
+| crossings | pass | 20 of 20, `bist_en` under the synchroniser scheme | run 47 |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,055 | run 47, bench |
+| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.28% VDD, 0.27% VSS; 0.806 (Metal1 inside pins, not judged: 0.802) | run 47, `tests/check_em.py` |
+| utilization of the free area | 52 +- 3% | 53.2% | run 47, `flow/check_floorplan.tcl` |
+| DRC, LVS | no markers | none; LVS 26 of 26; 0 of 53,117 signal nets open | run 47 |
+| line and branch coverage | >= 90% each | 99.06%, 98.91% | run 47 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench; locked bench alone 25 of 30, 18 of 20 (run 36) | run 47 |
+| bench runs on the final netlist | pass | 24 of 24 | run 47, gatesim |
+| scan | eight chains flush | 8 chains, 2,568 shift cycles | run 47, `tests/scan_shift.sh` |
+| clock gates | each within its workload ceiling | 176 of 176 | CI at `b5993e4` (the RTL is run 36's) |
+| hand-off views | each checked | not run on run 47's database (run 36: all pass) | run 36 |
 
 ## Closed and open
 
@@ -284,8 +286,9 @@ Closed:
 - CI on a clean clone with the release 1.2 RTL: passed in 17.4 minutes at `7f5d5bd`, beside run 32, in 15.2
   minutes at `484d686`, in 30.4 minutes at `4c6ce06` with an empty home, beside run 35's ECO stage on ten
   threads, and for release 1.3 in 20.4 minutes at `6b8742c`, 17.3 minutes at `58d2a20`, 17.2 minutes at
-  `30c4947` (beside run 37's mend) and 15.4 minutes at `d4d4779`, each with an empty home; the commits after
-  `d4d4779` change run records and the README only.
+  `30c4947` (beside run 37's mend), 15.4 minutes at `d4d4779` and 15.8 minutes at `b5993e4` (beside run 43's
+  sign-off), each with an empty home; the commits after `b5993e4` change the mend stage, which CI does not run,
+  the run records, `signoff/pending`, `runs/signoff.csv` and the README.
 - The TDM transmit word (run 33: -0.509 ns over about 680 um of wire behind the slot buffers' read pins): each
   slot buffer's read data goes into a register of its own beside the macro, behind its own clock gate, and the
   select follows the registers (`f31f6e0`; specification, Clock gating). Run 34's worst setup path is elsewhere
@@ -313,29 +316,35 @@ Closed:
   -1.167 ns on a scan input (`82193ee`).
 - The pad list, the IR and current density record (`runs/r36_ir_em.rst`) and the specification's current budget,
   from run 36's peak (57.72 mW; busiest pad `u_pad_vss_e0` at 12.01 mA at 1.25 times).
+- The interface and the specification: a `CONTROL` write decoded before a line reset switches `b_enable` at the
+  first wrap of the A bit counter after the reset; the divider never holds on two edges in a row and keeps the
+  old target on the edge after a sync search reload; the BIST catch-up paragraph (`5cce3e3`).
+- Run 36's failed sign-off items: run 47 passes antenna (0 nets), hold at every mode and corner (+0.050 ns; the `A_BIST` pins and `b_tx` met), and slew and capacitance (28 of 28 items). The ECO stage repairs hold at the slot buffers' port A with
+  a 0.2 ns reroute allowance and puts delay cells at outputs that miss hold against the forwarded clocks
+  (`275519f`, `50a6fef`, `b6bc5b3`); the ECO's mend (`b6bc5b3` to `b7a1a44`, stage `mended`) repairs on the
+  extracted result in three rounds and routes only its own nets, with every other wire held (record
+  `runs/r38_eco_and_mend.rst`).
 
 Open (`signoff/pending`, and below):
-- Release 1.3 is not signed off (run 36, record `runs/r36_release_1_3.rst`): one antenna net that the ECO's five
-  diode rounds left (Metal2 ratio 216.23); hold at 14 line-side BIST command pins of the slot buffers, -0.049 ns,
-  and output hold on `b_tx` against `b_clk_out`, -0.012 ns, at the fast corner; slew at three pins and
-  capacitance at three, in the full rows beside the slot buffers (the slew pins and the largest capacitance are
-  one net, `u_line_port/dn_data_in[31]`, with a tree-stage hold buffer 160 um and the ECO's about 420 um from
-  it). The ECO stage leaves hold buffers where legalization puts them, and its test on the tree database covered
-  repair buffers only.
-- The ECO's mend (`flow/eco_mend.mk`, since `233098b`, `51ccfdf`, `9c38c46`; record `runs/r37_mend.rst`) was written to
-  mend those items: hold repair with the fast corner alone, the forwarded clocks' outputs included; slew and
-  capacitance repair on the ECO's extracted parasitics; a larger gate where diodes leave an antenna net (a
-  `sg13g2_buf_8` clears run 36's net). Jumper insertion was tried on run 36's routed database and did nothing
-  there. Run 37, the mend on run 36's ECO result, is not a candidate: its sign-off read 368 open nets and about 3,700
-  routing markers, nearly all on clock nets, and 4 antenna nets, all clock nets. Its whole route took out and routed
-  again every signal net, clock nets included, as the ECO's does without such damage; the cause is not found.
-  Its own views read what the mend did gain: `b_tx` output hold +0.300 ns (run 36:
-  -0.012), the line-side `A_BIST` pins met, `wire15908`'s antenna net cleared by a `sg13g2_buf_8`, and sign-off's
-  slew and capacitance items empty (on a layout with open nets, so not a pass). Hold at nine `u_slot_dn`
-  `A_DIN` pins read -0.020 ns after the mend's whole new route, which moved hold by more than its 0.1 ns margin.
-  Routing only the edited nets among the kept wires stalled in the detailed router (75 minutes in one
-  iteration). `make final` therefore builds run 36's layout again, without the mend; release 1.3 stays as run
-  36 left it.
+- Release 1.3 is not signed off: run 47's sign-off leaves `routing:top_layer` open, the command's own row (below), and a release run was not made (it fails `mutants` on the locked bench alone, below).
+- The mend's second round resizes a driver for each pin over its slew or capacitance limit, and puts back
+  dont_touch cells that the first round's legalization moved (two of `u_slot_dn`'s read data buffers, about 280
+  um; run 43, the round without that step, read 79.11 fF on `B_DOUT[14]` against 64). The first round still frees
+  dont_touch cells around its new ones; only the second round mends that. Its held-wire router released 96 held
+  nets in run 40 and 42 in run 46, clock nets among them (the core clock's root net in run 46, after which one TDM
+  register read -0.027 ns of hold); the third round repairs the hold that such new routes move, and its own
+  releases are read only by its extraction and hold view after it and by sign-off.
+- The ECO stage's reroute allowance (0.2 ns at the slot buffers' port A) rests on run 36's one measure of how far
+  its whole reroute moves hold there (up to -0.203 ns); run 38 met it with +0.014 ns to spare at `u_slot_dn`
+  `A_DIN[16]`. Its hold buffers for those pins stand below the slot buffers, whose pins face north, so their nets
+  are long; the mend's second round repairs what that leaves over the limits.
+- Run 47 was built stage by stage on copies of earlier builds (run 36's routes, run 38's ECO, runs 40 and 46 for
+  the mend's first two rounds), each stage by its flow target at the commit named in the release table, and run
+  46's router was restarted by hand at its sixth round with ten release rounds, as the stage now runs it; `make`
+  at main runs the same stages in one build, and was not run from an empty build folder for run 47.
+- Run 37's open clock nets: the detailed router, given wires read back from a database, reads markers that are
+  not there (1,449 at its first iteration on run 36's clean ECO result) and rips up clock wiring; no stage runs it
+  over such wires now (`runs/r38_eco_and_mend.rst`).
 - The ECO stage picks out hold buffers by the repair's `hold` name prefix, and the global-route hook wraps the
   flow's `repair_timing_helper` to pass `-setup`; both follow the flow's present names.
 - The hand-off SDC check now accepts a register input whose every path is bounded by `set_max_delay`; its bad-input
@@ -440,10 +449,10 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
-  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the final report and the GDS; `make gds`
-  adds the seal ring and fill. The ECO's mend (`flow/eco_mend.mk`, flow target `kenora-eco-mend`, from
-  `6_1_eco.odb` to `6_1_fill.odb`) stays in the tree outside `make final`: its one run (run 37, at `9c38c46`)
-  left open clock nets.
+  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the ECO's mend in two rounds
+  (`flow/eco_mend.mk`, flow target `kenora-eco-mend`, stage `mended`, saved as `6_1_mended.odb`), the final
+  report and the GDS; `make gds` adds the seal ring and fill. The mend routes only the nets that it edits, with
+  every other wire held (`flow/eco_route.py`, release 1.1's held-wire router).
 - Functional ECO on the final database: with a change's patches in `eco/` and its sign-off configuration in
   `signoff/kenora_eco.toml` (release 1.1's, at `8bbc413`, is the example), `make eco` builds the ECO in
   `build/eco` from the build in `build/kenora`, and `make signoff-eco` runs its sign-off command and the
