@@ -17,8 +17,8 @@ sign-off fails on two items, output hold on one TDM output and slew on two macro
 fix for the first, did not reach sign-off. Release 1.3's first layout (run 36) failed sign-off on one antenna net,
 hold at 14 macro pins and one line output, and 6 slew and capacitance pins. Its layout now is run 47: run 36's
 routes, the ECO stage again with a reroute allowance at the slot buffers (run 38), and the ECO's mend in three
-rounds with every unedited wire held (runs 40, 46 and 47). Run 47's sign-off passes every check but the command's own `routing:top_layer` row (below); release 1.3 is
-not signed off, since only SIGNOFF PASS is.
+rounds with every unedited wire held (runs 40, 46 and 47). Run 47's sign-off passes every check but the
+command's own `routing:top_layer` row (below); release 1.3 is not signed off, since only SIGNOFF PASS is.
 
 Main builds release 1.3: release 1.2 (a new base revision from synthesis with release 1.1's function and clock
 gates on every register bank that holds, to take at most 75.0 mW in the workload's peak window) with three
@@ -326,7 +326,8 @@ Closed:
   `runs/r38_eco_and_mend.rst`).
 
 Open (`signoff/pending`, and below):
-- Release 1.3 is not signed off: run 47's sign-off leaves `routing:top_layer` open, the command's own row (below), and a release run was not made (it fails `mutants` on the locked bench alone, below).
+- Release 1.3 is not signed off: run 47's sign-off leaves `routing:top_layer` open, the command's own row
+  (below), and no release run was made (one fails `mutants` on the locked bench alone, below).
 - The mend's second round resizes a driver for each pin over its slew or capacitance limit, and puts back
   dont_touch cells that the first round's legalization moved (two of `u_slot_dn`'s read data buffers, about 280
   um; run 43, the round without that step, read 79.11 fF on `B_DOUT[14]` against 64). The first round still frees
@@ -378,8 +379,8 @@ Open (`signoff/pending`, and below):
   differently), so `make signoff` at main rebuilds a netlist that is not byte-identical to run 32's.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
-  instead, and passed on runs 21, 28 and 33. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28 and 33 (sign-off
-  version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
+  instead, and passed on runs 21, 28, 33 and 47. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28, 33, 36, 38,
+  43 and 47 (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
   `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
   10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
