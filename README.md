@@ -345,7 +345,8 @@ Open (`signoff/pending`, and below):
   at main runs the same stages in one build, and was not run from an empty build folder for run 47.
 - Run 37's open clock nets: the detailed router, given wires read back from a database, reads markers that are
   not there (1,449 at its first iteration on run 36's clean ECO result) and rips up clock wiring; no stage runs it
-  over such wires now (`runs/r38_eco_and_mend.rst`).
+  over such wires now (`runs/r38_eco_and_mend.rst`). Run 37's route session, `flow/eco_mend_route.tcl`, stays in
+  the tree outside the build and CI; it runs as part of `kenora-eco-mend` at `9094162`.
 - The ECO stage picks out hold buffers by the repair's `hold` name prefix, and the global-route hook wraps the
   flow's `repair_timing_helper` to pass `-setup`; both follow the flow's present names.
 - The hand-off SDC check now accepts a register input whose every path is bounded by `set_max_delay`; its bad-input
