@@ -141,8 +141,12 @@ With those five rows removed from ``signoff/pending``, ``--only antenna,electric
   PASS  slack        63 of 63 items passed
   figures: period_ns=7.5188 setup_slack_ns=0.20808 hold_slack_ns=0.049879
 
-The whole run again from the main checkout with the rows removed (``--record``) was started at the commit that
-removes them; its verdict is in the README's release table.
+The whole run again from the main checkout at ``86c3f1e``, with the rows removed (``--record``, which wrote
+``runs/signoff.csv``)::
+
+  PASS  lock 3 of 3, design 14 of 14, antenna, electrical 28 of 28, slack 63 of 63, drc 3 of 3, lvs 26 of 26, ...
+  OPEN  routing      5 of 6 items passed   (top_layer: the 34 signal ports on TopMetal2)
+  SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 Figures of run 47: setup +0.208 ns (``func`` and ``bist``; ``shift`` +3.834 ns), hold +0.0499 ns (``shift``, fast
 corner; ``func`` and ``bist`` +0.0574 ns), output hold +0.300 ns (``b_tx``), clock pin slew 93.44 ps, 57.74 mW, IR

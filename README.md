@@ -33,7 +33,7 @@ from their release commits with the commands in the table.
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
 | 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `git checkout c3d81d4`, then `make signoff` |
-| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 47: `b262623` to the trees, `82193ee` to the routes (run 36), ECO stage at `b6bc5b3` (run 38), mend round 1 at `c97f7f7` (run 40), round 2 at `7850a93` (run 46), round 3, final report, GDS and sign-off at `b7a1a44`; each stage run by its flow target on a copy of the build before | run 47, `signoff run signoff/kenora.toml --record` (run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`) | with run 36's pending rows in place: `SIGNOFF FAIL kenora (not signed off): 24 passed; failed: antenna, slack, electrical; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`, the three failures being pending rows under which nothing fails; with those rows removed, `--only antenna,electrical,slack` passes all three; no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
+| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 47: `b262623` to the trees, `82193ee` to the routes (run 36), ECO stage at `b6bc5b3` (run 38), mend round 1 at `c97f7f7` (run 40), round 2 at `7850a93` (run 46), round 3, final report, GDS and sign-off at `b7a1a44`; each stage run by its flow target on a copy of the build before | run 47, `signoff run signoff/kenora.toml --record` (run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` (at `86c3f1e`, from the main checkout, with run 36's five pending rows removed; at `b7a1a44`, with them in place, the same checks failed only on those rows); no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
