@@ -1,4 +1,4 @@
-Runs 38 to 43: release 1.3's ECO again, and its mend with held wires
+Runs 38 to 47: release 1.3's ECO again, and its mend with held wires
 ===================================================================
 
 Run 36's sign-off of release 1.3 failed on one antenna net, hold at 14 ``A_BIST`` pins of the slot buffers

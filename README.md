@@ -335,6 +335,12 @@ Open (`signoff/pending`, and below):
   nets in run 40 and 42 in run 46, clock nets among them (the core clock's root net in run 46, after which one TDM
   register read -0.027 ns of hold); the third round repairs the hold that such new routes move, and its own
   releases are read only by its extraction and hold view after it and by sign-off.
+- The mend's code carries three copies of one search, the larger sizes of a cell's family (`eco_antenna_resize`
+  in `flow/eco_procs.tcl`, and the slew and capacitance resizes in `flow/eco_mend_design.tcl`), and the two resizes
+  differ only in which cell they size; they were left as run 47 ran them. Keeping tie cells (`eco_legalize`
+  KEEP_TIES) and putting dont_touch cells back (second round) are two special cases of one rule that belongs in
+  `eco_legalize`: never free a tie or dont_touch cell. Neither change was made, since the stage would have to run
+  again to show it.
 - The ECO stage's reroute allowance (0.2 ns at the slot buffers' port A) rests on run 36's one measure of how far
   its whole reroute moves hold there (up to -0.203 ns); run 38 met it with +0.014 ns to spare at `u_slot_dn`
   `A_DIN[16]`. Its hold buffers for those pins stand below the slot buffers, whose pins face north, so their nets
