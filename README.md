@@ -93,9 +93,8 @@ two rows ahead of the A index. `MAC_CYCLES` read up to 1,197 after a line clock 
 now counts a frame between quarter 1 arrivals, in the columns' idle time, and is sent every frame (1,055 with
 two columns). Each mend has a run of the extra bench that fails on release 1.2's RTL and passes on release 1.3's
 (`b_enable_switch`, `bist_catchup`, `mac_cycles_reset`). `bist_en` is no longer held by case analysis in `func`
-and is checked under the synchroniser scheme (crossings 20 of 20). Run 36 is its `make signoff` from an empty
-build folder: 57.72 mW, setup +0.225 ns, DRC, LVS, IR (0.28%), current density (0.810), clock pin slew
-(93.36 ps), the gate-level runs and the own checks pass; sign-off fails on the items in Open below.
+and is checked under the synchroniser scheme (crossings 20 of 20). Its layout (run 47) and what its sign-off leaves
+open are given at the head of this section and in the release table.
 
 Every figure of the first table below is run 21's (commit `67a2270`), of release 1.0, unless its row says otherwise.
 
@@ -457,7 +456,7 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
 - `make final` runs the fill cells, the ECO on the routed database (`flow/eco.tcl`, flow target
-  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the ECO's mend in two rounds
+  `kenora-eco`, saved as `6_1_eco.odb` under its own stage stamp), the ECO's mend in three rounds
   (`flow/eco_mend.mk`, flow target `kenora-eco-mend`, stage `mended`, saved as `6_1_mended.odb`), the final
   report and the GDS; `make gds` adds the seal ring and fill. The mend routes only the nets that it edits, with
   every other wire held (`flow/eco_route.py`, release 1.1's held-wire router).
