@@ -386,7 +386,7 @@ Open (`signoff/pending`, and below):
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
   instead, and passed on runs 21, 28, 33 and 47. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28, 33, 36, 38,
-  43 and 47 (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
+  43 and 47, and on run 47's database again at `12492e3` (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
   `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
   10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
