@@ -48,7 +48,7 @@ lassign [eco_snapshot $block] cells_before nets_before
 repair_timing -hold -hold_margin $margin -match_cell_footprint -verbose
 
 # New cells go back where the repair put them when legalization carries them more than 20 um.
-eco_legalize $block $cells_before 1 $::env(KENORA_MEND_FREE_WINDOW) 1
+eco_legalize $block $cells_before 1 $::env(KENORA_MEND_FREE_WINDOW)
 
 eco_list_nets [eco_edited_nets $block $cells_before $nets_before eco_mend_hold]
 

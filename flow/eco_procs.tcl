@@ -68,10 +68,16 @@ proc eco_repair_design { block } {
 # (about 1,100 markers after 18 iterations). HOLD_BACK 1 puts hold buffers back as well, for an ECO that adds
 # few of them. FREE_WINDOW (um) frees the locked cells that near a new or resized cell before the first
 # legalization: in the mend of run 36's ECO a resized register found no room among locked cells (DPL-0036).
-# KEEP_TIES 1 never frees a tie cell: in the mend of run 36's and run 38's ECO results, a freed tie cell beside a
-# slot buffer moved 2 to 4 um, and the held-wire router's new route to the macro's pin kept a spacing marker
-# against the macro through its last round.
-proc eco_legalize { block cells { hold_back 0 } { free_window 0 } { keep_ties 0 } } {
+# Tie cells and dont_touch cells are never freed (eco_held): in the mend of run 36's and run 38's ECO results, a
+# freed tie cell beside a slot buffer moved 2 to 4 um, and the held-wire router's new route to the macro's pin
+# kept a spacing marker against the macro through its last round; and in the mend's first round on run 38's
+# ECO result two of u_slot_dn's read data buffers (dont_touch, flow/post_cts.tcl) were freed and moved about
+# 240 um from their pins, where sign-off read 79.11 and 73.56 fF on B_DOUT[14] and B_DOUT[13] against the
+# macro's 64.
+proc eco_held { inst } {
+  return [expr { [$inst isDoNotTouch] || [string match sg13g2_tie* [[$inst getMaster] getName]] }]
+}
+proc eco_legalize { block cells { hold_back 0 } { free_window 0 } } {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { 20 * $dbu }]
   set window [expr { 25 * $dbu }]
@@ -99,7 +105,7 @@ proc eco_legalize { block cells { hold_back 0 } { free_window 0 } { keep_ties 0 
     }
     set freed 0
     foreach other $locked {
-      if { $keep_ties && [string match sg13g2_tie* [[$other getMaster] getName]] } {
+      if { [eco_held $other] } {
         continue
       }
       set box [$other getBBox]
@@ -132,8 +138,7 @@ proc eco_legalize { block cells { hold_back 0 } { free_window 0 } { keep_ties 0 
       [expr { (abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y)) / double($dbu) }]]
     $inst setLocation $x $y
     foreach other $locked {
-      if { [$other getPlacementStatus] != "LOCKED"
-           || ($keep_ties && [string match sg13g2_tie* [[$other getMaster] getName]]) } {
+      if { [$other getPlacementStatus] != "LOCKED" || [eco_held $other] } {
         continue
       }
       set box [$other getBBox]
@@ -223,6 +228,44 @@ proc eco_route_args { report } {
   return $route_args
 }
 
+# The larger sizes of MASTER's family (the same name but for the drive suffix), smallest first; none where the
+# name has no drive suffix.
+proc eco_larger_sizes { master } {
+  if { ![regexp {^(.*)_(\d+)$} [$master getName] -> family size] } {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if { [regexp "^[string map {. \\.} $family]_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size } {
+        lappend sizes [list $other_size $other]
+      }
+    }
+  }
+  set masters {}
+  foreach entry [lsort -integer -index 0 $sizes] {
+    lappend masters [lindex $entry 1]
+  }
+  return $masters
+}
+
+# INST takes the larger sizes of its family in turn, smallest first, until the script TEST, evaluated in the
+# caller's frame, returns true. Returns the size that passed; where none does, returns "" and INST keeps the
+# largest size, or its own with RESTORE 1.
+proc eco_upsize { inst test { restore 0 } } {
+  set master [$inst getMaster]
+  foreach other [eco_larger_sizes $master] {
+    $inst swapMaster $other
+    if { [uplevel 1 $test] } {
+      return $other
+    }
+  }
+  if { $restore } {
+    $inst swapMaster $master
+  }
+  return ""
+}
+
 # Each cell whose gate pin check_antennas flags takes the smallest larger size of its family (same name but
 # for the drive suffix) with which check_antennas passes the net; if none does, it keeps its size. The
 # flagged nets go to REPORT. Returns the number of cells resized.
@@ -253,30 +296,11 @@ proc eco_antenna_resize { block report } {
     }
     set inst [$sink getInst]
     set master [$inst getMaster]
-    if { ![regexp {^(.*)_(\d+)$} [$master getName] -> family size] } {
-      puts "eco: $pin_name ([$master getName]) has no drive suffix and keeps its cell"
-      continue
-    }
-    set sizes {}
-    foreach lib [[ord::get_db] getLibs] {
-      foreach other [$lib getMasters] {
-        if { [regexp "^[string map {. \\.} $family]_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size } {
-          lappend sizes [list $other_size $other]
-        }
-      }
-    }
-    set done 0
-    foreach candidate [lsort -integer -index 0 $sizes] {
-      $inst swapMaster [lindex $candidate 1]
-      if { [check_antennas -net $net_name] == 0 } {
-        puts "eco: [$inst getName] [$master getName] -> [[lindex $candidate 1] getName] clears the antenna at $pin_name"
-        set done 1
-        incr resized
-        break
-      }
-    }
-    if { !$done } {
-      $inst swapMaster $master
+    set chosen [eco_upsize $inst { expr { [check_antennas -net $net_name] == 0 } } 1]
+    if { $chosen != "" } {
+      puts "eco: [$inst getName] [$master getName] -> [$chosen getName] clears the antenna at $pin_name"
+      incr resized
+    } else {
       puts "eco: no larger size of [$master getName] clears the antenna at $pin_name"
     }
   }
@@ -284,8 +308,8 @@ proc eco_antenna_resize { block report } {
   return $resized
 }
 
-# Appends NAMES to the list of nets that the mend's sessions edited (6_1_mend_nets.txt), which
-# flow/eco_mend_route.tcl routes again.
+# Appends NAMES to the list of nets that the mend's sessions edited (6_1_mend_nets.txt), whose wires
+# flow/eco_mend_hold.tcl takes out for the held-wire router (flow/eco_route.py).
 proc eco_list_nets { names } {
   set file [open $::env(RESULTS_DIR)/6_1_mend_nets.txt a]
   foreach name $names {
