@@ -24,7 +24,7 @@ result is saved as ``6_1_eco.odb`` under its own stage stamp, and the mend reads
   legalization with the locked cells within 5 um of each new or resized cell freed, and hold buffers put back too;
 - ``flow/eco_mend_hold.tcl``, the fast corner alone, with hold timed against ``tdm_bclk_out`` and ``b_clk_out``:
   hold repair to the ECO's margin, 0.1 ns;
-- ``flow/eco_mend_route.tcl``: the edited nets get new guides, every signal net is routed again along its guides
+- ``flow/eco_mend_route.tcl`` (at ``9094162``; no longer in the tree): the edited nets get new guides, every signal net is routed again along its guides
   (as the ECO does), then two diode rounds;
 - ``flow/eco_mend_finish.tcl``: the resize again for nets that the diodes leave, the fill cells, ``6_1_fill.odb``;
 - extraction and a fast-corner hold report of the result.

@@ -327,19 +327,18 @@ Closed:
 Open (`signoff/pending`, and below):
 - Release 1.3 is not signed off: run 47's sign-off leaves `routing:top_layer` open, the command's own row
   (below), and no release run was made (one fails `mutants` on the locked bench alone, below).
-- The mend's second round resizes a driver for each pin over its slew or capacitance limit, and puts back
-  dont_touch cells that the first round's legalization moved (two of `u_slot_dn`'s read data buffers, about 280
-  um; run 43, the round without that step, read 79.11 fF on `B_DOUT[14]` against 64). The first round still frees
-  dont_touch cells around its new ones; only the second round mends that. Its held-wire router released 96 held
-  nets in run 40 and 42 in run 46, clock nets among them (the core clock's root net in run 46, after which one TDM
-  register read -0.027 ns of hold); the third round repairs the hold that such new routes move, and its own
-  releases are read only by its extraction and hold view after it and by sign-off.
-- The mend's code carries three copies of one search, the larger sizes of a cell's family (`eco_antenna_resize`
-  in `flow/eco_procs.tcl`, and the slew and capacitance resizes in `flow/eco_mend_design.tcl`), and the two resizes
-  differ only in which cell they size; they were left as run 47 ran them. Keeping tie cells (`eco_legalize`
-  KEEP_TIES) and putting dont_touch cells back (second round) are two special cases of one rule that belongs in
-  `eco_legalize`: never free a tie or dont_touch cell. Neither change was made, since the stage would have to run
-  again to show it.
+- The mend's second and third rounds resize the driver of each pin over its slew or capacitance limit. Run 47's
+  first mend round freed two of `u_slot_dn`'s read data buffers (dont_touch) and moved them about 280 um (run
+  43, a second round that did not put them back, read 79.11 fF on `B_DOUT[14]` against 64); run 47's second round
+  put them back. Since `dbe3bb6` legalization never frees a dont_touch or tie cell. The held-wire router released
+  96 held nets in run 40 and 42 in run 46, clock nets among them (the core clock's root net in run 46, after which
+  one TDM register read -0.027 ns of hold); the third round repairs the hold that such new routes move, and its
+  own releases are read only by its extraction and hold view after it and by sign-off.
+- Run 47 was built with the code before `dbe3bb6`, which gives the antenna resize and the mend's slew and
+  capacitance resize one size search (`eco_larger_sizes`, `eco_upsize` in `flow/eco_procs.tcl`; the two mend
+  resizes are one procedure) and moves the tie and dont_touch keep rules into `eco_legalize`. The second change
+  alters the ECO stage's and the mend's placement; run 48 (`make signoff` at `dbe3bb6` on a copy of run 36's
+  build, from the ECO stage on) builds it.
 - The ECO stage's reroute allowance (0.2 ns at the slot buffers' port A) rests on run 36's one measure of how far
   its whole reroute moves hold there (up to -0.203 ns); run 38 met it with +0.014 ns to spare at `u_slot_dn`
   `A_DIN[16]`. Its hold buffers for those pins stand below the slot buffers, whose pins face north, so their nets
@@ -350,8 +349,8 @@ Open (`signoff/pending`, and below):
   at main runs the same stages in one build, and was not run from an empty build folder for run 47.
 - Run 37's open clock nets: the detailed router, given wires read back from a database, reads markers that are
   not there (1,449 at its first iteration on run 36's clean ECO result) and rips up clock wiring; no stage runs it
-  over such wires now (`runs/r38_eco_and_mend.rst`). Run 37's route session, `flow/eco_mend_route.tcl`, stays in
-  the tree outside the build and CI; it runs as part of `kenora-eco-mend` at `9094162`.
+  over such wires now (`runs/r38_eco_and_mend.rst`). Run 37's route session, `flow/eco_mend_route.tcl`, which no
+  stage ran any more, left the tree at `dbe3bb6`; it runs as part of `kenora-eco-mend` at `9094162`.
 - The ECO stage picks out hold buffers by the repair's `hold` name prefix, and the global-route hook wraps the
   flow's `repair_timing_helper` to pass `-setup`; both follow the flow's present names.
 - The hand-off SDC check now accepts a register input whose every path is bounded by `set_max_delay`; its bad-input
