@@ -131,10 +131,9 @@ $(STAMP)/routed_eco.done: $(STAMP)/routed_eco.sha $(STAMP)/route.done
 # whole reroute leaves (hold at the fast corner alone, slew and capacitance, antenna nets), routes only the nets
 # that it edits with every other wire held (flow/eco_route.py), and writes 6_1_fill.odb, saved as 6_1_mended.odb.
 # A second round reads the first one's result with its own extraction, where the first round's new nets have
-# their wires, and may resize across footprints; its router may release held nets in ten rounds (run 46's sixth
-# round kept 6 markers when it was the last). A third round, the same, repairs the hold that the second one's
+# their wires, and may resize across footprints. A third round, the same, repairs the hold that the second one's
 # released nets moved (run 46: -0.027 ns at u_tdm/rx_shift[31] after the core clock's root net was routed again).
-MEND_LATER = KENORA_MEND_MATCH_FOOTPRINT=0 KENORA_ECO_ROUTE_RELEASE_ROUNDS=10
+MEND_LATER = KENORA_MEND_MATCH_FOOTPRINT=0
 $(STAMP)/mended.done: $(STAMP)/mended.sha $(STAMP)/routed_eco.done
 	$(ORFS) kenora-eco-mend
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_mended_1.odb

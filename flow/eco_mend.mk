@@ -15,9 +15,10 @@ MEND_RUN = $(TIME_CMD) $(OPENROAD_CMD) -no_splash
 
 # Rounds of the held-wire router that may release held nets in the way of the mend's routes (flow/eco_route.py);
 # the round after them is the last. On run 36's ECO result, with three, the last round kept 4 markers through its
-# 64 iterations, three of them between nets that an earlier round had released and held nets. MEND_ROUTE_ROUND
-# restarts at a later round with the nets already released.
-export KENORA_ECO_ROUTE_RELEASE_ROUNDS ?= 6
+# 64 iterations, three of them between nets that an earlier round had released and held nets; with six, run 46's
+# second mend round kept 6 markers in its last round and run 48's first round 1. MEND_ROUTE_ROUND restarts at a
+# later round with the nets already released.
+export KENORA_ECO_ROUTE_RELEASE_ROUNDS ?= 10
 MEND_ROUTE_ROUND ?= 0
 
 # Slew and capacitance margins (percent) of the mend's repair (flow/eco_mend_design.tcl), its hold margin (ns,

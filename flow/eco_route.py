@@ -4,11 +4,13 @@
 Run inside the flow's make (flow/functional_eco.mk), which sets the flow's variables:
 openroad -python flow/eco_route.py <placed odb> <routed odb> <report> <round>
 
-Each round is a session of its own. A round that ends with markers on held nets adds them to <report>.release
-and exits with status 3, and the next round routes them too.
+Each round is a session of its own. A round that ends with markers on held nets, or with markers near held
+nets where none is on one, adds those held nets to <report>.release and exits with status 3, and the next round
+routes them too.
 """
 import hashlib
 import os
+import re
 import sys
 
 import odb
@@ -75,6 +77,10 @@ FIRST_ITERATIONS = 6
 LAST_ANTENNA_ITERATIONS = 16
 ANTENNA_ROUNDS = 3
 PIN_ACCESS_PATTERNS = 4
+# Reach (um) around a marker that has no held net, within which held nets are released: in run 48's first mend
+# round a released tie net's new route to a slot buffer's bit mask pin kept a spacing marker against the macro
+# alone, and the last round, with the neighbouring tie nets held, moved it onto one of them.
+NEAR_MARGIN = 2.0
 
 
 class RouteError(Exception):
@@ -87,14 +93,41 @@ def leave(status):
     os._exit(status)
 
 
-# Each marker of the detailed router's report lists its sources; nets appear as net:NAME.
+# Each marker of the detailed router's report lists its sources, where nets appear as net:NAME, and then its
+# box in um. A marker is the list of its nets and its box.
 def read_markers(path):
     markers = []
     with open(path) as stream:
         for line in stream:
-            if line.strip().startswith("srcs:"):
-                markers.append([token[4:] for token in line.split()[1:] if token.startswith("net:")])
+            text = line.strip()
+            if text.startswith("srcs:"):
+                markers.append(([token[4:] for token in text.split()[1:] if token.startswith("net:")], None))
+            elif text.startswith("bbox =") and markers:
+                numbers = re.findall(r"-?\d+(?:\.\d+)?", text.split("on Layer")[0])
+                if len(numbers) != 4:
+                    raise RouteError(f"unread marker box in {path}: {text}")
+                markers[-1] = (markers[-1][0], tuple(float(n) for n in numbers))
+    for nets, box in markers:
+        if box is None:
+            raise RouteError(f"a marker without a box in {path}")
     return markers
+
+
+# Held nets whose wires come within NEAR_MARGIN um of a marker's box.
+def held_near(block, held, markers):
+    dbu = block.getDbUnitsPerMicron()
+    areas = [(round((x0 - NEAR_MARGIN) * dbu), round((y0 - NEAR_MARGIN) * dbu),
+              round((x1 + NEAR_MARGIN) * dbu), round((y1 + NEAR_MARGIN) * dbu)) for _, (x0, y0, x1, y1) in markers]
+    names = set()
+    for net in block.getNets():
+        if net.getName() not in held:
+            continue
+        for swire in net.getSWires():
+            if any(box.xMax() >= a0 and box.xMin() <= a1 and box.yMax() >= b0 and box.yMin() <= b1
+                   for box in swire.getWires() for a0, b0, a1, b1 in areas):
+                names.add(net.getName())
+                break
+    return sorted(names)
 
 
 def main():
@@ -177,9 +210,12 @@ def main():
     if markers:
         if last:
             raise RouteError(f"{len(markers)} markers remain after round {round_number} ({report})")
-        names = sorted({n for marker in markers for n in marker if n in held})
+        names = sorted({n for nets, _ in markers for n in nets if n in held})
         if not names:
-            print("eco_route: no held net in the markers; the last round runs the router to its end")
+            names = held_near(block, held, markers)
+            print(f"eco_route: no held net in the markers, {len(names)} within {NEAR_MARGIN} um of them")
+        if not names:
+            print("eco_route: the last round runs the router to its end")
             leave(4)
         with open(release_path, "w") as stream:
             stream.write("\n".join(released + names) + "\n")
@@ -220,7 +256,7 @@ def main():
         if markers:
             # A diode's new wire that cannot get clear of a held net: that net is released, and the next round
             # routes it with the edited nets and repairs the antennas again.
-            names = sorted({n for marker in markers for n in marker if n in held})
+            names = sorted({n for nets, _ in markers for n in nets if n in held})
             if last or not names:
                 raise RouteError(f"{len(markers)} markers after antenna repair round {repair_round} ({report})")
             with open(release_path, "w") as stream:
