@@ -974,8 +974,9 @@ Power and electromigration budgets
 
 The architecture's first estimate of peak power was 25 to 40 mW at the typical corner, which gave 42 mA a
 rail and 14 mA a pad connection at 1.25 times a 40 mW peak. The current budget at the end of this section
-replaces that estimate. It is derived from the power that run 36, release 1.3's layout, measured in the peak
-window.
+replaces that estimate. It is derived from the power that run 36, release 1.3's first layout, measured in the
+peak window; release 1.3's present layout, run 48, takes 57.73 mW there with the same drop and current density
+(record of run 48, IR drop and current density).
 
 The workload's peak window, between the testbench figures ``peak_start_ns`` and ``peak_end_ns``, opens at the
 first TDM frame start three superframes after the last slot table write, when every slot of both directions is

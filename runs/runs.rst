@@ -664,3 +664,25 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1,217,181
      - ``r38_eco_and_mend.rst``
+   * - 48a
+     - run 36's build; ``make signoff`` at ``632bbfc`` (one size search, tie and dont_touch cells never freed)
+     - ECO stage (0 markers, 0 antenna nets), then the mend's first round stopped: its router's last round kept
+       1 marker between two tie nets at ``u_slot_dn``'s bit mask pins, where the marker before it had no held net
+     - +0.171 (ECO's view, both corners)
+     - -
+     - -0.014 ns (ECO's view, fast corner alone)
+     - none
+     - 1 router marker in the mend
+     - -
+     - ``r48_make_from_routes.rst``
+   * - 48
+     - run 48a's ECO result; ``make signoff`` at ``dc57a3f`` (held nets near a marker released)
+     - release 1.3's layout: ``make signoff`` ends with status 0; sign-off passes every check but the tool row
+       ``routing:top_layer``; hand-off views and own checks pass; no tie or dont_touch cell moved
+     - +0.248
+     - 0
+     - +0.0527 ns (fast corner)
+     - none
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1,217,395
+     - ``r48_make_from_routes.rst``

@@ -5,19 +5,19 @@ kenora,bench_mac_cycles,1055
 kenora,bench_pass_latency_cycles,4
 kenora,bench_peak_end_ns,1.78134e+06
 kenora,bench_peak_start_ns,1.698e+06
-kenora,cell_area_um2,1.21718e+06
+kenora,cell_area_um2,1.2174e+06
 kenora,core_area_um2,3.16206e+06
 kenora,die_area_um2,6.45668e+06
 kenora,excepted_endpoints,6644
 kenora,exceptions,29
-kenora,hold_slack_ns,0.049879
+kenora,hold_slack_ns,0.052714
 kenora,max_delays_ns,190.606
 kenora,period_ns,7.5188
-kenora,power_mw,57.7381
-kenora,setup_slack_ns,0.208075
+kenora,power_mw,57.7285
+kenora,setup_slack_ns,0.248208
 kenora,synth_cells,36081
 kenora,timed_endpoints,93679
-kenora,wire_length_um,3.364e+06
+kenora,wire_length_um,3.36143e+06
 kenora-eco,bench_burst_end_ns,1.7047e+06
 kenora-eco,bench_burst_start_ns,1.69877e+06
 kenora-eco,bench_mac_cycles,1056

@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, release 1.3 (run 47's final database, mend at `b7a1a44`): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r47_routed.png)
+![Routed chip, release 1.3 (run 48's final database, `make signoff` at `dc57a3f`): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r48_routed.png)
 
 ## Releases
 
@@ -15,10 +15,11 @@ that is the command's own (the `routing:top_layer` 'tool:' row), and each releas
 alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
 sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below); run 35, with a
 fix for the first, did not reach sign-off. Release 1.3's first layout (run 36) failed sign-off on one antenna net,
-hold at 14 macro pins and one line output, and 6 slew and capacitance pins. Its layout now is run 47: run 36's
-routes, the ECO stage again with a reroute allowance at the slot buffers (run 38), and the ECO's mend in three
-rounds with every unedited wire held (runs 40, 46 and 47). Run 47's sign-off passes every check but the
-command's own `routing:top_layer` row (below); release 1.3 is not signed off, since only SIGNOFF PASS is.
+hold at 14 macro pins and one line output, and 6 slew and capacitance pins. Its layout now is run 48: run 36's
+routes, and `make signoff` at `dc57a3f` in a copy of run 36's build from there on, the ECO stage with a reroute
+allowance at the slot buffers and the ECO's mend in three rounds with every unedited wire held. Run 48's sign-off
+passes every check but the command's own `routing:top_layer` row (below), and the hand-off views and the own checks
+pass; release 1.3 is not signed off, since only SIGNOFF PASS is.
 
 Main builds release 1.3: release 1.2 (a new base revision from synthesis with release 1.1's function and clock
 gates on every register bank that holds, to take at most 75.0 mW in the workload's peak window) with three
@@ -33,7 +34,7 @@ from their release commits with the commands in the table.
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
 | 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `git checkout c3d81d4`, then `make signoff` |
-| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 47: `b262623` to the trees, `82193ee` to the routes (run 36), ECO stage at `b6bc5b3` (run 38), mend round 1 at `c97f7f7` (run 40), round 2 at `7850a93` (run 46), round 3, final report, GDS and sign-off at `b7a1a44`; each stage run by its flow target on a copy of the build before | run 47, `signoff run signoff/kenora.toml --record` (run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record` (at `86c3f1e`, from the main checkout, with run 36's five pending rows removed; at `b7a1a44`, with them in place, the same checks failed only on those rows); no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
+| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 48: `b262623` to the trees, `82193ee` to the routes (run 36, `make signoff` from an empty build folder); the ECO stage, the mend, the final report, the GDS, sign-off, hand-off views and own checks by `make signoff` at `dc57a3f` in a copy of that build, whose earlier stages hash the same at main | run 48, `make signoff` (run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`; run 47, built stage by stage: `SIGNOFF OPEN`, the same checks) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `make signoff` ends with status 0; no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -93,7 +94,7 @@ two rows ahead of the A index. `MAC_CYCLES` read up to 1,197 after a line clock 
 now counts a frame between quarter 1 arrivals, in the columns' idle time, and is sent every frame (1,055 with
 two columns). Each mend has a run of the extra bench that fails on release 1.2's RTL and passes on release 1.3's
 (`b_enable_switch`, `bist_catchup`, `mac_cycles_reset`). `bist_en` is no longer held by case analysis in `func`
-and is checked under the synchroniser scheme (crossings 20 of 20). Its layout (run 47) and what its sign-off leaves
+and is checked under the synchroniser scheme (crossings 20 of 20). Its layout (run 48) and what its sign-off leaves
 open are given at the head of this section and in the release table.
 
 Every figure of the first table below is run 21's (commit `67a2270`), of release 1.0, unless its row says otherwise.
@@ -165,29 +166,28 @@ stage on) against the same targets, with the power goal that it adds:
 | clock gates | each within its workload ceiling | 176 of 176 | `tests/gate_activity.sh`, run 34 |
 | hand-off views | each checked | all pass | run 34 |
 
-Release 1.3 (run 47: run 36's routes, the ECO stage of run 38, the mend's three rounds of runs 40, 46 and 47, and
-sign-off at `b7a1a44`; run 36 was `make signoff` from an empty build folder at `b262623`, route stage at
-`82193ee`) against the same targets, where it differs from release 1.2:
+Release 1.3 (run 48: run 36's routes, from an empty build folder at `b262623`, route stage at `82193ee`; then
+`make signoff` at `dc57a3f`) against the same targets, where it differs from release 1.2:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power in the peak window | <= 75.0 mW (goal) | 57.74 mW | run 47 |
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.208 ns in `func` and `bist` (`u_hist0` read into `u_bist/group_mismatch[0]`); `shift` +3.834 ns | run 47 |
-| hold, every mode and corner | >= 0 | +0.050 ns at the fast corner (`shift`, `pdm_data[7]` into a TDM scan input; `func` and `bist` +0.057 ns); output hold +0.300 ns on `b_tx` | run 47 (run 36: -0.049 ns at 14 `A_BIST` pins, `b_tx` -0.012 ns) |
-| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items pass | run 47 (run 36: 12 of 28 items over) |
-| antenna | no violation | none | run 47 (run 36: 1 net) |
-| clock pin slew at typical | <= 150 ps | 93.44 ps | run 47 |
-| crossings | pass | 20 of 20, `bist_en` under the synchroniser scheme | run 47 |
-| MAC cycles a frame, busiest column | <= 1,152 | 1,055 | run 47, bench |
-| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.28% VDD, 0.27% VSS; 0.806 (Metal1 inside pins, not judged: 0.802) | run 47, `tests/check_em.py` |
-| utilization of the free area | 52 +- 3% | 53.2% | run 47, `flow/check_floorplan.tcl` |
-| DRC, LVS | no markers | none; LVS 26 of 26; 0 of 53,117 signal nets open | run 47 |
-| line and branch coverage | >= 90% each | 99.06%, 98.91% | run 47 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench; locked bench alone 25 of 30, 18 of 20 (run 36) | run 47 |
-| bench runs on the final netlist | pass | 24 of 24 | run 47, gatesim |
-| scan | eight chains flush | 8 chains, 2,568 shift cycles | run 47, `tests/scan_shift.sh` |
-| clock gates | each within its workload ceiling | 176 of 176 | CI at `b5993e4` (the RTL is run 36's) |
-| hand-off views | each checked | not run on run 47's database (run 36: all pass) | run 36 |
+| power in the peak window | <= 75.0 mW (goal) | 57.73 mW | run 48 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.248 ns in `func` and `bist` (`u_hist1` read into `u_bist/group_mismatch[10]`); `shift` +2.071 ns | run 48 |
+| hold, every mode and corner | >= 0 | +0.053 ns at the fast corner (`u_slot_dn/u_bist_b/port_address[4]` into `B_BIST_ADDR[4]`, every mode); output hold +0.292 ns on `b_tx` | run 48 (run 36: -0.049 ns at 14 `A_BIST` pins, `b_tx` -0.012 ns) |
+| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items pass | run 48 (run 36: 12 of 28 items over) |
+| antenna | no violation | none | run 48 (run 36: 1 net) |
+| clock pin slew at typical | <= 150 ps | 94.40 ps | run 48 |
+| crossings | pass | 20 of 20, `bist_en` under the synchroniser scheme | run 48 |
+| MAC cycles a frame, busiest column | <= 1,152 | 1,055 | run 48, bench |
+| static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.28% VDD, 0.27% VSS; 0.810 | run 48, `tests/check_em.py` |
+| utilization of the free area | 52 +- 3% | 53.2% | run 48, `flow/check_floorplan.tcl` |
+| DRC, LVS | no markers | none; LVS 26 of 26; 0 of 53,125 signal nets open | run 48 |
+| line and branch coverage | >= 90% each | 99.06%, 98.91% | run 48 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench; locked bench alone 25 of 30, 18 of 20 (run 36) | run 48 |
+| bench runs on the final netlist | pass | 24 of 24 | run 48, gatesim |
+| scan | eight chains flush | 8 chains, 2,568 shift cycles | run 48, `tests/scan_shift.sh` |
+| clock gates | each within its workload ceiling | 176 of 176 | run 48, `tests/gate_activity.sh` |
+| hand-off views | each checked | all pass | run 48 |
 
 ## Closed and open
 
@@ -318,35 +318,40 @@ Closed:
 - The interface and the specification: a `CONTROL` write decoded before a line reset switches `b_enable` at the
   first wrap of the A bit counter after the reset; the divider never holds on two edges in a row and keeps the
   old target on the edge after a sync search reload; the BIST catch-up paragraph (`5cce3e3`).
-- Run 36's failed sign-off items: run 47 passes antenna (0 nets), hold at every mode and corner (+0.050 ns; the `A_BIST` pins and `b_tx` met), and slew and capacitance (28 of 28 items). The ECO stage repairs hold at the slot buffers' port A with
-  a 0.2 ns reroute allowance and puts delay cells at outputs that miss hold against the forwarded clocks
-  (`275519f`, `50a6fef`, `b6bc5b3`); the ECO's mend (`b6bc5b3` to `b7a1a44`, stage `mended`) repairs on the
-  extracted result in three rounds and routes only its own nets, with every other wire held (record
-  `runs/r38_eco_and_mend.rst`).
+- Run 36's failed sign-off items: run 48 passes antenna (0 nets), hold at every mode and corner (+0.053 ns; the
+  `A_BIST` pins and `b_tx` met), and slew and capacitance (28 of 28 items). The ECO stage repairs hold at the slot
+  buffers' port A with a 0.2 ns reroute allowance and puts delay cells at outputs that miss hold against the
+  forwarded clocks (`275519f`, `50a6fef`, `b6bc5b3`); the ECO's mend (stage `mended`) repairs on the extracted
+  result in three rounds and routes only its own nets, with every other wire held (records
+  `runs/r38_eco_and_mend.rst`, `runs/r48_make_from_routes.rst`).
+- Release 1.3 from `make signoff` at main: run 48 ran the ECO stage, the mend, the final report, the GDS,
+  sign-off, the hand-off views (all pass) and the own checks in one build, from run 36's routes, whose stages hash
+  the same at main; `make signoff` ended with status 0 (`runs/r48_make_from_routes.rst`).
+- One search for a cell's larger sizes serves the ECO's antenna resize and the mend's slew and capacitance
+  resize (`eco_larger_sizes`, `eco_upsize` in `flow/eco_procs.tcl`), and `eco_legalize` never frees a tie or
+  dont_touch cell (`dbe3bb6`): in run 48 no tie or dont_touch cell moved between the routes and the final
+  database (in run 47, 43 tie and 8 dont_touch cells had). The held-wire router releases the held nets within
+  2 um of a marker that has no held net (`dc57a3f`), which cleared run 48a's last marker.
+- The IR and current density record of run 48 (`runs/r48_ir_em.rst`), and the pad list from its final database
+  (`doc/pad_list.csv`; the same pads as run 36's).
 
 Open (`signoff/pending`, and below):
-- Release 1.3 is not signed off: run 47's sign-off leaves `routing:top_layer` open, the command's own row
+- Release 1.3 is not signed off: run 48's sign-off leaves `routing:top_layer` open, the command's own row
   (below), and no release run was made (one fails `mutants` on the locked bench alone, below).
-- The mend's second and third rounds resize the driver of each pin over its slew or capacitance limit. Run 47's
-  first mend round freed two of `u_slot_dn`'s read data buffers (dont_touch) and moved them about 280 um (run
-  43, a second round that did not put them back, read 79.11 fF on `B_DOUT[14]` against 64); run 47's second round
-  put them back. Since `dbe3bb6` legalization never frees a dont_touch or tie cell. The held-wire router released
-  96 held nets in run 40 and 42 in run 46, clock nets among them (the core clock's root net in run 46, after which
-  one TDM register read -0.027 ns of hold); the third round repairs the hold that such new routes move, and its
-  own releases are read only by its extraction and hold view after it and by sign-off.
-- Run 47 was built with the code before `dbe3bb6`, which gives the antenna resize and the mend's slew and
-  capacitance resize one size search (`eco_larger_sizes`, `eco_upsize` in `flow/eco_procs.tcl`; the two mend
-  resizes are one procedure) and moves the tie and dont_touch keep rules into `eco_legalize`. The second change
-  alters the ECO stage's and the mend's placement; run 48 (`make signoff` at `dbe3bb6` on a copy of run 36's
-  build, from the ECO stage on) builds it.
+- The mend's held-wire router releases held nets, clock nets among them (58, 19, 12, 9, 9 and 5 in run 48's
+  first round; the core clock's root net in run 46, after which one TDM register read -0.027 ns of hold); the third
+  round repairs the hold that such new routes move, and its own releases are read only by its extraction and hold
+  view after it and by sign-off. Repair buffers that legalization carries away and cannot put back (run 48:
+  `u_slot_up/wire17049`, 145.9 um) leave slew for the second and third rounds' driver resize (`wire17048` went
+  to `sg13g2_buf_4` for `A_REN`).
 - The ECO stage's reroute allowance (0.2 ns at the slot buffers' port A) rests on run 36's one measure of how far
   its whole reroute moves hold there (up to -0.203 ns); run 38 met it with +0.014 ns to spare at `u_slot_dn`
-  `A_DIN[16]`. Its hold buffers for those pins stand below the slot buffers, whose pins face north, so their nets
+  `A_DIN[16]`; in run 48 sign-off reads every hold endpoint at +0.053 ns or more, and the ECO's own margin there
+  was not read. Its hold buffers for those pins stand below the slot buffers, whose pins face north, so their nets
   are long; the mend's second round repairs what that leaves over the limits.
-- Run 47 was built stage by stage on copies of earlier builds (run 36's routes, run 38's ECO, runs 40 and 46 for
-  the mend's first two rounds), each stage by its flow target at the commit named in the release table, and run
-  46's router was restarted by hand at its sixth round with ten release rounds, as the stage now runs it; `make`
-  at main runs the same stages in one build, and was not run from an empty build folder for run 47.
+- Run 48's stages up to the routes are run 36's (`make signoff` from an empty build folder at `b262623`, route
+  stage at `82193ee`), which hash the same at main; `make` from an empty build folder has not run at main since.
+  Run 47 (release 1.3's layout before run 48) was built stage by stage on copies of builds with older code.
 - Run 37's open clock nets: the detailed router, given wires read back from a database, reads markers that are
   not there (1,449 at its first iteration on run 36's clean ECO result) and rips up clock wiring; no stage runs it
   over such wires now (`runs/r38_eco_and_mend.rst`). Run 37's route session, `flow/eco_mend_route.tcl`, which no
@@ -384,8 +389,8 @@ Open (`signoff/pending`, and below):
   differently), so `make signoff` at main rebuilds a netlist that is not byte-identical to run 32's.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
-  instead, and passed on runs 21, 28, 33 and 47. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28, 33, 36, 38,
-  43 and 47, and on run 47's database again at `12492e3` (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
+  instead, and passed on runs 21, 28, 33, 47 and 48. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28, 33, 36, 38,
+  43, 47 and 48, and on run 47's database again at `12492e3` (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
   `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
   10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
