@@ -198,7 +198,7 @@ SIGNOFF_CORES = 10
 # recorded in runs/signoff.csv, which is committed with the run. The hand-off views are written and checked
 # beside the sign-off command, ahead of our own checks, which cover targets that the
 # sign-off command does not measure (scan shift, four-state simulation, BIST fault detection, clock trunk
-# wiring, utilization, on the final database) and run beside it on four threads, their output kept in
+# wiring, utilization, on the final database; the kit's fill rules on the filled GDS) and run beside it on four threads, their output kept in
 # $(BUILD)/own_checks.log and printed after it; the supply current density check reads its IR results and
 # runs last.
 OWN_CHECKS = status=0; \
@@ -209,6 +209,7 @@ OWN_CHECKS = status=0; \
   bash tests/gate_activity.sh || status=1; \
   CHECK_ODB=$(RESULTS)/6_final.odb openroad -no_splash -exit -threads 4 tests/check_clock_trunks.tcl || status=1; \
   $(ORFS) kenora-check-floorplan CHECK_ODB=$(abspath $(RESULTS))/6_final.odb || status=1; \
+  $(MAKE) --no-print-directory kit-drc || status=1; \
   exit $$status
 
 signoff:
@@ -220,6 +221,49 @@ signoff:
 	cat $(BUILD)/own_checks.log; \
 	openroad -no_splash -exit -threads 4 -python tests/check_em.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/kenora/ir || status=1; \
 	exit $$status
+
+# KIT DRC
+# The kit's fill rules (tests/kit_drc.sh: run_drc.py's fill tables of the main rules) on the filled GDS, beside
+# the sign-off command's DRC, which passed on a GDS whose fill broke AFil.d and GFil.e against the SRAMs' and
+# pads' NWell. These tables find them. KIT_DRC_TABLES= (empty) runs every table of the main rules.
+FILL_TABLES = activfiller gatpolyfiller metalnfiller topmetal1filler topmetal2filler
+KIT_DRC_TABLES ?= $(FILL_TABLES)
+KIT_DRC_PARTS ?= 4
+KIT_DRC_THREADS ?= 1
+KIT_DRC_OUT = $(BUILD)/kit_drc
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+.PHONY: kit-drc kit-drc-case fill-case
+
+kit-drc: $(STAMP)/gds.done
+	KIT_DRC_PARTS=$(KIT_DRC_PARTS) KIT_DRC_THREADS=$(KIT_DRC_THREADS) \
+	  sh tests/kit_drc.sh $(RESULTS)/6_final_fill.gds $(KIT_DRC_OUT) $(KIT_DRC_TABLES)
+
+# The check must fail on a layout whose fill lies too near an NWell (tests/cases/kit_drc_bad.py).
+KIT_DRC_CASE = build/kit_drc_case
+
+kit-drc-case:
+	rm -rf $(KIT_DRC_CASE)
+	mkdir -p $(KIT_DRC_CASE)
+	$(PYTHON) tests/cases/kit_drc_bad.py $(KIT_DRC_CASE)/bad.gds
+	KIT_DRC_THREADS=1 sh tests/kit_drc.sh $(KIT_DRC_CASE)/bad.gds $(KIT_DRC_CASE)/drc activfiller gatpolyfiller \
+	  > $(KIT_DRC_CASE)/check.log 2>&1 || true
+	@grep "^FAIL: kit_drc 2 markers of 2 rules (AFil.d, GFil.e)" $(KIT_DRC_CASE)/check.log || \
+	  { cat $(KIT_DRC_CASE)/check.log; echo "bad input passed or went unchecked: $(KIT_DRC_CASE)/check.log"; exit 1; }
+
+# The seal ring and fill step on a small layout with one of the chip's SRAMs and a pad cell
+# (tests/cases/fill_case.py), held to the kit's fill rules.
+FILL_CASE = build/fill_case
+
+fill-case:
+	rm -rf $(FILL_CASE)
+	mkdir -p $(FILL_CASE)
+	$(PYTHON) tests/cases/fill_case.py $(FILL_CASE)/case.gds
+	$(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(FILL_CASE)/case.gds -rd output=$(FILL_CASE)/case_fill.gds \
+	  > $(FILL_CASE)/fill.log 2>&1 || { tail -20 $(FILL_CASE)/fill.log; exit 1; }
+	grep "^kenora_fill_feol: [1-9]" $(FILL_CASE)/fill.log
+	KIT_DRC_THREADS=2 sh tests/kit_drc.sh $(FILL_CASE)/case_fill.gds $(FILL_CASE)/drc $(FILL_TABLES)
 
 # REGISTER ACTIVITY
 # For each register bank of the RTL, the share of its clock's edges at which it changes over the workload's
@@ -392,6 +436,7 @@ ci-function:
 	bash tests/fourstate.sh
 	bash tests/bist_fault.sh
 	bash tests/gate_activity.sh
+	$(MAKE) --no-print-directory kit-drc-case fill-case
 
 ci-early: $(STAMP)/place.done
 	signoff run signoff/kenora.toml --early $(RESULTS)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/ci-early

@@ -47,8 +47,10 @@ interior.merge()
 print(f"seal ring on a {width + 2 * edge:.1f} um die, fill inside {interior.bbox().to_dtype(dbu)}")
 
 # KEEP-OUTS
-# Fill stays off every pad, bond pad and macro, and as far from their outlines as from drawn metal, since
-# their own metal reaches the outline and is not read here (MxFil.c and TM1Fil.c on run 05's layout). Activ
+# Fill stays off every pad, bond pad and macro, and as far from their outlines as from drawn shapes of the
+# same kind, since their own shapes reach the outline and are not read here: metal fill as far as from drawn
+# metal (MxFil.c and TM1Fil.c on run 05's layout), Activ and GatPoly fill 1.1 um, the widest of their
+# spacings to device layers, since the SRAMs' and pads' NWell reaches their outlines (AFil.d and GFil.e). Activ
 # and GatPoly fill also stay off every cell, filler cells included, so that no device layer lies over a cell.
 # Vias are cells of their own in the streamed layout and are left out.
 pad_prefixes = ("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler", "bondpad_", "RM_IHPSG13_")
@@ -98,8 +100,9 @@ def box(x1, y1, x2, y2):
 # ACTIV AND GATPOLY
 # Each tile holds an Activ block and a GatPoly block beside it, 0.8 um apart in both directions: 42% Activ
 # and 29% GatPoly where the tile fits. The kit's cells give about 17% Activ and 3% GatPoly of the die, and the
-# tiles cover about half of it. Both keep 1.1 um from drawn Activ, GatPoly, Cont and the wells.
-feol = interior - cells - pads
+# tiles cover about half of it. Both keep 1.1 um from drawn Activ, GatPoly, Cont and the wells, and from the
+# outlines of pads and macros.
+feol = interior - cells - pads.sized(um(1.1))
 for number, distance in ((1, 1.1), (5, 1.1), (6, 1.1), (31, 1.1), (32, 1.1), (14, 1.1), (28, 1.1)):
     feol -= shapes_of(number).sized(um(distance))
 feol -= trans.sized(um(1.1))

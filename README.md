@@ -453,9 +453,16 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   the BIST fault simulation (every read data bit of every macro port stuck in turn, and good macros with BIST
   stopped and restarted at each March element boundary on both controllers), and beside them the flow
   through the clock trees with its gates, the floorplan check on the clock tree database, `signoff run --early`
-  on the placed database and the scan shift simulation.
+  on the placed database and the scan shift simulation; then the kit's fill rules on a bad layout
+  (`make kit-drc-case`, which must fail on AFil.d and GFil.e) and on the seal ring and fill step's result for a
+  small layout with one of the chip's SRAMs and a pad cell (`make fill-case`, which must pass).
 - `make cts` builds the chip through its clock trees in `build/kenora`; `make signoff` builds the filled GDS
   and runs the sign-off command, and beside it the hand-off views and the project's own checks.
+- `make kit-drc` runs the kit's DRC deck (`tests/kit_drc.sh`: the kit's `run_drc.py`, main rules, no extra
+  rules or density) on the filled GDS and fails on any marker; by default only its fill tables (activfiller,
+  gatpolyfiller, metalnfiller, topmetal1filler, topmetal2filler), as in `make signoff`'s own checks, and with
+  `KIT_DRC_TABLES=` every table of the main rules. Its deck parts and threads are pinned (`KIT_DRC_PARTS`,
+  `KIT_DRC_THREADS`), and `build/kenora/kit_drc/summary.txt` lists the markers by rule.
 - `make handoff` writes the hand-off views of the final database to `build/kenora/handoff` and checks each
   (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
@@ -491,7 +498,7 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | chip testbench |
 | `model/` | reference model and filter coefficients |
-| `tests/` | vector generator, own checks (coefficients, four-state, BIST faults, scan shift, current density, clock trunks), the IR and current density record, `cases/` |
+| `tests/` | vector generator, own checks (coefficients, four-state, BIST faults, scan shift, current density, clock trunks, the kit's fill rules), the IR and current density record, `cases/` |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration and hooks, placement, floorplan and timing scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
