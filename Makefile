@@ -240,6 +240,16 @@ kit-drc: $(STAMP)/gds.done
 	KIT_DRC_PARTS=$(KIT_DRC_PARTS) KIT_DRC_THREADS=$(KIT_DRC_THREADS) \
 	  sh tests/kit_drc.sh $(RESULTS)/6_final_fill.gds $(KIT_DRC_OUT) $(KIT_DRC_TABLES)
 
+# The kit's main and extra rules on windows cut along the outlines of every SRAM and of a pad cell on each side
+# (tests/kit_drc_windows.sh), where the whole chip with the extra rules takes over an hour: about 25 minutes on
+# four jobs. Run by hand on a release layout, not by make signoff.
+KIT_DRC_JOBS ?= 4
+
+.PHONY: kit-drc-windows
+
+kit-drc-windows: $(STAMP)/gds.done
+	KIT_DRC_JOBS=$(KIT_DRC_JOBS) sh tests/kit_drc_windows.sh $(RESULTS)/6_final_fill.gds $(BUILD)/kit_drc_windows
+
 # The check must fail on a layout whose fill lies too near an NWell (tests/cases/kit_drc_bad.py).
 KIT_DRC_CASE = build/kit_drc_case
 

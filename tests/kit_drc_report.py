@@ -5,11 +5,13 @@ Usage: python3 tests/kit_drc_report.py OUTPUT_DIRECTORY RUN_STATUS [TABLE ...]
 Each KLayout log must end its table with the deck's 'completed in' line, and each report must parse. Markers
 are counted per rule and written to OUTPUT_DIRECTORY/summary.txt with the first places of each rule, in um, in
 the top cell's coordinates or in those of the cell named beside them. The check
-fails on a marker, on a report or log that is missing or cannot be read, and on a run status other than 0
-with no marker to explain it.
+fails on a marker, on a report or log that is missing or cannot be read, on a table or (with KIT_DRC_EXTRA=1)
+the extra rules' deck that no log shows run, and on a run status other than 0 with no marker to explain it.
 """
 
+import os
 import pathlib
+import re
 import sys
 import xml.etree.ElementTree as ET
 
@@ -19,19 +21,17 @@ def fail(message):
     sys.exit(1)
 
 
-def places(item):
-    """The first point of a marker's value, in um, or None."""
+POINT = re.compile(r"(-?\d+(?:\.\d*)?),(-?\d+(?:\.\d*)?)")
+
+
+def points(item):
+    """Every point of a marker's values, in um."""
+    found = []
     for value in item.iter("value"):
         text = (value.text or "").strip()
-        for kind in ("polygon: (", "box: (", "edge-pair: (", "edge: ("):
-            if text.startswith(kind):
-                first = text[len(kind):].split(";")[0].split(")")[0]
-                try:
-                    x, y = (float(v) for v in first.split(",")[:2])
-                except ValueError:
-                    return None
-                return x, y
-    return None
+        if text.startswith(("polygon:", "box:", "edge-pair:", "edge:", "path:")):
+            found += [(float(x), float(y)) for x, y in POINT.findall(text)]
+    return found
 
 
 def main():
@@ -60,9 +60,28 @@ def main():
     for table in tables or ["main"]:
         if table not in selected and not (table == "main" and selected):
             fail(f"no KLayout log ran table {table} (tables run: {' '.join(sorted(selected)) or 'none'})")
+    # With the extra rules (KIT_DRC_EXTRA=1), their deck must have run to its end too.
+    if os.environ.get("KIT_DRC_EXTRA", "0") == "1" and not any(
+            "DRC run for maximum ruleSet completed in" in log.read_text(errors="replace") for log in logs):
+        fail("the extra rules were asked for and no KLayout log shows their deck's end")
     counts = {}
     first = {}
     top = None
+    # On a window cut out of the chip (tests/cut_gds.py), KIT_DRC_WINDOW="X1,Y1,X2,Y2" (um) is the part judged:
+    # a marker not wholly inside it may come from the cut, and is counted apart and not failed on.
+    # KIT_DRC_EXCLUDE="X1,Y1,X2,Y2" is a box inside it, a kit cell's inside, whose markers are counted apart too.
+    window = os.environ.get("KIT_DRC_WINDOW", "")
+    exclude = os.environ.get("KIT_DRC_EXCLUDE", "none")
+    if window:
+        try:
+            wx1, wy1, wx2, wy2 = (float(v) for v in window.split(","))
+            ex = None if exclude == "none" else [float(v) for v in exclude.split(",")]
+        except ValueError:
+            fail(f"KIT_DRC_WINDOW={window} or KIT_DRC_EXCLUDE={exclude} is not X1,Y1,X2,Y2")
+        if ex is not None and len(ex) != 4:
+            fail(f"KIT_DRC_EXCLUDE={exclude} is not X1,Y1,X2,Y2")
+    outside = {}
+    left_out = {}
     for report in reports:
         try:
             root = ET.parse(report).getroot()
@@ -77,22 +96,35 @@ def main():
             category = (item.findtext("category") or "").strip().strip("'")
             if not category:
                 fail(f"{report} has a marker without a rule")
+            found = points(item)
+            if not found:
+                fail(f"{report} has a marker of {category} whose place cannot be read")
+            cell = (item.findtext("cell") or "").strip()
+            if window and (cell != top or not all(wx1 <= x <= wx2 and wy1 <= y <= wy2 for x, y in found)):
+                outside[category] = outside.get(category, 0) + 1
+                continue
+            if window and ex is not None and all(ex[0] <= x <= ex[2] and ex[1] <= y <= ex[3] for x, y in found):
+                left_out[category] = left_out.get(category, 0) + 1
+                continue
             counts[category] = counts.get(category, 0) + 1
-            point = places(item)
-            if point is not None and len(first.setdefault(category, [])) < 3:
-                cell = (item.findtext("cell") or "").strip()
-                first[category].append((point, "" if cell == top else f" in {cell}"))
+            if len(first.setdefault(category, [])) < 3:
+                first[category].append((found[0], "" if cell == top else f" in {cell}"))
     lines = []
     for rule in sorted(counts):
         at = "; ".join(f"({x:.3f}, {y:.3f}){cell}" for (x, y), cell in first.get(rule, []))
         lines.append(f"{rule}: {counts[rule]} markers, first at {at} um")
     total = sum(counts.values())
     lines.append(f"total: {total} markers in {len(reports)} reports")
+    if window:
+        lines.append(f"judged window {window} um; outside it or on its edge, not judged: "
+                     + (", ".join(f"{rule} {outside[rule]}" for rule in sorted(outside)) or "none"))
+        lines.append(f"inside the kit cell's box {exclude} um, not judged: "
+                     + (", ".join(f"{rule} {left_out[rule]}" for rule in sorted(left_out)) or "none"))
     (out_dir / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if total:
         fail(f"{total} markers of {len(counts)} rules ({', '.join(sorted(counts))})")
-    if status != 0:
+    if status != 0 and not outside and not left_out:
         fail(f"run_drc.py ended with status {status} and no marker: {out_dir}/run_drc.log\n{run_log[-2000:]}")
     print(f"PASS: kit_drc 0 markers in {len(reports)} reports")
 

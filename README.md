@@ -462,7 +462,11 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PD
   rules or density) on the filled GDS and fails on any marker; by default only its fill tables (activfiller,
   gatpolyfiller, metalnfiller, topmetal1filler, topmetal2filler), as in `make signoff`'s own checks, and with
   `KIT_DRC_TABLES=` every table of the main rules. Its deck parts and threads are pinned (`KIT_DRC_PARTS`,
-  `KIT_DRC_THREADS`), and `build/kenora/kit_drc/summary.txt` lists the markers by rule.
+  `KIT_DRC_THREADS`), and `build/kenora/kit_drc/summary.txt` lists the markers by rule. `make kit-drc-windows`
+  runs the kit's main and extra rules on strips cut out of the filled GDS along the outlines of every SRAM and of
+  the pad cell nearest the centre of each side (`tests/cut_gds.py`, `tests/kit_drc_windows.sh`), where the fill
+  meets cells whose insides it does not read; a marker on a strip's cut edge or wholly within the kit cell is
+  listed and not judged.
 - `make handoff` writes the hand-off views of the final database to `build/kenora/handoff` and checks each
   (integration notes, Hand-off views); `make check-handoff-cases` shows each check failing on its bad input.
 - `make pad-list` writes the pad list from the final database to `build/kenora/pad_list.csv`.
