@@ -27,7 +27,7 @@ AROUND = 10.0
 
 def strips(name, box, edges):
     """Strips AROUND wide to each side of the named edges of box, each with the box itself left out."""
-    inside = db.DBox(box)
+    inside = box.dup()
     spans = {
         "south": db.DBox(box.left - AROUND, box.bottom - AROUND, box.right + AROUND, box.bottom + AROUND),
         "north": db.DBox(box.left - AROUND, box.top - AROUND, box.right + AROUND, box.top + AROUND),
