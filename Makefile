@@ -241,9 +241,9 @@ kit-drc: $(STAMP)/gds.done
 	  sh tests/kit_drc.sh $(RESULTS)/6_final_fill.gds $(KIT_DRC_OUT) $(KIT_DRC_TABLES)
 
 # The kit's main and extra rules on windows cut along the outlines of every SRAM and of a pad cell on each side
-# (tests/kit_drc_windows.sh), where the whole chip with the extra rules takes over an hour: about 25 minutes on
-# four jobs. Run by hand on a release layout, not by make signoff.
-KIT_DRC_JOBS ?= 4
+# (tests/kit_drc_windows.sh), where the whole chip with the extra rules takes over an hour: 36 strips of about
+# three minutes each on one thread. Run by hand on a release layout, not by make signoff.
+KIT_DRC_JOBS ?= 12
 
 .PHONY: kit-drc-windows
 
