@@ -208,6 +208,11 @@ What was not checked
 - Output pads are held to the range of their delay tables at the 5 pF board load, which lies beyond the pads'
   own capacitance limit.
 - The flow's own LVS target does not run as installed. Sign-off's LVS on the filled GDS is the check.
+- Sign-off's DRC passed a filled GDS whose Activ and GatPoly fill lay 0.4 um from the SRAMs' NWell, against the
+  kit's AFil.d and GFil.e (run 48). The fill now keeps 1.1 um from macro and pad outlines, and ``make kit-drc``
+  runs the kit's fill rule tables on the filled GDS among the own checks (run 49: no marker). The kit's extra
+  rules ran on strips along the SRAMs' outlines and four pad cells' core-facing edges (``make kit-drc-windows``),
+  not on the whole chip.
 - Slot traffic during BIST in release 1.1 is checked by ``test=bist`` on RTL and, in sign-off's gate-level
   runs, on the ECO's final netlist (run 28); the BIST fault simulation with slot traffic runs on RTL only, and
   the margins of the port A hold are worked from the register stages, not measured. When ``bist_en`` falls during the line side's run, a few core reads of a slot buffer

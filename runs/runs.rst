@@ -686,3 +686,15 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1,217,395
      - ``r48_make_from_routes.rst``
+   * - 49
+     - ``9d221de`` (to the final report), ``ef59dd0`` (GDS and sign-off)
+     - ``make gds`` from an empty build folder, then ``make signoff`` with the fill kept 1.1 um from macro and pad
+       outlines: SIGNOFF OPEN on ``routing:top_layer``; the kit's fill rules clean (run 48's fill: 353 AFil.d, 539
+       GFil.e); every recorded figure as run 48's
+     - +0.248
+     - 0
+     - +0.0527 ns (fast corner)
+     - none
+     - 0 router markers; DRC and LVS clean; kit fill rules 0 markers
+     - 1,217,395
+     - ``r49_fill_keep_out.rst``

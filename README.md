@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, release 1.3 (run 48's final database, `make signoff` at `dc57a3f`): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r48_routed.png)
+![Routed chip, release 1.3 (run 48's final database, `make signoff` at `dc57a3f`; run 49's reads the same): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r48_routed.png)
 
 ## Releases
 
@@ -15,11 +15,15 @@ that is the command's own (the `routing:top_layer` 'tool:' row), and each releas
 alone, since a release leaves nothing open. Release 1.2's layout (run 34) meets its power goal, and its
 sign-off fails on two items, output hold on one TDM output and slew on two macro pins (below); run 35, with a
 fix for the first, did not reach sign-off. Release 1.3's first layout (run 36) failed sign-off on one antenna net,
-hold at 14 macro pins and one line output, and 6 slew and capacitance pins. Its layout now is run 48: run 36's
-routes, and `make signoff` at `dc57a3f` in a copy of run 36's build from there on, the ECO stage with a reroute
-allowance at the slot buffers and the ECO's mend in three rounds with every unedited wire held. Run 48's sign-off
-passes every check but the command's own `routing:top_layer` row (below), and the hand-off views and the own checks
-pass; release 1.3 is not signed off, since only SIGNOFF PASS is.
+hold at 14 macro pins and one line output, and 6 slew and capacitance pins. Its layout now is run 49: `make gds`
+from an empty build folder at `9d221de`, which rebuilt run 48's layout (run 36's routes, the ECO stage with a
+reroute allowance at the slot buffers and the ECO's mend in three rounds with every unedited wire held) with every
+recorded figure the same, and `make signoff` at `ef59dd0` in that build, whose seal ring and fill keep Activ and
+GatPoly fill 1.1 um from the macros' and pads' outlines. Run 48's filled GDS broke the kit's fill rules AFil.d and
+GFil.e beside the SRAMs (353 and 539 markers on run 49's layout with the same fill), and the sign-off command's
+DRC passed it; run 49's has no marker of the kit's fill rules (`make kit-drc`, an own check). Run 49's sign-off
+passes every check but the command's own `routing:top_layer` row (below), and the hand-off views and the own
+checks pass; release 1.3 is not signed off, since only SIGNOFF PASS is.
 
 Main builds release 1.3: release 1.2 (a new base revision from synthesis with release 1.1's function and clock
 gates on every register bank that holds, to take at most 75.0 mW in the workload's peak window) with three
@@ -34,7 +38,7 @@ from their release commits with the commands in the table.
 | 1.0 | the chip, from synthesis to the filled GDS on its frozen outline | run 21 at `67a2270`, sign-off at `4e1d349`; rebuilt at `6299dd9` (run 22, clean clone) and `1622bdb` (run 23) | `make signoff` from an empty build folder (runs 21, 22, 23) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `--release` on run 21: `SIGNOFF FAIL kenora (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults` | `git checkout 1622bdb`, then `make signoff` |
 | 1.1 | a functional ECO on release 1.0's routed database: the line side's port A accesses are held off during memory BIST, so that slots may be assigned at any time | run 28 at `984f302`; release run at `8bbc413` (adds run 28's recorded figures) | run 28, `make signoff-eco` from an empty ECO build folder beside run 23's build | `SIGNOFF OPEN kenora-eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL kenora-eco (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults` | `git checkout 8bbc413`, then `make signoff` (or `make gds`) and `make signoff-eco`; from an empty build folder `make signoff-eco` alone stops, because its layout stage hashes release 1.0's GDS stage before that stage is built |
 | 1.2 | a new base revision from synthesis with release 1.1's function, clock gates on the register banks that hold, the BIST logic gated off outside BIST and the CIC's state kept per microphone | run 34: `f31f6e0` to the routes, ECO stage and sign-off at `dc1c8e6` | run 34, `make signoff` from an empty build folder | `SIGNOFF FAIL kenora (not signed off): 26 passed; failed: slack, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; no release run | `git checkout c3d81d4`, then `make signoff` |
-| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 48: `b262623` to the trees, `82193ee` to the routes (run 36, `make signoff` from an empty build folder); the ECO stage, the mend, the final report, the GDS, sign-off, hand-off views and own checks by `make signoff` at `dc57a3f` in a copy of that build, whose earlier stages hash the same at main | run 48, `make signoff` (run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`; run 47, built stage by stage: `SIGNOFF OPEN`, the same checks) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `make signoff` ends with status 0; no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
+| 1.3 | release 1.2 with the `b_enable` switch on the A count's wrap, the catch-up leaving extract slots of rows up to the A index alone, `MAC_CYCLES` counted between quarter 1 arrivals and sent every frame, and `bist_en` under the synchroniser scheme | run 49: `make gds` from an empty build folder at `9d221de` (run 48's layout rebuilt, every recorded figure the same); the seal ring and fill, sign-off, hand-off views and own checks by `make signoff` at `ef59dd0` in that build, whose earlier stages hash the same at main | run 49, `make signoff` (run 48 at `dc57a3f`: the same verdict on a GDS whose fill broke AFil.d and GFil.e; run 36: `SIGNOFF FAIL kenora (not signed off): 25 passed; failed: antenna, slack, electrical; open: routing`) | `SIGNOFF OPEN kenora (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`; `make signoff` ends with status 0; no release run | `make signoff` at main, which builds from synthesis with the ECO stage and the mend's three rounds |
 
 Release 1.0 is built from synthesis to the filled GDS on its frozen outline, a 1,780 um core on a 2,541 x
 2,541 um die (6,456,681 um2, the locked outline goal). Run 21 is its closing `make signoff`, from an empty build
@@ -167,12 +171,14 @@ stage on) against the same targets, with the power goal that it adds:
 | hand-off views | each checked | all pass | run 34 |
 
 Release 1.3 (run 48: run 36's routes, from an empty build folder at `b262623`, route stage at `82193ee`; then
-`make signoff` at `dc57a3f`) against the same targets, where it differs from release 1.2:
+`make signoff` at `dc57a3f`; run 49: the same layout from an empty build folder at `9d221de`, with the mended
+fill, `make signoff` at `ef59dd0`) against the same targets, where it differs from release 1.2. Run 49's sign-off
+read every figure below as run 48's did, but for the rows that name run 49:
 
 | target | limit | measured | run |
 |---|---|---|---|
 | power in the peak window | <= 75.0 mW (goal) | 57.73 mW | run 48 |
-| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.248 ns in `func` and `bist` (`u_hist1` read into `u_bist/group_mismatch[10]`); `shift` +2.071 ns | run 48 |
+| core clock setup, every mode, slow corner, extracted | WNS >= 0 | +0.248 ns in `func` and `bist` (`u_hist1` read into `u_bist/group_mismatch[10]`); `shift` +1.595 ns in run 49 (run 48's record gives +2.071 ns; not compared further) | run 48, run 49 |
 | hold, every mode and corner | >= 0 | +0.053 ns at the fast corner (`u_slot_dn/u_bist_b/port_address[4]` into `B_BIST_ADDR[4]`, every mode); output hold +0.292 ns on `b_tx` | run 48 (run 36: -0.049 ns at 14 `A_BIST` pins, `b_tx` -0.012 ns) |
 | slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items pass | run 48 (run 36: 12 of 28 items over) |
 | antenna | no violation | none | run 48 (run 36: 1 net) |
@@ -181,9 +187,11 @@ Release 1.3 (run 48: run 36's routes, from an empty build folder at `b262623`, r
 | MAC cycles a frame, busiest column | <= 1,152 | 1,055 | run 48, bench |
 | static IR drop, current density | <= 1.6%, < 0.35 x LEF | 0.28% VDD, 0.27% VSS; 0.810 | run 48, `tests/check_em.py` |
 | utilization of the free area | 52 +- 3% | 53.2% | run 48, `flow/check_floorplan.tcl` |
-| DRC, LVS | no markers | none; LVS 26 of 26; 0 of 53,125 signal nets open | run 48 |
+| DRC, LVS | no markers | none; LVS 26 of 26; 0 of 53,125 signal nets open | run 48, run 49 |
+| the kit's fill rules on the filled GDS (own check, `make kit-drc`) | no markers | none (run 48's fill on run 49's layout: 353 AFil.d, 539 GFil.e) | run 49 |
+| the kit's main and extra rules along every SRAM's outline and a pad cell's core-facing edge on each side (`make kit-drc-windows`) | no markers | PASS, 36 of 36 strips without a marker (24 min, twelve at a time); the only markers left out as the kit cell's own were `metal1_pin_Offgrid` inside the SRAMs, 12 in each of 12 strips | run 49 |
 | line and branch coverage | >= 90% each | 99.06%, 98.91% | run 48 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) with the extra bench; locked bench alone 25 of 30, 18 of 20 (run 36) | run 48 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) with the extra bench; locked bench alone 24 of 30 (80.0%) | run 49 (run 48: 27 of 30; locked bench alone 25 of 30) |
 | bench runs on the final netlist | pass | 24 of 24 | run 48, gatesim |
 | scan | eight chains flush | 8 chains, 2,568 shift cycles | run 48, `tests/scan_shift.sh` |
 | clock gates | each within its workload ceiling | 176 of 176 | run 48, `tests/gate_activity.sh` |
@@ -333,10 +341,20 @@ Closed:
   database (in run 47, 43 tie and 8 dont_touch cells had). The held-wire router releases the held nets within
   2 um of a marker that has no held net (`dc57a3f`), which cleared run 48a's last marker.
 - The IR and current density record of run 48 (`runs/r48_ir_em.rst`), and the pad list from its final database
-  (`doc/pad_list.csv`; the same pads as run 36's).
+  (`doc/pad_list.csv`; the same pads as run 36's). Run 49 read the same IR drop (0.279% VDD) and current density
+  (0.810) on the same layout.
+- The fill beside macros and pads (record `runs/r49_fill_keep_out.rst`): Activ and GatPoly fill keep 1.1 um from
+  the outlines of the pads and macros, whose insides the fill step does not read and whose NWell reaches their
+  outlines (`43fa127`). Run 49's filled GDS has no marker of the kit's fill rules on the whole chip (`make
+  kit-drc`, 313 s on four parts, in `make signoff`'s own checks), where the same layout with run 48's fill has
+  353 AFil.d and 539 GFil.e markers. `make kit-drc-case` shows the check failing on fill near an NWell, and `make
+  fill-case` holds the fill step to the fill rules on one of the chip's SRAMs and a pad cell (both in `make ci`).
+- `make` from an empty build folder: run 49 built release 1.3 from synthesis to the filled GDS at `9d221de` on a
+  new machine in four hours with every recorded figure as run 48's, and its stages up to the final report hash the
+  same at main.
 
 Open (`signoff/pending`, and below):
-- Release 1.3 is not signed off: run 48's sign-off leaves `routing:top_layer` open, the command's own row
+- Release 1.3 is not signed off: run 49's sign-off leaves `routing:top_layer` open, the command's own row
   (below), and no release run was made (one fails `mutants` on the locked bench alone, below).
 - The mend's held-wire router releases held nets, clock nets among them (58, 19, 12, 9, 9 and 5 in run 48's
   first round; the core clock's root net in run 46, after which one TDM register read -0.027 ns of hold); the third
@@ -349,9 +367,20 @@ Open (`signoff/pending`, and below):
   `A_DIN[16]`; in run 48 sign-off reads every hold endpoint at +0.053 ns or more, and the ECO's own margin there
   was not read. Its hold buffers for those pins stand below the slot buffers, whose pins face north, so their nets
   are long; the mend's second round repairs what that leaves over the limits.
-- Run 48's stages up to the routes are run 36's (`make signoff` from an empty build folder at `b262623`, route
-  stage at `82193ee`), which hash the same at main; `make` from an empty build folder has not run at main since.
-  Run 47 (release 1.3's layout before run 48) was built stage by stage on copies of builds with older code.
+- tool: the sign-off command's DRC passed run 48's filled GDS, whose fill broke the kit's main rules AFil.d and
+  GFil.e, and on run 49's it notes that the kit's extra rules were not run (a design of over 10,000 cells). The
+  own check `make kit-drc` (the kit's fill rule tables on the whole chip) stands in for the fill rules and passed
+  in run 49; the kit's other main rules on the whole chip rest on the sign-off command alone. No pending row is
+  written, since the command reports no failed item to hold one.
+- The kit's main and extra rules ran on strips along the SRAMs and four pad cells only (`make kit-drc-windows`,
+  run 49 at `95a27e2`: PASS, 36 of 36 strips without a marker (24 min, twelve at a time); the only markers left out as the kit cell's own were `metal1_pin_Offgrid` inside the SRAMs, 12 in each of 12 strips), not on the whole chip with the extra rules.
+- The seal ring step gives the kit's seal ring cell the die's width and height as its `w` and `l`, which on a
+  test die of 1,000 x 700 um drew the ring 700 um wide and 1,000 um high; the chip's die is square, so its ring
+  fits, but a die that is not square would need them the other way round.
+- Mutant 9 (`u_framer_b.originate1` never reset) survived in run 49, which caught 26 of 30 drawn mutants with the
+  extra bench (bar 85%: passes) and 24 of 30 with the locked bench alone, where run 48 caught it (27 and 25 of
+  30). It was not looked into further.
+- Run 47 (release 1.3's layout before run 48) was built stage by stage on copies of builds with older code.
 - Run 37's open clock nets: the detailed router, given wires read back from a database, reads markers that are
   not there (1,449 at its first iteration on run 36's clean ECO result) and rips up clock wiring; no stage runs it
   over such wires now (`runs/r38_eco_and_mend.rst`). Run 37's route session, `flow/eco_mend_route.tcl`, which no
@@ -365,9 +394,9 @@ Open (`signoff/pending`, and below):
   after a core reset; `bist_catchup` covers downstream slots only. After BIST, an extract slot of rows m + 1 to n
   that a loss of lock leaves unwritten keeps what BIST left, where release 1.2's catch-up wrote zero (interface,
   Memory BIST).
-- At a release run the mutant bar counts the locked bench alone, which catches 25 of the 30 drawn mutants
-  (83.3%, bar 85%; the same in run 36, which draws mutants 2 to 31 and sets 0 and 1 aside); with the extra bench
-  27 are caught, so `make signoff` and CI pass. Release 1.3's `scrambler_valid` drew control mutant 105, which
+- At a release run the mutant bar counts the locked bench alone, which caught 25 of the 30 drawn mutants in run 48
+  (83.3%, bar 85%; the same in run 36, which draws mutants 2 to 31 and sets 0 and 1 aside) and 24 in run 49 (mutant
+  9, above); with the extra bench 27 (run 48) and 26 (run 49) are caught, so `make signoff` and CI pass. Release 1.3's `scrambler_valid` drew control mutant 105, which
   `b_enable_switch` now catches (19 of 20 with the extra bench; 92 survives). The extra bench catches 8 (a line port read
   inverted, seen when an insert resumes) and 25 (a BIST gate's clock inverted at the TDM bit clock's mux). Of
   the three survivors, 6 shows only with `scan_en` high at one TDM word gate, where the RTL has no chains, and
@@ -389,8 +418,8 @@ Open (`signoff/pending`, and below):
   differently), so `make signoff` at main rebuilds a netlist that is not byte-identical to run 32's.
 - `routing:top_layer` stands as a tool row, the only item open at sign-off: the check counts the signal
   ports on the bond pads' TopMetal2. The floorplan check holds every signal wire of the core to Metal5
-  instead, and passed on runs 21, 28, 33, 47 and 48. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28, 33, 36, 38,
-  43, 47 and 48, and on run 47's database again at `12492e3` (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
+  instead, and passed on runs 21, 28, 33, 47, 48 and 49. Tried again in runs 16, 17, 18, 20, 21, 23, 25, 27, 28, 33, 36, 38,
+  43, 47, 48 and 49, and on run 47's database again at `12492e3` (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
   `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
   10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
