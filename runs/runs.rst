@@ -686,6 +686,17 @@ the clock tree they use ideal clocks and wire estimates from placement. Area is 
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1,217,395
      - ``r48_make_from_routes.rst``
+   * - 49a
+     - ``43fa127`` (fill), run 49's placed database
+     - probe, not a candidate: the placed chip streamed and filled beside the build; the fill before the mend 436
+       AFil.d and 621 GFil.e markers, after it no fill rule marker in every table of the kit's main rules
+     - -
+     - -
+     - -
+     - -
+     - 3,584 NW.b (no fill cells yet), 3,584 ``metal1_pin_Offgrid`` inside SRAMs, 935 Pad.fR (kit's pads)
+     - -
+     - ``r49_fill_keep_out.rst``
    * - 49
      - ``9d221de`` (to the final report), ``ef59dd0`` (GDS and sign-off)
      - ``make gds`` from an empty build folder, then ``make signoff`` with the fill kept 1.1 um from macro and pad

@@ -6,7 +6,7 @@ cycles, extracts and inserts the slots that the bus main node assigns to it, dec
 microphones to 24-bit 48 kHz samples on two MAC columns, and exchanges audio with a two-lane TDM port. The
 core runs at 133 MHz; the line clock is 49.152 MHz.
 
-![Routed chip, release 1.3 (run 48's final database, `make signoff` at `dc57a3f`; run 49's reads the same): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r48_routed.png)
+![Routed chip, release 1.3 (run 48's final database, `make signoff` at `dc57a3f`; run 49 rebuilt that layout, by its recorded figures, and no picture of it was committed): pad ring, slot buffers at the north centre, two MAC columns on the east with 250 um bands, keep-out at the southeast (flow target `kenora-image` with `IMAGE_STAGE=6_final IMAGE_WIDTH=800`)](runs/r48_routed.png)
 
 ## Releases
 
@@ -373,7 +373,9 @@ Open (`signoff/pending`, and below):
   in run 49; the kit's other main rules on the whole chip rest on the sign-off command alone. No pending row is
   written, since the command reports no failed item to hold one.
 - The kit's main and extra rules ran on strips along the SRAMs and four pad cells only (`make kit-drc-windows`,
-  run 49 at `95a27e2`: PASS, 36 of 36 strips without a marker (24 min, twelve at a time); the only markers left out as the kit cell's own were `metal1_pin_Offgrid` inside the SRAMs, 12 in each of 12 strips), not on the whole chip with the extra rules.
+  run 49 at `95a27e2`: 36 of 36 strips without a marker in 24 minutes; the only markers left out as the kit
+  cell's own were `metal1_pin_Offgrid` inside the SRAMs, 12 in each of 12 strips), not on the whole chip with the
+  extra rules. `tests/kit_drc_windows.sh` starts its strips in batches and waits for each batch's slowest.
 - The seal ring step gives the kit's seal ring cell the die's width and height as its `w` and `l`, which on a
   test die of 1,000 x 700 um drew the ring 700 um wide and 1,000 um high; the chip's die is square, so its ring
   fits, but a die that is not square would need them the other way round.
@@ -422,7 +424,8 @@ Open (`signoff/pending`, and below):
   43, 47, 48 and 49, and on run 47's database again at `12492e3` (sign-off version 1.6d): the same 34 ports. Release 1.1's own row, `kenora-eco:routing:top_layer`, stands in
   `signoff/pending` at its release commit.
 - The kit's extra DRC rules are left out of `make signoff` and `make signoff-eco`, as a release run does above
-  10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes) and before that
+  10,000 cells; they ran once on release 1.1's GDS (run 28: 863 rules, no marker, 42 minutes), on run 49's strips
+  (above), and before that
 on run 05's layout, and not on release 1.0's final GDS. The stricter antenna deck was not run.
 - Metal1 inside cells' pins, which the current density check leaves out, reads up to 1.371 of the derated
   limit in the peak window (run 21; run 17: 1.325). It stays a listed weakness.
